@@ -1,0 +1,216 @@
+.. ============================================================================
+.. specification.rst : Solano-LVP block specification
+.. ============================================================================
+
+=========================
+Solano-LVP specification
+=========================
+
+1. Design
+=========
+
+Solano-LVP is the video path of one color station of a laser printer controller. It stores halftoned lines from the raster pipeline in a ring of eight SRAM banks, corrects each of four laser beams for bow and skew by choosing, pixel by pixel, between two adjacent stored lines, and times each beam's pixels with a facet-locked NCO. It is one flat level, ``solano_lvp``, in sky130hd at 75 MHz, with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. Two revisions are built from one netlist: ``base``, and ``strip``, whose outline loses a strip along the south edge.
+
+Ports, registers and their access rules are in the interface document (Solano-LVP interface). This document gives the behaviour behind them.
+
+1.1 Key figures
+---------------
+
+The figures below bind the design.
+
+============================  ==============================================================
+Item                          Value
+============================  ==============================================================
+clk_core                      13.333 ns (75 MHz) at ss_100C_1v60
+clk_cfg                       26.666 ns, rising edges aligned with clk_core
+Scan shift                    40 ns on both clock ports
+Pixel                         2 bits, 16 per 32-bit word, up to 5,120 per line
+Line store                    12 line slots of 320 words in 8 banks of 512 x 32
+Sub-scan offset               0 to 4 lines less 2^-16, dithered on its top 8 fraction bits
+Output                        one pixel per beam per cycle, 4 beams
+NCO decision to east pin      5 cycles, fixed
+Profile segments              SEGMENTS, 16 to 48 (default set after the first synthesis)
+Utilization                   42% base, 48% strip
+============================  ==============================================================
+
+1.2 Units
+---------
+
+The block is divided into the units below, one module per file.
+
+==================  ============================================================  =========
+Unit                Function                                                      Clock
+==================  ============================================================  =========
+lvp_regs            AXI4-Lite slave, control, status, error flags, event counts  both
+lvp_tables          configuration tables and their read ports                     both
+lvp_line_writer     stream to ring, page and line counts, write bus               clk_core
+lvp_bank (x8)       write stage, SRAM, read address and capture registers         clk_core
+lvp_read_sched      bank arbitration for the four beams, response tags            clk_core
+lvp_read_xbar       8 banks to 4 beams                                            clk_core
+lvp_beam (x4)       walker, fetch, prefetch, merge, output FIFO, pixel timer,     clk_core
+                    pulse-code pipeline
+lvp_sram            SRAM macro wrapper
+lvp_clock_gate      sdlclkp clock gate wrapper
+lvp_sync            two-flop synchroniser
+lvp_reset_sync      reset synchroniser with test bypass
+==================  ============================================================  =========
+
+2. Clocks, resets and modes
+===========================
+
+clk_core and clk_cfg enter on their own ports. The controller divides clk_cfg by two from the same root and delivers both with rising edges aligned at the pins, so every path between them is timed as synchronous. Both clock trees are built to the same insertion delay.
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop reset synchroniser. In test mode the synchronisers are bypassed and the reset ports drive the registers directly.
+
+A reset of the core domain alone clears the line writer, the page state, every beam (walker, prefetch, FIFO, pixel timer and facet counter), the error flags and the event counts. s_axis_tready is low during it, and the beams drive no strobe. The configuration registers and tables keep their values, so the block resumes with the next page, whose first beat must carry s_axis_tuser. Accesses to core registers answer SLVERR until two clk_core cycles after rst_core_n rises.
+
+A reset of the configuration domain alone clears every configuration register and table to its reset value and ends any register transaction without a response. CTRL.RUN returns to 0, so the writer takes no further beat and no beam starts a new scan. A line being printed ends normally with the tables as they now read. The core state, the open page and the counts are kept, and the page continues once RUN is set again.
+
+Commands from the configuration domain into the core domain are levels that stay valid for a whole clk_cfg cycle and give the same result when applied twice (RUN, a FACET_COUNT write, an ERROR clear). A reset of either domain can therefore neither create nor lose a command. Events are counted in the core domain, and the configuration domain reads the counts as a synchronous bus, so no event is merged or lost.
+
+beam_detect passes a two-flop synchroniser per beam.
+
+There are two modes. In ``func`` scan_en and test_mode are 0. In ``shift`` both are 1 and both clocks run at 40 ns. Clock gates are sky130_fd_sc_hd__sdlclkp cells with their test enable on scan_en. There are 16 scan chains, each of one clock domain, and none ends on a synchroniser's first stage.
+
+3. Line store and pages
+=======================
+
+3.1 Ring
+--------
+
+A line of up to 5,120 pixels is at most 320 words. Word w of a line in slot s goes to bank w mod 8 at address 40s + floor(w / 8). Line i of a page is stored in slot i mod 12. Port 0 of each SRAM only writes and port 1 only reads.
+
+3.2 Pages
+---------
+
+A beat with s_axis_tuser opens a page when no page is open. The page's line count P and words per line W = LINE_PIXELS / 16 are latched then. The page is open from then until its last scan has ended in every beam (STATUS.PAGE_OPEN).
+
+A line is complete once all W words are in its slot, counting white fill. Lines complete in order, and STATUS.LINES_WRITTEN counts them. The page starts printing at the first accepted beam-detect edge of beam 0 at which lines 0 to min(7, P - 1) are complete. Until then every beam's scans are idle.
+
+3.3 Scans
+---------
+
+Once the page prints, each accepted beam-detect edge or timeout of beam b starts the beam's next scan. Scan k of beam b prints page line 4k + b and reads lines 4k + b to 4k + b + 4. The page has K = ceil(P / 4) scans. A beam that has ended K scans idles until the page ends.
+
+At the start of scan k, the beam checks that lines 4k to min(4k + 7, P - 1) are complete. If they are, the scan prints. Otherwise it is blanked, LINE_UNDERRUNS[b] counts one and ERROR.LINE_UNDERRUN[b] is set. A blanked scan issues no strobes. A timeout while the page prints also ends a scan with no strobes, and counts no underrun. Page lines at or past P read as white and are never fetched.
+
+A scan ends when its last strobe is issued, when the next accepted edge cuts it, or at once when it is blanked or timed out.
+
+3.4 Slot release
+----------------
+
+When every beam has ended scan k, the slots of lines 4k to 4k + 3 are free. So the writer may start line i (i at least 12) once every beam has ended scan floor(i / 4) - 3. The writer holds s_axis_tready low while the next line's slot is in use. When all beams have ended K scans, the page ends and every slot is free.
+
+4. Correction
+=============
+
+4.1 Profile
+-----------
+
+The profile gives the sub-scan offset of each column c = 0 to N - 1 of a line, N = LINE_PIXELS. Entry k holds a start column col_k, a start offset off_k and a slope s_k. The offset prof(c) is computed column by column:
+
+- At column 0, prof(0) = off_0, and the active slope is s_0. The next entry is 1.
+- At column c > 0, if the next entry k is below SEGMENTS and col_k = c, then prof(c) = off_k, the active slope becomes s_k and the next entry is k + 1.
+- Otherwise prof(c) = sat22(prof(c - 1) + slope), where sat22 limits a value to -2^21 to 2^21 - 1.
+
+An entry whose start column is not above the previous entry's is never reached, and nor is any entry after it. Entry 0's start column is not used.
+
+4.2 Beam offset
+---------------
+
+For beam b, the 23-bit sum o(c) = prof(c) + BEAM_CONSTANT[b] is saturated to 0 to 2^18 - 1 (0 to 4 lines less one LSB). A column where the sum is saturated sets ERROR.CLIP[b]. The line part is n(c) = o(c)[17:16] and the fraction is f(c) = o(c)[15:8].
+
+4.3 Dither and pixel value
+--------------------------
+
+Beam b in scan k prints output line l = 4k + b. With T the threshold matrix, the pixel at column c is taken from page line l + n(c) + d(c), where d(c) = 1 if f(c) > T[l mod 16][c mod 16] and 0 otherwise. If that page line is P or more, the pixel is white (0). Otherwise it is pixel c of that line as written: bits 2(c mod 16) + 1 : 2(c mod 16) of word floor(c / 16).
+
+5. Fetch path
+=============
+
+5.1 Walker
+----------
+
+Each beam's walker starts at the beginning of a printed scan and runs ahead of the pixel timer. It evaluates two columns per cycle, or one where a new segment starts at the second column. It copies the beam's threshold row at the start of the scan and keeps the next profile entry read ahead from the shared profile port. For each word column j (columns 16j to 16j + 15) it produces a record of the 16 line selects r(c) = n(c) + d(c), in the range 0 to 4, and the lowest and highest select.
+
+5.2 Requests and scheduling
+---------------------------
+
+For each record the beam requests, one per cycle, the words of lines l + r for r from the lowest to the highest select, skipping lines at or past P, whose words are white. A request names a bank (j mod 8) and an address (40 x slot + floor(j / 8)).
+
+lvp_read_sched grants each bank one read per cycle. Among the beams asking for one bank it picks in round-robin order, and it serves every other beam asking for the same address with the same read. A beam presents one request at a time and may present its next in the cycle after a grant.
+
+The read pipeline is: grant (cycle t), address register next to the bank (edge t + 1), SRAM access (edge t + 2, data after the falling edge), capture register next to dout1 (edge t + 3), crossbar, and the beam's prefetch buffer (edge t + 4). Each response carries the tag of its request, which names the record slot and the select.
+
+5.3 Prefetch and merge
+----------------------
+
+The prefetch buffer holds the records of the next 4 word columns, with a word for each select 0 to 4. The merge takes the oldest record once all of its words are present, builds the corrected 16-pixel word in one cycle and pushes it into the output FIFO of 4 words. So the fetch side can deliver up to 16 pixels a cycle, well above the 2 pixels a cycle that the walker gives, and the FIFO refills after a bank conflict.
+
+The sustained rate holds with the four beams at the same column and a slope of 1/64, because a word column then needs at most 12 reads of one bank within the 16 cycles that the beams take to print it. The reference model (model/) sizes the lookahead and the FIFO and shows no underrun at that slope.
+
+A line cut or a scan end flushes the beam's fetch path. Responses of the old scan that are still in flight are dropped.
+
+6. Pixel timer and output
+=========================
+
+6.1 Beam-detect
+---------------
+
+The synchronised beam_detect of beam b is watched for rising edges. An interval counter counts cycles since the last accepted edge or timeout. An edge is accepted when the counter has reached BD_MIN, or when no edge has yet been accepted since reset. An earlier edge is ignored and sets ERROR.BD_EARLY[b]. When the counter reaches BD_MAX with no accepted edge, and an edge has been accepted before, a timeout occurs: ERROR.BD_TIMEOUT[b] is set and the counter restarts.
+
+At each accepted edge and each timeout the facet counter advances by one, modulo CTRL.FACETS + 1. The line that the edge starts uses the facet entry of the counter's value before the advance. A write of FACET_COUNT[b] sets the counter, and so the facet of the next line.
+
+6.2 NCO
+-------
+
+At an accepted edge that starts a printed scan, the line's start delay D = max(8, FACET[f].start_delay + BEAM_START_DELAY[b]) is loaded. If beam_detect[b] is first sampled high at rising edge E0, the synchronised edge is seen in the cycle that ends at E2, and the NCO takes its first accumulation at rising edge E(3 + D). It keeps a 24-bit accumulator, cleared at the load, and a registered increment
+
+  inc = min(2^24, max(0, NCO_INCREMENT + FACET[f].trim + LINEARITY[z]))
+
+where z = min(31, floor(s / ZONE_PIXELS)) and s is the number of strobes issued in the line before the cycle. At each running edge a = acc + inc is formed. If a is 2^24 or more, the edge is an NCO decision with a strobe, acc becomes a - 2^24 and the strobe's phase is bits 23:19 of that new value. Otherwise acc becomes a. A new zone's increment is used from the edge after the strobe that ends the previous zone. After N strobes the NCO stops until the next edge. A start delay of at least 64 cycles (D of 8 is the least that the timer takes) lets the fetch path fill before the first strobe.
+
+6.3 Pulse codes
+---------------
+
+Each strobe takes the line's next pixel p(c) from the output FIFO, with its left neighbour p(c - 1) and its right neighbour p(c + 1), read from the FIFO without being taken. Both neighbours are white at the ends of the line. The index {p(c - 1), p(c), p(c + 1)} (left in bits 5:4) selects the 8-bit code in PULSE_CODE. If p(c) or p(c + 1) has not yet reached the FIFO, the strobe's code is 0, the pixel is lost, UNDERRUN_PIXELS[b] counts one and ERROR.UNDERRUN[b] is set.
+
+A strobe decided at rising edge E is driven from the register next to the east pins at E + 4 and seen at E + 5, so the latency from NCO decision to pin is 5 cycles. With an increment of 1.0 the first strobe of a line is therefore seen at E(8 + D). The strobe is copied into each stage, so no single net fans out over the beam.
+
+6.4 Line cut
+------------
+
+An accepted edge that arrives before the line's last strobe ends the line. The pixels not yet strobed are discarded and added to DISCARDED_PIXELS[b], and ERROR.LINE_CUT[b] is set. The edge then starts the beam's next scan.
+
+7. Tables
+=========
+
+Tables are clk_cfg registers written over AXI4-Lite, with one clock gate for each 32-bit word in place of enable multiplexers. The core reads them through the ports below. Each shared port serves one beam per clk_core cycle in round-robin order and answers in the next cycle.
+
+===============  ===========  =====================  =======================================
+Table            Entries      Bits                   Read port
+===============  ===========  =====================  =======================================
+Threshold        16 x 16      8                      one shared row port, a row at line start
+Profile          SEGMENTS     13 + 22 + 16           one shared port, next entry ahead
+Beam constant    4            22                     direct
+Beam start delay 4            16                     direct
+Linearity        32           16                     one shared port, next zone ahead
+Facet            8            16 + 24                one port per beam, at each edge
+Pulse code       64           8                      one port per beam, every cycle
+===============  ===========  =====================  =======================================
+
+8. Timing budgets
+=================
+
+Budgets count from the mean clock arrival at the registers, with 0.4 ns of setup uncertainty and 5% OCV.
+
+================================================  ===========================================
+Path                                              Budget
+================================================  ===========================================
+West input to first register                      13.333 - 6.0 - 0.4 = 6.93 ns
+Last register to east output                      13.333 - 7.3 - 0.4 = 5.63 ns
+North port to or from a register                  26.666 - 10.7 - 0.4 = 15.57 ns
+SRAM dout1 to capture register                    6.67 ns less the read delay
+Capture register to prefetch buffer               one cycle
+NCO accumulate and carry                          one cycle
+================================================  ===========================================
