@@ -94,7 +94,7 @@ Once the page prints, each accepted beam-detect edge or timeout of beam b starts
 
 At the start of scan k, the beam checks that lines 4k to min(4k + 7, P - 1) are complete. If they are, the scan prints. Otherwise it is blanked, LINE_UNDERRUNS[b] counts one and ERROR.LINE_UNDERRUN[b] is set. A blanked scan issues no strobes. A timeout while the page prints also ends a scan with no strobes, and counts no underrun. Page lines at or past P read as white and are never fetched.
 
-A scan ends when its last strobe is issued, when the next accepted edge cuts it, or at once when it is blanked or timed out.
+A scan ends when its last strobe is issued, when the next accepted edge or a timeout cuts it, or at once when it is blanked or timed out. A scan whose printed line is P or more prints N white pixels.
 
 3.4 Slot release
 ----------------
@@ -173,14 +173,14 @@ where z = min(31, floor(s / ZONE_PIXELS)) and s is the number of strobes issued 
 6.3 Pulse codes
 ---------------
 
-Each strobe takes the line's next pixel p(c) from the output FIFO, with its left neighbour p(c - 1) and its right neighbour p(c + 1), read from the FIFO without being taken. Both neighbours are white at the ends of the line. The index {p(c - 1), p(c), p(c + 1)} (left in bits 5:4) selects the 8-bit code in PULSE_CODE. If p(c) or p(c + 1) has not yet reached the FIFO, the strobe's code is 0, the pixel is lost, UNDERRUN_PIXELS[b] counts one and ERROR.UNDERRUN[b] is set.
+Each strobe takes the line's next pixel p(c) from the output FIFO, with its left neighbour p(c - 1) and its right neighbour p(c + 1), read from the FIFO without being taken. Both neighbours are white at the ends of the line. The index {p(c - 1), p(c), p(c + 1)} (left in bits 5:4) selects the 8-bit code in PULSE_CODE. If p(c) or p(c + 1) has not yet reached the FIFO, the strobe's code is 0, the pixel is lost, UNDERRUN_PIXELS[b] counts one and ERROR.UNDERRUN[b] is set. The next pixel then takes white as its left neighbour.
 
 A strobe decided at rising edge E is driven from the register next to the east pins at E + 4 and seen at E + 5, so the latency from NCO decision to pin is 5 cycles. With an increment of 1.0 the first strobe of a line is therefore seen at E(8 + D). The strobe is copied into each stage, so no single net fans out over the beam.
 
 6.4 Line cut
 ------------
 
-An accepted edge that arrives before the line's last strobe ends the line. The pixels not yet strobed are discarded and added to DISCARDED_PIXELS[b], and ERROR.LINE_CUT[b] is set. The edge then starts the beam's next scan.
+An accepted edge or a timeout that comes before the line's last strobe ends the line. A strobe decided at the same edge still stands. The pixels not yet strobed are discarded and added to DISCARDED_PIXELS[b], and ERROR.LINE_CUT[b] is set. The edge then starts the beam's next scan.
 
 7. Tables
 =========

@@ -1,0 +1,53 @@
+.. ============================================================================
+.. integration.rst : notes for integrating solano_lvp into the controller
+.. ============================================================================
+
+=============================
+Solano-LVP integration notes
+=============================
+
+1. Block
+========
+
+The controller carries four instances of ``solano_lvp``, one for each color station. Each instance is a hard block with its own GDS, LEF abstract, Liberty timing model and netlist, built from one netlist in two revisions. The ``base`` revision serves the current stepping. The ``strip`` revision gives a strip along the south edge to the band decompressor, and keeps every north, west and east pin at the same coordinates.
+
+2. Clocks and resets
+====================
+
+clk_cfg must be clk_core divided by two from the same root, with rising edges aligned at the block's pins. The block times every path between the two clocks as synchronous, so a skew between the two pins at the block's edge eats directly into those paths. Both trees inside the block are built to the same insertion delay.
+
+rst_core_n and rst_cfg_n are asserted asynchronously and released inside the block through two-flop synchronisers, so either may be driven from any source. Either domain may be reset alone at any time. The outcome is given in the specification (section 2). After a core reset, the next page must start with a beat carrying s_axis_tuser, and software must read RESET_STATUS.CORE_RESET as 0 before it uses the core registers.
+
+3. Interfaces
+=============
+
+The table below gives each interface with what the neighbour must provide.
+
+================  ==============================================================================
+Interface         Requirement on the neighbour
+================  ==============================================================================
+West stream       AXI4-Stream with 6.0 ns of the 13.333 ns cycle outside the block, both ways;
+                  s_axis_tready is a register output and never depends on s_axis_tvalid
+East driver       ldi_* are register outputs with 7.3 ns left for the driver interface
+beam_detect       asynchronous, each pulse high for at least two clk_core cycles
+North AXI4-Lite   10.7 ns of the 26.666 ns cycle outside the block; no prot signals; wstrb ignored
+irq               level, active high, a clk_cfg register output
+Scan              scan_en and test_mode tied to 0 in functional use; 16 chains, 40 ns shift clock
+================  ==============================================================================
+
+4. Programming
+==============
+
+A typical start after reset is as follows.
+
+1. Wait for RESET_STATUS.CORE_RESET to read 0.
+2. Write PAGE_LINES, LINE_PIXELS, NCO_INCREMENT, BD_MIN, BD_MAX and ZONE_PIXELS.
+3. Write the tables: THRESHOLD, PROFILE, LINEARITY, FACET and PULSE_CODE, and each beam's BEAM_CONSTANT and BEAM_START_DELAY (the sum of a facet's start delay and a beam's should be at least 64 cycles).
+4. Write FACET_COUNT for each beam if the polygon's facet is known.
+5. Write IRQ_ENABLE, then CTRL with RUN set and FACETS.
+6. Send pages on the stream. PROFILE and BEAM_CONSTANT can be changed only between pages, while STATUS.PAGE_OPEN is 0.
+
+5. Physical
+===========
+
+The block's signals use met1 to met4. Its power grid ends on met5 straps, and the controller must feed the block at the ends of those straps on the west and east edges only. The static drop budget inside the block is 3% of the supply per rail, with 6 mW taken by each SRAM while reading, so the controller's own drop must be budgeted on top. Pins stand on the edges given in the interface document (section 1), and no west or east pin lies within 150 um of the south edge.
