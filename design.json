@@ -1,6 +1,26 @@
 {
   "top": "solano_lvp",
-  "files": ["rtl/lvp_sync.sv"],
+  "files": [
+    "rtl/lvp_sync.sv",
+    "rtl/lvp_reset_sync.sv",
+    "rtl/lvp_clock_gate.sv",
+    "rtl/lvp_sram.sv",
+    "rtl/lvp_table_word.sv",
+    "rtl/lvp_table_port.sv",
+    "rtl/lvp_tables.sv",
+    "rtl/lvp_regs.sv",
+    "rtl/lvp_line_writer.sv",
+    "rtl/lvp_bank.sv",
+    "rtl/lvp_read_sched.sv",
+    "rtl/lvp_read_xbar.sv",
+    "rtl/lvp_walker.sv",
+    "rtl/lvp_fetch.sv",
+    "rtl/lvp_out_fifo.sv",
+    "rtl/lvp_pixel_timer.sv",
+    "rtl/lvp_pulse_pipe.sv",
+    "rtl/lvp_beam.sv",
+    "rtl/solano_lvp.sv"
+  ],
   "inc": [],
   "clocks": [
     {"port": "clk_core", "period_ns": 13.333, "target_ns": 13.333},

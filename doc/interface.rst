@@ -56,7 +56,7 @@ In functional mode scan_en and test_mode are held at 0. A beam_detect pulse must
 2. Stream input
 ===============
 
-A beat is accepted at a rising edge of clk_core where s_axis_tvalid and s_axis_tready are both high. s_axis_tready is a register output and depends on no input of the same cycle. It is low while the core domain is in reset, while CTRL.RUN is 0, and while the line writer cannot take a word (section 3 of the specification).
+A beat is accepted at a rising edge of clk_core where s_axis_tvalid and s_axis_tready are both high. s_axis_tready is a register output and depends on no input of the same cycle. It is low while the core domain is in reset, while CTRL.RUN is 0, and while the line writer cannot take a word (section 3 of the specification). Since RUN is itself a register, tready falls one clk_core cycle after RUN falls, and a beat can still be accepted in that cycle. A word reaches its SRAM four rising edges after it is accepted.
 
 The stream carries pages. A beat with s_axis_tuser high opens a page and is word 0 of its line 0. A beat with s_axis_tlast high is the last word of a line. Page size and line length are taken from PAGE_LINES and LINE_PIXELS when the page opens, so later writes of these registers apply to the next page.
 
@@ -74,7 +74,7 @@ Beat with no page open, or past the page's  dropped                             
 last line
 ==========================================  ============================================  ==============
 
-A beat with s_axis_tuser high that arrives while a page is open is accepted and held. The writer then takes no further beat until the open page has ended, and the held beat opens the next page.
+A beat with s_axis_tuser high that arrives while a page is open is accepted and held, with no flag unless it falls in mid-line. The writer then takes no further beat until the open page has ended, and the held beat opens the next page.
 
 3. Pixel outputs
 ================

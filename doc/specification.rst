@@ -85,7 +85,9 @@ A line of up to 5,120 pixels is at most 320 words. Word w of a line in slot s go
 
 A beat with s_axis_tuser opens a page when no page is open. The page's line count P and words per line W = LINE_PIXELS / 16 are latched then. The page is open from then until its last scan has ended in every beam (STATUS.PAGE_OPEN).
 
-A line is complete once all W words are in its slot, counting white fill. Lines complete in order, and STATUS.LINES_WRITTEN counts them. The page starts printing at the first accepted beam-detect edge of beam 0 at which lines 0 to min(7, P - 1) are complete. Until then every beam's scans are idle.
+A line is complete once all W words are in its slot, counting white fill. Lines complete in order, and STATUS.LINES_WRITTEN counts them. The page starts printing at the first accepted beam-detect edge of beam 0 at which lines 0 to min(7, P - 1) are complete, or at which the next page's first beat is already held. Until then every beam's scans are idle. An edge of another beam in the cycle that starts the page starts that beam's scan 0 too.
+
+When the page ends while a line is still being written, as after blanked scans, that line is dropped and its remaining beats count as STREAM_NOPAGE. Each dropped beat of the long and no-page cases raises its event once.
 
 3.3 Scans
 ---------
@@ -113,7 +115,7 @@ The profile gives the sub-scan offset of each column c = 0 to N - 1 of a line, N
 - At column c > 0, if the next entry k is below SEGMENTS and col_k = c, then prof(c) = off_k, the active slope becomes s_k and the next entry is k + 1.
 - Otherwise prof(c) = sat22(prof(c - 1) + slope), where sat22 limits a value to -2^21 to 2^21 - 1.
 
-An entry whose start column is not above the previous entry's is never reached, and nor is any entry after it. Entry 0's start column is not used.
+Entry 0 takes effect at column 0, and its start column is not used. An entry whose start column is not above the column at which the previous entry took effect is never reached, and nor is any entry after it.
 
 4.2 Beam offset
 ---------------
@@ -173,14 +175,14 @@ where z = min(31, floor(s / ZONE_PIXELS)) and s is the number of strobes issued 
 6.3 Pulse codes
 ---------------
 
-Each strobe takes the line's next pixel p(c) from the output FIFO, with its left neighbour p(c - 1) and its right neighbour p(c + 1), read from the FIFO without being taken. Both neighbours are white at the ends of the line. The index {p(c - 1), p(c), p(c + 1)} (left in bits 5:4) selects the 8-bit code in PULSE_CODE. If p(c) or p(c + 1) has not yet reached the FIFO, the strobe's code is 0, the pixel is lost, UNDERRUN_PIXELS[b] counts one and ERROR.UNDERRUN[b] is set. The next pixel then takes white as its left neighbour.
+Each strobe takes the line's next pixel p(c) from the output FIFO, with its left neighbour p(c - 1) and its right neighbour p(c + 1), read from the FIFO without being taken. Both neighbours are white at the ends of the line. The index {p(c - 1), p(c), p(c + 1)} (left in bits 5:4) selects the 8-bit code in PULSE_CODE. If p(c) or p(c + 1) has not yet reached the FIFO, the strobe's code is 0, the pixel is lost, UNDERRUN_PIXELS[b] counts one and ERROR.UNDERRUN[b] is set. The next strobe's left neighbour is then either white or the lost pixel, and its code is not defined further.
 
 A strobe decided at rising edge E is driven from the register next to the east pins at E + 4 and seen at E + 5, so the latency from NCO decision to pin is 5 cycles. With an increment of 1.0 the first strobe of a line is therefore seen at E(8 + D). The strobe is copied into each stage, so no single net fans out over the beam.
 
 6.4 Line cut
 ------------
 
-An accepted edge or a timeout that comes before the line's last strobe ends the line. A strobe decided at the same edge still stands. The pixels not yet strobed are discarded and added to DISCARDED_PIXELS[b], and ERROR.LINE_CUT[b] is set. The edge then starts the beam's next scan.
+An accepted edge or a timeout that comes before the line's last strobe ends the line. A strobe decided at the same edge still stands. The pixels not yet strobed are discarded and added to DISCARDED_PIXELS[b], and ERROR.LINE_CUT[b] is set. The edge then starts the beam's next scan. With CTRL.RUN at 0 an accepted edge still cuts a line but starts no scan.
 
 7. Tables
 =========

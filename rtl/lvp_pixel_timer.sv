@@ -1,0 +1,372 @@
+// ============================================================================
+// lvp_pixel_timer.sv : beam-detect window, scan control and pixel NCO
+// ============================================================================
+
+module lvp_pixel_timer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        detect,
+
+  input  logic        run,
+  input  logic [2:0]  facets,
+  input  logic [24:0] nco_increment,
+  input  logic [19:0] bd_min,
+  input  logic [19:0] bd_max,
+  input  logic [12:0] zone_pixels,
+  input  logic [15:0] beam_start_delay,
+  input  logic [8:0]  line_words,
+
+  output logic [2:0]  facet_index,
+  input  logic [39:0] facet_data,
+  input  logic        facet_wr,
+  input  logic [2:0]  facet_wdata,
+  output logic [2:0]  facet_count,
+
+  output logic        lin_req,
+  output logic [4:0]  lin_zone,
+  input  logic        lin_valid,
+  input  logic [15:0] lin_data,
+
+  input  logic        scan_avail,
+  input  logic        scan_ready,
+  output logic        edge_accepted,
+  output logic        scan_end,
+  output logic        scan_start,
+  output logic        line_stop,
+  output logic        line_active,
+
+  output logic        strobe,
+  output logic [4:0]  phase,
+  output logic        strobe_last,
+
+  output logic        ev_bd_early,
+  output logic        ev_bd_timeout,
+  output logic        ev_line_underrun,
+  output logic        ev_line_cut,
+  output logic [12:0] discard_count
+);
+
+  localparam logic [24:0] INC_ONE = 25'h100_0000;
+
+  // Beam-detect window
+  logic        detect_q;
+  logic        seen_q;
+  logic [19:0] interval_q;
+  logic [19:0] interval_d;
+  logic        min_reached_q;
+  logic        max_reached_q;
+  logic        rise;
+  logic        accept;
+  logic        timeout;
+  logic        restart;
+  logic        edge_q;
+  logic        timeout_q;
+
+  // Scan control
+  logic        open_q;
+  logic        end_q;
+  logic        cut;
+  logic        taking;
+  logic        printed;
+  logic        blanked;
+  logic        skipped;
+  logic [2:0]  facet_q;
+  logic [12:0] discard_q;
+  logic        underrun_q;
+  logic        cut_q;
+
+  // Start delay
+  logic [16:0] delay_sum;
+  logic [16:0] delay_load;
+  logic [16:0] wait_q;
+
+  // NCO
+  logic [12:0] pixels;
+  logic [12:0] count_q;
+  logic        last_pixel;
+  logic [23:0] acc_q;
+  logic [24:0] inc_q;
+  logic [23:0] trim_q;
+  logic [24:0] sum;
+  logic        step;
+  logic        fire;
+  logic        strobe_q;
+  logic [4:0]  phase_q;
+  logic        last_q;
+
+  // Linearity zones
+  logic [4:0]  zone_q;
+  logic [5:0]  zone_new;
+  logic [12:0] zone_pos_q;
+  logic        zone_end;
+  logic        advance;
+  logic [15:0] lin_cur_q;
+  logic [15:0] lin_next_q;
+  logic        cur_ok_q;
+  logic        next_ok_q;
+  logic        lin_req_q;
+  logic [4:0]  lin_zone_q;
+  logic        lin_want;
+  logic [4:0]  lin_want_zone;
+  logic [26:0] inc_base;
+  logic [26:0] inc_cur;
+  logic [26:0] inc_next;
+
+  function automatic logic [24:0] clamp_increment(input logic [26:0] value);
+    if (value[26]) begin
+      return '0;
+    end
+    if (value[25:0] > {1'b0, INC_ONE}) begin
+      return INC_ONE;
+    end
+    return value[24:0];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Beam-detect window
+  // ---------------------------------------------------------------------------
+
+  // The interval restarts at 1, so in the cycle that sees an edge it equals
+  // the distance in cycles from the previous accepted edge.
+  assign rise    = detect && !detect_q;
+  assign accept  = rise && (min_reached_q || !seen_q);
+  assign timeout = seen_q && max_reached_q && !accept;
+  assign restart = accept || timeout;
+
+  always_comb begin
+    interval_d = interval_q;
+    if (restart) begin
+      interval_d = 20'd1;
+    end else if (interval_q != '1) begin
+      interval_d = interval_q + 20'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_q      <= 1'b0;
+      seen_q        <= 1'b0;
+      interval_q    <= '0;
+      min_reached_q <= 1'b0;
+      max_reached_q <= 1'b0;
+      edge_q        <= 1'b0;
+      timeout_q     <= 1'b0;
+      ev_bd_early   <= 1'b0;
+      ev_bd_timeout <= 1'b0;
+    end else begin
+      detect_q      <= detect;
+      interval_q    <= interval_d;
+      min_reached_q <= interval_d >= bd_min;
+      max_reached_q <= interval_d >= bd_max;
+      edge_q        <= accept;
+      timeout_q     <= timeout;
+      ev_bd_early   <= rise && !accept;
+      ev_bd_timeout <= timeout;
+      if (accept) begin
+        seen_q <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scan control
+  // ---------------------------------------------------------------------------
+
+  // An edge or timeout ends an open line in the cycle that sees it, so the
+  // writer has counted that scan before the next one is taken a cycle later.
+  assign cut = restart && open_q;
+
+  assign taking  = (edge_q || timeout_q) && run && scan_avail;
+  assign printed = taking && edge_q && scan_ready;
+  assign blanked = taking && edge_q && !scan_ready;
+  assign skipped = taking && timeout_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_q      <= 1'b0;
+      underrun_q <= 1'b0;
+      cut_q      <= 1'b0;
+      discard_q  <= '0;
+    end else begin
+      end_q      <= (fire && last_pixel) || blanked || skipped;
+      underrun_q <= blanked;
+      cut_q      <= cut;
+      if (cut) begin
+        discard_q <= pixels - count_q;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Facet counter
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      facet_q <= '0;
+    end else if (facet_wr) begin
+      facet_q <= facet_wdata;
+    end else if (edge_q || timeout_q) begin
+      facet_q <= (facet_q >= facets) ? 3'd0 : facet_q + 3'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Start delay
+  // ---------------------------------------------------------------------------
+
+  // The line is loaded one edge after the edge is seen, so the counter holds
+  // D - 1 and the first accumulation falls D edges after the load.
+  assign delay_sum  = {1'b0, facet_data[15:0]} + {1'b0, beam_start_delay};
+  assign delay_load = (delay_sum < 17'd8) ? 17'd7 : delay_sum - 17'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_q <= '0;
+    end else if (printed) begin
+      wait_q <= delay_load;
+    end else if (wait_q != '0) begin
+      wait_q <= wait_q - 17'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // NCO
+  // ---------------------------------------------------------------------------
+
+  assign pixels     = {line_words, 4'd0};
+  assign last_pixel = (count_q == pixels - 13'd1);
+  assign step       = open_q && (wait_q == '0) && !cut;
+  assign sum        = {1'b0, acc_q} + inc_q;
+  assign fire       = step && sum[24];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_q   <= 1'b0;
+      acc_q    <= '0;
+      count_q  <= '0;
+      trim_q   <= '0;
+      strobe_q <= 1'b0;
+      phase_q  <= '0;
+      last_q   <= 1'b0;
+    end else begin
+      if (printed) begin
+        open_q  <= 1'b1;
+        acc_q   <= '0;
+        count_q <= '0;
+        trim_q  <= facet_data[39:16];
+      end else begin
+        if (cut || (fire && last_pixel)) begin
+          open_q <= 1'b0;
+        end
+        if (step) begin
+          acc_q <= sum[23:0];
+        end
+        if (fire) begin
+          count_q <= count_q + 13'd1;
+        end
+      end
+      strobe_q <= fire;
+      phase_q  <= fire ? sum[23:19] : 5'd0;
+      last_q   <= fire && last_pixel;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Increment and linearity zones
+  // ---------------------------------------------------------------------------
+
+  // Both zone sums are ready every cycle, so the strobe that ends a zone only
+  // steers a mux in front of the increment register.
+  assign zone_end = ({1'b0, zone_pos_q} + 14'd1 >= {1'b0, zone_pixels}) && (zone_q != 5'd31);
+  assign advance  = fire && zone_end;
+  assign zone_new = {1'b0, zone_q} + {5'd0, advance};
+
+  assign inc_base = {2'b00, nco_increment} + {{3{trim_q[23]}}, trim_q};
+  assign inc_cur  = inc_base + {{11{lin_cur_q[15]}}, lin_cur_q};
+  assign inc_next = inc_base + {{11{lin_next_q[15]}}, lin_next_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inc_q      <= '0;
+      zone_q     <= '0;
+      zone_pos_q <= '0;
+    end else begin
+      inc_q <= advance ? clamp_increment(inc_next) : clamp_increment(inc_cur);
+      if (printed) begin
+        zone_q     <= '0;
+        zone_pos_q <= '0;
+      end else if (advance) begin
+        zone_q     <= zone_q + 5'd1;
+        zone_pos_q <= '0;
+      end else if (fire) begin
+        zone_pos_q <= zone_pos_q + 13'd1;
+      end
+    end
+  end
+
+  // Linearity reads: the current zone first, then the next one ahead
+  assign lin_want      = printed || (open_q && (!cur_ok_q || (!next_ok_q && zone_q != 5'd31)));
+  assign lin_want_zone = printed ? 5'd0 : (cur_ok_q ? zone_q + 5'd1 : zone_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lin_req_q  <= 1'b0;
+      lin_zone_q <= '0;
+    end else if (lin_req_q) begin
+      if (lin_valid) begin
+        lin_req_q <= 1'b0;
+      end
+    end else if (lin_want) begin
+      lin_req_q  <= 1'b1;
+      lin_zone_q <= lin_want_zone;
+    end
+  end
+
+  // An answer is kept only for the zone it now serves.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lin_cur_q  <= '0;
+      lin_next_q <= '0;
+      cur_ok_q   <= 1'b0;
+      next_ok_q  <= 1'b0;
+    end else if (printed) begin
+      cur_ok_q  <= 1'b0;
+      next_ok_q <= 1'b0;
+    end else begin
+      if (advance) begin
+        lin_cur_q <= lin_next_q;
+        cur_ok_q  <= next_ok_q;
+        next_ok_q <= 1'b0;
+      end
+      if (lin_valid && ({1'b0, lin_zone_q} == zone_new)) begin
+        lin_cur_q <= lin_data;
+        cur_ok_q  <= 1'b1;
+      end else if (lin_valid && ({1'b0, lin_zone_q} == zone_new + 6'd1)) begin
+        lin_next_q <= lin_data;
+        next_ok_q  <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Outputs
+  // ---------------------------------------------------------------------------
+
+  assign facet_index      = facet_q;
+  assign facet_count      = facet_q;
+  assign lin_req          = lin_req_q;
+  assign lin_zone         = lin_zone_q;
+  assign edge_accepted    = edge_q;
+  assign scan_end         = end_q || cut;
+  assign scan_start       = printed;
+  assign line_stop        = cut;
+  assign line_active      = open_q;
+  assign strobe           = strobe_q;
+  assign phase            = phase_q;
+  assign strobe_last      = last_q;
+  assign ev_line_underrun = underrun_q;
+  assign ev_line_cut      = cut_q;
+  assign discard_count    = discard_q;
+
+endmodule
