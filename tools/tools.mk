@@ -1,0 +1,53 @@
+# ============================================================================
+# tools.mk : tool commands of the synthesis, layout and checks
+# ============================================================================
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+EQCHECK  ?= eqcheck
+OPENROAD ?= openroad
+SIGNOFF  ?= signoff
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(1) output folder, $(2) 1 for the build that keeps the units apart
+synthesize = SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(abspath $(1)) SYNTH_SEGMENTS=$(SEGMENTS) SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_THREADS=8 SYNTH_BY_UNIT=$(2) \
+	$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# $(1) stage script, $(2) log
+layout = $(LAYPNR) -exit $(1) > $(2) 2>&1 || (grep -E 'ERROR|Error' $(2) | tail -20; false)
+
+# $(1) DEF, $(2) picture
+picture = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(abspath $(2)) \
+	$(OPENROAD) -no_init -exit flow/image.tcl > $(2).log 2>&1
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The check refuses paths through links and inputs in its working folder, so
+# it runs in the real folder with its inputs one level down. The scan outputs
+# leave both sides, and the netlist copy keeps them as inner wires.
+# $(1) work folder, $(2) netlist, $(3) stages folder of the synthesis
+equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
+	$(GATESYN) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SRAM_LIB) -G SEGMENTS=$(SEGMENTS) \
+		--remove-port scan_out --threads 8 -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 && \
+	python3 scripts/drop_port.py $(2) scan_out $(1)/in/net.v && \
+	cp -r $(3) $(1)/in/stages && \
+	sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eqcheck.yaml > $(1)/job.yaml && \
+	(cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1); \
+	status=$$?; grep -E 'Verdict|error' $(1)/eqcheck.log | tail -3; exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# $(1) placed DEF
+early = $(SIGNOFF) run signoff/$(DESIGN).toml --early $(1)
