@@ -1,0 +1,80 @@
+# ============================================================================
+# config.tcl : flow settings of solano_lvp by stage
+# ============================================================================
+
+set design      solano_lvp
+set revision    $::env(REVISION)
+set build       $::env(FLOW_BUILD)
+set views       $::env(FLOW_VIEWS)
+set sdc_func    constraints/solano_lvp_func.sdc
+set sdc_files   {func constraints/solano_lvp_func.sdc shift constraints/solano_lvp_shift.sdc}
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set platform    $::env(FLOW_HOME)/platforms/sky130hd
+set cell_libs   $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set threads     8
+
+# ----------------------------------------------------------------------------
+# Cells and layers
+# ----------------------------------------------------------------------------
+
+set tap_cell      sky130_fd_sc_hd__tapvpwrvgnd_1
+set signal_layers met1-met4
+set clock_layers  met3-met4
+set dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_*
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site_width     0.46
+set row_height     2.72
+set margin_x       5.52
+set margin_y       5.44
+
+# Placed cell area over the scan netlist's, from the first placement: the
+# placer's repair adds slew, load and fanout buffers that the outline must hold.
+set placement_growth 1.167
+
+# Die width, die height and strip depth in um once the outline is frozen with
+# the RTL; empty while the outline follows the netlist.
+set frozen_outline {}
+set north_margin   33.0
+set channel_north  60.0
+set channel_south  75.0
+set column_channel 25.3
+set sram_halo      {2.76 2.72}
+set tap_distance   14
+set side_pin_pitch 2.72
+set north_pin_pitch 0.92
+set south_pin_pitch 2.76
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width   0.48
+set met4_width   1.60
+set met4_pitch   27.14
+set met5_width   3.20
+set met5_pitch   27.20
+set feed_length  4.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.60
+set place_seed    1
+set scan_chains   16
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root    sky130_fd_sc_hd__clkbuf_16
+set clock_skew    0.15
+set hold_margin   0.10

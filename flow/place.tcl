@@ -1,0 +1,57 @@
+# ============================================================================
+# place.tcl : timing-driven placement and scan stitching
+# ============================================================================
+
+source flow/setup.tcl
+source flow/scan.tcl
+read_db [stage_file 3_pdn.odb]
+read_sdc $sdc_func
+wire_settings
+
+set block [ord::get_db_block]
+
+# conb_1 beside some cells breaks npc.2.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set chain_ranges [scan_stitch $block $scan_chains]
+dict for {domain range} $chain_ranges { puts "scan: $domain chains [join $range { to }]" }
+
+# ----------------------------------------------------------------------------
+# Repair and legalisation
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set reports [stage_file reports]
+file mkdir $reports
+
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 3 > $reports/place_setup.rpt
+report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $reports/place_ends.rpt
+report_failing_paths > $reports/place_failing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+save_stage 4_place
+write_verilog [stage_file 4_place.v]

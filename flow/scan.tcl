@@ -1,0 +1,209 @@
+# ============================================================================
+# scan.tcl : scan flop swap and chain stitching
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Scan twins
+# ----------------------------------------------------------------------------
+
+proc scan_twin {master_name} {
+    if {[regexp {^sky130_fd_sc_hd__(df[a-z]+|edf[a-z]+)_([0-9])$} $master_name -> kind size]} {
+        set twin sky130_fd_sc_hd__s${kind}_$size
+        if {[[ord::get_db] findMaster $twin] ne "NULL"} { return $twin }
+    }
+    return ""
+}
+
+proc scan_area {block} {
+    set db [ord::get_db]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set twin [scan_twin [$master getName]]
+        if {$twin ne ""} { set master [$db findMaster $twin] }
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set unit [$block getDbUnitsPerMicron]
+    return [expr {$area / $unit / $unit}]
+}
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+
+# odb cannot swap masters whose pins differ, so each flop is rebuilt under its
+# own name. SCD takes the D net until the chains are stitched, so the swapped
+# netlist keeps its function in every mode.
+proc scan_swap {block} {
+    set db [ord::get_db]
+    set scan_en [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set twin [scan_twin [[$inst getMaster] getName]]
+        if {$twin eq ""} continue
+        set name [$inst getName]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$iterm isSpecial]} { lappend pins [[$iterm getMTerm] getName] $net }
+        }
+        odb::dbInst_destroy $inst
+        set scan_inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+        foreach {pin net} $pins { [$scan_inst findITerm $pin] connect $net }
+        [$scan_inst findITerm SCD] connect [dict get $pins D]
+        [$scan_inst findITerm SCE] connect $scan_en
+        incr swapped
+    }
+    return $swapped
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+# The clock port that reaches a flop, through buffers and clock gates.
+proc scan_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} break
+        set clock_pin [$driver findITerm CLK]
+        if {$clock_pin eq "NULL"} { set clock_pin [$driver findITerm A] }
+        if {$clock_pin eq "NULL"} break
+        set net [$clock_pin getNet]
+    }
+    return ""
+}
+
+proc scan_flops {block} {
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] ne "NULL"} { lappend flops $inst }
+    }
+    return $flops
+}
+
+# A synchroniser's first stage takes its D from a port or a constant, and
+# must drive nothing but its second stage, so the pair is stitched as one
+# link: first stage, then second stage.
+proc scan_first_stage {inst} {
+    if {![string match *_sync.* [$inst getName]]} { return 0 }
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match *conb* $master]} { return 1 }
+        if {![string match *buf* $master]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc scan_units {flops} {
+    set second_of {}
+    foreach inst $flops {
+        if {![scan_first_stage $inst]} continue
+        set q [[$inst findITerm Q] getNet]
+        foreach iterm [$q getITerms] {
+            if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+                dict set second_of [$inst getName] [$iterm getInst]
+            }
+        }
+    }
+    set seconds [lmap second [dict values $second_of] { $second getName }]
+    set units {}
+    foreach inst $flops {
+        set name [$inst getName]
+        if {$name in $seconds} continue
+        if {[dict exists $second_of $name]} {
+            lappend units [list $inst [dict get $second_of $name]]
+        } else {
+            lappend units [list $inst]
+        }
+    }
+    return $units
+}
+
+# Chains run in serpentine order over horizontal bands, one clock domain per
+# chain, with chains shared out by flop count.
+proc scan_stitch {block chains} {
+    set unit [$block getDbUnitsPerMicron]
+    set band [expr {round(100.0 * $unit)}]
+    set domains {}
+    foreach flop_unit [scan_units [scan_flops $block]] {
+        set inst [lindex $flop_unit 0]
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        dict lappend domains [scan_domain $inst] [list $row $key $flop_unit]
+    }
+
+    set total 0
+    dict for {domain items} $domains { incr total [llength $items] }
+    set first 0
+    set order [lsort [dict keys $domains]]
+    set chain_ranges {}
+    foreach domain $order {
+        set items [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $domain]]]
+        if {$domain eq [lindex $order end]} {
+            set count [expr {$chains - $first}]
+        } else {
+            set count [expr {max(1, round(double($chains) * [llength $items] / $total))}]
+        }
+        set per_chain [expr {int(ceil(double([llength $items]) / $count))}]
+        for {set chain 0} {$chain < $count} {incr chain} {
+            set part [lrange $items [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+            scan_link $block [expr {$first + $chain}] [concat {*}[lmap item $part { lindex $item 2 }]]
+        }
+        dict set chain_ranges $domain [list $first [expr {$first + $count - 1}]]
+        incr first $count
+    }
+    return $chain_ranges
+}
+
+proc scan_link {block index flops} {
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    foreach inst $flops {
+        set scd [$inst findITerm SCD]
+        $scd disconnect
+        $scd connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+
+    # scan_out is tied low in the RTL until stitching.
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set tied_net [$port getNet]
+    foreach iterm [$tied_net getITerms] {
+        set driver [$iterm getInst]
+        $iterm disconnect
+        scan_drop_unloaded $driver
+    }
+    $port connect $previous
+    odb::dbNet_destroy $tied_net
+}
+
+# Removes a constant driver left without loads, and its own constant source.
+proc scan_drop_unloaded {inst} {
+    set sources {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial]} continue
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} return
+        } elseif {[$iterm isInputSignal]} {
+            lappend sources $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $sources {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { scan_drop_unloaded [$iterm getInst] }
+        }
+    }
+}
