@@ -30,11 +30,15 @@
   "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
   "bench": {
     "top": "solano_lvp_tb",
-    "files": ["tb/solano_lvp_tb.sv"],
+    "files": ["tb/lvp_tb_pkg.sv", "tb/solano_lvp_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload", "+test=pages", "+test=stream", "+test=tables", "+test=clip",
+      "+test=beam_detect", "+test=core_reset", "+test=cfg_reset", "+test=registers", "+test=steep"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lvp_model.py",

@@ -106,6 +106,7 @@ module lvp_regs (
     logic        bresp_error_q;
     logic        read_pending_q;
     logic [11:0] read_addr_q;
+    logic        read_core_reset_q;
     logic        rvalid_q;
     logic        rresp_error_q;
     logic [31:0] rdata_q;
@@ -163,8 +164,13 @@ module lvp_regs (
                       | access_word == WORD_ERROR
                       | (access_group >= GROUP_FACET_COUNT & access_group <= GROUP_DISCARDED);
 
-    // Core registers answer SLVERR while the synchronised core reset is low
-    assign access_error = tbl_hit ? tbl_error : hole | (core_owned & ~rst_core_n);
+    // Core registers answer SLVERR while the synchronised core reset is low.
+    // A read is decoded a cycle after its accept, so it takes the reset state
+    // seen at the accept edge as well.
+    logic core_in_reset;
+
+    assign core_in_reset = ~rst_core_n | (read_pending_q & read_core_reset_q);
+    assign access_error  = tbl_hit ? tbl_error : hole | (core_owned & core_in_reset);
 
     // Value checks
     logic page_lines_bad;
@@ -204,6 +210,7 @@ module lvp_regs (
             bresp_error_q  <= 1'b0;
             read_pending_q <= 1'b0;
             read_addr_q    <= 12'd0;
+            read_core_reset_q <= 1'b0;
             rvalid_q       <= 1'b0;
             rresp_error_q  <= 1'b0;
         end else begin
@@ -218,7 +225,8 @@ module lvp_regs (
 
             read_pending_q <= read_accept;
             if (read_accept) begin
-                read_addr_q <= s_axil_araddr;
+                read_addr_q       <= s_axil_araddr;
+                read_core_reset_q <= ~rst_core_n;
             end
 
             if (read_pending_q) begin
