@@ -3,7 +3,7 @@
 # ============================================================================
 
 DESIGN    := solano_lvp
-SEGMENTS  ?= 32
+SEGMENTS  ?= 16
 REVISION  ?= base
 
 FLOW_HOME ?= /opt/orfs/flow

@@ -4,7 +4,7 @@
 
 module lvp_beam #(
   parameter int BEAM     = 0,
-  parameter int SEGMENTS = 32
+  parameter int SEGMENTS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lvp_tables #(
-    parameter int SEGMENTS = 32
+    parameter int SEGMENTS = 16
 ) (
     input  logic         clk_cfg,
     input  logic         rst_cfg_n,

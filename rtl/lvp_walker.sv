@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lvp_walker #(
-  parameter int SEGMENTS = 32
+  parameter int SEGMENTS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module solano_lvp #(
-    parameter int SEGMENTS = 32
+    parameter int SEGMENTS = 16
 ) (
     // West: pixel stream
     input  logic [31:0] s_axis_tdata,
