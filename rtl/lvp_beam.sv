@@ -76,6 +76,7 @@ module lvp_beam #(
   logic        detect;
   logic        scan_start;
   logic        line_stop;
+  logic        line_stop_q;
   logic        strobe;
   logic [4:0]  phase;
   logic        strobe_last;
@@ -204,10 +205,20 @@ module lvp_beam #(
   // Output FIFO and pulse pipeline
   // ---------------------------------------------------------------------------
 
+  // The FIFO empties one edge after a cut, so the strobe decided at the
+  // cutting edge still takes its pixel.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_stop_q <= 1'b0;
+    end else begin
+      line_stop_q <= line_stop;
+    end
+  end
+
   lvp_out_fifo u_fifo (
     .clk          (clk),
     .rst_n        (rst_n),
-    .flush        (scan_start || line_stop),
+    .flush        (scan_start || line_stop_q),
     .push         (fifo_push),
     .push_data    (fifo_data),
     .pop          (fifo_pop),

@@ -90,6 +90,8 @@ module lvp_pixel_timer (
   logic [24:0] sum;
   logic        step;
   logic        fire;
+  logic        finish;
+  logic        cut_short;
   logic        strobe_q;
   logic [4:0]  phase_q;
   logic        last_q;
@@ -174,7 +176,10 @@ module lvp_pixel_timer (
 
   // An edge or timeout ends an open line in the cycle that sees it, so the
   // writer has counted that scan before the next one is taken a cycle later.
-  assign cut = restart && open_q;
+  // A strobe decided at that edge still stands, and when it is the line's
+  // last the line ends whole, with nothing discarded.
+  assign cut       = restart && open_q;
+  assign cut_short = cut && !finish;
 
   assign taking  = (edge_q || timeout_q) && run && scan_avail;
   assign printed = taking && edge_q && scan_ready;
@@ -188,11 +193,11 @@ module lvp_pixel_timer (
       cut_q      <= 1'b0;
       discard_q  <= '0;
     end else begin
-      end_q      <= (fire && last_pixel) || blanked || skipped;
+      end_q      <= (finish && !cut) || blanked || skipped;
       underrun_q <= blanked;
-      cut_q      <= cut;
+      cut_q      <= cut_short;
       if (cut) begin
-        discard_q <= pixels - count_q;
+        discard_q <= pixels - count_q - {12'd0, fire};
       end
     end
   end
@@ -236,9 +241,10 @@ module lvp_pixel_timer (
 
   assign pixels     = {line_words, 4'd0};
   assign last_pixel = (count_q == pixels - 13'd1);
-  assign step       = open_q && (wait_q == '0) && !cut;
+  assign step       = open_q && (wait_q == '0);
   assign sum        = {1'b0, acc_q} + inc_q;
   assign fire       = step && sum[24];
+  assign finish     = fire && last_pixel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -256,7 +262,7 @@ module lvp_pixel_timer (
         count_q <= '0;
         trim_q  <= facet_data[39:16];
       end else begin
-        if (cut || (fire && last_pixel)) begin
+        if (cut || finish) begin
           open_q <= 1'b0;
         end
         if (step) begin

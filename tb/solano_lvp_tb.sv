@@ -39,7 +39,6 @@ module solano_lvp_tb;
     longint decided;
     int     phase;
     int     index;
-    bit     optional;
     int     serial;
     int     column;
     int     line;
@@ -171,6 +170,7 @@ module solano_lvp_tb;
   int     mismatches;
   int     stimulus_faults;
   bit     allow_underrun;
+  bit     ready_required;
   bit     trace;
 
   function automatic void note(string text);
@@ -431,7 +431,6 @@ module solano_lvp_tb;
   bit         cut_pending   [BEAMS];
   longint     cut_at        [BEAMS];
   int         cut_before    [BEAMS];
-  bit         cut_seen      [BEAMS];
   int         cut_pixels    [BEAMS];
   bit         cut_clip      [BEAMS];
   int         lines_printed [BEAMS];
@@ -481,6 +480,8 @@ module solano_lvp_tb;
   int          ax_w_expect;
   int          ax_hold_left;
   logic [1:0]  ax_b_first;
+  logic [31:0] ax_r_first_data;
+  logic [1:0]  ax_r_first_resp;
   int          ax_done;
   int          ax_next_id;
   logic [31:0] ax_rdata  [int];
@@ -523,6 +524,7 @@ module solano_lvp_tb;
       return;
     check_known(e);
     check_pins(e);
+    ready_check(e);
     stream_sample(e);
     for (int b = 0; b < BEAMS; b++)
       beam_step(b, e);
@@ -554,6 +556,7 @@ module solano_lvp_tb;
     mismatches      = 0;
     stimulus_faults = 0;
     allow_underrun  = 1'b0;
+    ready_required  = 1'b0;
     segments        = 48;
     cycle_limit     = 200000;
     judge_from      = NEVER;
@@ -638,7 +641,6 @@ module solano_lvp_tb;
       cut_pending[b]     = 1'b0;
       cut_at[b]          = 0;
       cut_before[b]      = 0;
-      cut_seen[b]        = 1'b0;
       cut_pixels[b]      = 0;
       cut_clip[b]        = 1'b0;
       lines_printed[b]   = 0;
@@ -689,6 +691,8 @@ module solano_lvp_tb;
     ax_w_expect  = -1;
     ax_hold_left = 0;
     ax_b_first   = 2'b00;
+    ax_r_first_data = 32'h0;
+    ax_r_first_resp = 2'b00;
     ax_done      = 0;
     ax_next_id   = 0;
     ax_rdata.delete();
@@ -885,20 +889,15 @@ module solano_lvp_tb;
       code   = ldi_code[8 * b +: 8];
       while (expected[b].size() > 0 && expected[b][0].seen < e) begin
         x = expected[b].pop_front();
-        if (!x.optional)
-          mismatch($sformatf("beam %0d line %0d pixel %0d: strobe due at cycle %0d never seen", b, x.line, x.column, x.seen));
+        mismatch($sformatf("beam %0d line %0d pixel %0d: strobe due at cycle %0d never seen", b, x.line, x.column, x.seen));
       end
       if (expected[b].size() > 0 && expected[b][0].seen == e) begin
         x = expected[b].pop_front();
-        if (strobe !== 1'b1) begin
-          if (!x.optional)
-            mismatch($sformatf("beam %0d line %0d pixel %0d: strobe expected at cycle %0d, none seen",
-                               b, x.line, x.column, e));
-        end else begin
+        if (strobe !== 1'b1)
+          mismatch($sformatf("beam %0d line %0d pixel %0d: strobe expected at cycle %0d, none seen",
+                             b, x.line, x.column, e));
+        else
           check_strobe(b, x, phase, code, e);
-          if (x.optional)
-            cut_seen[b] = 1'b1;
-        end
       end else if (strobe === 1'b1) begin
         mismatch($sformatf("beam %0d: strobe at cycle %0d with none expected (phase %0d code 0x%02h)", b, e, phase, code));
       end
@@ -910,10 +909,8 @@ module solano_lvp_tb;
   endfunction
 
   function automatic void cut_finish(int b);
-    int issued;
     int discarded;
-    issued    = cut_before[b] + (cut_seen[b] ? 1 : 0);
-    discarded = cut_pixels[b] - issued;
+    discarded = cut_pixels[b] - cut_before[b];
     if (discarded > 0) begin
       count_event(C_DISCARDED, b, cut_at[b] - 1, cut_at[b] + 6, discarded);
       error_event(E_LINE_CUT + b, cut_at[b] - 1, cut_at[b] + 6);
@@ -940,6 +937,18 @@ module solano_lvp_tb;
     s_axis_tdata  = stream_presented ? stream_q[0].data : 32'h0;
     s_axis_tlast  = stream_presented ? stream_q[0].last : 1'b0;
     s_axis_tuser  = stream_presented ? stream_q[0].user : 1'b0;
+  endfunction
+
+  // With its slot free, no fill and no held beat, the writer takes every beat
+  // offered. Lines 0 to 11 of a page never wait for a slot.
+  function automatic void ready_check(longint e);
+    if (!ready_required || !stream_presented || !pg_open || wr_held || wr_drop || core_held(e))
+      return;
+    if (wr_line >= 12 || wr_line >= pg_lines || e < pg_open_at + 2 || track_at(T_RUN, e, 3) != 1)
+      return;
+    if (s_axis_tready !== 1'b1)
+      mismatch($sformatf("tready low at cycle %0d with a beat offered for word %0d of line %0d, whose slot is free",
+                         e, wr_word, wr_line));
   endfunction
 
   function automatic void stream_sample(longint e);
@@ -1247,20 +1256,15 @@ module solano_lvp_tb;
     start_line(b, k, e, facet_used);
   endfunction
 
+  // A strobe decided at the cutting edge stands (specification, section 6.4).
+  // nco_step has already counted it, so it is expected and not discarded.
   function automatic void cut_line(int b, longint e);
-    int n;
-    n = expected[b].size();
     cut_pending[b] = 1'b1;
     cut_at[b]      = e;
     cut_before[b]  = strobes[b];
-    cut_seen[b]    = 1'b0;
     cut_pixels[b]  = line_pixels[b];
     cut_clip[b]    = line_clip[b];
-    if (n > 0 && expected[b][n - 1].decided == e) begin
-      expected[b][n - 1].optional = 1'b1;
-      cut_before[b]--;
-    end
-    live[b] = 1'b0;
+    live[b]        = 1'b0;
     track_set(T_ACTIVE + b, e, 0);
     end_scan(b, live_scan[b], e);
   endfunction
@@ -1376,7 +1380,7 @@ module solano_lvp_tb;
       c = strobes[b];
       index = (c > 0 ? int'(pix[b][c - 1]) << 4 : 0) | (int'(pix[b][c]) << 2) | (c + 1 < n ? int'(pix[b][c + 1]) : 0);
       expected[b].push_back('{seen: e + 5, decided: e, phase: int'(nco_acc[b][23:19]), index: index,
-                              optional: 1'b0, serial: serial[b], column: c, line: line_of[b],
+                              serial: serial[b], column: c, line: line_of[b],
                               first_full: (c == 0 && nco_inc[b] == FULL && e + 5 == line_start[b] - 2 + 8 + line_delay[b]),
                               line_end: (c == n - 1)});
       strobes[b]++;
@@ -1439,9 +1443,14 @@ module solano_lvp_tb;
     s_axil_araddr  = ax_cur.raddr;
     s_axil_rready  = 1'b1;
     s_axil_bready  = 1'b1;
-    if (ax_busy && ax_cur.hold > 0 && (!ax_b_seen || ax_hold_left > 0)) begin
+    if (ax_busy && ax_cur.hold > 0 && ax_cur.kind != AX_READ && (!ax_b_seen || ax_hold_left > 0)) begin
       s_axil_bready = 1'b0;
       if (ax_b_seen)
+        ax_hold_left--;
+    end
+    if (ax_busy && ax_cur.hold > 0 && ax_cur.kind == AX_READ && (!ax_r_seen || ax_hold_left > 0)) begin
+      s_axil_rready = 1'b0;
+      if (ax_r_seen)
         ax_hold_left--;
     end
   endfunction
@@ -1525,9 +1534,15 @@ module solano_lvp_tb;
         mismatch($sformatf("rvalid at cycle %0d with no read outstanding", e));
       end else begin
         if (!ax_r_seen) begin
-          ax_r_seen = 1'b1;
+          ax_r_seen       = 1'b1;
+          ax_r_first_data = s_axil_rdata;
+          ax_r_first_resp = s_axil_rresp;
+          if (ax_cur.kind == AX_READ)
+            ax_hold_left = ax_cur.hold;
           if (e != ax_r_at + 4)
             mismatch($sformatf("read data at cycle %0d, the second cfg cycle after acceptance at %0d expected", e, ax_r_at));
+        end else if (s_axil_rdata !== ax_r_first_data || s_axil_rresp !== ax_r_first_resp) begin
+          mismatch("rdata or rresp changed while the response was held");
         end
         if (s_axil_rready) begin
           note($sformatf("read 0x%03h answered: resp %0d data 0x%08h", ax_cur.raddr, s_axil_rresp, s_axil_rdata));
@@ -2078,6 +2093,7 @@ module solano_lvp_tb;
       longint      underrun_read;
       real         figure;
       allow_underrun = 1'b0;
+      ready_required = 1'b1;
       base_setup(5120, 16, 64, 21);
       workload_profile();
       reg_write(A_CTRL, 32'h1);
@@ -2677,6 +2693,12 @@ module solano_lvp_tb;
       reg_read(A_PROFILE + 12'h018);
       reg_read(A_PROFILE + 12'h010);
 
+      // read responses held until rready, one of them an error
+      id = axi_post(AX_READ, 12'h0, 32'h0, A_LINE_PIXELS, 6);
+      axi_wait(id);
+      id = axi_post(AX_READ, 12'h0, 32'h0, 12'h070, 3);
+      axi_wait(id);
+
       // write strobes are ignored
       id = axi_post(AX_WRITE, A_BD_MIN, 32'h0001_2345, 12'h0, 0, 1'b0, 4'h0);
       axi_wait(id);
@@ -2823,6 +2845,41 @@ module solano_lvp_tb;
                count_total(C_UNDERRUN, 0), count_total(C_UNDERRUN, 1), count_total(C_UNDERRUN, 2), count_total(C_UNDERRUN, 3));
     endtask
 
+    // Every beam in turn: the least start delay, so that each line starts
+    // with underruns, an early edge after each accepted one, and edges that
+    // cut every line while the output FIFO still holds words.
+    task test_beams();
+      longint first;
+      int     period;
+      allow_underrun = 1'b1;
+      base_setup(128, 16, 8, 73);
+      profile_entry(0, 0, 90000, 150);
+      reg_write(A_BD_MIN, 32'd60);
+      reg_write(A_CTRL, 32'h1);
+      send_page(19, 16, 8);
+      wait_line_complete(7);
+      period = 110;
+      first  = cyc + 20;
+      for (int b = 0; b < BEAMS; b++)
+        for (int i = 0; i < 6; i++) begin
+          edge_at(b, first + 3 * b + longint'(i) * period, 4);
+          edge_at(b, first + 3 * b + longint'(i) * period + 25, 4);
+        end
+      wait_pages(1);
+      finish_checks();
+      for (int b = 0; b < BEAMS; b++) begin
+        expect_error(E_BD_EARLY + b);
+        expect_error(E_LINE_CUT + b);
+        require_exact(C_DISCARDED, b, count_total(C_DISCARDED, b), "DISCARDED_PIXELS");
+        require_exact(C_UNDERRUN, b, count_total(C_UNDERRUN, b), "UNDERRUN_PIXELS");
+        if (count_total(C_UNDERRUN, b) == 0)
+          stimulus_fault($sformatf("beam %0d: no underrun at a start delay of 8", b));
+      end
+      sync();
+      $display("underrun pixels per beam: %0d %0d %0d %0d",
+               count_total(C_UNDERRUN, 0), count_total(C_UNDERRUN, 1), count_total(C_UNDERRUN, 2), count_total(C_UNDERRUN, 3));
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -2875,6 +2932,7 @@ module solano_lvp_tb;
       "cfg_reset":   run.test_cfg_reset();
       "registers":   run.test_registers();
       "steep":       run.test_steep();
+      "beams":       run.test_beams();
       default:       mismatch($sformatf("no run named %s", test_name));
     endcase
 
