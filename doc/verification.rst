@@ -1,0 +1,67 @@
+.. ============================================================================
+.. verification.rst : testbench runs, coverage, mutants and netlist checks
+.. ============================================================================
+
+=======================
+Solano-LVP verification
+=======================
+
+1. Testbench
+============
+
+The top-level testbench (tb/) was written from the specification and the interface document, without reference to the RTL's internals. It drives the stream, beam-detect and AXI4-Lite ports, computes the expected strobe, phase and code of every pixel from the specification's equations and the data it sent, and compares them at the pins in every cycle. It also checks every AXI4-Lite response, the error flags and the event counts. The sign-off command runs it in Verilator, once for each run below.
+
+The table lists the runs.
+
+===============  ==========================================================================
+Run              Content
+===============  ==========================================================================
+workload         four beams at increment 1.0, slope 1/64, aligned, 16 lines of 5,120 pixels;
+                 prints beam_pixels_per_cycle and underrun_pixels; first strobe at E(8 + D)
+pages            pages of 6 and 9 lines back to back, a gap, then five one-word lines
+stream           short, long, missing tlast, mid-line tuser and no-page beats, pixel by pixel
+tables           every table written during a line; PROFILE and BEAM_CONSTANT refused
+clip             offsets below 0 and above 4 lines, beam constants at their limits
+beam_detect      a bounce, an early edge and a missing edge on beam 2; a cut on beam 0
+core_reset       core reset alone in mid-line, access and beat in the first cycle after it
+cfg_reset        configuration reset alone with a response pending, access after it
+registers        map, reset values, SLVERR rules, staging, W1C, irq, write and read together
+steep            steep sawtooth profiles with steps of up to 4 lines
+beams            least start delay, early edges and cuts on every beam while words are held
+===============  ==========================================================================
+
+The workload gives beam_pixels_per_cycle 1.0 and underrun_pixels 0 (sign-off bench check, commit bdd5dae). scripts/check_segments.sh builds the workload at SEGMENTS = 16 and 48 and gives 1.0 at both.
+
+2. Coverage and mutants
+=======================
+
+The sign-off coverage check over all runs gave 99.67% of lines (898 of 901) and 99.22% of branches (380 of 383), with no exclusion (sign-off coverage check, commit bdd5dae). The lines not reached are the walker's repeated threshold-row request, the saturation of the beam-detect interval counter after 2^20 cycles, and the test-mode bypass of the reset synchroniser.
+
+The mutant check caught 90% of the 30 mutants drawn over all modules (bar 85%) and 95% of the 20 in control logic (bar 70%), with four survivors left that the bench cannot see. They are listed below with the reason.
+
+=========  ==========================================================  =====================================================
+Mutant     Change                                                      Why no run catches it
+=========  ==========================================================  =====================================================
+5          g_beam[3] line_stop_q stuck at 0 in the output FIFO's flush  the flush at the next scan start empties the FIFO
+                                                                        before any strobe can read it, so no output changes
+7          a table clock gate's test enable stuck at 0                 acts only with scan_en at 1; the scan shift check of
+                                                                        the netlist fails on that fault
+9          one bit of bank 4's round-robin pointer stuck at 0          changes only the order of grants, which no output shows
+108        g_beam[2] fetch start condition inverted for line_ok_q      no legal input changes the page size or the scan line
+                                                                        while a scan holds records
+=========  ==========================================================  =====================================================
+
+Two modules are simulated as written, with no mutant inside, because the mutant tool's reading of them fails the unmutated bench: lvp_walker (its reader loses part-select writes above bit 32) and lvp_reset_sync (its flattened output reaches the asynchronous resets through inserted gates and the reset is applied an edge late). Their reasons stand in the sign-off configuration.
+
+3. Netlist checks
+=================
+
+Three scripts of the project's own check a netlist. Each fails when it cannot run.
+
+====================  ==================================================================================
+Script                Check
+====================  ==================================================================================
+scan_shift.py         traces the 16 chains through SCD and Q and shifts a pattern through each in shift mode
+fourstate.sh          starts from all X, applies each reset alone, and fails on an unknown control output
+latency.sh            runs the workload on the netlist and fails unless every first strobe is at E(8 + D)
+====================  ==================================================================================
