@@ -44,3 +44,32 @@ No.   Failing case                                                 Severity  Fix
 11    The outline left out taps, and retuning SEGMENTS after it     minor     SEGMENTS set first, free area taken as cell area over       utilization measured by the floorplan check after the
       moves utilization by 2.5 points per 16 segments.                        0.404.                                                      first global placement
 ====  ===========================================================  ========  ==========================================================  =====================================================
+
+2. Review of the changed floorplan
+==================================
+
+The floorplan changed after the first placements (specification, section 9): the spare height went into CH1 and CH2, the column channels widened to 50.6 um, the east strip took width from the west strip, and soft blockages covered the channel mouths. A reviewer with only the requirements, the plan and the new section 9 worked cases through it. The table gives the findings and what became of each.
+
+====  ===========================================================  ========  ==========================================================  =====================================================
+No.   Failing case                                                 Severity  Fix                                                         Covered by
+====  ===========================================================  ========  ==========================================================  =====================================================
+12    The strip's die starts 97.92 um higher and 97.92 mod 6.9 =    serious   In the strip revision the global router's grid keeps its    global route of the strip revision (not yet run)
+      1.32, so every SRAM top edge sits 6.38 um above a router                origin at the base die's corner, so the 6.9 um grid lines
+      grid line, not 0.8: 140 read-side pins fall in tiles 92%                stay where they were.
+      covered by the macro.
+13    The met5 strap ends on the west and east edges are supply     serious   Straps placed from the north edge, so that the strip keeps  pin comparison of the floorplan check, with the
+      pins of kept edges. Referenced from the south-west corner,              every feed point of the base.                               supply pins listed (not yet extended)
+      each moves by 97.92 mod pitch in the strip.
+14    The outline takes placement growth as 1.167, but every trial  minor     Outline re-derived with the measured growth at the freeze   utilization check after placement at the frozen outline
+      measured 41.1%, a growth of 1.146; the strip then comes to              of the RTL.
+      47.0%.
+15    The stated margin rules do not give the stated values (north  minor     Rules restated as applied in the specification.             specification, section 9
+      31.26 for 33, south 137.72 for D + 33 on the row grid).
+16    The beams, scheduler and crossbar need about 446,000 um2;     minor     None yet: the spill along CH1 and CH2 is where the          density by region in the routable placement record
+      the hub with the channel segments beside it holds 312,000               placement puts it, and the base routes.
+      um2 at 65%, so 30% spills into the tables' space.
+17    Trial l's 2,664 tracks of overflow and 120% peak do not show  minor     Detailed route of the chosen placement, with its DRC count. routing run in runs/
+      that it routes.
+18    The budget for SRAM dout1 to the capture register leaves out  minor     Budget row corrected, and marked as an estimate.            specification, section 8
+      the 0.4 ns uncertainty and the setup time.
+====  ===========================================================  ========  ==========================================================  =====================================================

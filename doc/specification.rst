@@ -212,7 +212,63 @@ Path                                              Budget
 West input to first register                      13.333 - 6.0 - 0.4 = 6.93 ns
 Last register to east output                      13.333 - 7.3 - 0.4 = 5.63 ns
 North port to or from a register                  26.666 - 10.7 - 0.4 = 15.57 ns
-SRAM dout1 to capture register                    6.67 ns less the read delay
+SRAM dout1 to capture register                    6.667 - 0.4 ns less the read delay and setup (estimate:
+                                                  the SRAM has a typical view only)
 Capture register to prefetch buffer               one cycle
 NCO accumulate and carry                          one cycle
 ================================================  ===========================================
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is derived from the synthesized netlist at SEGMENTS = 16. Utilization is the area of the placed standard cells (taps included, fill excluded) over the core area less the macro area, measured after placement. Taps take about 1.6% of the free area, so for 42% the free area is the placed cell area over 0.404. Placement adds buffers for slew, load and fanout, measured at 1.167 times the scan netlist's area, so the free area is taken as the scan netlist's cell area x 1.167 / 0.404, and the core as that plus the 2,276,300 um2 of the eight macros. The die is 1.5 times as wide as it is tall, with the core 5.52 um inside it in x and 5.44 um in y.
+
+The table gives the outline of the base revision, from the placement recorded as the routable placement in runs/.
+
+======================  ======================
+Figure                  Value
+======================  ======================
+Die                     2509.30 x 1672.80 um
+Core                    2498.26 x 1661.92 um
+Scan netlist cell area  646,734 um2
+Strip depth D           97.92 um
+======================  ======================
+
+D is the base's free area over 8, divided by the core width and rounded up to a whole number of row pairs, so that rails and tracks stay in place. The ``strip`` revision takes the same die less D at the south edge.
+
+9.2 SRAM stack
+--------------
+
+The eight SRAMs (683.1 by 416.54 um) stand in three rows of three, and the centre slot of the middle row is the logic hub. The stack is fixed from the north edge and is the same in both revisions. Each row's top edge lies 0.8 um above a multiple of 6.9 um, so that the router reaches the read data pins. The margins and channels are given below, from north to south.
+
+======================  ============  ==========================================================
+Space                   Height (um)   Rule
+======================  ============  ==========================================================
+North margin            31.26         33 um, less what puts the top edge on the 6.9 um grid
+North row                             banks in MX
+CH2                     114.76        60 um plus half the height the outline leaves spare
+Middle row                            west bank MX, east bank R0, hub between them
+CH1                     128.56        75 um plus the other half
+South row                             banks in R0
+South margin            137.72        what the core height leaves, at least D plus 33 um
+======================  ============  ==========================================================
+
+The three columns are 50.6 um apart, and the centre column is mirrored (MY) so that like control edges face each other. The west strip is 110.4 um wide and holds the line writer. The east strip takes the rest of the core width (237.36 um) and holds lvp_regs, the output registers and the beam-detect synchronisers. Soft placement blockages 101.2 um wide cover CH1 and CH2 where each column channel meets them, because the placer otherwise fills these mouths, through which every wire between the hub and the side banks passes.
+
+9.3 Pins
+--------
+
+West pins are centred on the hub's height, east pins on the middle row's height, grouped by beam. North pins stand over the east strip, so the AXI4-Lite bus never runs in the north margin. South pins are the scan ports only. No west or east pin lies within 150 um of the south edge, so every north, west and east pin keeps its coordinates in the ``strip`` revision. Signals use met1 to met4.
+
+10. Power
+=========
+
+The grid uses met1 rails, met4 straps where no macro is, and met5 straps across the whole block, which meet the SRAMs' met4 vccd1 and vssd1 pins. The controller feeds the block at the ends of the met5 straps on the west and east edges, and only those points are given to sign-off as sources. The static drop limit is 3% of the supply per rail, with 6 mW for each SRAM.
+
+11. Verification
+================
+
+The reference model (model/) and the testbench (tb/) are written from this document. The testbench's runs, coverage and mutant results and the project's own netlist checks are summarized in the verification summary (Solano-LVP verification).
