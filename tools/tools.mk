@@ -24,9 +24,14 @@ synthesize = SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(abspath $(1)) SYNTH_SEGMENTS=$(SEGM
 # $(1) stage script, $(2) log
 layout = $(LAYPNR) -exit $(1) > $(2) 2>&1 || (grep -E 'ERROR|Error' $(2) | tail -20; false)
 
-# $(1) DEF, $(2) picture
+# $(1) DEF, $(2) picture, $(3) optional small copy
 picture = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(abspath $(2)) \
+	$(if $(3),IMAGE_SMALL_PNG=$(abspath $(3))) \
 	$(OPENROAD) -no_init -exit flow/image.tcl > $(2).log 2>&1
+
+# Each corner runs in a timer session of its own.
+# $(1) routed database, $(2) report folder
+clock_report = python3 scripts/clock_report.py --timer "$(LAYPNR) -exit" --odb $(1) --out $(2)
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -51,3 +56,16 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
 
 # $(1) placed DEF
 early = $(SIGNOFF) run signoff/$(DESIGN).toml --early $(1)
+
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, against
+# which later runs are held.
+SIGNOFF_FLAGS ?=
+signoff_run = $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# $(1) log of a layout stage. The timer only warns of an SDC object that
+# matches nothing, so the log is searched for those warnings.
+sdc_matched = ! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
