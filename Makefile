@@ -14,6 +14,7 @@ BUILD     := build/flow
 SYNTH     := $(BUILD)/synth
 VIEWS     := $(BUILD)/views
 STAGES    := $(BUILD)/$(REVISION)
+FINAL     := $(STAGES)/final
 EQUIV     := $(BUILD)/equivalence
 
 RTL_FILES := $(shell python3 scripts/rtl_files.py)
@@ -34,8 +35,9 @@ export FLOW_BUILD   := $(BUILD)
 export FLOW_VIEWS   := $(VIEWS)
 export FLOW_NETLIST := $(SYNTH)/$(DESIGN).v
 
-.PHONY: all synth units views floorplan pdn place cts image floorplan-check floorplan-check-fails \
-        early equivalence bench ci clean-flow
+.PHONY: all synth units views floorplan pdn place cts route test-nets final gds image final-image congestion \
+        floorplan-check floorplan-check-fails clock-report clock-report-fails early equivalence bench \
+        signoff ci clean-flow
 
 all: place
 
@@ -70,6 +72,10 @@ floorplan: $(STAGES)/2_floorplan.odb
 pdn:       $(STAGES)/3_pdn.odb
 place:     $(STAGES)/4_place.odb
 cts:       $(STAGES)/5_cts.odb
+route:     $(STAGES)/6_route.odb
+test-nets: $(STAGES)/6_test_nets.odb
+final:     $(FINAL)/$(DESIGN).def
+gds:       $(FINAL)/$(DESIGN).gds
 
 $(STAGES)/2_floorplan.odb: $(SYNTH)/$(DESIGN).v $(VIEWS)/$(SRAM).lef $(SDC_FUNC) \
                            flow/config.tcl flow/setup.tcl flow/scan.tcl flow/floorplan.tcl
@@ -89,10 +95,45 @@ $(STAGES)/5_cts.odb: $(STAGES)/4_place.odb $(SDC_FUNC) flow/cts.tcl
 	$(call layout,flow/cts.tcl,$(STAGES)/cts.log)
 	grep -E '^(worst slack|tns|Design area)' $(STAGES)/cts.log
 
+$(STAGES)/6_route.odb: $(STAGES)/5_cts.odb $(SDC_FUNC) $(SDC_SHIFT) flow/route.tcl
+	$(call layout,flow/route.tcl,$(STAGES)/route.log)
+	grep -E '^(global route:|worst slack|tns)|GRT-9012|DRT-.*violations' $(STAGES)/route.log | tail -12
+
+$(STAGES)/6_test_nets.odb: $(STAGES)/6_route.odb $(SDC_FUNC) flow/test_nets.tcl
+	$(call layout,flow/test_nets.tcl,$(STAGES)/test_nets.log)
+	grep -E '^test nets:|RSZ-00(27|28|34|38)' $(STAGES)/test_nets.log
+
+$(FINAL)/$(DESIGN).def: $(STAGES)/6_test_nets.odb $(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl
+	$(call layout,flow/eco.tcl,$(STAGES)/eco.log)
+	grep -E '^(routed:|final:|eco:|worst slack|tns|Design area)' $(STAGES)/eco.log
+
+# ----------------------------------------------------------------------------
+# GDS and pictures
+# ----------------------------------------------------------------------------
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --top $(DESIGN) --out $@ \
+		--tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --lef $(CELL_LEFS) $(VIEWS)/$(SRAM).lef --gds $(CELL_GDS)
+
 image: $(STAGES)/4_place.png
 
 $(STAGES)/4_place.png: $(STAGES)/4_place.odb flow/image.tcl
 	$(call picture,$(STAGES)/4_place.def,$@)
+
+final-image: $(FINAL)/final.png
+
+$(FINAL)/final.png: $(FINAL)/$(DESIGN).def flow/image.tcl
+	$(call picture,$<,$@,$(FINAL)/final_small.png)
+
+# Global route of the placement alone, to judge a floorplan
+congestion: $(STAGES)/4_place.odb flow/congestion.tcl scripts/congestion_map.py
+	$(call layout,flow/congestion.tcl,$(STAGES)/congestion.log)
+	grep -E 'GRT-9012|GRT-1285|^worst slack|^tns' $(STAGES)/congestion.log
+	python3 scripts/congestion_map.py $(STAGES)/reports/congestion.rpt --def $(STAGES)/4_place.def \
+		--out $(STAGES)/congestion.png
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -113,6 +154,32 @@ floorplan-check-fails: $(VIEWS)/$(SRAM).lef
 	grep -q '^FAIL  sram orientation' $(BUILD)/bad_floorplan.txt
 	grep -q '^FAIL  pin sides' $(BUILD)/bad_floorplan.txt
 	grep -q '^FAIL  scan flops' $(BUILD)/bad_floorplan.txt
+	grep -q '^FAIL  column channel 01' $(BUILD)/bad_floorplan.txt
+	grep -q '^FAIL  south margin' $(BUILD)/bad_floorplan.txt
+
+clock-report: $(FINAL)/$(DESIGN).def flow/clock_report.tcl scripts/clock_report.py
+	$(call clock_report,$(FINAL)/$(DESIGN).odb,$(STAGES)/clocks)
+
+# The report must fail where a corner's session leaves no report.
+clock-report-fails:
+	mkdir -p $(BUILD)/clocks_bad
+	$(call clock_report,tests/cases/bad_floorplan.def,$(BUILD)/clocks_bad) > $(BUILD)/clocks_bad.txt; \
+	status=$$?; cat $(BUILD)/clocks_bad.txt; test $$status -eq 1
+	grep -q '^FAIL  ss_100C_1v60' $(BUILD)/clocks_bad.txt
+
+# The placed design stops the flow on an unconstrained endpoint, a
+# constraint that names nothing, an illegal macro or an unconnected supply.
+stage-checks: $(STAGES)/4_place.odb flow/check_stage.tcl flow/checks.tcl
+	$(call layout,flow/check_stage.tcl,$(STAGES)/check_stage.log)
+	grep '^check:' $(STAGES)/check_stage.log
+	$(call sdc_matched,$(STAGES)/place.log)
+	$(call sdc_matched,$(STAGES)/check_stage.log)
+
+# Each stage check must catch its fault planted in a copy of the design.
+stage-checks-fails: $(STAGES)/4_place.odb
+	$(call layout,tests/cases/flow_checks_bad.tcl,$(BUILD)/checks_bad.log)
+	grep '^caught:' $(BUILD)/checks_bad.log
+	if $(call sdc_matched,$(BUILD)/checks_bad.log); then echo 'unmatched constraint not seen'; false; fi
 
 early: $(STAGES)/4_place.odb
 	$(call early,$(STAGES)/4_place.def)
@@ -120,14 +187,35 @@ early: $(STAGES)/4_place.odb
 equivalence: $(STAGES)/4_place.odb
 	$(call equivalence,$(EQUIV),$(STAGES)/4_place.v,$(SYNTH)/stages)
 
+# Coverage joined the bench checks at the freeze of the RTL.
 bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Sign-off of the base from its GDS, then the project's own checks of the
+# targets that sign-off does not measure. Every step runs, and any failure
+# fails the target.
+SIGNOFF_CHECKS := floorplan-check clock-report scan-shift fourstate latency
+
+signoff: $(FINAL)/$(DESIGN).gds $(FINAL)/final.png
+	@failed=0; \
+	echo "== signoff"; $(call signoff_run) || failed=$$((failed + 1)); \
+	for step in $(SIGNOFF_CHECKS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step NETLIST=$(FINAL)/$(DESIGN).v || { failed=$$((failed + 1)); echo "== $$step failed"; }; \
+	done; \
+	echo "$$failed steps failed"; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := bench synth place floorplan-check floorplan-check-fails early equivalence
+CI_STEPS := bench synth place stage-checks stage-checks-fails floorplan-check floorplan-check-fails \
+            clock-report-fails early equivalence
 
 ci:
 	@passed=0; failed=0; \
@@ -141,3 +229,53 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Netlist checks
+# ----------------------------------------------------------------------------
+
+include tools/sim.mk
+
+NETLIST    ?= $(STAGES)/4_place.v
+CHECKS     := build/verif
+NET_MODELS := $(CELL_MODELS) $(SRAM_MODEL)
+
+.PHONY: stage-checks stage-checks-fails netlist-checks scan-shift scan-shift-fails fourstate fourstate-fails latency latency-fails
+
+netlist-checks: scan-shift scan-shift-fails fourstate fourstate-fails latency latency-fails
+
+scan-shift: $(NETLIST)
+	python3 scripts/scan_shift.py $(NETLIST) --work $(CHECKS)/scan --models $(NET_MODELS) \
+		--simulate "$(NETLIST_SIM)"
+
+# Each check must fail on a copy of the netlist that its test mode breaks.
+scan-shift-fails: $(NETLIST)
+	mkdir -p $(CHECKS)
+	python3 scripts/scan_shift.py $(NETLIST) --work $(CHECKS)/scan_broken --models $(NET_MODELS) \
+		--simulate "$(NETLIST_SIM)" --break-chain 7 > $(CHECKS)/scan_broken.txt; \
+	status=$$?; cat $(CHECKS)/scan_broken.txt; test $$status -eq 1
+	grep -Eq '^chain 7: .* [1-9][0-9]* wrong$$' $(CHECKS)/scan_broken.txt
+	python3 scripts/scan_shift.py $(NETLIST) --work $(CHECKS)/scan_gate --models $(NET_MODELS) \
+		--simulate "$(NETLIST_SIM)" --break-gate > $(CHECKS)/scan_gate.txt; \
+	status=$$?; cat $(CHECKS)/scan_gate.txt; test $$status -eq 1
+	grep -Eq '^chain [0-9]+: .* [1-9][0-9]* wrong$$' $(CHECKS)/scan_gate.txt
+
+fourstate: $(NETLIST)
+	scripts/fourstate.sh $(NETLIST) $(CHECKS)/fourstate $(NET_MODELS)
+
+fourstate-fails: $(NETLIST)
+	mkdir -p $(CHECKS)
+	scripts/fourstate.sh --break $(NETLIST) $(CHECKS)/fourstate_broken $(NET_MODELS) \
+		> $(CHECKS)/fourstate_broken.txt; \
+	status=$$?; cat $(CHECKS)/fourstate_broken.txt; test $$status -eq 1
+	grep -q '^cycle [0-9]*: irq is z$$' $(CHECKS)/fourstate_broken.txt
+
+latency: $(NETLIST)
+	scripts/latency.sh $(NETLIST) $(CHECKS)/latency $(NET_MODELS)
+
+latency-fails: $(NETLIST)
+	mkdir -p $(CHECKS)
+	scripts/latency.sh --break $(NETLIST) $(CHECKS)/latency_broken $(NET_MODELS) \
+		> $(CHECKS)/latency_broken.txt; \
+	status=$$?; cat $(CHECKS)/latency_broken.txt; test $$status -eq 1
+	grep -Eq '^FAIL  (first strobe not at E|strobes off their cycle)' $(CHECKS)/latency_broken.txt

@@ -19,7 +19,11 @@ set threads     8
 
 set tap_cell      sky130_fd_sc_hd__tapvpwrvgnd_1
 set signal_layers met1-met4
-set clock_layers  met3-met4
+
+# The SRAMs block met1 to met4 over their whole area, so clock trunks run
+# round them in the channels. With met2 among the clock layers the global
+# route kept them near the lengths the tree builder planned.
+set clock_layers  met2-met4
 set dont_use {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_*
@@ -40,11 +44,24 @@ set placement_growth 1.167
 
 # Die width, die height and strip depth in um once the outline is frozen with
 # the RTL; empty while the outline follows the netlist.
-set frozen_outline {}
-set north_margin   33.0
-set channel_north  60.0
-set channel_south  75.0
-set column_channel 25.3
+set frozen_outline {2509.30 1672.80 97.92}
+
+# Stack from the north edge. The plan's channel sizes are least values, and
+# height beyond the stack and the strip revision's margin goes into CH1 and
+# CH2 by the share below, so the south margin keeps only D plus 33 um.
+set north_margin        33.0
+set channel_north       60.0
+set channel_south       75.0
+set south_margin_least  33.0
+set channel_south_share 0.5
+
+# Column channels take width from the side strips, the west strip most,
+# since it holds only the line writer. The mouths where they meet CH1 and
+# CH2 carry a soft blockage of this width.
+set column_channel   50.6
+set west_strip_width 110.4
+set mouth_width      101.2
+
 set sram_halo      {2.76 2.72}
 set tap_distance   14
 set side_pin_pitch 2.72
@@ -67,7 +84,9 @@ set feed_length  4.0
 # ----------------------------------------------------------------------------
 
 set place_density 0.60
-set place_seed    1
+set place_options {}
+# Of seeds 1 to 5, seed 3 left the fewest crowded gcells at global route.
+set place_seed    3
 set scan_chains   16
 
 # ----------------------------------------------------------------------------
@@ -77,4 +96,31 @@ set scan_chains   16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root    sky130_fd_sc_hd__clkbuf_16
 set clock_skew    0.15
+
+# Clock nets keep the default rule: wide, spaced trunks took tracks that the
+# channels need.
+set clock_ndr     none
+set clock_balance 0.05
+set balance_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_4
+}
 set hold_margin   0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing keeps back for detailed
+# routing. Only the router reads these: the placer would inflate cells by them.
+set route_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
+set antenna_diode     sky130_fd_sc_hd__diode_2
+set antenna_margin    30
+set filler_cells      {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*}
+
+# ----------------------------------------------------------------------------
+# Trials
+# ----------------------------------------------------------------------------
+
+# A trial run names a file of settings that replace those above.
+if {[info exists ::env(FLOW_TRIAL)]} { source $::env(FLOW_TRIAL) }

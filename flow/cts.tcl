@@ -14,10 +14,61 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# Both trees are built to one insertion delay, because clk_cfg paths are timed
-# against clk_core as synchronous.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_skew
+# The trees are built without skew on purpose. A timing-driven tree left
+# 0.8 ns between registers of one table port, which global-route parasitics
+# turned into setup misses and hold buffers.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_skew -no_timing \
+    -apply_ndr $clock_ndr
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Insertion balance
+# ----------------------------------------------------------------------------
+
+# The tree builder balances each clock alone, and clk_cfg, with fewer and
+# more scattered sinks, comes out earlier. Delay cells between the earlier
+# clock's port and its root bring the two mean insertions together. A cell
+# that overshoots is taken out again and the next smaller one is tried.
+proc mean_insertion {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+
+proc insertion_gap {} {
+    estimate_parasitics -placement
+    return [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
+}
+
+set gap [insertion_gap]
+set added 0
+foreach cell $balance_cells {
+    while {abs($gap) > $clock_balance} {
+        set early [expr {$gap > 0 ? "clk_cfg" : "clk_core"}]
+        set name  balance_${early}_$added
+        insert_buffer -buffer_cell $cell -net [get_name [get_nets -of_objects [get_ports $early]]] \
+            -buffer_name $name -net_name $name
+        set trial [insertion_gap]
+        if {abs($trial) >= abs($gap)} {
+            # remove_buffers strips every buffer when given no name.
+            set last [get_name [get_cells -quiet $name*]]
+            if {[llength $last] != 1} { error "delay cell $name not found" }
+            remove_buffers $last
+            set gap [insertion_gap]
+            break
+        }
+        set gap $trial
+        incr added
+    }
+}
+puts [format "clock balance: %d delay cells, clk_core %.3f ns, clk_cfg %.3f ns" $added \
+          [mean_insertion clk_core] [mean_insertion clk_cfg]]
 
 # Port budgets count from the mean arrival at the registers, which exists
 # only now, so the constraints are read again.

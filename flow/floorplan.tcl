@@ -69,20 +69,35 @@ source $platform/make_tracks.tcl
 # The stack is fixed from the north edge and is the same in both revisions.
 # A top edge 0.8 um above a multiple of 6.9 um lets the router reach the
 # read data pins.
+# The lower rows round up to the grid, so the channels never exceed their
+# sizes and the south margin never falls short of its own.
 proc top_on_grid {y} { return [expr {6.9 * round(($y - 0.8) / 6.9) + 0.8}] }
+proc top_on_grid_above {y} { return [expr {6.9 * ceil(($y - 0.8) / 6.9 - 1e-9) + 0.8}] }
+
+set stack_height [expr {3 * $sram_height + $north_margin + $channel_north + $channel_south}]
+set spare_height [expr {$core_height - $stack_height - $strip_depth - $south_margin_least}]
+if {$spare_height > 0} {
+    set channel_south [expr {$channel_south + $channel_south_share * $spare_height}]
+    set channel_north [expr {$channel_north + (1.0 - $channel_south_share) * $spare_height}]
+}
 
 set north_top  [top_on_grid [expr {$margin_y + $core_height - $north_margin}]]
-set middle_top [top_on_grid [expr {$north_top - $sram_height - $channel_north}]]
-set south_top  [top_on_grid [expr {$middle_top - $sram_height - $channel_south}]]
+set middle_top [top_on_grid_above [expr {$north_top - $sram_height - $channel_north}]]
+set south_top  [top_on_grid_above [expr {$middle_top - $sram_height - $channel_south}]]
 set row_y [dict create \
     south  [expr {$south_top - $sram_height}] \
     middle [expr {$middle_top - $sram_height}] \
     north  [expr {$north_top - $sram_height}]]
 
-# The SRAM columns stand in the middle of the core, with equal strips west
-# and east of them.
+# The west strip holds only the line writer, so it may be narrower than the
+# east strip, which holds lvp_regs and the output registers. Without a set
+# width the two are equal.
 set array_width [expr {3 * $sram_width + 2 * $column_channel}]
-set west_strip  [expr {floor(($core_width - $array_width) / 2 / $site_width) * $site_width}]
+if {$west_strip_width eq ""} {
+    set west_strip [expr {floor(($core_width - $array_width) / 2 / $site_width) * $site_width}]
+} else {
+    set west_strip [expr {round($west_strip_width / $site_width) * $site_width}]
+}
 set column_x {}
 for {set column 0} {$column < 3} {incr column} {
     lappend column_x [expr {$core_lx + $west_strip + $column * ($sram_width + $column_channel)}]
@@ -118,9 +133,11 @@ foreach {bank row column orient} $slots {
 }
 
 set south_margin [expr {[dict get $row_y south] - $core_ly}]
-puts [format "stack: north row top %.2f, middle row top %.2f, south row top %.2f, south margin %.2f" \
-          $north_top $middle_top $south_top $south_margin]
-if {$south_margin < $north_margin} { error "south margin $south_margin um is under $north_margin um" }
+set south_least  [expr {$south_margin_least + ($revision eq "strip" ? 0.0 : $strip_depth)}]
+puts [format "stack: north row top %.2f, middle row top %.2f, south row top %.2f, CH2 %.2f, CH1 %.2f, south margin %.2f" \
+          $north_top $middle_top $south_top [expr {$north_top - $sram_height - $middle_top}] \
+          [expr {$middle_top - $sram_height - $south_top}] $south_margin]
+if {$south_margin < $south_least - 0.01} { error "south margin $south_margin um is under $south_least um" }
 
 # ----------------------------------------------------------------------------
 # Channels
@@ -135,6 +152,22 @@ foreach row {south north} {
         set x1 [expr {[lindex $column_x $column] + $sram_width}]
         set x2 [expr {$x1 + $column_channel}]
         create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+    }
+}
+
+# Where the column channels meet CH1 and CH2 the same holds: a soft blockage
+# as wide as the mouth keeps the crossing for wires.
+if {$mouth_width > 0} {
+    set channel_boxes [list \
+        [list [expr {[dict get $row_y south] + $sram_height}] [dict get $row_y middle]] \
+        [list [expr {[dict get $row_y middle] + $sram_height}] [dict get $row_y north]]]
+    foreach box $channel_boxes {
+        lassign $box y1 y2
+        for {set column 0} {$column < 2} {incr column} {
+            set centre [expr {[lindex $column_x $column] + $sram_width + $column_channel / 2.0}]
+            create_blockage -region [list [expr {$centre - $mouth_width / 2.0}] $y1 \
+                [expr {$centre + $mouth_width / 2.0}] $y2] -soft
+        }
     }
 }
 

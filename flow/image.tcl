@@ -20,3 +20,7 @@ foreach inst [$block getInsts] {
 }
 
 save_image -width 1600 $::env(IMAGE_PNG)
+
+if {[info exists ::env(IMAGE_SMALL_PNG)]} {
+    save_image -width 640 $::env(IMAGE_SMALL_PNG)
+}

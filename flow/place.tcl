@@ -17,7 +17,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -density $place_density -random_seed $place_seed {*}$place_options
 
 # ----------------------------------------------------------------------------
 # Scan chains

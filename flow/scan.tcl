@@ -105,16 +105,31 @@ proc scan_first_stage {inst} {
     return 0
 }
 
+# Placement may buffer the wire between the two stages, so the second stage
+# is looked for through buffers.
+proc scan_second_stage {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            if {$pin eq "D" && [$inst findITerm SCD] ne "NULL"} { return $inst }
+            if {$pin eq "A" && [string match *buf* [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm X] getNet]
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} break
+        set net $next
+    }
+    return ""
+}
+
 proc scan_units {flops} {
     set second_of {}
     foreach inst $flops {
         if {![scan_first_stage $inst]} continue
-        set q [[$inst findITerm Q] getNet]
-        foreach iterm [$q getITerms] {
-            if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
-                dict set second_of [$inst getName] [$iterm getInst]
-            }
-        }
+        set second [scan_second_stage [[$inst findITerm Q] getNet]]
+        if {$second ne ""} { dict set second_of [$inst getName] $second }
     }
     set seconds [lmap second [dict values $second_of] { $second getName }]
     set units {}

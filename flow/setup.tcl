@@ -59,3 +59,9 @@ proc wire_settings {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_dont_use $::dont_use
 }
+
+proc route_settings {} {
+    dict for {layer share} $::route_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
+}

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import re
 import sys
 import tomllib
@@ -18,11 +19,16 @@ CLOCK_THROUGH = {"GCLK": "CLK", "X": "A", "Y": "A"}
 
 UTILIZATION = {"base": 42.0, "strip": 48.0}
 UTILIZATION_TOLERANCE = 1.0
-COLUMN_CHANNEL = (23.0, 27.0)
-CHANNEL_NORTH = (57.0, 63.0)
-CHANNEL_SOUTH = (72.0, 78.0)
+COLUMN_CHANNEL = (48.0, 53.0)
+CHANNEL_NORTH_LEAST = 57.0
+CHANNEL_SOUTH_LEAST = 72.0
 NORTH_MARGIN = (30.0, 36.0)
-SOUTH_MARGIN_LEAST = 33.0
+
+# The south margin holds the strip depth D in the base, and beyond it 33 um
+# plus at most the rounding of three SRAM rows to the 6.9 um grid. Height
+# above that belongs to CH1 and CH2.
+SOUTH_MARGIN = (33.0, 33.0 + 2.5 * 6.9)
+STRIP_ROWS = 2
 TOP_EDGE_GRID = 6.9
 TOP_EDGE_OFFSET = 0.8
 SOUTH_PIN_CLEARANCE = 150.0
@@ -289,10 +295,23 @@ def check_macros(report, design, cells, core, revision):
     channel_north = row_y["north"] - row_y["middle"] - height
     north_margin = core[3] - row_y["north"] - height
     south_margin = row_y["south"] - core[1]
-    report.result(CHANNEL_SOUTH[0] <= channel_south <= CHANNEL_SOUTH[1], "channel CH1", f"{channel_south:.2f} um")
-    report.result(CHANNEL_NORTH[0] <= channel_north <= CHANNEL_NORTH[1], "channel CH2", f"{channel_north:.2f} um")
+    report.result(channel_south >= CHANNEL_SOUTH_LEAST, "channel CH1",
+                  f"{channel_south:.2f} um (want {CHANNEL_SOUTH_LEAST:.0f} or more)")
+    report.result(channel_north >= CHANNEL_NORTH_LEAST, "channel CH2",
+                  f"{channel_north:.2f} um (want {CHANNEL_NORTH_LEAST:.0f} or more)")
     report.result(NORTH_MARGIN[0] <= north_margin <= NORTH_MARGIN[1], "north margin", f"{north_margin:.2f} um")
-    report.result(south_margin >= SOUTH_MARGIN_LEAST, "south margin", f"{south_margin:.2f} um ({revision})")
+
+    # D as the floorplan derives it: an eighth of the base's free area over
+    # the core width, rounded up to whole row pairs.
+    strip = 0.0
+    if revision == "base":
+        free = (core[2] - core[0]) * (core[3] - core[1]) - 8 * width * height
+        pair = STRIP_ROWS * ROW_HEIGHT
+        strip = math.ceil(free / 8.0 / (core[2] - core[0]) / pair - 1e-9) * pair
+    beyond = south_margin - strip
+    report.result(SOUTH_MARGIN[0] <= beyond <= SOUTH_MARGIN[1], "south margin",
+                  f"{south_margin:.2f} um, {beyond:.2f} beyond a strip of {strip:.2f} ({revision}; want "
+                  f"{SOUTH_MARGIN[0]:.0f} to {SOUTH_MARGIN[1]:.1f})")
 
     inside = all(core[0] <= b[0] and core[1] <= b[1] and b[2] <= core[2] and b[3] <= core[3] for b in boxes.values())
     report.result(inside, "sram inside core", "every SRAM within the rows' box" if inside else "an SRAM leaves the core")
@@ -452,13 +471,6 @@ def check_scan(report, design, cells):
     if not scan:
         return
 
-    heads = [net for net, conn in design["nets"].items()
-             if any(i == "PIN" and p.startswith("scan_in[") for i, p in conn)
-             and any(i in components and p == "SCD" for i, p in conn)]
-    if not heads:
-        report.result(True, "scan chains", "not stitched yet: no scan_in reaches a flop")
-        return
-
     def domain(inst):
         net = pin_net.get((inst, "CLK"))
         for _ in range(32):
@@ -493,6 +505,25 @@ def check_scan(report, design, cells):
                     todo.append(pin_net.get((inst, "X")) or pin_net.get((inst, "Y")))
         return flops, ports
 
+    heads = [net for net, conn in design["nets"].items()
+             if any(i == "PIN" and p.startswith("scan_in[") for i, p in conn) and reach(net)[0]]
+    if not heads:
+        report.result(True, "scan chains", "not stitched yet: no scan_in reaches a flop")
+        return
+
+    # Nets that a net reaches through buffers alone.
+    def buffered(net):
+        found, todo = set(), [net]
+        while todo:
+            current = todo.pop()
+            if current is None or current in found:
+                continue
+            found.add(current)
+            for inst, pin in design["nets"].get(current, []):
+                if pin == "A" and buffer.match(components.get(inst, {}).get("master", "")):
+                    todo.append(pin_net.get((inst, "X")))
+        return found
+
     faults, lengths, seen = [], [], set()
     for index in range(CHAINS):
         port_in = f"scan_in[{index}]"
@@ -523,7 +554,7 @@ def check_scan(report, design, cells):
             from_tie = driver is not None and components[driver[0]]["master"].startswith("sky130_fd_sc_hd__conb")
             if "_sync" in flop and (from_outside or from_tie):
                 following = chain[position + 1] if position + 1 < len(chain) else None
-                if following is None or pin_net.get((following, "D")) != pin_net.get((flop, "Q")):
+                if following is None or pin_net.get((following, "D")) not in buffered(pin_net.get((flop, "Q"))):
                     faults.append(f"chain {index} leaves synchroniser stage {flop} for another flop")
         lengths.append(len(chain))
     missing = len(scan) - len(seen)

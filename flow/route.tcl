@@ -1,0 +1,69 @@
+# ============================================================================
+# route.tcl : global route, repair, antennas and detailed route
+# ============================================================================
+
+set corners {ss ff}
+source flow/setup.tcl
+read_db [stage_file 5_cts.odb]
+set ::clock_tree_built 1
+read_modes {func shift}
+wire_settings
+route_settings
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set reports [stage_file reports]
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The first route may end with overflow in the channel mouths: repair and the
+# incremental route change it, and detailed routing clears what is left.
+global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+
+estimate_parasitics -global_routing
+puts "global route:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -scenes {func_ss shift_ss} -group_path_count 5 -format full_clock_expanded \
+    -digits 3 > $reports/groute_setup.rpt
+report_checks -path_delay min -scenes {func_ff shift_ff} -group_path_count 5 -format full_clock_expanded \
+    -digits 3 > $reports/groute_hold.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# A route that does not close stops at the time limit with its markers left
+# in the report, for the ECO stage to mend or the record to list.
+set route_time_limit 1800
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
+    -droute_time_limit $route_time_limit
+check_antennas -report_file $reports/route_antenna.rpt
+
+save_stage 6_route

@@ -1,0 +1,45 @@
+# ============================================================================
+# test_nets.tcl : buffer trees of the test controls and port buffers
+# ============================================================================
+
+source flow/setup.tcl
+read_db [stage_file 6_route.odb]
+set ::clock_tree_built 1
+read_sdc $sdc_func
+wire_settings
+route_settings
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set rules $platform/rcx_patterns.rules
+
+# scan_en and test_mode are held constant in both modes, so no repair looks at
+# their nets, and later repairs had left scan_en with slews of 3.8 ns at ss.
+# Their case analysis is lifted here alone, so that repair_design rebuilds
+# their trees against the slew and load limits.
+unset_case_analysis [get_ports {scan_en test_mode}]
+extract_parasitics -for_timing -ext_model_file $rules
+
+# ----------------------------------------------------------------------------
+# Buffers
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 -droute_time_limit 900
+set markers [finish_route]
+puts "test nets: $markers router markers left"
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_check_types -max_slew -max_capacitance -violators > [stage_file reports/test_nets_electrical.rpt]
+
+save_stage 6_test_nets
