@@ -7,9 +7,11 @@ Solano-LVP runs
 =================
 
 Each run below was made with the flow as committed at the time, on the base
-revision (run 7 on the strip revision) at SEGMENTS = 32, timed at ss_100C_1v60 with 5 percent OCV and 0.4 ns
-of setup uncertainty. Slacks at placement use ideal clocks and estimated wires.
-A record of its own explains each run that decided something.
+revision (run 7 on the strip revision), timed at ss_100C_1v60 with 5 percent
+OCV and 0.4 ns of setup uncertainty. Runs 1 to 7 are at SEGMENTS = 32 and
+the later ones at 16. Slacks at placement use ideal clocks and estimated
+wires, and hold is at ff_n40C_1v95. A record of its own explains each run
+that decided something.
 
 1. Run table
 ============
@@ -17,19 +19,33 @@ A record of its own explains each run that decided something.
 The table gives the stage each run reached and its figures. A dash marks a
 figure that the stage does not produce.
 
-====  =====================  ===========  ========  ========  ==========  ==========  =====  ============
-Run   Record                 Stage        WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC    Cells (um2)
-====  =====================  ===========  ========  ========  ==========  ==========  =====  ============
-1     synth_first.rst        synthesis    -         -         -           -           -      594,263
-2     place_outline.rst      placement    +1.362    0.000     -           not kept    -      799,379
-3     place_outline.rst      placement    +0.788    0.000     -           0.099       -      799,379
-4     place_congestion.rst   global route -0.325    -         -           19 % of die -      799,379
-5     cts_first.rst          clock tree   -1.997    -14.918   +0.100 ff   -           -      not kept
-6     cts_first.rst          clock tree   +0.471    0.000     +0.100 ff   -           -      825,581
-7     place_outline.rst      placement    +1.003    0.000     -           not kept    -      not kept
-====  =====================  ===========  ========  ========  ==========  ==========  =====  ============
+====  =====================  ==============  ========  ========  ==========  ============  =====  ============
+Run   Record                 Stage           WNS (ns)  TNS (ns)  Hold (ns)   Overflow      DRC    Cells (um2)
+====  =====================  ==============  ========  ========  ==========  ============  =====  ============
+1     synth_first.rst        synthesis       -         -         -           -             -      594,263
+2     place_outline.rst      placement       +1.362    0.000     -           not kept      -      799,379
+3     place_outline.rst      placement       +0.788    0.000     -           0.099         -      799,379
+4     place_congestion.rst   global route    -0.325    -         -           19 % of die   -      799,379
+5     cts_first.rst          clock tree      -1.997    -14.918   +0.100      -             -      not kept
+6     cts_first.rst          clock tree      +0.471    0.000     +0.100      -             -      825,581
+7     place_outline.rst      placement       +1.003    0.000     -           not kept      -      not kept
+8     synth_segments16.rst   synthesis       -         -         -           -             -      561,935
+9     place_routable.rst     global route    -         -         -           14 % of die   -      not kept
+10    place_routable.rst     global route    +0.808    -         -           3.8 % of die  -      not kept
+11    cts_balanced.rst       global route    -0.651    -         +0.101      4.0 % of die  0      not kept
+12    cts_balanced.rst       global route    -1.793    -         +0.119      -             -      not kept
+13    route_first.rst        detailed route  +0.485    0.000     +0.101      5 % of die    0      not kept
+14    route_first.rst        detailed route  +0.524    -         +0.112      9.7 % of die  579    not kept
+15    signoff_first.rst      final           +0.520    0.000     +0.109      -             0      787,565
+16    signoff_first.rst      sign-off        +0.566    0.000     +0.110      -             0      787,565
+17    signoff_first.rst      final           +0.268    0.000     +0.106      -             0      788,854
+====  =====================  ==============  ========  ========  ==========  ============  =====  ============
 
 The overflow of runs 2 and 3 is the placer's density overflow at its last
-iteration. Run 4 gives the share of the die whose global routes exceed what
-detailed routing can fill. Cell area counts standard cells without taps, fill
-or SRAMs.
+iteration. The later runs give the share of the die whose global routes
+exceed what detailed routing can fill. Slacks of runs 11 and 12 are taken
+after repair on global-route parasitics, and those of runs 13 to 17 on
+extracted wires, by sign-off's own extraction in run 16. Run 17 adds the
+test-net stage to run 15's routed database. DRC counts the router's markers,
+and in run 16 those of the kit's deck. Cell area counts standard cells
+without taps, fill or SRAMs.

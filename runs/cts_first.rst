@@ -28,15 +28,15 @@ that ignores latency requires. Port budgets keep the mean arrival.
 
 The table gives the figures before and after the fix.
 
-================================  ==========  ==========
-Figure                            Before      After
-================================  ==========  ==========
-Worst setup slack, ss (ns)        -1.997      +0.471
-Total negative slack (ns)         -14.918     0.000
-Worst hold slack, ff (ns)         +0.100      +0.100
-Clock buffers, clk_core/clk_cfg   -           921/1,088
-Largest setup skew, clk_core (ns) -           0.75
-================================  ==========  ==========
+=================================  ==========  ==========
+Figure                             Before      After
+=================================  ==========  ==========
+Worst setup slack, ss (ns)         -1.997      +0.471
+Total negative slack (ns)          -14.918     0.000
+Worst hold slack, ff (ns)          +0.100      +0.100
+Clock buffers, clk_core/clk_cfg    -           921/1,088
+Largest setup skew, clk_core (ns)  -           0.75
+=================================  ==========  ==========
 
 The worst paths after the tree run from u_writer.scans_q into the beams' FIFO
 counts (+0.471 ns) and inside the walker (sel_pos_q to high_q, +0.705 ns).

@@ -2,9 +2,9 @@
 .. place_congestion.rst : global route of the first placement
 .. ============================================================================
 
-================================
+=================================
 Congestion of the first placement
-================================
+=================================
 
 A global route of the placed base revision (run 3), made outside the flow to
 judge the floorplan, finished with congestion. The worst slack on global-route

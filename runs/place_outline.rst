@@ -31,18 +31,18 @@ times the measured growth (``placement_growth`` in ``flow/config.tcl``) over
 
 The table compares the two placements.
 
-==============================  ================  ================
-Figure                          Plan's outline    Grown outline
-==============================  ================  ================
-Die (um)                        2455.94 x 1637.44 2541.96 x 1694.56
-Core (um)                       2444.90 x 1626.56 2530.92 x 1683.68
-Free area (um2)                 1,700,469         1,984,952
-Strip depth D (um)              87.04             103.36
-South margin (um)               213.62            268.82
-Utilization                     48.63 %           42.28 %
-Worst slack at ss (ns)          +1.362            +0.788
-Total negative slack (ns)       0                 0
-==============================  ================  ================
+==============================  =================  =================
+Figure                          Plan's outline     Grown outline
+==============================  =================  =================
+Die (um)                        2455.94 x 1637.44  2541.96 x 1694.56
+Core (um)                       2444.90 x 1626.56  2530.92 x 1683.68
+Free area (um2)                 1,700,469          1,984,952
+Strip depth D (um)              87.04              103.36
+South margin (um)               213.62             268.82
+Utilization                     48.63 %            42.28 %
+Worst slack at ss (ns)          +1.362             +0.788
+Total negative slack (ns)       0                  0
+==============================  =================  =================
 
 The strip revision (run 7) takes the same die less 103.36 um at the south
 edge. It placed at 48.59 percent utilization (target 48 within one point) with
@@ -58,15 +58,15 @@ few percent, and the outline is frozen with the RTL.
 
 Every path meets at placement. The worst ones, at ss with ideal clocks:
 
-=========  =========================================================================
-Slack (ns) Path
-=========  =========================================================================
-+0.788     u_writer.lines_written_q to g_beam[0].u_beam.u_fifo.count_q (writer count into the FIFO fill, west strip to hub)
-+0.828     u_tables.g_beam[3].u_constant.q to g_beam[3].u_beam.u_walker.ev_clip (beam constant add and clip)
-+0.867     g_beam[2].u_beam.u_timer.zone_pos_q to u_timer.inc_q (linearity zone to NCO increment)
-+4.044     s_axil_awaddr to u_regs.rdata_q (register decode, clk_cfg)
-+4.129     s_axil_wvalid to s_axil_arready (combinational path through lvp_regs)
-=========  =========================================================================
+==========  =========================================================================
+Slack (ns)  Path
+==========  =========================================================================
++0.788      u_writer.lines_written_q to g_beam[0].u_beam.u_fifo.count_q (writer count into the FIFO fill, west strip to hub)
++0.828      u_tables.g_beam[3].u_constant.q to g_beam[3].u_beam.u_walker.ev_clip (beam constant add and clip)
++0.867      g_beam[2].u_beam.u_timer.zone_pos_q to u_timer.inc_q (linearity zone to NCO increment)
++4.044      s_axil_awaddr to u_regs.rdata_q (register decode, clk_cfg)
++4.129      s_axil_wvalid to s_axil_arready (combinational path through lvp_regs)
+==========  =========================================================================
 
 The AXI4-Lite ready outputs depend combinationally on s_axil_wvalid, so the
 path uses both north budgets (10.7 ns each) within one clk_cfg period.
