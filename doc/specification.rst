@@ -224,9 +224,9 @@ NCO accumulate and carry                          one cycle
 9.1 Outline
 -----------
 
-The outline is derived from the synthesized netlist at SEGMENTS = 16. Utilization is the area of the placed standard cells (taps included, fill excluded) over the core area less the macro area, measured after placement. Taps take about 1.6% of the free area, so for 42% the free area is the placed cell area over 0.404. Placement adds buffers for slew, load and fanout, measured at 1.167 times the scan netlist's area, so the free area is taken as the scan netlist's cell area x 1.167 / 0.404, and the core as that plus the 2,276,300 um2 of the eight macros. The die is 1.5 times as wide as it is tall, with the core 5.52 um inside it in x and 5.44 um in y.
+The outline is derived from the synthesized netlist at SEGMENTS = 16. Utilization is the area of the placed standard cells (taps included, fill excluded) over the core area less the macro area, measured after placement. Taps take about 1.6% of the free area, so for 42% the free area is the placed cell area over 0.404. Placement adds buffers for slew, load and fanout, measured at 1.167 times the scan netlist's area at SEGMENTS = 32, so the free area is taken as the scan netlist's cell area x 1.167 / 0.404, and the core as that plus the 2,276,300 um2 of the eight macros. The die is 1.5 times as wide as it is tall, with the core 5.52 um inside it in x and 5.44 um in y.
 
-The table gives the outline of the base revision, from the placement recorded as the routable placement in runs/.
+The outline was frozen with the RTL (commit bdd5dae) at the figures below, and the flow takes them as given from then on.
 
 ======================  ======================
 Figure                  Value
