@@ -34,7 +34,7 @@ No.   Failing case                                                 Severity  Fix
       an event held for clk_cfg merges the events of successive               counted in clk_core, and core registers answer SLVERR       each reset alone in mid-traffic, an access in the first
       core cycles.                                                            during the core reset.                                      cycle after it, counts checked exactly
 8     With 90 um channels the strip leaves 10.6 um margins, and     serious   One macro stack fixed from the north edge for both          floorplan check (scripts/check_floorplan.py) on the
-      north pins over the hub force about 150 wires into the north            revisions, north pins over the east strip.                  base; the strip revision's placement is not yet run
+      north pins over the hub force about 150 wires into the north            revisions, north pins over the east strip.                  base, and the strip revision placed at the frozen outline with the base's pins (runs/place_strip.rst)
       margin, so the base's pins cannot be kept.
 9     Three abutting columns of 683.1 um leave 76 side pins facing  serious   25 um column channels, a corrected pin table, each read     early sign-off run on the placed base (runs/); the
       another macro, and addr1[8:7] lie on the write face.                    address register at its bank's port 1 corner.               global route of the first floorplan is not yet run
