@@ -30,12 +30,23 @@ CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 
 include tools/tools.mk
 
+# Stages are redone when an input's content changes, not its date: each
+# source stands behind a stamp that is rewritten only when its hash moves.
+STAMPS  := build/stamps
+content = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+FORCE:
+
 export REVISION
 export FLOW_BUILD   := $(BUILD)
 export FLOW_VIEWS   := $(VIEWS)
 export FLOW_NETLIST := $(SYNTH)/$(DESIGN).v
 
-.PHONY: all synth units views floorplan pdn place cts route test-nets final gds image final-image congestion \
+.PHONY: FORCE all synth units views floorplan pdn place cts route test-nets final gds image final-image congestion \
         floorplan-check floorplan-check-fails clock-report clock-report-fails early equivalence bench \
         signoff ci clean-flow
 
@@ -47,14 +58,14 @@ all: place
 
 synth: $(SYNTH)/$(DESIGN).v
 
-$(SYNTH)/$(DESIGN).v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+$(SYNTH)/$(DESIGN).v: $(call content,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl)
 	mkdir -p $(SYNTH)
 	$(call synthesize,$(SYNTH),0)
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH)/results.rpt
 
 units: $(SYNTH)/units/cell_counts.rst
 
-$(SYNTH)/units/cell_counts.rst: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+$(SYNTH)/units/cell_counts.rst: $(call content,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl)
 	mkdir -p $(SYNTH)/units
 	$(call synthesize,$(SYNTH)/units,1)
 	python3 scripts/cell_counts.py $(SYNTH)/units/$(DESIGN).v --lef $(CELL_LEFS) --scan --out $@
@@ -65,7 +76,7 @@ $(SYNTH)/units/cell_counts.rst: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 
 views: $(VIEWS)/$(SRAM).lef
 
-$(VIEWS)/$(SRAM).lef: scripts/sram_views.py
+$(VIEWS)/$(SRAM).lef: $(call content,scripts/sram_views.py)
 	python3 scripts/sram_views.py $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_LIB) $(VIEWS)
 
 floorplan: $(STAGES)/2_floorplan.odb
@@ -77,33 +88,33 @@ test-nets: $(STAGES)/6_test_nets.odb
 final:     $(FINAL)/$(DESIGN).def
 gds:       $(FINAL)/$(DESIGN).gds
 
-$(STAGES)/2_floorplan.odb: $(SYNTH)/$(DESIGN).v $(VIEWS)/$(SRAM).lef $(SDC_FUNC) \
-                           flow/config.tcl flow/setup.tcl flow/scan.tcl flow/floorplan.tcl
+$(STAGES)/2_floorplan.odb: $(SYNTH)/$(DESIGN).v $(VIEWS)/$(SRAM).lef \
+                           $(call content,$(SDC_FUNC) flow/config.tcl flow/setup.tcl flow/scan.tcl flow/floorplan.tcl)
 	mkdir -p $(STAGES)
 	$(call layout,flow/floorplan.tcl,$(STAGES)/floorplan.log)
 	grep -E '^(outline|stack|scan):' $(STAGES)/floorplan.log
 
-$(STAGES)/3_pdn.odb: $(STAGES)/2_floorplan.odb flow/pdn.tcl
+$(STAGES)/3_pdn.odb: $(STAGES)/2_floorplan.odb $(call content,flow/pdn.tcl)
 	$(call layout,flow/pdn.tcl,$(STAGES)/pdn.log)
 	grep -E '^pdn:' $(STAGES)/pdn.log
 
-$(STAGES)/4_place.odb: $(STAGES)/3_pdn.odb $(SDC_FUNC) flow/place.tcl flow/scan.tcl
+$(STAGES)/4_place.odb: $(STAGES)/3_pdn.odb $(call content,$(SDC_FUNC) flow/place.tcl flow/scan.tcl)
 	$(call layout,flow/place.tcl,$(STAGES)/place.log)
 	grep -E '^(scan:|worst slack|tns|Design area)' $(STAGES)/place.log
 
-$(STAGES)/5_cts.odb: $(STAGES)/4_place.odb $(SDC_FUNC) flow/cts.tcl
+$(STAGES)/5_cts.odb: $(STAGES)/4_place.odb $(call content,$(SDC_FUNC) flow/cts.tcl)
 	$(call layout,flow/cts.tcl,$(STAGES)/cts.log)
 	grep -E '^(worst slack|tns|Design area)' $(STAGES)/cts.log
 
-$(STAGES)/6_route.odb: $(STAGES)/5_cts.odb $(SDC_FUNC) $(SDC_SHIFT) flow/route.tcl
+$(STAGES)/6_route.odb: $(STAGES)/5_cts.odb $(call content,$(SDC_FUNC) $(SDC_SHIFT) flow/route.tcl)
 	$(call layout,flow/route.tcl,$(STAGES)/route.log)
 	grep -E '^(global route:|worst slack|tns)|GRT-9012|DRT-.*violations' $(STAGES)/route.log | tail -12
 
-$(STAGES)/6_test_nets.odb: $(STAGES)/6_route.odb $(SDC_FUNC) flow/test_nets.tcl
+$(STAGES)/6_test_nets.odb: $(STAGES)/6_route.odb $(call content,$(SDC_FUNC) flow/test_nets.tcl)
 	$(call layout,flow/test_nets.tcl,$(STAGES)/test_nets.log)
 	grep -E '^test nets:|RSZ-00(27|28|34|38)' $(STAGES)/test_nets.log
 
-$(FINAL)/$(DESIGN).def: $(STAGES)/6_test_nets.odb $(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl
+$(FINAL)/$(DESIGN).def: $(STAGES)/6_test_nets.odb $(call content,$(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl)
 	$(call layout,flow/eco.tcl,$(STAGES)/eco.log)
 	grep -E '^(routed:|final:|eco:|worst slack|tns|Design area)' $(STAGES)/eco.log
 
@@ -114,18 +125,18 @@ $(FINAL)/$(DESIGN).def: $(STAGES)/6_test_nets.odb $(SDC_FUNC) $(SDC_SHIFT) flow/
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
 CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds
 
-$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/merge_gds.py
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def $(call content,scripts/merge_gds.py)
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --top $(DESIGN) --out $@ \
 		--tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --lef $(CELL_LEFS) $(VIEWS)/$(SRAM).lef --gds $(CELL_GDS)
 
 image: $(STAGES)/4_place.png
 
-$(STAGES)/4_place.png: $(STAGES)/4_place.odb flow/image.tcl
+$(STAGES)/4_place.png: $(STAGES)/4_place.odb $(call content,flow/image.tcl)
 	$(call picture,$(STAGES)/4_place.def,$@)
 
 final-image: $(FINAL)/final.png
 
-$(FINAL)/final.png: $(FINAL)/$(DESIGN).def flow/image.tcl
+$(FINAL)/final.png: $(FINAL)/$(DESIGN).def $(call content,flow/image.tcl)
 	$(call picture,$<,$@,$(FINAL)/final_small.png)
 
 # Global route of the placement alone, to judge a floorplan
