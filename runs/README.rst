@@ -40,6 +40,7 @@ Run   Record                 Stage           WNS (ns)  TNS (ns)  Hold (ns)   Ove
 16    signoff_first.rst      sign-off        +0.566    0.000     +0.110      -             0      787,565
 17    signoff_first.rst      final           +0.268    0.000     +0.106      -             0      788,854
 18    place_strip.rst        placement       +1.753    0.000     -           -             -      not kept
+19    place_strip.rst        global route    +0.789    -         -           8 % of die    -      not kept
 ====  =====================  ==============  ========  ========  ==========  ============  =====  ============
 
 The overflow of runs 2 and 3 is the placer's density overflow at its last

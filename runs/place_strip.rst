@@ -32,6 +32,24 @@ South margin (um)               137.72           39.80
 Kept pins                       -                all equal
 ==============================  ===============  ===============
 
-Not checked: the strip was not routed globally, so the review's finding on
-the router's grid offset in the strip (design review, finding 12) is still
-open, and the met5 strap ends were not compared between the revisions.
+1. Global route
+================
+
+A global route of the strip placement alone (``make congestion
+REVISION=strip``) found more congestion than the base's chosen floorplan had
+(3.8 percent of the die over capacity, peak 120 percent).
+
+.. code-block:: text
+
+   GRT-9012 8% of the die asks for more than detailed routing can fill, up to 150% near (2194.2, 1146.7) um.
+            With 3950 tracks over 115% and 115 gcell edges short of free tracks ...
+   worst slack max 0.789
+
+The crowded gcells lie along the top edges of the two east banks in R0 (bank
+3 in CH2 and bank 2 in CH1), where the read data pins are, and at the west
+end of the middle row. That fits the review's finding on the router's grid
+offset in the strip (design review, finding 12), but the east end of CH2 is
+also the base's worst place, so this run does not decide the cause.
+
+Not checked: no detailed route of the strip, and the met5 strap ends were
+not compared between the revisions.
