@@ -55,7 +55,10 @@ if {$by_unit} {
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top $top -parameter SEGMENTS=$segments {*}$files
+# Bits of unpacked arrays are named by their place in the whole array
+# (bus_data_q[95]), as the RTL reader of sign-off names them, so that every
+# register of the netlist finds its partner in the RTL check.
+read_rtl -top $top -parameter SEGMENTS=$segments -arrays registers {*}$files
 read_sdc -read_dir /opt/signoff $sdc
 
 # Clock gates are instantiated in the RTL. An always-enabled gate would
