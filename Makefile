@@ -47,7 +47,8 @@ export FLOW_VIEWS   := $(VIEWS)
 export FLOW_NETLIST := $(SYNTH)/$(DESIGN).v
 
 .PHONY: FORCE all synth units views floorplan pdn place cts route test-nets final gds image final-image congestion \
-        floorplan-check floorplan-check-fails clock-report clock-report-fails early equivalence bench \
+        floorplan-check floorplan-check-fails clock-report clock-report-fails reset-crossings reset-crossings-fails \
+        early equivalence bench \
         signoff ci clean-flow
 
 all: place
@@ -192,6 +193,27 @@ stage-checks-fails: $(STAGES)/4_place.odb
 	grep '^caught:' $(BUILD)/checks_bad.log
 	if $(call sdc_matched,$(BUILD)/checks_bad.log); then echo 'unmatched constraint not seen'; false; fi
 
+# Raw reset ports reach only the synchronisers' first flops, and no register
+# with an asynchronous clear feeds the other clock.
+STA          ?= sta
+RESET_CHECK  := scripts/check_reset_crossings.tcl
+reset_check   = RESET_CHECK_NETLIST=$(1) RESET_CHECK_LIBS="$(SLOW_LIB) $(SRAM_LIB)" RESET_CHECK_SDC=$(SDC_FUNC) \
+	$(STA) -no_init -exit $(RESET_CHECK)
+
+reset-crossings: $(SYNTH)/$(DESIGN).v
+	$(call reset_check,$<) > $(SYNTH)/reset_crossings.txt 2>&1; \
+	status=$$?; grep -E '^(FAIL|PASS|reset|RESET|clk_|async)' $(SYNTH)/reset_crossings.txt | tail -40; exit $$status
+
+# The check must fail on a netlist with one fault of each kind.
+reset-crossings-fails:
+	mkdir -p $(BUILD)
+	$(call reset_check,tests/cases/reset_crossings_bad.v) > $(BUILD)/reset_crossings_bad.txt 2>&1; \
+	status=$$?; grep -E '^(FAIL|reset|RESET)' $(BUILD)/reset_crossings_bad.txt; test $$status -eq 1
+	grep -q '^FAIL  reach     rst_cfg_n -> u_cfg_reset_sync.second_q' $(BUILD)/reset_crossings_bad.txt
+	grep -q '^FAIL  reach     rst_core_n -> u_writer.bad_q' $(BUILD)/reset_crossings_bad.txt
+	grep -q '^FAIL  crossing  u_regs.ctrl_run_q' $(BUILD)/reset_crossings_bad.txt
+	grep -q '^reset crossing violations: 1$$' $(BUILD)/reset_crossings_bad.txt
+
 early: $(STAGES)/4_place.odb
 	$(call early,$(STAGES)/4_place.def)
 
@@ -225,8 +247,8 @@ signoff: $(FINAL)/$(DESIGN).gds $(FINAL)/final.png
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := bench synth place stage-checks stage-checks-fails floorplan-check floorplan-check-fails \
-            clock-report-fails early equivalence
+CI_STEPS := bench synth reset-crossings reset-crossings-fails place stage-checks stage-checks-fails \
+            floorplan-check floorplan-check-fails clock-report-fails early equivalence
 
 ci:
 	@passed=0; failed=0; \

@@ -107,9 +107,9 @@ set_output_delay {*}$cfg_outside -min 0.0  $north_outputs
 # North: resets
 # ----------------------------------------------------------------------------
 
-# Both resets assert asynchronously and are released by their synchronisers.
-# The bound keeps each pin close to its synchroniser, and removal at the
-# synchroniser is not timed because the release is resynchronised. The delay
+# Both resets enter the data input of a two-flop synchroniser, which asserts
+# and releases them at clock edges. The bound keeps each pin close to its
+# synchroniser, and hold has no meaning on an asynchronous input. The delay
 # counts from the ideal edge, since the bound ignores clock latency.
 set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0.0 -clock clk_cfg  [get_ports rst_cfg_n]

@@ -88,7 +88,7 @@ The strobe, phase and code of a pixel are seen at the pins 5 clk_core rising edg
 
 The AXI4-Lite slave serves one transaction at a time. A write needs its address and data together, and both are accepted in one cycle. The response follows in the next cycle and is held until taken. A read answers in the second cycle after its address is accepted. When a write (address and data) and a read are both valid in the same idle cycle, the write is served first, so a read of the same address returns the new value. All ready outputs are low while the configuration domain is in reset, and for one cycle after it.
 
-Registers are owned by one of the two clock domains. A register of the core domain answers SLVERR, and a write to it changes nothing, while the core domain is in reset (from the assertion of rst_core_n until two clk_core cycles after its release). Registers of the configuration domain answer normally at all times. An address that holds no register answers SLVERR, and reads return 0 with SLVERR.
+Registers are owned by one of the two clock domains. A register of the core domain answers SLVERR, and a write to it changes nothing, when the access is accepted while the synchronised core reset is low. The specification (section 2) gives that window in clk_core edges. Registers of the configuration domain answer normally at all times. An address that holds no register answers SLVERR, and reads return 0 with SLVERR.
 
 Write strobes are ignored. Bits that a register does not define read as 0 and are ignored on writes.
 
@@ -150,7 +150,7 @@ ERROR          19:16    UNDERRUN[b]      a strobe found its pixel missing
 ERROR          23:20    LINE_UNDERRUN[b] a scan was blanked because its lines were not complete
 ERROR          27:24    LINE_CUT[b]      an edge ended a line before its last pixel
 IRQ_ENABLE     27:0     as ERROR         irq is high while (ERROR & IRQ_ENABLE) is not 0
-RESET_STATUS   0        CORE_RESET       the core domain is in reset
+RESET_STATUS   0        CORE_RESET       the synchronised core reset is low
 =============  =======  ===============  ======================================================
 
 Writing 1 to an ERROR bit clears it. When a clear and a new event of the same bit meet in one cycle, the bit stays set. irq is a clk_cfg register and follows ERROR and IRQ_ENABLE one clk_cfg cycle later.
@@ -210,7 +210,10 @@ Where two requests meet on one address or resource, the outcome is fixed as belo
 =====================================================  ========================================================================
 Requests                                               Outcome
 =====================================================  ========================================================================
-Stream beat and assertion of rst_core_n                the beat is not accepted; tready falls with the reset
+Stream beat and assertion of rst_core_n                a beat accepted at the first two clk_core edges with rst_core_n low
+                                                       is lost with its page; tready falls after the second edge
+Register access and assertion of rst_cfg_n             a response not taken by the second clk_cfg edge with rst_cfg_n low
+                                                       is dropped; a configuration register written before it is reset
 Stream beat in the first cycle after the core reset    not accepted: tready rises at the earliest one cycle after the domain
                                                        leaves reset, and only with CTRL.RUN at 1
 Register write and read valid in the same cycle        the write is served first

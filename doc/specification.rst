@@ -60,11 +60,27 @@ lvp_reset_sync      reset synchroniser with test bypass
 
 clk_core and clk_cfg enter on their own ports. The controller divides clk_cfg by two from the same root and delivers both with rising edges aligned at the pins, so every path between them is timed as synchronous. Both clock trees are built to the same insertion delay.
 
-Each domain has its own reset, asserted asynchronously and released through a two-flop reset synchroniser. In test mode the synchronisers are bypassed and the reset ports drive the registers directly.
+Each domain has its own reset port, which enters a two-flop reset synchroniser clocked by that domain. Assertion and release both pass the synchroniser, so a domain's reset changes only at a rising edge of its own clock, and the clock must run for a reset to take effect. The port may change at any time. It must stay low for at least two periods of its domain's clock (26.7 ns for rst_core_n, 53.3 ns for rst_cfg_n). In test mode the synchronisers are bypassed and the reset ports drive the registers directly.
 
-A reset of the core domain alone clears the line writer, the page state, every beam (walker, prefetch, FIFO, pixel timer and facet counter), the error flags and the event counts. s_axis_tready is low during it, and the beams drive no strobe. The configuration registers and tables keep their values, so the block resumes with the next page, whose first beat must carry s_axis_tuser. Accesses to core registers answer SLVERR until two clk_core cycles after rst_core_n rises.
+The table below gives the reset timing in rising edges of the domain's own clock, counted from edge 1, the first edge at which the port has its new level. An edge inside the first flop's setup or hold window may see either level, so every figure can be one edge later.
 
-A reset of the configuration domain alone clears every configuration register and table to its reset value and ends any register transaction without a response. CTRL.RUN returns to 0, so the writer takes no further beat and no beam starts a new scan. A line being printed ends normally with the tables as they now read. The core state, the open page and the counts are kept, and the page continues once RUN is set again.
+=========  ====  =====================================================================
+Port       Edge  Effect
+=========  ====  =====================================================================
+falls      1     the domain still runs normally
+falls      2     the synchronised reset falls, and registers with an asynchronous
+                 clear take their reset values after this edge
+falls      3     registers that drive or are read by the other domain take their
+                 reset values
+rises      2     the synchronised reset rises, and the domain leaves reset
+rises      3     the first edge at which the domain's registers load new values
+=========  ====  =====================================================================
+
+A domain is in reset while its synchronised reset is low. Registers read by the other domain or driving it (the configuration registers and tables, the command levels, the page flags, LINES_WRITTEN, LINE_ACTIVE, the facet counters, the error flags and the event counts) are reset synchronously through their data inputs, with their clock gates open during reset. Every other register is cleared asynchronously by the synchronised reset, which itself changes only at a clock edge. A reset of one domain is therefore seen by the other as an ordinary synchronous change on timed paths, and no register of the running domain can be caught by an asynchronous clear.
+
+A reset of the core domain alone clears the line writer, the page state, every beam (walker, prefetch, FIFO, pixel timer and facet counter), the error flags and the event counts. s_axis_tready is low during it, and the beams drive no strobe. The configuration registers and tables keep their values, so the block resumes with the next page, whose first beat must carry s_axis_tuser. An access to a core register answers SLVERR when it is accepted at a clk_cfg edge at which the synchronised core reset is low, which is from clk_core edge 3 after rst_core_n falls up to and including clk_core edge 2 after it rises. A beat accepted at clk_core edge 1 or 2 after rst_core_n falls is lost with its page.
+
+A reset of the configuration domain alone clears every configuration register and table to its reset value. A register transaction whose response has not been taken by clk_cfg edge 2 after rst_cfg_n falls ends without a response, and a configuration register written before that edge is still reset. CTRL.RUN returns to 0, so the writer takes no further beat and no beam starts a new scan. A line being printed ends normally with the tables as they now read. The core state, the open page and the counts are kept, and the page continues once RUN is set again.
 
 Commands from the configuration domain into the core domain are levels that stay valid for a whole clk_cfg cycle and give the same result when applied twice (RUN, a FACET_COUNT write, an ERROR clear). A reset of either domain can therefore neither create nor lose a command. Events are counted in the core domain, and the configuration domain reads the counts as a synchronous bus, so no event is merged or lost.
 

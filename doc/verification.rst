@@ -51,17 +51,21 @@ Mutant     Change                                                      Why no ru
                                                                         while a scan holds records
 =========  ==========================================================  =====================================================
 
-Two modules are simulated as written, with no mutant inside, because the mutant tool's reading of them fails the unmutated bench: lvp_walker (its reader loses part-select writes above bit 32) and lvp_reset_sync (its flattened output reaches the asynchronous resets through inserted gates and the reset is applied an edge late). Their reasons stand in the sign-off configuration.
+One module, lvp_walker, is simulated as written, with no mutant inside, because the mutant tool's reader loses its part-select writes above bit 32 and the unmutated bench then fails. The reason stands in the sign-off configuration. lvp_reset_sync no longer needs that exception, since its synchronous form drives no asynchronous clear that the tool could delay.
 
 3. Netlist checks
 =================
 
-Three scripts of the project's own check a netlist. Each fails when it cannot run.
+Four scripts of the project's own check a netlist. Each fails when it cannot run.
 
-====================  ==================================================================================
-Script                Check
-====================  ==================================================================================
-scan_shift.py         traces the 16 chains through SCD and Q and shifts a pattern through each in shift mode
-fourstate.sh          starts from all X, applies each reset alone, and fails on an unknown control output
-latency.sh            runs the workload on the netlist and fails unless every first strobe is at E(8 + D)
-====================  ==================================================================================
+===========================  ==================================================================================
+Script                       Check
+===========================  ==================================================================================
+scan_shift.py                traces the 16 chains through SCD and Q and shifts a pattern through each in shift mode
+fourstate.sh                 starts from all X, applies each reset alone, and fails on an unknown control output
+latency.sh                   runs the workload on the netlist and fails unless every first strobe is at E(8 + D)
+check_reset_crossings.tcl    fails where a raw reset port reaches a register other than a synchroniser's first
+                             stage, or a register with a live asynchronous clear feeds the other clock
+===========================  ==================================================================================
+
+The reset check runs in the static timer on the synthesized netlist with the functional constraints, so test_mode and scan_en hold at 0 and the test bypass is cut. It follows only timing arcs that those constants leave enabled, and takes a pin with a setup or recovery check as an input of a register, clock gate or SRAM, clocked by the clock at its related clock pin. ``make reset-crossings-fails`` runs it on a small netlist with one fault of each kind.

@@ -305,8 +305,6 @@ module lvp_line_writer (
       held_data_q  <= '0;
       held_last_q  <= 1'b0;
       mode_q       <= MODE_LINE;
-      page_open_q  <= 1'b0;
-      printing_q   <= 1'b0;
       page_lines_q <= '0;
       line_words_q <= '0;
       last_scan_q  <= '0;
@@ -326,14 +324,9 @@ module lvp_line_writer (
       end
 
       if (now.opening) begin
-        page_open_q  <= 1'b1;
         page_lines_q <= page_lines;
         line_words_q <= line_pixels[12:4];
         last_scan_q  <= 14'((page_lines - 16'd1) >> 2);
-      end
-
-      if (page_open_q && !printing_q && page_ready && beam0_edge) begin
-        printing_q <= 1'b1;
       end
 
       if (now.advance) begin
@@ -356,13 +349,32 @@ module lvp_line_writer (
       end
 
       if (page_end) begin
-        page_open_q  <= 1'b0;
-        printing_q   <= 1'b0;
         line_q       <= '0;
         slot_q       <= '0;
         base_q       <= '0;
         word_q       <= '0;
         lines_done_q <= 1'b0;
+      end
+    end
+  end
+
+  // Page flags are read in clk_cfg, so their reset is synchronous
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_open_q <= 1'b0;
+      printing_q  <= 1'b0;
+    end else begin
+      if (now.opening) begin
+        page_open_q <= 1'b1;
+      end
+
+      if (page_open_q && !printing_q && page_ready && beam0_edge) begin
+        printing_q <= 1'b1;
+      end
+
+      if (page_end) begin
+        page_open_q <= 1'b0;
+        printing_q  <= 1'b0;
       end
     end
   end
@@ -455,17 +467,23 @@ module lvp_line_writer (
       for (int s = 0; s <= STAGES; s++) begin
         complete_q[s] <= 1'b0;
       end
-      lines_written_q <= '0;
     end else if (page_end) begin
       for (int s = 0; s <= STAGES; s++) begin
         complete_q[s] <= 1'b0;
       end
-      lines_written_q <= '0;
     end else begin
       complete_q[0] <= now.line_end;
       for (int s = 1; s <= STAGES; s++) begin
         complete_q[s] <= complete_q[s-1];
       end
+    end
+  end
+
+  // Read in clk_cfg, so the reset is synchronous
+  always_ff @(posedge clk) begin
+    if (!rst_n || page_end) begin
+      lines_written_q <= '0;
+    end else begin
       lines_written_q <= lines_written_q + 16'(complete_q[STAGES]);
     end
   end

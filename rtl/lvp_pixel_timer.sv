@@ -206,7 +206,8 @@ module lvp_pixel_timer (
   // Facet counter
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Read in clk_cfg, so the reset is synchronous
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       facet_q <= '0;
     end else if (facet_wr) begin
@@ -248,7 +249,6 @@ module lvp_pixel_timer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_q   <= 1'b0;
       acc_q    <= '0;
       count_q  <= '0;
       trim_q   <= '0;
@@ -257,14 +257,10 @@ module lvp_pixel_timer (
       last_q   <= 1'b0;
     end else begin
       if (printed) begin
-        open_q  <= 1'b1;
         acc_q   <= '0;
         count_q <= '0;
         trim_q  <= facet_data[39:16];
       end else begin
-        if (cut || finish) begin
-          open_q <= 1'b0;
-        end
         if (step) begin
           acc_q <= sum[23:0];
         end
@@ -275,6 +271,17 @@ module lvp_pixel_timer (
       strobe_q <= fire;
       phase_q  <= fire ? sum[23:19] : 5'd0;
       last_q   <= fire && last_pixel;
+    end
+  end
+
+  // Read in clk_cfg as line_active, so the reset is synchronous
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_q <= 1'b0;
+    end else if (printed) begin
+      open_q <= 1'b1;
+    end else if (cut || finish) begin
+      open_q <= 1'b0;
     end
   end
 

@@ -252,11 +252,11 @@ module lvp_regs (
     logic [19:0] bd_max_q;
     logic [12:0] zone_pixels_q;
 
-    always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    // These drive the core, so their reset is synchronous
+    always_ff @(posedge clk_cfg) begin
         if (!rst_cfg_n) begin
             ctrl_run_q      <= 1'b0;
             ctrl_facets_q   <= 3'd0;
-            irq_enable_q    <= 28'd0;
             page_lines_q    <= 16'd1;
             line_pixels_q   <= 13'd5120;
             nco_increment_q <= 25'h100_0000;
@@ -269,7 +269,6 @@ module lvp_regs (
                     ctrl_run_q    <= s_axil_wdata[0];
                     ctrl_facets_q <= s_axil_wdata[6:4];
                 end
-                WORD_IRQ_ENABLE:    irq_enable_q    <= s_axil_wdata[27:0];
                 WORD_PAGE_LINES:    page_lines_q    <= s_axil_wdata[15:0];
                 WORD_LINE_PIXELS:   line_pixels_q   <= s_axil_wdata[12:0];
                 WORD_NCO_INCREMENT: nco_increment_q <= s_axil_wdata[24:0];
@@ -278,6 +277,14 @@ module lvp_regs (
                 WORD_ZONE_PIXELS:   zone_pixels_q   <= s_axil_wdata[12:0];
                 default:            ;
             endcase
+        end
+    end
+
+    always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+        if (!rst_cfg_n) begin
+            irq_enable_q <= 28'd0;
+        end else if (write_ok && access_word == WORD_IRQ_ENABLE) begin
+            irq_enable_q <= s_axil_wdata[27:0];
         end
     end
 
@@ -302,7 +309,7 @@ module lvp_regs (
     logic [3:0]  facet_wr_q;
     logic [27:0] error_clear;
 
-    always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    always_ff @(posedge clk_cfg) begin
         if (!rst_cfg_n) begin
             command_data_q <= 28'd0;
             error_clear_q  <= 1'b0;
@@ -331,8 +338,9 @@ module lvp_regs (
                           ev_bd_early, ev_clip, ev_stream_nopage, ev_stream_tuser,
                           ev_stream_short, ev_stream_long};
 
-    // A new event wins over a clear of the same bit
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
+    // A new event wins over a clear of the same bit. The flags and counts are
+    // read in clk_cfg, so their reset is synchronous.
+    always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
             error_q <= 28'd0;
         end else begin
@@ -348,7 +356,7 @@ module lvp_regs (
     logic [15:0] line_underruns_q   [4];
     logic [31:0] discarded_pixels_q [4];
 
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
+    always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
             for (int b = 0; b < 4; b++) begin
                 underrun_pixels_q[b]  <= 32'd0;

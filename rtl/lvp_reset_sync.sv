@@ -12,15 +12,11 @@ module lvp_reset_sync (
     logic first_q;
     logic second_q;
 
-    // Asynchronous assertion, release after two edges
-    always_ff @(posedge clk or negedge rst_n_in) begin
-        if (!rst_n_in) begin
-            first_q  <= 1'b0;
-            second_q <= 1'b0;
-        end else begin
-            first_q  <= 1'b1;
-            second_q <= first_q;
-        end
+    // Assertion and release both take two edges. The pin never clears a flop
+    // directly, so every register it resets changes at a clock edge.
+    always_ff @(posedge clk) begin
+        first_q  <= rst_n_in;
+        second_q <= first_q;
     end
 
     // Scan drives the reset pin straight to the registers

@@ -6,7 +6,6 @@ module lvp_table_word #(
     parameter int WIDTH = 32
 ) (
     input  logic             clk,
-    input  logic             rst_n,
     input  logic             enable,
     input  logic             test_enable,
     input  logic [WIDTH-1:0] d,
@@ -22,12 +21,9 @@ module lvp_table_word #(
         .gclk        (gclk)
     );
 
-    always_ff @(posedge gclk or negedge rst_n) begin
-        if (!rst_n) begin
-            q <= '0;
-        end else begin
-            q <= d;
-        end
+    // Reset comes through d with the gate open
+    always_ff @(posedge gclk) begin
+        q <= d;
     end
 
 endmodule

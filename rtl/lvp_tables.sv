@@ -109,25 +109,39 @@ module lvp_tables #(
     assign commit_word1  = commit_addr_q[2];
 
     // ------------------------------------------------------------------------
+    // Table reset
+    // ------------------------------------------------------------------------
+
+    // The words feed clk_core, so they are cleared at a clk_cfg edge rather
+    // than asynchronously. During reset every gate opens and the shared write
+    // data and stages read as zero, which costs one gate a bit of the shared
+    // data instead of one a bit of every word.
+    logic        clear;
+    logic [31:0] word_data;
+    logic [15:0] facet_stage_data;
+    logic [21:0] profile_stage_data;
+
+    assign clear     = ~rst_cfg_n;
+    assign word_data = clear ? 32'd0 : commit_data_q;
+
+    // ------------------------------------------------------------------------
     // Beam constants and start delays
     // ------------------------------------------------------------------------
 
     for (genvar b = 0; b < 4; b++) begin : g_beam
         lvp_table_word #(.WIDTH(22)) u_constant (
             .clk         (clk_cfg),
-            .rst_n       (rst_cfg_n),
-            .enable      (commit_region[REGION_BEAM_CONSTANT] & commit_addr_q[3:2] == 2'(b)),
+            .enable      (clear | commit_region[REGION_BEAM_CONSTANT] & commit_addr_q[3:2] == 2'(b)),
             .test_enable (scan_en),
-            .d           (commit_data_q[21:0]),
+            .d           (word_data[21:0]),
             .q           (beam_constant[22*b +: 22])
         );
 
         lvp_table_word #(.WIDTH(16)) u_start_delay (
             .clk         (clk_cfg),
-            .rst_n       (rst_cfg_n),
-            .enable      (commit_region[REGION_START_DELAY] & commit_addr_q[3:2] == 2'(b)),
+            .enable      (clear | commit_region[REGION_START_DELAY] & commit_addr_q[3:2] == 2'(b)),
             .test_enable (scan_en),
-            .d           (commit_data_q[15:0]),
+            .d           (word_data[15:0]),
             .q           (beam_start_delay[16*b +: 16])
         );
     end
@@ -142,19 +156,17 @@ module lvp_tables #(
     for (genvar i = 0; i < 16; i++) begin : g_word16
         lvp_table_word #(.WIDTH(32)) u_pulse_code (
             .clk         (clk_cfg),
-            .rst_n       (rst_cfg_n),
-            .enable      (commit_region[REGION_PULSE_CODE] & commit_addr_q[5:2] == 4'(i)),
+            .enable      (clear | commit_region[REGION_PULSE_CODE] & commit_addr_q[5:2] == 4'(i)),
             .test_enable (scan_en),
-            .d           (commit_data_q),
+            .d           (word_data),
             .q           (pulse_code_table[32*i +: 32])
         );
 
         lvp_table_word #(.WIDTH(32)) u_linearity (
             .clk         (clk_cfg),
-            .rst_n       (rst_cfg_n),
-            .enable      (commit_region[REGION_LINEARITY] & commit_addr_q[5:2] == 4'(i)),
+            .enable      (clear | commit_region[REGION_LINEARITY] & commit_addr_q[5:2] == 4'(i)),
             .test_enable (scan_en),
-            .d           (commit_data_q),
+            .d           (word_data),
             .q           (linearity_table[32*i +: 32])
         );
     end
@@ -168,10 +180,9 @@ module lvp_tables #(
     for (genvar i = 0; i < 64; i++) begin : g_threshold
         lvp_table_word #(.WIDTH(32)) u_word (
             .clk         (clk_cfg),
-            .rst_n       (rst_cfg_n),
-            .enable      (commit_region[REGION_THRESHOLD] & commit_addr_q[7:2] == 6'(i)),
+            .enable      (clear | commit_region[REGION_THRESHOLD] & commit_addr_q[7:2] == 6'(i)),
             .test_enable (scan_en),
-            .d           (commit_data_q),
+            .d           (word_data),
             .q           (threshold_table[32*i +: 32])
         );
     end
@@ -184,22 +195,22 @@ module lvp_tables #(
     logic [15:0]  facet_stage;
     logic [319:0] facet_table;
 
+    assign facet_stage_data = clear ? 16'd0 : facet_stage;
+
     lvp_table_word #(.WIDTH(16)) u_facet_stage (
         .clk         (clk_cfg),
-        .rst_n       (rst_cfg_n),
-        .enable      (commit_region[REGION_FACET] & ~commit_word1),
+        .enable      (clear | commit_region[REGION_FACET] & ~commit_word1),
         .test_enable (scan_en),
-        .d           (commit_data_q[15:0]),
+        .d           (word_data[15:0]),
         .q           (facet_stage)
     );
 
     for (genvar i = 0; i < 8; i++) begin : g_facet
         lvp_table_word #(.WIDTH(40)) u_entry (
             .clk         (clk_cfg),
-            .rst_n       (rst_cfg_n),
-            .enable      (commit_region[REGION_FACET] & commit_word1 & commit_addr_q[5:3] == 3'(i)),
+            .enable      (clear | commit_region[REGION_FACET] & commit_word1 & commit_addr_q[5:3] == 3'(i)),
             .test_enable (scan_en),
-            .d           ({commit_data_q[23:0], facet_stage}),
+            .d           ({word_data[23:0], facet_stage_data}),
             .q           (facet_table[40*i +: 40])
         );
     end
@@ -214,22 +225,22 @@ module lvp_tables #(
     logic [51*SEGMENTS-1:0] profile_table;
     logic [51*64-1:0]       profile_padded;
 
+    assign profile_stage_data = clear ? 22'd0 : profile_stage;
+
     lvp_table_word #(.WIDTH(22)) u_profile_stage (
         .clk         (clk_cfg),
-        .rst_n       (rst_cfg_n),
-        .enable      (commit_region[REGION_PROFILE] & ~commit_word1),
+        .enable      (clear | commit_region[REGION_PROFILE] & ~commit_word1),
         .test_enable (scan_en),
-        .d           (commit_data_q[21:0]),
+        .d           (word_data[21:0]),
         .q           (profile_stage)
     );
 
     for (genvar k = 0; k < SEGMENTS; k++) begin : g_profile
         lvp_table_word #(.WIDTH(51)) u_entry (
             .clk         (clk_cfg),
-            .rst_n       (rst_cfg_n),
-            .enable      (commit_region[REGION_PROFILE] & commit_word1 & commit_addr_q[8:3] == 6'(k)),
+            .enable      (clear | commit_region[REGION_PROFILE] & commit_word1 & commit_addr_q[8:3] == 6'(k)),
             .test_enable (scan_en),
-            .d           ({commit_data_q[28:0], profile_stage}),
+            .d           ({word_data[28:0], profile_stage_data}),
             .q           (profile_table[51*k +: 51])
         );
     end

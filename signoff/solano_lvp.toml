@@ -54,13 +54,13 @@ reason = "beam detect is asynchronous and enters a two-flop synchroniser per bea
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset_sync.first_q", "u_core_reset_sync.second_q"]
-reason = "the core reset asserts asynchronously and is released through its synchroniser"
+reason = "the core reset enters its synchroniser at the data input and is asserted and released at clock edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
 to = ["u_cfg_reset_sync.first_q", "u_cfg_reset_sync.second_q"]
-reason = "the configuration reset asserts asynchronously and is released through its synchroniser"
+reason = "the configuration reset enters its synchroniser at the data input and is asserted and released at clock edges"
 
 [[allow]]
 what = "constant_output"
@@ -220,7 +220,3 @@ sources.VSS = [
 [[mutants.keep]]
 module = "lvp_walker"
 reason = "Yosys reads the part-select writes of select_q (base 3 x sel_pos_q, up to 45) with a six-bit signed shift amount and loses every select above bit 32, so the unmutated workload fails"
-
-[[mutants.keep]]
-module = "lvp_reset_sync"
-reason = "once flattened, its output reaches the core's asynchronous resets through mutant gates and Verilator applies the reset an edge late, so the unmutated core_reset run fails"

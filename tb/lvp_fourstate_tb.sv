@@ -105,9 +105,11 @@ module lvp_fourstate_tb;
   // Checks
   // ==========================================================================
 
-  // A domain's outputs are judged from two cycles after its reset asserts.
-  // The core domain reads the configuration registers, so after its release
-  // it is judged only once the configuration domain has been reset too.
+  // A domain's outputs are judged once its synchronised reset has fallen, two
+  // edges of its own clock after the port. The core domain reads the
+  // configuration registers, which take their reset values at the third
+  // clk_cfg edge, so after its release it is judged only once the
+  // configuration domain has been reset too.
   bit core_judged;
   bit cfg_judged;
   bit core_reset_seen;
@@ -159,7 +161,7 @@ module lvp_fourstate_tb;
   task automatic pulse_cfg();
     @(negedge clk_core);
     rst_cfg_n = 1'b0;
-    repeat (4) @(negedge clk_core);
+    repeat (8) @(negedge clk_core);
     cfg_judged  = 1'b1;
     core_judged = core_reset_seen;
     $display("cycle %0d: configuration reset has acted", cycle);

@@ -451,9 +451,11 @@ module solano_lvp_tb;
   // resets
   longint     judge_from;
   bit         core_in_reset;
+  longint     core_assert_due;
   longint     core_assert_at;
   longint     core_release_at;
   bit         cfg_in_reset;
+  longint     cfg_assert_due;
   longint     cfg_release_at;
 
   // stream and beam-detect drivers
@@ -666,9 +668,11 @@ module solano_lvp_tb;
     latency_checks = 0;
 
     core_in_reset    = 1'b1;
+    core_assert_due  = NEVER;
     core_assert_at   = 0;
     core_release_at  = NEVER;
     cfg_in_reset     = 1'b1;
+    cfg_assert_due   = NEVER;
     cfg_release_at   = NEVER;
     stream_q.delete();
     stream_presented = 1'b0;
@@ -706,15 +710,21 @@ module solano_lvp_tb;
   // Resets
   // ==========================================================================
 
+  // A domain enters reset two edges of its own clock after the port falls,
+  // and leaves it two edges after the port rises.
   function automatic void watch_resets(longint e);
-    if (!rst_core_n) begin
-      if (!core_in_reset) begin
-        note("core reset asserted");
-        core_in_reset  = 1'b1;
-        core_assert_at = e;
-        core_reset_model(e);
-      end
-    end else if (core_in_reset) begin
+    if (!rst_core_n && !core_in_reset && core_assert_due == NEVER)
+      core_assert_due = e + 2;
+    if (!rst_cfg_n && !cfg_in_reset && cfg_assert_due == NEVER)
+      cfg_assert_due = ((e % 2 == 0) ? e : e + 1) + 3;
+
+    if (core_assert_due != NEVER && e >= core_assert_due) begin
+      note("core reset asserted");
+      core_in_reset   = 1'b1;
+      core_assert_due = NEVER;
+      core_assert_at  = e;
+      core_reset_model(e);
+    end else if (rst_core_n && core_in_reset) begin
       note("core reset released");
       core_in_reset   = 1'b0;
       core_release_at = e;
@@ -723,13 +733,12 @@ module solano_lvp_tb;
       track_set(T_CORE_RESET, e + 2, 0);
     end
 
-    if (!rst_cfg_n) begin
-      if (!cfg_in_reset) begin
-        note("configuration reset asserted");
-        cfg_in_reset  = 1'b1;
-        cfg_reset_model(e);
-      end
-    end else if (cfg_in_reset) begin
+    if (cfg_assert_due != NEVER && e >= cfg_assert_due) begin
+      note("configuration reset asserted");
+      cfg_in_reset   = 1'b1;
+      cfg_assert_due = NEVER;
+      cfg_reset_model(e);
+    end else if (rst_cfg_n && cfg_in_reset) begin
       cfg_in_reset   = 1'b0;
       cfg_release_at = (e % 2 == 0) ? e : e + 1;
     end
@@ -1414,7 +1423,7 @@ module solano_lvp_tb;
   // ==========================================================================
 
   function automatic void axi_drive(longint e);
-    if (!rst_cfg_n) begin
+    if (cfg_in_reset) begin
       s_axil_awvalid = 1'b0;
       s_axil_wvalid  = 1'b0;
       s_axil_arvalid = 1'b0;
