@@ -41,6 +41,7 @@ Pixel value, white past the page       ``corrected_pixels``         4.3
 Beam-detect window, facet counter      ``BeamDetect``               6.1
 NCO with trim, zones and limits        ``Nco``                      6.2
 Pulse index and code                   ``pulse_codes``              6.3
+Strobe columns after a lost pixel      ``strobe_codes``             6.3
 Ring, pages, writer stall, stream      ``LineWriter``, ``Page``     3, interface 2
 Scans, blanking, line cut              ``Beam``                     3.3, 6.4
 Page start and end, slot release       ``Solano.run``               3.2, 3.4
@@ -57,8 +58,8 @@ Cycles are numbered by rising edge of clk_core. An edge of beam_detect[b] is giv
 Case                                           Reading in the model
 =============================================  ================================================================
 Interval counter                               an edge at E2 is accepted when E2 less the last accepted edge or
-                                               timeout is BD_MIN or more; a timeout falls exactly BD_MAX cycles
-                                               after the last accepted edge or timeout
+                                               timeout is the lower limit or more; a timeout falls exactly BD_MAX
+                                               cycles after the last accepted edge or timeout
 Line complete for a scan start                 its last word was written at an edge before E2
 Edge of beams 1 to 3 in the cycle in which     starts that beam's scan 0
 beam 0 starts the page
@@ -71,7 +72,7 @@ s_axis_tuser
 Held s_axis_tuser beat                         opens the next page at the edge after the page ends
 =============================================  ================================================================
 
-The exact model takes every pixel as present at its strobe, so UNDERRUN_PIXELS stays 0. Underruns are a matter of fetch timing and are covered by the fetch model of section 3. FACET_COUNT and the tables are taken as written before the run.
+The exact model takes every pixel as present at its strobe, so UNDERRUN_PIXELS stays 0. Underruns are a matter of fetch timing and are covered by the fetch model of section 3. ``strobe_codes`` gives the codes of one line's strobes from the number of words that have reached the FIFO at each, with 0 for a lost pixel and no value for the strobe after it. FACET_COUNT and the tables are taken as written before the run.
 
 2.3 Self-test
 -------------
@@ -97,6 +98,10 @@ Case  Checks
 14    timeouts end the last scan of each beam and the page
 15    short line filled with white before the next line is taken
 16    all four beams start scan 0 at the edge that starts the page
+17    one, then two missed edges at BD_MIN 595 and BD_MAX 610, one line each
+18    lower limit down to 0 after three timeouts, back to BD_MIN at an edge
+19    BD_MAX below BD_MIN, every edge after the first early
+20    strobes after lost pixels keep their columns, a late word is not printed
 ====  ========================================================================
 
 3. Fetch path model

@@ -175,7 +175,9 @@ A line cut or a scan end flushes the beam's fetch path. Responses of the old sca
 6.1 Beam-detect
 ---------------
 
-The synchronised beam_detect of beam b is watched for rising edges. An interval counter counts cycles since the last accepted edge or timeout. An edge is accepted when the counter has reached BD_MIN, or when no edge has yet been accepted since reset. An earlier edge is ignored and sets ERROR.BD_EARLY[b]. When the counter reaches BD_MAX with no accepted edge, and an edge has been accepted before, a timeout occurs: ERROR.BD_TIMEOUT[b] is set and the counter restarts.
+The synchronised beam_detect of beam b is watched for rising edges. An interval counter counts cycles since the last accepted edge or timeout. An edge is accepted when the counter has reached the lower limit, or when no edge has yet been accepted since reset. An earlier edge is ignored and sets ERROR.BD_EARLY[b]. When the counter reaches BD_MAX with no accepted edge, and an edge has been accepted before, a timeout occurs: ERROR.BD_TIMEOUT[b] is set and the counter restarts.
+
+The lower limit is BD_MIN less (BD_MAX - BD_MIN) for each timeout since the last accepted edge, and never less than 0. Where BD_MAX is not above BD_MIN, the difference counts as 0. After m timeouts in a row an edge is therefore accepted from (m + 1) x BD_MIN to (m + 1) x BD_MAX cycles after the last accepted edge, until the lower limit reaches 0, and a missed edge costs one line. For example, with facets 6,000 cycles apart, BD_MIN at 5,950 and BD_MAX at 6,100, a missed edge gives a timeout 6,100 cycles after the last accepted edge, and the next edge, 5,900 cycles after the timeout, meets a lower limit of 5,800 and is accepted. Where BD_MAX is below BD_MIN, the counter never reaches the lower limit, so every edge after the first is early and a timeout occurs every BD_MAX cycles.
 
 At each accepted edge and each timeout the facet counter advances by one, modulo CTRL.FACETS + 1. The line that the edge starts uses the facet entry of the counter's value before the advance. A write of FACET_COUNT[b] sets the counter, and so the facet of the next line.
 
@@ -191,7 +193,9 @@ where z = min(31, floor(s / ZONE_PIXELS)) and s is the number of strobes issued 
 6.3 Pulse codes
 ---------------
 
-Each strobe takes the line's next pixel p(c) from the output FIFO, with its left neighbour p(c - 1) and its right neighbour p(c + 1), read from the FIFO without being taken. Both neighbours are white at the ends of the line. The index {p(c - 1), p(c), p(c + 1)} (left in bits 5:4) selects the 8-bit code in PULSE_CODE. If p(c) or p(c + 1) has not yet reached the FIFO, the strobe's code is 0, the pixel is lost, UNDERRUN_PIXELS[b] counts one and ERROR.UNDERRUN[b] is set. The next strobe's left neighbour is then either white or the lost pixel, and its code is not defined further.
+Strobe c of a line, counted from 0, takes pixel p(c) from the output FIFO, with its left neighbour p(c - 1) and its right neighbour p(c + 1), read from the FIFO without being taken. Both neighbours are white at the ends of the line. The index {p(c - 1), p(c), p(c + 1)} (left in bits 5:4) selects the 8-bit code in PULSE_CODE. If p(c) or p(c + 1) has not yet reached the FIFO, the strobe's code is 0, the pixel is lost, UNDERRUN_PIXELS[b] counts one and ERROR.UNDERRUN[b] is set. The next strobe's left neighbour is then either white or the lost pixel, and its code is not defined further.
+
+A loss moves no other pixel. Strobe c + 1 takes p(c + 1) all the same, and a pixel that reaches the FIFO after its strobe is never printed. The FIFO is emptied at the start of each printed scan, so no pixel of one line is printed in another.
 
 A strobe decided at rising edge E is driven from the register next to the east pins at E + 4 and seen at E + 5, so the latency from NCO decision to pin is 5 cycles. With an increment of 1.0 the first strobe of a line is therefore seen at E(8 + D). The strobe is copied into each stage, so no single net fans out over the beam.
 

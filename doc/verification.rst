@@ -22,12 +22,12 @@ pages            pages of 6 and 9 lines back to back, a gap, then five one-word 
 stream           short, long, missing tlast, mid-line tuser and no-page beats, pixel by pixel
 tables           every table written during a line; PROFILE and BEAM_CONSTANT refused
 clip             offsets below 0 and above 4 lines, beam constants at their limits
-beam_detect      a bounce, an early edge and a missing edge on beam 2; a cut on beam 0
+beam_detect      first edges before BD_MIN, bounce, early and missed edges, cut, BD_MAX below BD_MIN
 core_reset       core reset alone in mid-line, access and beat in the first cycle after it
 cfg_reset        configuration reset alone with a response pending, access after it
 registers        map, reset values, SLVERR rules, staging, W1C, irq, write and read together
 steep            steep sawtooth profiles with steps of up to 4 lines
-beams            least start delay, early edges and cuts on every beam while words are held
+beams            least start delay with early edges and cuts, then with lines ending after late words
 ===============  ==========================================================================
 
 The workload gives beam_pixels_per_cycle 1.0 and underrun_pixels 0 (sign-off bench check, commit bdd5dae). scripts/check_segments.sh builds the workload at SEGMENTS = 16 and 48 and gives 1.0 at both.

@@ -170,6 +170,26 @@ def pulse_codes(pixels, table):
             for c in range(len(pixels))]
 
 
+def strobe_codes(pixels, table, words_present):
+    """Codes of a line's strobes, given for each strobe how many of the line's
+    words have reached the output FIFO. Strobe c takes column c whatever was
+    lost before it, and a lost pixel gives 0. The strobe after a lost pixel
+    is left undefined (None), as its left neighbour may be white."""
+    codes = pulse_codes(pixels, table)
+    last = len(pixels) - 1
+    result, lost, after_loss = [], 0, False
+    for column, present in enumerate(words_present):
+        needed = min(column + 1, last) // WORD_PIXELS + 1
+        if present < needed:
+            result.append(0)
+            lost += 1
+            after_loss = True
+            continue
+        result.append(None if after_loss else codes[column])
+        after_loss = False
+    return result, lost
+
+
 # ============================================================================
 # Beam-detect window and facet counter
 # ============================================================================
@@ -179,22 +199,29 @@ class BeamDetect:
         self.settings = settings
         self.facet = settings.facet_count[beam]
         self.last = None
+        self.credit = 0
         self.early = False
         self.timeout = False
 
     def step(self, cycle, edge):
         """Events at this edge, each (kind, facet) with kind accept, early or timeout."""
+        bd_min, bd_max = self.settings.bd_min, self.settings.bd_max
         since = None if self.last is None else cycle - self.last
+        lower = max(0, bd_min - self.credit)
         events = []
 
-        if edge and (since is None or since >= self.settings.bd_min):
+        if edge and (since is None or since >= lower):
+            self.credit = 0
             return [("accept", self.advance(cycle))]
         if edge:
             self.early = True
             events.append(("early", None))
 
-        if since is not None and since >= self.settings.bd_max:
+        # Each timeout widens the window by BD_MAX - BD_MIN, so that after m
+        # timeouts it spans (m + 1) x BD_MIN to (m + 1) x BD_MAX from the edge.
+        if since is not None and since >= bd_max:
             self.timeout = True
+            self.credit += max(0, bd_max - bd_min)
             events.append(("timeout", self.advance(cycle)))
         return events
 
@@ -924,6 +951,10 @@ def run_case(case):
                 edges.append(edge)
                 phases.append(phase)
         return {"edges": edges, "phases": phases}
+
+    if unit == "strobes":
+        codes, lost = strobe_codes(given["pixels"], settings.pulse_code, given["words_present"])
+        return {"codes": codes, "lost": lost}
 
     if unit == "detect":
         detect = BeamDetect(settings, given.get("beam", 0))

@@ -53,6 +53,11 @@ module lvp_pixel_timer (
   logic        seen_q;
   logic [19:0] interval_q;
   logic [19:0] interval_d;
+  logic [19:0] widen;
+  logic [20:0] credit_sum;
+  logic [19:0] credit_q;
+  logic [19:0] credit_d;
+  logic [20:0] reach;
   logic        min_reached_q;
   logic        max_reached_q;
   logic        rise;
@@ -144,11 +149,29 @@ module lvp_pixel_timer (
     end
   end
 
+  // Each timeout takes BD_MAX - BD_MIN off the lower limit until the next
+  // accepted edge, so one missed edge costs one line. The sum is kept as a
+  // credit added to the interval, so a write of BD_MIN applies at once.
+  assign widen      = (bd_max > bd_min) ? bd_max - bd_min : '0;
+  assign credit_sum = {1'b0, credit_q} + {1'b0, widen};
+
+  always_comb begin
+    credit_d = credit_q;
+    if (accept) begin
+      credit_d = '0;
+    end else if (timeout) begin
+      credit_d = credit_sum[20] ? '1 : credit_sum[19:0];
+    end
+  end
+
+  assign reach = {1'b0, interval_d} + {1'b0, credit_d};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       detect_q      <= 1'b0;
       seen_q        <= 1'b0;
       interval_q    <= '0;
+      credit_q      <= '0;
       min_reached_q <= 1'b0;
       max_reached_q <= 1'b0;
       edge_q        <= 1'b0;
@@ -158,7 +181,8 @@ module lvp_pixel_timer (
     end else begin
       detect_q      <= detect;
       interval_q    <= interval_d;
-      min_reached_q <= interval_d >= bd_min;
+      credit_q      <= credit_d;
+      min_reached_q <= reach >= {1'b0, bd_min};
       max_reached_q <= interval_d >= bd_max;
       edge_q        <= accept;
       timeout_q     <= timeout;

@@ -402,6 +402,8 @@ module solano_lvp_tb;
 
   bit         bd_ever       [BEAMS];
   longint     bd_last       [BEAMS];
+  longint     bd_credit     [BEAMS];
+  int         bd_timeouts   [BEAMS];
   longint     last_arrival  [BEAMS];
   int         facet         [BEAMS];
   longint     arrivals      [BEAMS][$];
@@ -428,6 +430,8 @@ module solano_lvp_tb;
   bit         line_clip_maybe [BEAMS];
   logic [1:0] pix           [BEAMS][MAX_PIXELS];
   strobe_t    expected      [BEAMS][$];
+  int         lost_serial   [BEAMS];
+  int         lost_column   [BEAMS];
   bit         cut_pending   [BEAMS];
   longint     cut_at        [BEAMS];
   int         cut_before    [BEAMS];
@@ -617,6 +621,10 @@ module solano_lvp_tb;
     for (int b = 0; b < BEAMS; b++) begin
       bd_ever[b]         = 1'b0;
       bd_last[b]         = 0;
+      bd_credit[b]       = 0;
+      bd_timeouts[b]     = 0;
+      lost_serial[b]     = -1;
+      lost_column[b]     = -1;
       last_arrival[b]    = -100;
       facet[b]           = 0;
       arrivals[b].delete();
@@ -757,6 +765,7 @@ module solano_lvp_tb;
     track_set(T_CORE_RESET, e, 1);
     for (int b = 0; b < BEAMS; b++) begin
       bd_ever[b]     = 1'b0;
+      bd_credit[b]   = 0;
       facet[b]       = 0;
       live[b]        = 1'b0;
       cut_pending[b] = 1'b0;
@@ -847,6 +856,9 @@ module solano_lvp_tb;
   function automatic void check_strobe(int b, strobe_t x, logic [4:0] phase, logic [7:0] code, longint e);
     logic [7:0] primary;
     logic [7:0] other;
+    logic [7:0] white_left;
+    logic [7:0] white_other;
+    bit         after_loss;
     bit         good;
     if (st_open[b] && st_serial[b] != x.serial)
       stats_close(b);
@@ -863,14 +875,21 @@ module solano_lvp_tb;
     if (int'(phase) != x.phase)
       mismatch($sformatf("beam %0d line %0d pixel %0d: phase %0d expected, %0d seen", b, x.line, x.column, x.phase, phase));
 
+    // The strobe after a lost pixel may take white as its left neighbour.
     code_expect(x.index, x.decided, primary, other);
+    after_loss = (x.serial == lost_serial[b] && x.column == lost_column[b] + 1);
+    code_expect(x.index & 6'h0F, x.decided, white_left, white_other);
     good = 1'b0;
     if (code == primary || code == other) begin
       good = 1'b1;
       if (primary == 8'h0 || other == 8'h0)
         count_event(C_UNDERRUN, b, e - 9, e + 2, 1, 1'b1);
+    end else if (after_loss && code != 8'h0 && (code == white_left || code == white_other)) begin
+      good = 1'b1;
     end else if (code == 8'h0) begin
       note($sformatf("beam %0d line %0d pixel %0d: underrun", b, x.line, x.column));
+      lost_serial[b] = x.serial;
+      lost_column[b] = x.column;
       st_underruns++;
       count_event(C_UNDERRUN, b, e - 9, e + 2, 1);
       error_event(E_UNDERRUN + b, e - 9, e + 2);
@@ -1158,6 +1177,7 @@ module solano_lvp_tb;
     longint count;
     longint bd_min;
     longint bd_max;
+    longint lower;
 
     if (core_held(e)) begin
       while (arrivals[b].size() > 0 && arrivals[b][0] <= e) begin
@@ -1179,6 +1199,7 @@ module solano_lvp_tb;
 
     bd_min   = longint'(m_bd_min[19:0]);
     bd_max   = longint'(m_bd_max[19:0]);
+    lower    = (bd_credit[b] >= bd_min) ? 0 : bd_min - bd_credit[b];
     accepted = 1'b0;
     timeout  = 1'b0;
     count    = e - bd_last[b];
@@ -1190,17 +1211,26 @@ module solano_lvp_tb;
     end
     if (arrival) begin
       last_arrival[b] = e;
-      if (!bd_ever[b] || count >= bd_min) begin
+      if (!bd_ever[b] || count >= lower) begin
         accepted = 1'b1;
-        if (bd_ever[b] && bd_min > 3 && count <= bd_min + 2)
-          stimulus_fault($sformatf("beam %0d edge within 2 cycles of BD_MIN", b));
+        if (bd_ever[b] && lower > 3 && count <= lower + 2)
+          stimulus_fault($sformatf("beam %0d edge within 2 cycles of the lower limit", b));
       end else begin
-        if (count >= bd_min - 2)
-          stimulus_fault($sformatf("beam %0d edge within 2 cycles of BD_MIN", b));
+        if (count >= lower - 2)
+          stimulus_fault($sformatf("beam %0d edge within 2 cycles of the lower limit", b));
         error_event(E_BD_EARLY + b, e - 1, e + 4);
       end
       if (bd_ever[b] && count >= bd_max - 3 && count <= bd_max + 3)
         stimulus_fault($sformatf("beam %0d edge within 3 cycles of BD_MAX", b));
+    end
+
+    // Lower limit for the next edge
+    if (accepted) begin
+      bd_credit[b] = 0;
+    end else if (timeout) begin
+      bd_timeouts[b]++;
+      if (bd_max > bd_min)
+        bd_credit[b] += bd_max - bd_min;
     end
     if (accepted || timeout)
       scan_event(b, e, timeout);
@@ -1975,6 +2005,27 @@ module solano_lvp_tb;
       bd_pulses[b].delete();
     endfunction
 
+    // First time from at on at which an edge of beam b at that time plus b
+    // stays 8 cycles clear of the beam's next timeouts
+    function longint clear_of_timeouts(longint at, int beams = BEAMS);
+      longint bd_max;
+      longint distance;
+      bit     clash;
+      bd_max = longint'(m_bd_max[19:0]);
+      for (longint t = at; t < at + bd_max + 40; t++) begin
+        clash = 1'b0;
+        for (int b = 0; b < beams; b++) begin
+          distance = (t + b + 2 - bd_last[b]) % bd_max;
+          if (bd_ever[b] && (distance < 8 || distance > bd_max - 8))
+            clash = 1'b1;
+        end
+        if (!clash)
+          return t;
+      end
+      stimulus_fault("no edge time clear of the timeouts");
+      return at;
+    endfunction
+
     task wait_line_complete(int line);
       `WAIT_FOR(pg_open && line_max[line] != NEVER);
       `WAIT_FOR(cyc >= line_max[line] + 2);
@@ -2401,7 +2452,7 @@ module solano_lvp_tb;
       facet_entry(2, 80, 0);
       facet_entry(3, 88, 0);
       profile_entry(0, 0, 100000, -100);
-      reg_write(A_BD_MIN, 32'd150);
+      reg_write(A_BD_MIN, 32'h000F_FFFF);
       reg_write(A_BD_MAX, 32'd380);
       reg_write(A_CTRL, 32'h31);
       send_page(11, 16, 8);
@@ -2420,6 +2471,11 @@ module solano_lvp_tb;
       edge_at(2, first + 2 + 2 * period + 100, 4);
       for (int i = 4; i < 14; i++)
         edge_at(2, first + 2 + longint'(i) * period, 4);
+
+      // The first edges after reset come long before BD_MIN and are accepted.
+      `WAIT_FOR(cyc >= first + 100);
+      reg_write(A_BD_MIN, 32'd150);
+      sync();
 
       // FACET_COUNT written in mid-line of beam 1
       `WAIT_FOR(serial[1] >= 2 && live[1] && strobes[1] >= 50);
@@ -2442,6 +2498,77 @@ module solano_lvp_tb;
       require_exact(C_DISCARDED, 0, count_total(C_DISCARDED, 0), "DISCARDED_PIXELS");
       if (count_total(C_DISCARDED, 0) == 0)
         mismatch("the cut line discarded no pixels");
+      sync();
+      missed_edges();
+      max_below_min();
+    endtask
+
+    // Facets 600 cycles apart at BD_MIN 595 and BD_MAX 610. Beam 1 misses
+    // one edge and beam 3 two in a row, and each missed edge must cost one
+    // line. BD_MIN is 0 at the first edge, so that it is accepted whatever
+    // the timeouts before it.
+    task missed_edges();
+      longint first;
+      int     period;
+      int     printed [BEAMS];
+      int     timeouts [BEAMS];
+      period = 600;
+      for (int b = 0; b < BEAMS; b++)
+        edges_clear(b);
+      reg_write(A_BD_MIN, 32'd0);
+      reg_write(A_BD_MAX, 32'd610);
+      reg_write(A_PAGE_LINES, 32'd24);
+      send_page(13, 24, 8);
+      wait_line_complete(7);
+      first = clear_of_timeouts(cyc + 20);
+      for (int b = 0; b < BEAMS; b++) begin
+        printed[b]  = lines_printed[b];
+        timeouts[b] = bd_timeouts[b];
+        for (int i = 0; i < 6; i++)
+          if (!(b == 1 && i == 2) && !(b == 3 && (i == 2 || i == 3)))
+            edge_at(b, first + b + longint'(i) * period, 4);
+      end
+      `WAIT_FOR(cyc >= first + period / 2);
+      reg_write(A_BD_MIN, 32'd595);
+      `WAIT_FOR(cyc >= first + period + period / 2);
+      clear_errors();
+
+      // After the last edges and before their timeouts
+      `WAIT_FOR(cyc >= first + 5 * period + period / 2);
+      reg_read_need(A_ERROR, 32'h0000_FF00, 32'h0000_A000, "BD_TIMEOUT on beams 1 and 3 only, and no BD_EARLY");
+      for (int b = 0; b < BEAMS; b++)
+        reg_read(A_FACET_COUNT + 12'(4 * b));
+      wait_pages(3);
+      finish_checks();
+      for (int b = 0; b < BEAMS; b++) begin
+        printed[b]  = lines_printed[b] - printed[b];
+        timeouts[b] = bd_timeouts[b] - timeouts[b];
+      end
+      if (printed[0] != 6 || printed[1] != 5 || printed[2] != 6 || printed[3] != 4)
+        mismatch($sformatf("lines printed %0d %0d %0d %0d, 6 5 6 4 expected", printed[0], printed[1], printed[2], printed[3]));
+      if (timeouts[0] != 0 || timeouts[1] != 1 || timeouts[2] != 0 || timeouts[3] != 2)
+        mismatch($sformatf("timeouts %0d %0d %0d %0d, 0 1 0 2 expected", timeouts[0], timeouts[1], timeouts[2], timeouts[3]));
+    endtask
+
+    // With BD_MAX below BD_MIN no edge after the first is accepted, and beam 0
+    // times out every BD_MAX cycles.
+    task max_below_min();
+      longint first;
+      reg_write(A_BD_MIN, 32'd0);
+      reg_write(A_BD_MAX, 32'd100);
+      clear_errors();
+      first = clear_of_timeouts(cyc + 20, 1);
+      edge_at(0, first, 4);
+      `WAIT_FOR(cyc >= first + 30);
+      reg_write(A_BD_MIN, 32'd200);
+      sync();
+      edge_at(0, first + 150, 4);
+      edge_at(0, first + 280, 4);
+      edge_at(0, first + 410, 4);
+      `WAIT_FOR(cyc >= first + 470);
+      reg_read_need(A_ERROR, 32'h0000_1100, 32'h0000_1100, "BD_EARLY and BD_TIMEOUT of beam 0");
+      reg_read(A_FACET_COUNT);
+      sync();
     endtask
 
     task test_core_reset();
@@ -2887,6 +3014,45 @@ module solano_lvp_tb;
       sync();
       $display("underrun pixels per beam: %0d %0d %0d %0d",
                count_total(C_UNDERRUN, 0), count_total(C_UNDERRUN, 1), count_total(C_UNDERRUN, 2), count_total(C_UNDERRUN, 3));
+      late_words();
+    endtask
+
+    // Lines at the least start delay that run to their last strobe, each
+    // followed by a line at a start delay of 64. The words of the lost
+    // strobes arrive after them, and every later pixel must keep its column.
+    task late_words();
+      longint first;
+      int     period;
+      longint counted [BEAMS];
+      longint lost;
+      period = 240;
+      facet_entry(1, 64, 0);
+      reg_write(A_CTRL, 32'h11);
+      for (int b = 0; b < BEAMS; b++)
+        reg_write(A_FACET_COUNT + 12'(4 * b), 32'd0);
+      send_page(20, 16, 8);
+      wait_line_complete(7);
+      first = cyc + 20;
+      for (int b = 0; b < BEAMS; b++) begin
+        edges(b, first, period, 4);
+        counted[b] = count_total(C_UNDERRUN, b);
+      end
+      for (int k = 0; k < 4; k++) begin
+        `WAIT_FOR(cyc >= first + longint'(k) * period + 220);
+        for (int b = 0; b < BEAMS; b++) begin
+          lost = count_total(C_UNDERRUN, b) - counted[b];
+          counted[b] = count_total(C_UNDERRUN, b);
+          if (k % 2 == 0 && lost <= 16)
+            stimulus_fault($sformatf("beam %0d line %0d: %0d pixels lost at a start delay of 8, more than 16 wanted", b, 4 * k + b, lost));
+          if (k % 2 == 1 && lost != 0)
+            mismatch($sformatf("beam %0d line %0d: %0d pixels lost after a line with underruns", b, 4 * k + b, lost));
+        end
+      end
+      wait_pages(2);
+      finish_checks();
+      for (int b = 0; b < BEAMS; b++)
+        require_exact(C_UNDERRUN, b, count_total(C_UNDERRUN, b), "UNDERRUN_PIXELS");
+      sync();
     endtask
 
   endclass
