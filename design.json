@@ -37,7 +37,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload", "+test=pages", "+test=stream", "+test=tables", "+test=clip",
-      "+test=beam_detect", "+test=core_reset", "+test=cfg_reset", "+test=registers", "+test=steep", "+test=beams"
+      "+test=beam_detect", "+test=core_reset", "+test=cfg_reset", "+test=registers", "+test=steep", "+test=beams", "+test=scans"
     ]
   },
   "spec": "doc/specification.rst",

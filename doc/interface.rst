@@ -68,13 +68,14 @@ Case                                        Outcome                             
 Line with exactly LINE_PIXELS/16 beats      stored                                        none
 Beats past the line length                  dropped up to and including s_axis_tlast      STREAM_LONG
 s_axis_tlast before the line length         rest of the line filled with white            STREAM_SHORT
-s_axis_tuser in mid-line                    rest of the line filled with white, then the  STREAM_TUSER
-                                            beat opens the next page
+s_axis_tuser before the page's last line    the page keeps the lines started, a line in   STREAM_TUSER
+is started                                  progress is filled with white, and the beat
+                                            opens the next page
 Beat with no page open, or past the page's  dropped                                       STREAM_NOPAGE
 last line
 ==========================================  ============================================  ==============
 
-A beat with s_axis_tuser high that arrives while a page is open is accepted and held, with no flag unless it falls in mid-line. The writer then takes no further beat until the open page has ended, and the held beat opens the next page.
+A beat with s_axis_tuser high that arrives while a page is open is accepted and held. The writer then takes no further beat until the open page has ended, and the held beat opens the next page. When the beat comes after the open page's last line was started, it sets no flag. When it comes earlier, in mid-line or between lines, the open page keeps only the lines started and prints as a page of that many lines.
 
 3. Pixel outputs
 ================
@@ -147,7 +148,8 @@ ERROR          7:4      CLIP[b]          beam b's offset saturated at some colum
 ERROR          11:8     BD_EARLY[b]      beam-detect edge before BD_MIN, ignored
 ERROR          15:12    BD_TIMEOUT[b]    no beam-detect edge by BD_MAX
 ERROR          19:16    UNDERRUN[b]      a strobe found its pixel missing
-ERROR          23:20    LINE_UNDERRUN[b] a scan was blanked because its lines were not complete
+ERROR          23:20    LINE_UNDERRUN[b] beam b blanked a scan, whose lines were not complete when its
+                                         first beam started it
 ERROR          27:24    LINE_CUT[b]      an edge ended a line before its last pixel
 IRQ_ENABLE     27:0     as ERROR         irq is high while (ERROR & IRQ_ENABLE) is not 0
 RESET_STATUS   0        CORE_RESET       the synchronised core reset is low

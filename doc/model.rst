@@ -63,6 +63,7 @@ Interval counter                               an edge at E2 is accepted when E2
 Line complete for a scan start                 its last word was written at an edge before E2
 Edge of beams 1 to 3 in the cycle in which     starts that beam's scan 0
 beam 0 starts the page
+Several beams start one scan in one cycle      the beam of lowest index decides, the others follow
 NCO decision at the edge of a line cut         belongs to the old line; the pixels after it are discarded
 Timeout while a line is still strobing         ends the line as a cut does (DISCARDED_PIXELS, LINE_CUT)
 Scan whose printed line is P or more           prints N white pixels
@@ -102,6 +103,10 @@ Case  Checks
 18    lower limit down to 0 after three timeouts, back to BD_MIN at an edge
 19    BD_MAX below BD_MIN, every edge after the first early
 20    strobes after lost pixels keep their columns, a late word is not printed
+21    next page's first beat in mid-line, page kept at the lines started
+22    next page's first beat between lines, beams already past the last scan
+23    beam 0 blanks scan 2 and beams 1 to 3 follow it
+24    edges before lines 0 to 7 are complete start and count nothing
 ====  ========================================================================
 
 3. Fetch path model

@@ -101,23 +101,27 @@ A line of up to 5,120 pixels is at most 320 words. Word w of a line in slot s go
 
 A beat with s_axis_tuser opens a page when no page is open. The page's line count P and words per line W = LINE_PIXELS / 16 are latched then. The page is open from then until its last scan has ended in every beam (STATUS.PAGE_OPEN).
 
-A line is complete once all W words are in its slot, counting white fill. Lines complete in order, and STATUS.LINES_WRITTEN counts them. The page starts printing at the first accepted beam-detect edge of beam 0 at which lines 0 to min(7, P - 1) are complete, or at which the next page's first beat is already held. Until then every beam's scans are idle. An edge of another beam in the cycle that starts the page starts that beam's scan 0 too.
+A line is complete once all W words are in its slot, counting white fill. Lines complete in order, and STATUS.LINES_WRITTEN counts them. The page starts printing at the first accepted beam-detect edge of beam 0 at which lines 0 to min(7, P - 1) are complete. Until then every beam's scans are idle, so an earlier edge of any beam starts no scan, counts nothing and loses no line. An edge of another beam in the cycle that starts the page starts that beam's scan 0 too.
+
+A beat with s_axis_tuser that arrives while a page is open belongs to the next page. The writer holds it and takes no further beat until the open page has ended, and the held beat then opens the next page. Lines of the two pages therefore never share the ring. If the open page has not yet started all P lines when the beat arrives, its stream ends there and ERROR.STREAM_TUSER is set. A line in progress is completed with white, and P becomes the number of lines started, so that the page's last scan and the white lines past it follow the new P.
 
 When the page ends while a line is still being written, as after blanked scans, that line is dropped and its remaining beats count as STREAM_NOPAGE. Each dropped beat of the long and no-page cases raises its event once.
 
 3.3 Scans
 ---------
 
-Once the page prints, each accepted beam-detect edge or timeout of beam b starts the beam's next scan. Scan k of beam b prints page line 4k + b and reads lines 4k + b to 4k + b + 4. The page has K = ceil(P / 4) scans. A beam that has ended K scans idles until the page ends.
+Once the page prints, each accepted beam-detect edge or timeout of beam b starts the beam's next scan. Scan k of beam b prints page line 4k + b and reads lines 4k + b to 4k + b + 4. The page has K = ceil(P / 4) scans. A beam that has ended K scans idles until the page ends. A beam can have ended more than K scans when P was reduced (section 3.2), and it idles too.
 
-At the start of scan k, the beam checks that lines 4k to min(4k + 7, P - 1) are complete. If they are, the scan prints. Otherwise it is blanked, LINE_UNDERRUNS[b] counts one and ERROR.LINE_UNDERRUN[b] is set. A blanked scan issues no strobes. A timeout while the page prints also ends a scan with no strobes, and counts no underrun. Page lines at or past P read as white and are never fetched.
+Whether scan k prints is decided once for all four beams. The first beam to start scan k, by an edge or a timeout, checks that lines 4k to min(4k + 7, P - 1) are complete. If they are, scan k prints in every beam. Otherwise every beam blanks it, even when the lines complete before another beam's edge. Beams that start scan k in the same cycle decide alike. Each beam that blanks a scan counts it in LINE_UNDERRUNS[b] and sets ERROR.LINE_UNDERRUN[b]. A blanked scan issues no strobes and its lines are not printed, so the scans that follow print their own lines and the image keeps its place against the other color stations. A timeout while the page prints also ends a scan with no strobes, and counts no underrun. Page lines at or past P read as white and are never fetched.
+
+Only the decisions of scans e and e + 1 are kept, where e is the least number of scans ended by a beam (a beam that has ended the page counts as K). The first start of a scan is always at e or later. Until the page is all written, the slot rule (section 3.4) lets no line past 4e + 11 be complete, so a scan from e + 2 on prints only if it was first started after the page became all written.
 
 A scan ends when its last strobe is issued, when the next accepted edge or a timeout cuts it, or at once when it is blanked or timed out. A scan whose printed line is P or more prints N white pixels.
 
 3.4 Slot release
 ----------------
 
-When every beam has ended scan k, the slots of lines 4k to 4k + 3 are free. So the writer may start line i (i at least 12) once every beam has ended scan floor(i / 4) - 3. The writer holds s_axis_tready low while the next line's slot is in use. When all beams have ended K scans, the page ends and every slot is free.
+When every beam has ended scan k, the slots of lines 4k to 4k + 3 are free. So the writer may start line i (i at least 12) once every beam has ended scan floor(i / 4) - 3. The writer holds s_axis_tready low while the next line's slot is in use. A blanked scan frees its slots like a printed one, and lines later written to them are not read. When all beams have ended K or more scans, the page ends and every slot is free.
 
 4. Correction
 =============

@@ -28,6 +28,7 @@ cfg_reset        configuration reset alone with a response pending, access after
 registers        map, reset values, SLVERR rules, staging, W1C, irq, write and read together
 steep            steep sawtooth profiles with steps of up to 4 lines
 beams            least start delay with early edges and cuts, then with lines ending after late words
+scans            next page's first beat held, early edges, one decision per scan, short pages
 ===============  ==========================================================================
 
 The workload gives beam_pixels_per_cycle 1.0 and underrun_pixels 0 (sign-off bench check, commit bdd5dae). scripts/check_segments.sh builds the workload at SEGMENTS = 16 and 48 and gives 1.0 at both.

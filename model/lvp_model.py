@@ -302,8 +302,14 @@ class Page:
         self.scans = (lines + 3) // 4
         self.data = {}
         self.complete = {}
+        self.decisions = {}
         self.printing = False
         self.open = True
+
+    def shorten(self, lines):
+        """The stream ended early: the page keeps the lines started."""
+        self.lines = lines
+        self.scans = (lines + 3) // 4
 
     def pixel(self, line, column):
         if line >= self.lines:
@@ -376,9 +382,11 @@ class LineWriter:
             return
 
         if beat.user:
-            if self.word:
+            if self.line < page.lines:
                 self.errors.add("STREAM_TUSER")
-                self.fill = page.words - self.word
+                if self.word:
+                    self.fill = page.words - self.word
+                page.shorten(self.line + (1 if self.word else 0))
             self.dropping = False
             self.held = beat
             return
@@ -468,11 +476,15 @@ class Beam:
         self.scans_started += 1
         first, last = 4 * scan, min(4 * scan + 7, page.lines - 1)
 
+        # The first beam to start a scan decides for all four.
+        if scan not in page.decisions:
+            page.decisions[scan] = page.lines_complete(first, last, cycle)
+
         if kind == "timeout":
             self.scans_ended += 1
             self.events.append((cycle, "timeout", scan))
             return
-        if not page.lines_complete(first, last, cycle):
+        if not page.decisions[scan]:
             self.line_underruns += 1
             self.errors.add("LINE_UNDERRUN")
             self.scans_ended += 1
@@ -971,6 +983,8 @@ def run_case(case):
         for page in given["pages"]:
             beats += page_beats(page["lines"], start=page.get("start", 0),
                                 line_gap=page.get("gap", 0))
+            if page.get("open_end"):
+                beats[-1].last = False
         for index, cycle in given.get("beat_cycles", {}).items():
             beats[int(index)].cycle = cycle
         edges = {int(b): times for b, times in given["edges"].items()}

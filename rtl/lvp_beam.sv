@@ -42,6 +42,7 @@ module lvp_beam #(
   input  logic         scan_ready,
   input  logic [15:0]  scan_line,
   input  logic [3:0]   scan_slot,
+  output logic         scan_take,
   output logic         scan_end,
   output logic         edge_accepted,
 
@@ -131,6 +132,7 @@ module lvp_beam #(
     .scan_avail       (scan_avail),
     .scan_ready       (scan_ready),
     .edge_accepted    (edge_accepted),
+    .scan_take        (scan_take),
     .scan_end         (scan_end),
     .scan_start       (scan_start),
     .line_stop        (line_stop),

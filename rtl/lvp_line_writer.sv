@@ -30,6 +30,7 @@ module lvp_line_writer (
   output logic [3:0]  scan_ready,
   output logic [63:0] scan_line,
   output logic [15:0] scan_slot,
+  input  logic [3:0]  scan_take,
   input  logic [3:0]  scan_end,
 
   output logic        ev_stream_long,
@@ -57,7 +58,7 @@ module lvp_line_writer (
     logic  ready;
     logic  long_beat;
     logic  short_line;
-    logic  mid_line_user;
+    logic  short_page;
     logic  no_page;
   } step_t;
 
@@ -102,7 +103,20 @@ module lvp_line_writer (
   logic [13:0] scans_q [BEAMS];
   logic [1:0]  phase_q [BEAMS];
   logic [3:0]  done_q;
+  logic [3:0]  done;
   logic [14:0] reach   [BEAMS];
+
+  // Print decisions
+  logic [14:0] started_q;
+  logic [14:0] print_from_q;
+  logic [13:0] oldest_q;
+  logic [1:0]  decision_q;
+  logic [3:0]  complete;
+  logic [3:0]  first;
+  logic        first_take;
+  logic        first_print;
+  logic        advance_oldest;
+  logic [1:0]  decision;
 
   // Step decode
   logic        accept;
@@ -115,6 +129,7 @@ module lvp_line_writer (
   logic        free_following;
   logic        all_written;
   logic        page_ready;
+  logic [15:0] lines_started;
   view_t       view;
   step_t       step_idle;
   step_t       step_user;
@@ -135,10 +150,13 @@ module lvp_line_writer (
   // Ring position and slot release
   // ---------------------------------------------------------------------------
 
-  assign page_end     = page_open_q && (&done_q);
+  assign page_end     = page_open_q && (&done);
   assign release_held = held_q && !page_open_q;
   assign word_next    = word_q + 9'd1;
   assign line_next    = line_q + 16'd1;
+
+  // A page-opening beat ends the open page's stream at the lines started.
+  assign lines_started = (word_q == 9'd0) ? line_q : line_next;
 
   // Line i may start once every beam has ended scan i/4 - 3, that is once
   // i/4 is at most the beam's ended scans plus two.
@@ -147,10 +165,10 @@ module lvp_line_writer (
     free_following = 1'b1;
     for (int b = 0; b < BEAMS; b++) begin
       reach[b] = {1'b0, scans_q[b]} + 15'd2;
-      if (!done_q[b] && ({1'b0, line_q[15:2]} > reach[b])) begin
+      if (!done[b] && ({1'b0, line_q[15:2]} > reach[b])) begin
         free_current = 1'b0;
       end
-      if (!done_q[b] && ({1'b0, line_q[15:2]} >= reach[b])) begin
+      if (!done[b] && ({1'b0, line_q[15:2]} >= reach[b])) begin
         free_following = 1'b0;
       end
     end
@@ -190,11 +208,11 @@ module lvp_line_writer (
       s.held = 1'b0;
       store  = 1'b1;
     end else if (beat && v.page_open && user) begin
-      s.held = 1'b1;
-      s.mode = MODE_LINE;
+      s.held       = 1'b1;
+      s.mode       = MODE_LINE;
+      s.short_page = !v.lines_done;
       if (v.mode == MODE_LINE && !v.word_zero) begin
-        s.mode          = MODE_FILL;
-        s.mid_line_user = 1'b1;
+        s.mode = MODE_FILL;
       end
     end else if (beat && v.page_open && v.mode == MODE_DROP) begin
       s.long_beat = 1'b1;
@@ -329,6 +347,11 @@ module lvp_line_writer (
         last_scan_q  <= 14'((page_lines - 16'd1) >> 2);
       end
 
+      if (now.short_page) begin
+        page_lines_q <= lines_started;
+        last_scan_q  <= 14'((lines_started - 16'd1) >> 2);
+      end
+
       if (now.advance) begin
         word_q <= word_next;
       end
@@ -344,7 +367,7 @@ module lvp_line_writer (
         end
       end
 
-      if (now.last_line_end) begin
+      if (now.last_line_end || (now.short_page && word_q == 9'd0)) begin
         lines_done_q <= 1'b1;
       end
 
@@ -409,15 +432,88 @@ module lvp_line_writer (
     end
   end
 
-  // A held page start means the open page will get no more lines, so it may
-  // start printing anyway and drain through blanked scans.
+  // A page cut short can leave beams past its new last scan, through blanked
+  // scans, so they count as done too.
+  always_comb begin
+    for (int b = 0; b < BEAMS; b++) begin
+      done[b] = done_q[b] || (scans_q[b] > last_scan_q);
+    end
+  end
+
   assign all_written = (lines_written_q == page_lines_q);
-  assign page_ready  = (lines_written_q[15:3] != '0) || all_written || held_q;
+  assign page_ready  = (lines_written_q[15:3] != '0) || all_written;
+
+  // ---------------------------------------------------------------------------
+  // Print decisions
+  // ---------------------------------------------------------------------------
+
+  // The first beam to take a scan decides from the lines complete then, and
+  // the others follow. Only scans oldest_q and oldest_q + 1 need a stored
+  // decision: while lines are missing, the slot rule keeps every later scan
+  // incomplete, so those print only if first taken with the page all written.
+  always_comb begin
+    first_take     = 1'b0;
+    first_print    = 1'b0;
+    advance_oldest = 1'b1;
+    for (int b = 0; b < BEAMS; b++) begin
+      complete[b] = all_written || ({1'b0, lines_written_q[15:2]} >= reach[b]);
+      first[b]    = ({1'b0, scans_q[b]} == started_q);
+      if (scan_take[b] && first[b]) begin
+        first_take  = 1'b1;
+        first_print = complete[b];
+      end
+      if (!done[b] && scans_q[b] == oldest_q) begin
+        advance_oldest = 1'b0;
+      end
+    end
+
+    decision = decision_q;
+    if (first_take && started_q == {1'b0, oldest_q}) begin
+      decision[0] = first_print;
+    end
+    if (first_take && started_q == {1'b0, oldest_q} + 15'd1) begin
+      decision[1] = first_print;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started_q    <= '0;
+      print_from_q <= '0;
+      oldest_q     <= '0;
+      decision_q   <= '0;
+    end else if (page_end) begin
+      started_q    <= '0;
+      print_from_q <= '0;
+      oldest_q     <= '0;
+      decision_q   <= '0;
+    end else begin
+      started_q <= started_q + 15'(first_take);
+      if (!all_written) begin
+        print_from_q <= started_q + 15'(first_take);
+      end
+      decision_q <= decision;
+      if (advance_oldest) begin
+        oldest_q      <= oldest_q + 14'd1;
+        decision_q[0] <= decision[1];
+        decision_q[1] <= (first_take && started_q == {1'b0, oldest_q} + 15'd2) ? first_print
+                                                                               : ({1'b0, oldest_q} + 15'd2 >= print_from_q);
+      end
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BEAMS; b++) begin
-      scan_avail[b]         = page_open_q && !done_q[b] && (printing_q || (page_ready && beam0_edge));
-      scan_ready[b]         = all_written || ({1'b0, lines_written_q[15:2]} >= reach[b]);
+      scan_avail[b] = page_open_q && !done[b] && (printing_q || (page_ready && beam0_edge));
+      if (first[b]) begin
+        scan_ready[b] = complete[b];
+      end else if (scans_q[b] == oldest_q) begin
+        scan_ready[b] = decision_q[0];
+      end else if ({1'b0, scans_q[b]} == {1'b0, oldest_q} + 15'd1) begin
+        scan_ready[b] = decision_q[1];
+      end else begin
+        scan_ready[b] = ({1'b0, scans_q[b]} >= print_from_q);
+      end
       scan_line[16*b +: 16] = {scans_q[b], 2'(b)};
       scan_slot[4*b +: 4]   = {phase_q[b], 2'(b)};
     end
@@ -501,7 +597,7 @@ module lvp_line_writer (
     end else begin
       ev_stream_long   <= now.long_beat;
       ev_stream_short  <= now.short_line;
-      ev_stream_tuser  <= now.mid_line_user;
+      ev_stream_tuser  <= now.short_page;
       ev_stream_nopage <= now.no_page;
     end
   end

@@ -30,6 +30,7 @@ module lvp_pixel_timer (
   input  logic        scan_avail,
   input  logic        scan_ready,
   output logic        edge_accepted,
+  output logic        scan_take,
   output logic        scan_end,
   output logic        scan_start,
   output logic        line_stop,
@@ -395,6 +396,7 @@ module lvp_pixel_timer (
   assign lin_req          = lin_req_q;
   assign lin_zone         = lin_zone_q;
   assign edge_accepted    = edge_q;
+  assign scan_take        = taking;
   assign scan_end         = end_q || cut;
   assign scan_start       = printed;
   assign line_stop        = cut;

@@ -127,6 +127,7 @@ module solano_lvp #(
     logic [3:0]    scan_ready;
     logic [63:0]   scan_line;
     logic [15:0]   scan_slot;
+    logic [3:0]    scan_take;
     logic [3:0]    scan_end;
     logic [3:0]    edge_accepted;
     logic [3:0]    line_active;
@@ -294,6 +295,7 @@ module solano_lvp #(
         .scan_ready       (scan_ready),
         .scan_line        (scan_line),
         .scan_slot        (scan_slot),
+        .scan_take        (scan_take),
         .scan_end         (scan_end),
         .ev_stream_long   (ev_stream_long),
         .ev_stream_short  (ev_stream_short),
@@ -383,6 +385,7 @@ module solano_lvp #(
             .scan_ready       (scan_ready[b]),
             .scan_line        (scan_line[16*b +: 16]),
             .scan_slot        (scan_slot[4*b +: 4]),
+            .scan_take        (scan_take[b]),
             .scan_end         (scan_end[b]),
             .edge_accepted    (edge_accepted[b]),
             .req_valid        (req_valid[b]),

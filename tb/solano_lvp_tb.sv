@@ -388,6 +388,8 @@ module solano_lvp_tb;
   logic [31:0] pg_data [MAX_LINES][MAX_WORDS];
   longint      line_min [MAX_LINES];
   longint      line_max [MAX_LINES];
+  bit          scan_decided [MAX_SCANS];
+  bit          scan_prints  [MAX_SCANS];
   int          wr_line;
   int          wr_word;
   bit          wr_drop;
@@ -616,6 +618,10 @@ module solano_lvp_tb;
       line_max[i] = NEVER;
       for (int w = 0; w < MAX_WORDS; w++)
         pg_data[i][w] = 32'h0;
+    end
+    for (int k = 0; k < MAX_SCANS; k++) begin
+      scan_decided[k] = 1'b0;
+      scan_prints[k]  = 1'b0;
     end
 
     for (int b = 0; b < BEAMS; b++) begin
@@ -1058,6 +1064,8 @@ module solano_lvp_tb;
       line_min[i] = NEVER;
       line_max[i] = NEVER;
     end
+    for (int k = 0; k < MAX_SCANS; k++)
+      scan_decided[k] = 1'b0;
     for (int b = 0; b < BEAMS; b++) begin
       scans_started[b] = 0;
       scans_ended[b]   = 0;
@@ -1067,17 +1075,22 @@ module solano_lvp_tb;
     track_set(T_PAGE_OPEN, e, 1);
   endfunction
 
+  // A page-opening beat that comes while the open page still expects lines
+  // ends that page at the lines started.
   function automatic void writer_beat(beat_t beat, longint e);
     if (beat.user) begin
       if (pg_open) begin
-        if (wr_word > 0 && !wr_drop) begin
-          error_event(E_STREAM_TUSER, e, e + 4);
-          for (int w = wr_word; w < pg_words; w++)
-            pg_data[wr_line][w] = 32'h0;
-          line_complete(e, pg_words - wr_word);
-        end
         wr_held   = 1'b1;
         held_beat = beat;
+        if (wr_line < pg_lines) begin
+          error_event(E_STREAM_TUSER, e, e + 4);
+          if (wr_word > 0 && !wr_drop) begin
+            for (int w = wr_word; w < pg_words; w++)
+              pg_data[wr_line][w] = 32'h0;
+            line_complete(e, pg_words - wr_word);
+          end
+          short_page(e);
+        end
         return;
       end
       open_page(e);
@@ -1096,6 +1109,19 @@ module solano_lvp_tb;
       return;
     end
     writer_store(beat.data, beat.last, e);
+  endfunction
+
+  function automatic void short_page(longint e);
+    bit all_done;
+    note($sformatf("page %0d ends its stream at %0d of %0d lines", pg_id, wr_line, pg_lines));
+    pg_lines = wr_line;
+    pg_scans = (pg_lines + 3) / 4;
+    all_done = 1'b1;
+    for (int b = 0; b < BEAMS; b++)
+      if (scans_ended[b] < pg_scans)
+        all_done = 1'b0;
+    if (all_done)
+      page_end(e);
   endfunction
 
   function automatic void page_end(longint e);
@@ -1241,6 +1267,7 @@ module solano_lvp_tb;
     int facets;
     int run;
     int k;
+    bit prints;
 
     if (at_facet_count[b] >= e - 4)
       stimulus_fault($sformatf("FACET_COUNT[%0d] written next to an edge", b));
@@ -1280,12 +1307,21 @@ module solano_lvp_tb;
       return;
     k = scans_started[b];
     scans_started[b]++;
+    if (k >= MAX_SCANS) begin
+      prints = lines_ready(4 * k, (4 * k + 7 < pg_lines - 1) ? 4 * k + 7 : pg_lines - 1, e);
+    end else begin
+      if (!scan_decided[k]) begin
+        scan_decided[k] = 1'b1;
+        scan_prints[k]  = lines_ready(4 * k, (4 * k + 7 < pg_lines - 1) ? 4 * k + 7 : pg_lines - 1, e);
+      end
+      prints = scan_prints[k];
+    end
     if (timeout) begin
       note($sformatf("beam %0d scan %0d timed out", b, k));
       end_scan(b, k, e);
       return;
     end
-    if (!lines_ready(4 * k, (4 * k + 7 < pg_lines - 1) ? 4 * k + 7 : pg_lines - 1, e)) begin
+    if (!prints) begin
       note($sformatf("beam %0d scan %0d blanked", b, k));
       count_event(C_LINE_UNDER, b, e - 1, e + 4, 1);
       error_event(E_LINE_UNDERRUN + b, e - 1, e + 4);
@@ -2033,6 +2069,11 @@ module solano_lvp_tb;
 
     task wait_pages(int count);
       `WAIT_FOR(pages_ended >= count);
+    endtask
+
+    task wait_edges_done();
+      `WAIT_FOR(bd_pulses[0].size() == 0 && bd_pulses[1].size() == 0 && bd_pulses[2].size() == 0 && bd_pulses[3].size() == 0);
+      tick(8);
     endtask
 
     task wait_stream_empty();
@@ -3055,6 +3096,140 @@ module solano_lvp_tb;
       sync();
     endtask
 
+    // Page starts, the held first beat of the next page, pages whose stream
+    // ends early, and scans that all four beams print or blank together.
+    task test_scans();
+      longint first;
+      int     blanked [BEAMS];
+      int     leader  [3];
+      allow_underrun = 1'b0;
+      leader = '{0, 1, 3};
+      base_setup(64, 18, 64, 83);
+      profile_entry(0, 0, 20000, 3000);
+      reg_write(A_CTRL, 32'h1);
+
+      // the next page's first beat waits behind the last scans of 18 lines
+      send_page(41, 18, 4);
+      `WAIT_FOR(pg_id >= 1);
+      tick(8);
+      reg_write(A_PAGE_LINES, 32'd12);
+      send_page(42, 12, 4);
+      wait_line_complete(7);
+      first = cyc + 20;
+      for (int b = 0; b < BEAMS; b++)
+        edges(b, first + b, 200, 5);
+      `WAIT_FOR(wr_held);
+      if (pg_id != 1 || scans_started[0] > 3)
+        stimulus_fault("the second page's first beat must arrive before the first page's last scans");
+      wait_pages(1);
+      reg_read(A_ERROR);
+
+      // beam 3 starts the page late and follows the other beams' decisions.
+      // Beam 0 is first to take scan 2, in the cycle after beam 3 ends scan 0
+      // (D + 65 cycles after its edge).
+      wait_line_complete(11);
+      first = cyc + 20;
+      for (int b = 0; b < 3; b++)
+        edges(b, first + b, 200, 2);
+      edge_at(0, first + 450 + 64 + 65, 4);
+      edge_at(1, first + 601, 4);
+      edge_at(2, first + 602, 4);
+      edges(3, first + 450, 200, 3);
+      wait_pages(2);
+      wait_edges_done();
+
+      // edges before lines 0 to 7 are complete start nothing
+      reg_write(A_PAGE_LINES, 32'd8);
+      stream_gap = 25;
+      send_page(43, 8, 4);
+      `WAIT_FOR(pg_id >= 3);
+      first = cyc + 30;
+      for (int b = 0; b < BEAMS; b++)
+        edges(b, first + 5 * b, 150, 8);
+      wait_pages(3);
+      if (lines_printed[0] != 10)
+        mismatch($sformatf("beam 0: 10 printed scans expected over three pages, %0d modelled", lines_printed[0]));
+      stream_gap = 0;
+      wait_edges_done();
+
+      // line 15 completes after beam 0 blanks scan 2 and before beam 1 starts it
+      reg_write(A_PAGE_LINES, 32'd16);
+      send_page(44, 12, 4);
+      wait_line_complete(7);
+      first = cyc + 20;
+      edges(0, first, 200, 4);
+      for (int b = 1; b < BEAMS; b++)
+        edges(b, first + 40 + 20 * b, 200, 4);
+      `WAIT_FOR(cyc >= first + 406);
+      for (int i = 12; i < 16; i++)
+        send_line(44, i, 4, 1'b0);
+      wait_pages(4);
+      wait_edges_done();
+
+      // the next page's first beat comes in mid-line 13 of 24
+      reg_write(A_PAGE_LINES, 32'd24);
+      sync();
+      tick(2);
+      for (int i = 0; i < 13; i++)
+        send_line(45, i, 4, i == 0);
+      push_beat(pixel_word(45, 13, 0), 1'b0, 1'b0);
+      push_beat(pixel_word(45, 13, 1), 1'b0, 1'b0);
+      `WAIT_FOR(pg_id >= 5);
+      tick(8);
+      reg_write(A_PAGE_LINES, 32'd8);
+      send_page(46, 8, 4);
+      wait_line_complete(7);
+      first = cyc + 20;
+      for (int b = 0; b < BEAMS; b++)
+        edges(b, first + b, 200, 6);
+      wait_pages(6);
+      tick(8);
+      expect_error(E_STREAM_TUSER);
+      clear_errors();
+      wait_edges_done();
+
+      // 12 of 40 lines while beam 2 lags: the other beams blank past scan 3,
+      // then line 12 and the next page's first beat come at the line boundary.
+      // Beam 0 is first to take scan 3, in the cycle after beam 2 ends scan 1
+      // (its edge plus D + 65 cycles), which moves the oldest scan.
+      reg_write(A_PAGE_LINES, 32'd40);
+      send_page(47, 12, 4);
+      `WAIT_FOR(pg_id >= 7);
+      tick(8);
+      reg_write(A_PAGE_LINES, 32'd4);
+      wait_line_complete(7);
+      first = cyc + 20;
+      foreach (leader[i]) begin
+        edges(leader[i], first + leader[i], 160, 3);
+        edge_at(leader[i], first + 980 + leader[i], 4);
+      end
+      edge_at(0, first + 660 + 64 + 65, 4);
+      edge_at(1, first + 821, 4);
+      edge_at(3, first + 823, 4);
+      edges(2, first + 500, 160, 4);
+      `WAIT_FOR(scans_ended[0] >= 5);
+      tick(10);
+      send_line(47, 12, 4, 1'b0);
+      send_page(48, 4, 4);
+      wait_pages(7);
+      wait_line_complete(3);
+      first = cyc + 20;
+      for (int b = 0; b < BEAMS; b++)
+        edges(b, first + b, 200, 1);
+      wait_pages(8);
+      finish_checks();
+      expect_error(E_STREAM_TUSER);
+
+      // scan 2 of the fourth page and scans 2 to 4 of the seventh (beam 2: 2 and 3)
+      blanked = '{4, 4, 3, 4};
+      for (int b = 0; b < BEAMS; b++) begin
+        require_exact(C_LINE_UNDER, b, blanked[b], "LINE_UNDERRUNS");
+        if (count_total(C_LINE_UNDER, b) != blanked[b])
+          mismatch($sformatf("beam %0d: %0d blanked scans expected, %0d modelled", b, blanked[b], count_total(C_LINE_UNDER, b)));
+      end
+      sync();
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -3108,6 +3283,7 @@ module solano_lvp_tb;
       "registers":   run.test_registers();
       "steep":       run.test_steep();
       "beams":       run.test_beams();
+      "scans":       run.test_scans();
       default:       mismatch($sformatf("no run named %s", test_name));
     endcase
 
