@@ -11,65 +11,98 @@ Solano-LVP plan review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. Each finding below carries its failing case, its severity, the fix that the specification took, and the testbench run (by its plusargs) or flow run that covers it. Runs of the flow are recorded in runs/.
 
-====  ===========================================================  ========  ==========================================================  =====================================================
+====  ===========================================================  ========  ==========================================================  ======================================================================================================
 No.   Failing case                                                 Severity  Fix                                                         Covered by
-====  ===========================================================  ========  ==========================================================  =====================================================
-1     A page of 6,600 lines ends with the scan at L = 6,596, whose  serious   Lines per page and an open page. Lines past the last read   bench run ``test=pages``: two pages back to back with
-      beam 3 may read line 6,603. The start rule waits for lines              as white and are never fetched. A scan starts when lines    line counts not a multiple of 4 and a gap between them
-      that never arrive, the next page prints in its place, and               L to min(L + 7, P - 1) are complete. Scans with no page
-      every scan between pages counts an underrun.                            open count nothing (specification, section 3).
-2     A missing s_axis_tlast writes word 320 into the next slot,    serious   The writer counts words. Beats past the line length are     bench run ``test=stream``: a short line, a long line, a
-      which may hold a line still printing. A short line or a                 dropped until tlast, and an early tlast or a mid-line tuser  missing tlast and a mid-line tuser, pixel by pixel
-      mid-line tuser leaves the old line's tail in the slot.                  fills the rest with white, each with its flag.
-3     A 51-bit profile entry needs two writes. A walker that loads  serious   Staging register, with the entry committed whole by its     bench run ``test=tables``: every wide table written
-      it between them gets the new offset with the old slope.                 last word. PROFILE and BEAM_CONSTANT writes while a page    during a line, and the SLVERR answers
-                                                                              is open answer SLVERR.
-4     A start offset of 0.1 with slope -1/64 passes below 0 after   serious   23-bit sum saturated to 0 to 4 lines less one LSB, with a   bench run ``test=clip``: profiles below 0 and above 4
-      seven columns and wraps to 3.99 in 22 bits.                             clip flag, and a saturating profile accumulator.            lines, beam constants at their limits
-5     The last pixel of a 5,120-pixel line needs a 5,121st strobe   minor     Right neighbour read from the FIFO head, white at both      bench run ``test=workload``: every line's last pixel
-      for its window, so every line counts an underrun.                       ends, and the NCO stops after the line's pixel count.       checked, and underrun_pixels is 0
-6     A missing beam-detect edge leaves a beam's slots in use and   serious   Acceptance window, timeout that blanks the line and frees   bench run ``test=beam_detect``: a bounce, an early edge
-      stalls the stream. A bounce shifts the facet count for good.            its slots, writable facet counter, two-cycle least pulse.   and a missing edge on one beam while the others print
-7     A toggle command is replayed when one side resets alone, and  serious   Commands from clk_cfg are idempotent levels, events are     bench runs ``test=core_reset`` and ``test=cfg_reset``:
-      an event held for clk_cfg merges the events of successive               counted in clk_core, and core registers answer SLVERR       each reset alone in mid-traffic, an access in the first
-      core cycles.                                                            during the core reset.                                      cycle after it, counts checked exactly
-8     With 90 um channels the strip leaves 10.6 um margins, and     serious   One macro stack fixed from the north edge for both          floorplan check (scripts/check_floorplan.py) on the
-      north pins over the hub force about 150 wires into the north            revisions, north pins over the east strip.                  base, and the strip revision placed at the frozen outline with the base's pins (runs/place_strip.rst)
-      margin, so the base's pins cannot be kept.
-9     Three abutting columns of 683.1 um leave 76 side pins facing  serious   25 um column channels, a corrected pin table, each read     early sign-off run on the placed base (runs/); the
-      another macro, and addr1[8:7] lie on the write face.                    address register at its bank's port 1 corner.               global route of the first floorplan is not yet run
-10    About 425,000 um2 of cells planned into 510,000 um2 of east   serious   Hub in the centre slot, at most two banks a channel         density by region at the first placement (runs/)
-      hub and strip, while the west channels held 35,000 um2.                 segment, tables along the channels, no region planned
-                                                                              above 65% (specification, section 9).
-11    The outline left out taps, and retuning SEGMENTS after it     minor     SEGMENTS set first, free area taken as cell area over       utilization measured by the floorplan check after the
-      moves utilization by 2.5 points per 16 segments.                        0.404.                                                      first global placement
-====  ===========================================================  ========  ==========================================================  =====================================================
+====  ===========================================================  ========  ==========================================================  ======================================================================================================
+1     A page of 6,600 lines ends with the scan at L = 6,596,       serious   Lines per page and an open page. Lines past the last read   bench run ``test=pages``: two pages back to back with line counts not a multiple of 4 and a gap
+      whose beam 3 may read line 6,603. The start rule waits for             as white and are never fetched. A scan starts when lines L  between them
+      lines that never arrive, the next page prints in its place,            to min(L + 7, P - 1) are complete. Scans with no page open
+      and every scan between pages counts an underrun.                       count nothing (specification, section 3).
+2     A missing s_axis_tlast writes word 320 into the next slot,   serious   The writer counts words. Beats past the line length are     bench run ``test=stream``: a short line, a long line, a missing tlast and a mid-line tuser, pixel by
+      which may hold a line still printing. A short line or a                dropped until tlast, and an early tlast or a mid-line       pixel
+      mid-line tuser leaves the old line's tail in the slot.                 tuser fills the rest with white, each with its flag.
+3     A 51-bit profile entry needs two writes. A walker that       serious   Staging register, with the entry committed whole by its     bench run ``test=tables``: every wide table written during a line, and the SLVERR answers
+      loads it between them gets the new offset with the old                 last word. PROFILE and BEAM_CONSTANT writes while a page
+      slope.                                                                 is open answer SLVERR.
+4     A start offset of 0.1 with slope -1/64 passes below 0 after  serious   23-bit sum saturated to 0 to 4 lines less one LSB, with a   bench run ``test=clip``: profiles below 0 and above 4 lines, beam constants at their limits
+      seven columns and wraps to 3.99 in 22 bits.                            clip flag, and a saturating profile accumulator.
+5     The last pixel of a 5,120-pixel line needs a 5,121st strobe  minor     Right neighbour read from the FIFO head, white at both      bench run ``test=workload``: every line's last pixel checked, and underrun_pixels is 0
+      for its window, so every line counts an underrun.                      ends, and the NCO stops after the line's pixel count.
+6     A missing beam-detect edge leaves a beam's slots in use and  serious   Acceptance window, timeout that blanks the line and frees   bench run ``test=beam_detect``: a bounce, an early edge and a missing edge on one beam while the
+      stalls the stream. A bounce shifts the facet count for                 its slots, writable facet counter, two-cycle least pulse.   others print
+      good.
+7     A toggle command is replayed when one side resets alone,     serious   Commands from clk_cfg are idempotent levels, events are     bench runs ``test=core_reset`` and ``test=cfg_reset``: each reset alone in mid-traffic, an access in
+      and an event held for clk_cfg merges the events of                     counted in clk_core, and core registers answer SLVERR       the first cycle after it, counts checked exactly
+      successive core cycles.                                                during the core reset.
+8     With 90 um channels the strip leaves 10.6 um margins, and    serious   One macro stack fixed from the north edge for both          floorplan check (scripts/check_floorplan.py) on the base, and the strip revision placed at the frozen
+      north pins over the hub force about 150 wires into the                 revisions, north pins over the east strip.                  outline with the base's pins (runs/place_strip.rst)
+      north margin, so the base's pins cannot be kept.
+9     Three abutting columns of 683.1 um leave 76 side pins        serious   25 um column channels, a corrected pin table, each read     early sign-off run on the placed base (runs/); the global route of the first floorplan is not yet run
+      facing another macro, and addr1[8:7] lie on the write face.            address register at its bank's port 1 corner.
+10    About 425,000 um2 of cells planned into 510,000 um2 of east  serious   Hub in the centre slot, at most two banks a channel         density by region at the first placement (runs/)
+      hub and strip, while the west channels held 35,000 um2.                segment, tables along the channels, no region planned
+                                                                             above 65% (specification, section 9).
+11    The outline left out taps, and retuning SEGMENTS after it    minor     SEGMENTS set first, free area taken as cell area over       utilization measured by the floorplan check after the first global placement
+      moves utilization by 2.5 points per 16 segments.                       0.404.
+====  ===========================================================  ========  ==========================================================  ======================================================================================================
 
 2. Review of the changed floorplan
 ==================================
 
 The floorplan changed after the first placements (specification, section 9): the spare height went into CH1 and CH2, the column channels widened to 50.6 um, the east strip took width from the west strip, and soft blockages covered the channel mouths. A reviewer with only the requirements, the plan and the new section 9 worked cases through it. The table gives the findings and what became of each.
 
-====  ===========================================================  ========  ==========================================================  =====================================================
+====  ===========================================================  ========  ==========================================================  ========================================================
 No.   Failing case                                                 Severity  Fix                                                         Covered by
-====  ===========================================================  ========  ==========================================================  =====================================================
-12    The strip's die starts 97.92 um higher and 97.92 mod 6.9 =    serious   In the strip revision the global router's grid keeps its    global route of the strip revision (not yet run)
-      1.32, so every SRAM top edge sits 6.38 um above a router                origin at the base die's corner, so the 6.9 um grid lines
-      grid line, not 0.8: 140 read-side pins fall in tiles 92%                stay where they were.
+====  ===========================================================  ========  ==========================================================  ========================================================
+12    The strip's die starts 97.92 um higher and 97.92 mod 6.9 =   serious   In the strip revision the global router's grid keeps its    global route of the strip revision (not yet run)
+      1.32, so every SRAM top edge sits 6.38 um above a router               origin at the base die's corner, so the 6.9 um grid lines
+      grid line, not 0.8: 140 read-side pins fall in tiles 92%               stay where they were.
       covered by the macro.
-13    The met5 strap ends on the west and east edges are supply     serious   Straps placed from the north edge, so that the strip keeps  pin comparison of the floorplan check, with the
-      pins of kept edges. Referenced from the south-west corner,              every feed point of the base.                               supply pins listed (not yet extended)
+13    The met5 strap ends on the west and east edges are supply    serious   Straps placed from the north edge, so that the strip keeps  pin comparison of the floorplan check, with the supply
+      pins of kept edges. Referenced from the south-west corner,             every feed point of the base.                               pins listed (not yet extended)
       each moves by 97.92 mod pitch in the strip.
-14    The outline takes placement growth as 1.167, but every trial  minor     Outline re-derived with the measured growth at the freeze   utilization check after placement at the frozen outline
-      measured 41.1%, a growth of 1.146; the strip then comes to              of the RTL.
-      47.0%.
-15    The stated margin rules do not give the stated values (north  minor     Rules restated as applied in the specification.             specification, section 9
-      31.26 for 33, south 137.72 for D + 33 on the row grid).
-16    The beams, scheduler and crossbar need about 446,000 um2;     minor     None yet: the spill along CH1 and CH2 is where the          density by region in the routable placement record
-      the hub with the channel segments beside it holds 312,000               placement puts it, and the base routes.
+14    The outline takes placement growth as 1.167, but every       minor     Outline re-derived with the measured growth at the freeze   utilization check after placement at the frozen outline
+      trial measured 41.1%, a growth of 1.146; the strip then                of the RTL.
+      comes to 47.0%.
+15    The stated margin rules do not give the stated values        minor     Rules restated as applied in the specification.             specification, section 9
+      (north 31.26 for 33, south 137.72 for D + 33 on the row
+      grid).
+16    The beams, scheduler and crossbar need about 446,000 um2;    minor     None yet: the spill along CH1 and CH2 is where the          density by region in the routable placement record
+      the hub with the channel segments beside it holds 312,000              placement puts it, and the base routes.
       um2 at 65%, so 30% spills into the tables' space.
-17    Trial l's 2,664 tracks of overflow and 120% peak do not show  minor     Detailed route of the chosen placement, with its DRC count. routing run in runs/
-      that it routes.
-18    The budget for SRAM dout1 to the capture register leaves out  minor     Budget row corrected, and marked as an estimate.            specification, section 8
-      the 0.4 ns uncertainty and the setup time.
-====  ===========================================================  ========  ==========================================================  =====================================================
+17    Trial l's 2,664 tracks of overflow and 120% peak do not      minor     Detailed route of the chosen placement, with its DRC
+      show that it routes.                                                   count. routing run in runs/
+18    The budget for SRAM dout1 to the capture register leaves     minor     Budget row corrected, and marked as an estimate.            specification, section 8
+      out the 0.4 ns uncertainty and the setup time.
+====  ===========================================================  ========  ==========================================================  ========================================================
+
+3. Second review of the plan
+============================
+
+A second reading of the requirements and the plan, after the RTL freeze, gave five cases. Each was turned into a directed test and run on the design as it stood before any change. The table gives the case, what that run showed, the fix and the run that now covers it.
+
+====  ===========================================================  ===============  =====================================================  =====================================================
+No.   Failing case                                                 Outcome          Fix                                                    Covered by
+====  ===========================================================  ===============  =====================================================  =====================================================
+19    One missed beam-detect edge: the timeout restarts the        fixed            At each timeout the lower limit falls by BD_MAX -      bench run ``test=beam_detect``: one and two missed
+      interval with the same lower limit, so the next real edge                     BD_MIN (not below 0), so after m timeouts an edge is   edges at interval 600, BD_MIN 595, BD_MAX 610; the
+      comes early against it and every timeout moves the window                     accepted (m + 1) x BD_MIN to (m + 1) x BD_MAX after    unchanged design missed 640 strobes and set BD_EARLY
+      by BD_MAX - BD_MIN. The first edge after reset was already                    the last accepted edge (specification, section 6.1).
+      accepted at any time.
+20    Strobes that find the FIFO empty pop nothing, so late        already handled  None. The pulse window follows the strobe count and    bench run ``test=beams``: lines at a start delay of 8
+      pixels would shift the rest of the line and the next one.                     drops a word that arrives after its strobes, and each  lose their first strobes, every later pixel is
+                                                                                    printed scan empties the FIFO. The rule is now         checked at its own column and the next line loses
+                                                                                    written out (specification, section 6.3).              nothing
+21    A next-page beat during the last scans of a page, or in      fixed (early     The held beat was already kept until the page ended.   bench run ``test=scans``: a page cut in line 13 of 24
+      mid-page, takes over the page state or leaves the page       next page)       A next-page beat that arrives while the page still     and one cut between lines; the unchanged design lost
+      waiting for lines that never come.                                            expects lines now ends its stream: the line in         lines 8 to 13 and hung on the second
+                                                                                    progress is filled with white, P becomes the lines
+                                                                                    started and STREAM_TUSER is set (section 3.2).
+22    Whether a blanked scan consumes its lines, and scans that    fixed (one       Edges before the page starts were already idle, and a  bench run ``test=scans``: beam 0 blanks scan 2 and
+      beams start at separate edges decide apart, so beam 0 can    decision a       blanked scan already advanced the scan. The first      beams 1 to 3 must follow after line 15 completes; the
+      blank a scan that beams 1 to 3 print.                        scan)            beam to start a scan now decides for all four          unchanged design printed it in beams 1 to 3
+                                                                                    (section 3.3).
+23    An asynchronous reset of one domain changes registers that   fixed            Reset assertion passes the synchroniser too, and       check of the project's own (make reset-crossings),
+      the other, running domain samples, outside any timed path.                    every register read across domains is reset through    which named 4,883 registers on the unchanged netlist
+                                                                                    its data input with its gate open (section 2).         and none now
+====  ===========================================================  ===============  =====================================================  =====================================================

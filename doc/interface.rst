@@ -11,45 +11,45 @@ Solano-LVP interface
 
 The block has the ports below. Every port is synchronous to the clock given, and its pin stands on the edge given. Times are the external budgets of the specification (section 8).
 
-====  ================  ===  =====  ==========  ===========================================
-Edge  Port              Dir  Width  Clock       Meaning
-====  ================  ===  =====  ==========  ===========================================
-West  s_axis_tdata      in   32     clk_core    16 pixels, pixel 16n in bits 1:0
-West  s_axis_tvalid     in   1      clk_core    beat valid
-West  s_axis_tlast      in   1      clk_core    last beat of a line
-West  s_axis_tuser      in   1      clk_core    first beat of a page
-West  s_axis_tready     out  1      clk_core    beat accepted at this edge when high
-East  ldi_strobe        out  4      clk_core    pixel strobe, one bit per beam
-East  ldi_phase         out  20     clk_core    5-bit sub-cycle phase per beam
-East  ldi_code          out  32     clk_core    8-bit pulse code per beam
-East  beam_detect       in   4      async       beam-detect, one per beam
-North s_axil_awaddr     in   12     clk_cfg     write address
-North s_axil_awvalid    in   1      clk_cfg
-North s_axil_awready    out  1      clk_cfg
-North s_axil_wdata      in   32     clk_cfg
-North s_axil_wstrb      in   4      clk_cfg     ignored, every write is a full word
-North s_axil_wvalid     in   1      clk_cfg
-North s_axil_wready     out  1      clk_cfg
-North s_axil_bresp      out  2      clk_cfg     OKAY (0) or SLVERR (2)
-North s_axil_bvalid     out  1      clk_cfg
-North s_axil_bready     in   1      clk_cfg
-North s_axil_araddr     in   12     clk_cfg     read address
-North s_axil_arvalid    in   1      clk_cfg
-North s_axil_arready    out  1      clk_cfg
-North s_axil_rdata      out  32     clk_cfg
-North s_axil_rresp      out  2      clk_cfg     OKAY (0) or SLVERR (2)
-North s_axil_rvalid     out  1      clk_cfg
-North s_axil_rready     in   1      clk_cfg
-North irq               out  1      clk_cfg     interrupt, active high, level
-North clk_core          in   1                  75 MHz core clock
-North clk_cfg           in   1                  37.5 MHz, rising edges aligned with clk_core
-North rst_core_n        in   1      async       core domain reset, active low
-North rst_cfg_n         in   1      async       configuration domain reset, active low
-South scan_en           in   1                  scan shift enable
-South scan_in           in   16                 scan chain inputs
-South scan_out          out  16                 scan chain outputs
-South test_mode         in   1                  bypasses the reset synchronisers
-====  ================  ===  =====  ==========  ===========================================
+=====  ================  ===  =====  ==========  ============================================
+Edge   Port              Dir  Width  Clock       Meaning
+=====  ================  ===  =====  ==========  ============================================
+West   s_axis_tdata      in   32     clk_core    16 pixels, pixel 16n in bits 1:0
+West   s_axis_tvalid     in   1      clk_core    beat valid
+West   s_axis_tlast      in   1      clk_core    last beat of a line
+West   s_axis_tuser      in   1      clk_core    first beat of a page
+West   s_axis_tready     out  1      clk_core    beat accepted at this edge when high
+East   ldi_strobe        out  4      clk_core    pixel strobe, one bit per beam
+East   ldi_phase         out  20     clk_core    5-bit sub-cycle phase per beam
+East   ldi_code          out  32     clk_core    8-bit pulse code per beam
+East   beam_detect       in   4      async       beam-detect, one per beam
+North  s_axil_awaddr     in   12     clk_cfg     write address
+North  s_axil_awvalid    in   1      clk_cfg
+North  s_axil_awready    out  1      clk_cfg
+North  s_axil_wdata      in   32     clk_cfg
+North  s_axil_wstrb      in   4      clk_cfg     ignored, every write is a full word
+North  s_axil_wvalid     in   1      clk_cfg
+North  s_axil_wready     out  1      clk_cfg
+North  s_axil_bresp      out  2      clk_cfg     OKAY (0) or SLVERR (2)
+North  s_axil_bvalid     out  1      clk_cfg
+North  s_axil_bready     in   1      clk_cfg
+North  s_axil_araddr     in   12     clk_cfg     read address
+North  s_axil_arvalid    in   1      clk_cfg
+North  s_axil_arready    out  1      clk_cfg
+North  s_axil_rdata      out  32     clk_cfg
+North  s_axil_rresp      out  2      clk_cfg     OKAY (0) or SLVERR (2)
+North  s_axil_rvalid     out  1      clk_cfg
+North  s_axil_rready     in   1      clk_cfg
+North  irq               out  1      clk_cfg     interrupt, active high, level
+North  clk_core          in   1                  75 MHz core clock
+North  clk_cfg           in   1                  37.5 MHz, rising edges aligned with clk_core
+North  rst_core_n        in   1      async       core domain reset, active low
+North  rst_cfg_n         in   1      async       configuration domain reset, active low
+South  scan_en           in   1                  scan shift enable
+South  scan_in           in   16                 scan chain inputs
+South  scan_out          out  16                 scan chain outputs
+South  test_mode         in   1                  bypasses the reset synchronisers
+=====  ================  ===  =====  ==========  ============================================
 
 In functional mode scan_en and test_mode are held at 0. A beam_detect pulse must stay high for at least two clk_core cycles. Pixel codes are 2 bits, and code 0 is white.
 
@@ -131,29 +131,33 @@ Offset   Name                 Access  Owner  Reset value
 
 The fields of the control and status registers are given below.
 
-=============  =======  ===============  ======================================================
-Register       Bits     Field            Meaning
-=============  =======  ===============  ======================================================
-CTRL           0        RUN              1: the writer takes beats and beams start scans
-CTRL           6:4      FACETS           number of polygon facets less one (0 to 7)
-STATUS         0        PAGE_OPEN        a page has opened and not yet ended
-STATUS         1        PRINTING         the open page has started its first scan
-STATUS         7:4      LINE_ACTIVE[b]   beam b is in a printed scan
-STATUS         31:16    LINES_WRITTEN    lines of the open page complete in the ring
-ERROR          0        STREAM_LONG      see section 2
-ERROR          1        STREAM_SHORT     see section 2
-ERROR          2        STREAM_TUSER     see section 2
-ERROR          3        STREAM_NOPAGE    see section 2
-ERROR          7:4      CLIP[b]          beam b's offset saturated at some column
-ERROR          11:8     BD_EARLY[b]      beam-detect edge before BD_MIN, ignored
-ERROR          15:12    BD_TIMEOUT[b]    no beam-detect edge by BD_MAX
-ERROR          19:16    UNDERRUN[b]      a strobe found its pixel missing
-ERROR          23:20    LINE_UNDERRUN[b] beam b blanked a scan, whose lines were not complete when its
-                                         first beam started it
-ERROR          27:24    LINE_CUT[b]      an edge ended a line before its last pixel
-IRQ_ENABLE     27:0     as ERROR         irq is high while (ERROR & IRQ_ENABLE) is not 0
-RESET_STATUS   0        CORE_RESET       the synchronised core reset is low
-=============  =======  ===============  ======================================================
+=============  =======  ================  =============================================================
+Register       Bits     Field             Meaning
+=============  =======  ================  =============================================================
+CTRL           0        RUN               1: the writer takes beats and beams start scans
+CTRL           6:4      FACETS            number of polygon facets less one (0 to 7)
+STATUS         0        PAGE_OPEN         a page has opened and not yet ended
+STATUS         1        PRINTING          the open page has started its first scan
+STATUS         7:4      LINE_ACTIVE[b]    beam b is in a printed scan
+STATUS         31:16    LINES_WRITTEN     lines of the open page complete in the ring
+ERROR          0        STREAM_LONG       see section 2
+ERROR          1        STREAM_SHORT      see section 2
+ERROR          2        STREAM_TUSER      see section 2
+ERROR          3        STREAM_NOPAGE     see section 2
+ERROR          7:4      CLIP[b]           beam b's offset saturated at some column
+ERROR          11:8     BD_EARLY[b]       beam-detect edge before the lower limit, ignored
+ERROR          15:12    BD_TIMEOUT[b]     no beam-detect edge by BD_MAX
+ERROR          19:16    UNDERRUN[b]       a strobe found its pixel missing
+ERROR          23:20    LINE_UNDERRUN[b]  first beam started it
+                        beam b blanked a
+                        scan, whose
+                        lines were not
+                        complete when
+                        its
+ERROR          27:24    LINE_CUT[b]       an edge ended a line before its last pixel
+IRQ_ENABLE     27:0     as ERROR          irq is high while (ERROR & IRQ_ENABLE) is not 0
+RESET_STATUS   0        CORE_RESET        the synchronised core reset is low
+=============  =======  ================  =============================================================
 
 Writing 1 to an ERROR bit clears it. When a clear and a new event of the same bit meet in one cycle, the bit stays set. irq is a clk_cfg register and follows ERROR and IRQ_ENABLE one clk_cfg cycle later.
 
@@ -162,24 +166,26 @@ Writing 1 to an ERROR bit clears it. When a clear and a new event of the same bi
 
 The settings below are read by the core domain directly, since the two clocks are synchronous.
 
-==================  =======  =========================================================================
-Register            Bits     Meaning
-==================  =======  =========================================================================
-PAGE_LINES          15:0     lines per page, 1 to 65,535; a write of 0 answers SLVERR
-LINE_PIXELS         12:0     pixels per line, a multiple of 16 from 16 to 5,120; other values answer
-                             SLVERR and change nothing
-NCO_INCREMENT       24:0     base pixel increment per cycle, 1.0 = 0x100_0000; values over 1.0 answer
-                             SLVERR
-BD_MIN              19:0     least cycles between accepted beam-detect edges
-BD_MAX              19:0     most cycles between accepted edges before a timeout
-ZONE_PIXELS         12:0     pixels per linearity zone, 16 or more; smaller values answer SLVERR
-FACET_COUNT[b]      2:0      facet of beam b's next line; a write sets it
-UNDERRUN_PIXELS[b]  31:0     strobes of beam b that found their pixel missing; wraps
-LINE_UNDERRUNS[b]   15:0     scans of beam b blanked for incomplete lines; wraps
-DISCARDED_PIXELS[b] 31:0     pixels of beam b discarded by a line cut; wraps
-BEAM_CONSTANT[b]    21:0     beam b's sub-scan offset, two's complement, 2^-16 line
-BEAM_START_DELAY[b] 15:0     beam b's start delay in cycles
-==================  =======  =========================================================================
+===================  =======  =========================================================================
+Register             Bits     Meaning
+===================  =======  =========================================================================
+PAGE_LINES           15:0     lines per page, 1 to 65,535; a write of 0 answers SLVERR
+LINE_PIXELS          12:0     pixels per line, a multiple of 16 from 16 to 5,120; other values answer
+                              SLVERR and change nothing
+NCO_INCREMENT        24:0     base pixel increment per cycle, 1.0 = 0x100_0000; values over 1.0 answer
+                              SLVERR
+BD_MIN               19:0     least cycles between accepted beam-detect edges
+BD_MAX               19:0     most cycles between accepted edges before a timeout
+ZONE_PIXELS          12:0     pixels per linearity zone, 16 or more; smaller values answer SLVERR
+FACET_COUNT[b]       2:0      facet of beam b's next line; a write sets it
+UNDERRUN_PIXELS[b]   31:0     strobes of beam b that found their pixel missing; wraps
+LINE_UNDERRUNS[b]    15:0     scans of beam b blanked for incomplete lines; wraps
+DISCARDED_PIXELS[b]           pixels of beam b discarded by a line cut; wraps
+31:0
+BEAM_CONSTANT[b]     21:0     beam b's sub-scan offset, two's complement, 2^-16 line
+BEAM_START_DELAY[b]           beam b's start delay in cycles
+15:0
+===================  =======  =========================================================================
 
 Writes of BEAM_CONSTANT answer SLVERR and change nothing while STATUS.PAGE_OPEN is 1.
 
@@ -194,12 +200,12 @@ Table       Word address                   Contents
 PULSE_CODE  0x100 + 4i, i = 0 to 15        code of index 4i + j in bits 8j+7:8j
 LINEARITY   0x200 + 4i, i = 0 to 15        correction of zone 2i + j in bits 16j+15:16j, two's complement,
                                            2^-24 of a pixel per cycle
-FACET       0x280 + 8i, i = 0 to 7         word 0: start delay in cycles, bits 15:0
-            0x284 + 8i                     word 1: increment trim, bits 23:0, two's complement, 2^-24
+FACET       0x280 + 8i, i = 0 to 7 0x284   word 0: start delay in cycles, bits 15:0 word 1: increment trim,
+            + 8i                           bits 23:0, two's complement, 2^-24
 THRESHOLD   0x400 + 16r + 4i               threshold of row r, column 4i + j in bits 8j+7:8j
-PROFILE     0x800 + 8k, k < SEGMENTS       word 0: start offset, bits 21:0, two's complement, 2^-16 line
-            0x804 + 8k                     word 1: slope in bits 15:0 (two's complement, 2^-16 line per
-                                           column) and start column in bits 28:16
+PROFILE     0x800 + 8k, k < SEGMENTS       word 0: start offset, bits 21:0, two's complement, 2^-16 line word
+            0x804 + 8k                     1: slope in bits 15:0 (two's complement, 2^-16 line per column) and
+                                           start column in bits 28:16
 ==========  =============================  ===================================================================
 
 FACET and PROFILE entries are wider than one word. Word 0 goes into the table's staging register, and word 1 writes the whole entry from the staging register and its own data in one cycle. A read of word 0 returns the entry's committed field, never the staging register. Writes to PROFILE answer SLVERR and change nothing while STATUS.PAGE_OPEN is 1. Profile addresses at or above 0x800 + 8 x SEGMENTS answer SLVERR.
@@ -209,22 +215,22 @@ FACET and PROFILE entries are wider than one word. Word 0 goes into the table's 
 
 Where two requests meet on one address or resource, the outcome is fixed as below.
 
-=====================================================  ========================================================================
+=====================================================  ===========================================================================
 Requests                                               Outcome
-=====================================================  ========================================================================
-Stream beat and assertion of rst_core_n                a beat accepted at the first two clk_core edges with rst_core_n low
-                                                       is lost with its page; tready falls after the second edge
-Register access and assertion of rst_cfg_n             a response not taken by the second clk_cfg edge with rst_cfg_n low
-                                                       is dropped; a configuration register written before it is reset
+=====================================================  ===========================================================================
+Stream beat and assertion of rst_core_n                a beat accepted at the first two clk_core edges with rst_core_n low is lost
+                                                       with its page; tready falls after the second edge
+Register access and assertion of rst_cfg_n             a response not taken by the second clk_cfg edge with rst_cfg_n low is
+                                                       dropped; a configuration register written before it is reset
 Stream beat in the first cycle after the core reset    not accepted: tready rises at the earliest one cycle after the domain
                                                        leaves reset, and only with CTRL.RUN at 1
 Register write and read valid in the same cycle        the write is served first
-Table write and a core read of the same entry          a read at the commit edge gets the old entry, every later read the new;
-                                                       a reader never sees part of an entry
+Table write and a core read of the same entry          a read at the commit edge gets the old entry, every later read the new; a
+                                                       reader never sees part of an entry
 Threshold write during a line                          takes effect at the next line, since each beam copies its row at line start
 ERROR clear and a new event of the same bit            the bit stays set
 FACET_COUNT write and a beam-detect edge               the write wins; the written value is the facet of the next line
 Line writer and a beam on one ring slot                cannot meet: a slot is written only after every beam has released it
 Write port and read port of one SRAM on one address    cannot meet, for the same reason
 Access to a core register during the core reset        SLVERR, nothing written
-=====================================================  ========================================================================
+=====================================================  ===========================================================================

@@ -41,7 +41,7 @@ The block is divided into the units below, one module per file.
 ==================  ============================================================  =========
 Unit                Function                                                      Clock
 ==================  ============================================================  =========
-lvp_regs            AXI4-Lite slave, control, status, error flags, event counts  both
+lvp_regs            AXI4-Lite slave, control, status, error flags, event counts   both
 lvp_tables          configuration tables and their read ports                     both
 lvp_line_writer     stream to ring, page and line counts, write bus               clk_core
 lvp_bank (x8)       write stage, SRAM, read address and capture registers         clk_core
@@ -70,8 +70,8 @@ Port       Edge  Effect
 falls      1     the domain still runs normally
 falls      2     the synchronised reset falls, and registers with an asynchronous
                  clear take their reset values after this edge
-falls      3     registers that drive or are read by the other domain take their
-                 reset values
+falls      3     registers that drive or are read by the other domain take their reset
+                 values
 rises      2     the synchronised reset rises, and the domain leaves reset
 rises      3     the first edge at which the domain's registers load new values
 =========  ====  =====================================================================
@@ -213,26 +213,26 @@ An accepted edge or a timeout that comes before the line's last strobe ends the 
 
 Tables are clk_cfg registers written over AXI4-Lite, with one clock gate for each 32-bit word in place of enable multiplexers. The core reads them through the ports below. Each shared port serves one beam per clk_core cycle in round-robin order and answers in the next cycle.
 
-===============  ===========  =====================  =======================================
-Table            Entries      Bits                   Read port
-===============  ===========  =====================  =======================================
-Threshold        16 x 16      8                      one shared row port, a row at line start
-Profile          SEGMENTS     13 + 22 + 16           one shared port, next entry ahead
-Beam constant    4            22                     direct
-Beam start delay 4            16                     direct
-Linearity        32           16                     one shared port, next zone ahead
-Facet            8            16 + 24                one port per beam, at each edge
-Pulse code       64           8                      one port per beam, every cycle
-===============  ===========  =====================  =======================================
+================  ===========  =====================  ========================================
+Table             Entries      Bits                   Read port
+================  ===========  =====================  ========================================
+Threshold         16 x 16      8                      one shared row port, a row at line start
+Profile           SEGMENTS     13 + 22 + 16           one shared port, next entry ahead
+Beam constant     4            22                     direct
+Beam start delay  4            16                     direct
+Linearity         32           16                     one shared port, next zone ahead
+Facet             8            16 + 24                one port per beam, at each edge
+Pulse code        64           8                      one port per beam, every cycle
+================  ===========  =====================  ========================================
 
 8. Timing budgets
 =================
 
 Budgets count from the mean clock arrival at the registers, with 0.4 ns of setup uncertainty and 5% OCV.
 
-================================================  ===========================================
+================================================  =======================================================
 Path                                              Budget
-================================================  ===========================================
+================================================  =======================================================
 West input to first register                      13.333 - 6.0 - 0.4 = 6.93 ns
 Last register to east output                      13.333 - 7.3 - 0.4 = 5.63 ns
 North port to or from a register                  26.666 - 10.7 - 0.4 = 15.57 ns
@@ -240,7 +240,7 @@ SRAM dout1 to capture register                    6.667 - 0.4 ns less the read d
                                                   the SRAM has a typical view only)
 Capture register to prefetch buffer               one cycle
 NCO accumulate and carry                          one cycle
-================================================  ===========================================
+================================================  =======================================================
 
 9. Floorplan
 ============

@@ -13,11 +13,11 @@ The top-level testbench (tb/) was written from the specification and the interfa
 
 The table lists the runs.
 
-===============  ==========================================================================
+===============  ====================================================================================
 Run              Content
-===============  ==========================================================================
-workload         four beams at increment 1.0, slope 1/64, aligned, 16 lines of 5,120 pixels;
-                 prints beam_pixels_per_cycle and underrun_pixels; first strobe at E(8 + D)
+===============  ====================================================================================
+workload         four beams at increment 1.0, slope 1/64, aligned, 16 lines of 5,120 pixels; prints
+                 beam_pixels_per_cycle and underrun_pixels; first strobe at E(8 + D)
 pages            pages of 6 and 9 lines back to back, a gap, then five one-word lines
 stream           short, long, missing tlast, mid-line tuser and no-page beats, pixel by pixel
 tables           every table written during a line; PROFILE and BEAM_CONSTANT refused
@@ -29,7 +29,7 @@ registers        map, reset values, SLVERR rules, staging, W1C, irq, write and r
 steep            steep sawtooth profiles with steps of up to 4 lines
 beams            least start delay with early edges and cuts, then with lines ending after late words
 scans            next page's first beat held, early edges, one decision per scan, short pages
-===============  ==========================================================================
+===============  ====================================================================================
 
 The workload gives beam_pixels_per_cycle 1.0 and underrun_pixels 0 (sign-off bench check, commit bdd5dae). scripts/check_segments.sh builds the workload at SEGMENTS = 16 and 48 and gives 1.0 at both.
 
@@ -40,17 +40,17 @@ The sign-off coverage check over all runs gave 99.67% of lines (898 of 901) and 
 
 The mutant check caught 90% of the 30 mutants drawn over all modules (bar 85%) and 95% of the 20 in control logic (bar 70%), with four survivors left that the bench cannot see. They are listed below with the reason.
 
-=========  ==========================================================  =====================================================
+=========  ==========================================================  =======================================================
 Mutant     Change                                                      Why no run catches it
-=========  ==========================================================  =====================================================
-5          g_beam[3] line_stop_q stuck at 0 in the output FIFO's flush  the flush at the next scan start empties the FIFO
-                                                                        before any strobe can read it, so no output changes
+=========  ==========================================================  =======================================================
+5          g_beam[3] line_stop_q stuck at 0 in the output FIFO's       the flush at the next scan start empties the FIFO
+           flush                                                       before any strobe can read it, so no output changes
 7          a table clock gate's test enable stuck at 0                 acts only with scan_en at 1; the scan shift check of
-                                                                        the netlist fails on that fault
+                                                                       the netlist fails on that fault
 9          one bit of bank 4's round-robin pointer stuck at 0          changes only the order of grants, which no output shows
 108        g_beam[2] fetch start condition inverted for line_ok_q      no legal input changes the page size or the scan line
-                                                                        while a scan holds records
-=========  ==========================================================  =====================================================
+                                                                       while a scan holds records
+=========  ==========================================================  =======================================================
 
 One module, lvp_walker, is simulated as written, with no mutant inside, because the mutant tool's reader loses its part-select writes above bit 32 and the unmutated bench then fails. The reason stands in the sign-off configuration. lvp_reset_sync no longer needs that exception, since its synchronous form drives no asynchronous clear that the tool could delay.
 
@@ -59,14 +59,14 @@ One module, lvp_walker, is simulated as written, with no mutant inside, because 
 
 Four scripts of the project's own check a netlist. Each fails when it cannot run.
 
-===========================  ==================================================================================
+===========================  ======================================================================================
 Script                       Check
-===========================  ==================================================================================
+===========================  ======================================================================================
 scan_shift.py                traces the 16 chains through SCD and Q and shifts a pattern through each in shift mode
 fourstate.sh                 starts from all X, applies each reset alone, and fails on an unknown control output
 latency.sh                   runs the workload on the netlist and fails unless every first strobe is at E(8 + D)
 check_reset_crossings.tcl    fails where a raw reset port reaches a register other than a synchroniser's first
                              stage, or a register with a live asynchronous clear feeds the other clock
-===========================  ==================================================================================
+===========================  ======================================================================================
 
 The reset check runs in the static timer on the synthesized netlist with the functional constraints, so test_mode and scan_en hold at 0 and the test bypass is cut. It follows only timing arcs that those constants leave enabled, and takes a pin with a setup or recovery check as an input of a register, clock gate or SRAM, clocked by the clock at its related clock pin. ``make reset-crossings-fails`` runs it on a small netlist with one fault of each kind.
