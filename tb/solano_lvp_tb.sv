@@ -467,6 +467,7 @@ module solano_lvp_tb;
   // stream and beam-detect drivers
   beat_t      stream_q [$];
   bit         stream_presented;
+  bit         stream_in_reset;
   int         stream_gap;
   int         stream_idle;
   pulse_t     bd_pulses [BEAMS][$];
@@ -962,7 +963,7 @@ module solano_lvp_tb;
     if (!stream_presented) begin
       if (stream_idle > 0) begin
         stream_idle--;
-      end else if (stream_q.size() > 0 && rst_core_n) begin
+      end else if (stream_q.size() > 0 && (rst_core_n || stream_in_reset)) begin
         stream_presented = 1'b1;
         stream_idle      = stream_gap;
       end
@@ -2652,7 +2653,16 @@ module solano_lvp_tb;
       while (!stream_presented || s_axis_tready !== 1'b1);
       #(1.0);
       rst_core_n = 1'b0;
-      tick(8);
+
+      // a beat offered from the edge that enters reset must not be taken
+      `WAIT_FOR(core_in_reset);
+      stream_in_reset = 1'b1;
+      stream_q.push_back('{data: 32'h5555_5555, last: 1'b0, user: 1'b0});
+      tick(4);
+      stream_in_reset  = 1'b0;
+      stream_q.delete();
+      stream_presented = 1'b0;
+      tick(4);
       reg_read(A_STATUS);
       reg_read(A_RESET_STATUS);
       reg_write_expect(A_FACET_COUNT, 32'd3, 2'b10);

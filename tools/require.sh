@@ -4,6 +4,6 @@
 # ============================================================================
 set -euo pipefail
 
-for command in gatesyn laypnr eqcheck poppy openroad signoff; do
+for command in gatesyn laypnr eqcheck poppy openroad sta signoff; do
     command -v "$command" >/dev/null || { echo "$command is not installed"; exit 1; }
 done
