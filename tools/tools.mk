@@ -40,9 +40,11 @@ clock_report = python3 scripts/clock_report.py --timer "$(LAYPNR) -exit" --odb $
 # The check refuses paths through links and inputs in its working folder, so
 # it runs in the real folder with its inputs one level down. The scan outputs
 # leave both sides, and the netlist copy keeps them as inner wires.
+# The reference names array bits as synthesis does (--names flat is -arrays
+# registers), or the registers find no partners and the proof turns to search.
 # $(1) work folder, $(2) netlist, $(3) stages folder of the synthesis
 equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
-	$(GATESYN) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SRAM_LIB) -G SEGMENTS=$(SEGMENTS) \
+	$(GATESYN) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SRAM_LIB) -G SEGMENTS=$(SEGMENTS) --names flat \
 		--remove-port scan_out --threads 8 -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 && \
 	python3 scripts/drop_port.py $(2) scan_out $(1)/in/net.v && \
 	cp -r $(3) $(1)/in/stages && \
