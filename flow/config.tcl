@@ -85,8 +85,11 @@ set feed_length  4.0
 
 set place_density 0.60
 set place_options {}
-# Of seeds 1 to 5, seed 3 left the fewest crowded gcells at global route.
-set place_seed    3
+# Seeds are compared at global route on each new netlist. On the netlist of
+# the second plan review, seed 1 left 1,766 tracks over 115% and no gcell
+# edge short of tracks, where seeds 2, 3 and 5 peaked at 400 to 540% at the
+# south-east bank's read pins.
+set place_seed    1
 set scan_chains   16
 
 # ----------------------------------------------------------------------------
@@ -96,6 +99,11 @@ set scan_chains   16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root    sky130_fd_sc_hd__clkbuf_16
 set clock_skew    0.15
+
+# Clock gates whose registers spread wider than this (half perimeter, um)
+# get copies among them. Most table words spread 500 to 800 um.
+set gate_span       450
+set gate_group_span 350
 
 # Clock nets keep the default rule: wide, spaced trunks took tracks that the
 # channels need.

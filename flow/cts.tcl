@@ -11,6 +11,97 @@ wire_settings
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # ----------------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------------
+
+# The placer spreads the registers of some table words along a whole channel
+# (up to 700 um for a threshold word), and the router then led the gated net
+# round crowded gcells to 2.7 mm, far over the slew limit. A gate whose
+# registers spread wider than gate_span gets a copy for each group of them,
+# placed among them, so that the main tree carries the clock across the
+# channel and every gated net stays short. The groups come from halving the
+# registers at the median of the longer side until each fits gate_group_span.
+proc span_of {points} {
+    set xs [lsort -real [lmap p $points {lindex $p 1}]]
+    set ys [lsort -real [lmap p $points {lindex $p 2}]]
+    return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc split_groups {points limit} {
+    lassign [span_of $points] width height
+    if {$width + $height <= $limit || [llength $points] < 4} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_groups [lrange $sorted $half end] $limit]]
+}
+
+proc copy_spread_clock_gates {span group_span} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set copies 0
+    foreach gate [$block getInsts] {
+        set master [$gate getMaster]
+        if {![string match sky130_fd_sc_hd__sdlclkp_* [$master getName]]} continue
+        set gated [[$gate findITerm GCLK] getNet]
+        if {$gated eq "NULL"} continue
+
+        set points {}
+        foreach pin [$gated getITerms] {
+            if {[$pin isOutputSignal]} continue
+            set box [[$pin getInst] getBBox]
+            lappend points [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+                                [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+        }
+        lassign [span_of $points] width height
+        if {$width + $height <= $span} continue
+
+        # The group nearest the gate stays on it
+        set box [$gate getBBox]
+        set gate_x [expr {[$box xMin] / double($units)}]
+        set gate_y [expr {[$box yMin] / double($units)}]
+        set groups {}
+        foreach group [split_groups $points $group_span] {
+            set x [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 2}]] / [llength $group]}]
+            lappend groups [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $x $y $group]
+        }
+        set groups [lsort -real -index 0 $groups]
+
+        set number 0
+        foreach entry [lrange $groups 1 end] {
+            lassign $entry distance x y group
+            set name "[$gate getName]_copy$number"
+            set copy [odb::dbInst_create $block $master $name]
+            foreach term {CLK GATE SCE} {
+                [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_copy$number"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach point $group {
+                set pin [lindex $point 0]
+                $pin disconnect
+                $pin connect $net
+            }
+            $copy setLocation [expr {int($x * $units)}] [expr {int($y * $units)}]
+            $copy setPlacementStatus PLACED
+            incr number
+            incr copies
+        }
+    }
+    puts "clock gates: $copies copies"
+}
+
+copy_spread_clock_gates $gate_span $gate_group_span
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 

@@ -24,9 +24,11 @@ extract_parasitics -for_timing -ext_model_file $rules
 # Buffers
 # ----------------------------------------------------------------------------
 
+# Sign-off's extraction read the rebuilt scan_en tree up to 12% slower than
+# the flow's, so the repair keeps a fifth of each slew limit in hand.
 global_route -start_incremental
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 20
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
