@@ -154,9 +154,16 @@ congestion: $(STAGES)/4_place.odb flow/congestion.tcl scripts/congestion_map.py
 # The strip revision must keep the base's north, west and east pins.
 KEPT_PINS := $(if $(filter strip,$(REVISION)),--pins-of $(BUILD)/base/4_place.def)
 
+# Known misses are reported with their reason and stand in the README. The
+# outline froze with the RTL at 41.15%. The reset-crossing fix of the second
+# plan review then took the asynchronous reset off 4,360 table registers, and
+# the scan netlist shrank by 6,600 um2 (1%), so the frozen outline holds 40.95%.
+FLOORPLAN_MISSES_base  := --listed "utilization=RTL changed after the outline froze; 40.95% at the frozen outline"
+FLOORPLAN_MISSES_strip :=
+
 floorplan-check: $(STAGES)/4_place.odb
 	python3 scripts/check_floorplan.py --def $(STAGES)/4_place.def --revision $(REVISION) \
-		--lef $(CELL_LEFS) $(VIEWS)/$(SRAM).lef $(KEPT_PINS)
+		--lef $(CELL_LEFS) $(VIEWS)/$(SRAM).lef $(KEPT_PINS) $(FLOORPLAN_MISSES_$(REVISION))
 
 # The check must fail on a floorplan with known faults.
 floorplan-check-fails: $(VIEWS)/$(SRAM).lef
@@ -168,6 +175,11 @@ floorplan-check-fails: $(VIEWS)/$(SRAM).lef
 	grep -q '^FAIL  scan flops' $(BUILD)/bad_floorplan.txt
 	grep -q '^FAIL  column channel 01' $(BUILD)/bad_floorplan.txt
 	grep -q '^FAIL  south margin' $(BUILD)/bad_floorplan.txt
+	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --lef $(CELL_LEFS) $(VIEWS)/$(SRAM).lef \
+		--listed "sram count=met item" --listed "no such item=unknown item" > $(BUILD)/bad_listed.txt; \
+	status=$$?; cat $(BUILD)/bad_listed.txt; test $$status -eq 1
+	grep -q '^FAIL  sram count .*listed as a miss but met' $(BUILD)/bad_listed.txt
+	grep -q '^FAIL  no such item .*no check has this name' $(BUILD)/bad_listed.txt
 
 clock-report: $(FINAL)/$(DESIGN).def flow/clock_report.tcl scripts/clock_report.py
 	$(call clock_report,$(FINAL)/$(DESIGN).odb,$(STAGES)/clocks)

@@ -209,13 +209,30 @@ def edge_of(point, die):
 # ----------------------------------------------------------------------------
 
 class Report:
-    def __init__(self):
+    def __init__(self, listed):
         self.failures = 0
+        self.misses = 0
+        self.listed = dict(listed)
+        self.seen = set()
 
+    # A listed miss is printed with its reason and does not fail the run, but a
+    # listed item that is met fails it, so that the list cannot go stale.
     def result(self, ok, label, detail):
+        self.seen.add(label)
+        if label in self.listed:
+            if ok:
+                print(f"FAIL  {label:<22} {detail} (listed as a miss but met: take it off the list)")
+                self.failures += 1
+            else:
+                print(f"MISS  {label:<22} {detail} (listed: {self.listed[label]})")
+                self.misses += 1
+            return
         print(f"{'PASS' if ok else 'FAIL'}  {label:<22} {detail}")
         if not ok:
             self.failures += 1
+
+    def unseen(self):
+        return sorted(set(self.listed) - self.seen)
 
 
 def sram_components(design):
@@ -589,9 +606,18 @@ def main():
     parser.add_argument("--limits", default="signoff/solano_lvp.limits.toml")
     parser.add_argument("--flow-config", default="flow/config.tcl")
     parser.add_argument("--pins-of", help="DEF of the other revision, whose north, west and east pins must match")
+    parser.add_argument("--listed", action="append", default=[], metavar="ITEM=REASON",
+                        help="a known miss, reported with its reason instead of failing the run")
     args = parser.parse_args()
 
-    report = Report()
+    listed = []
+    for entry in args.listed:
+        item, _, reason = entry.partition("=")
+        if not item or not reason.strip():
+            print(f"ERROR can't run: --listed {entry!r} needs ITEM=REASON")
+            return 2
+        listed.append((item.strip(), reason.strip()))
+    report = Report(listed)
     try:
         with open(args.limits, "rb") as handle:
             limits = tomllib.load(handle)
@@ -616,7 +642,10 @@ def main():
     except (CantRun, OSError, tomllib.TOMLDecodeError) as error:
         print(f"ERROR can't run: {error}")
         return 2
-    print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} checks failed")
+    for item in report.unseen():
+        print(f"FAIL  {item:<22} listed as a miss, but no check has this name")
+        report.failures += 1
+    print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} checks failed, {report.misses} listed misses")
     return 1 if report.failures else 0
 
 
