@@ -53,13 +53,13 @@ reason = "beam detect is asynchronous and enters a two-flop synchroniser per bea
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.first_q", "u_core_reset_sync.second_q"]
+to = ["u_core_reset_sync.first_q"]
 reason = "the core reset enters its synchroniser at the data input and is asserted and released at clock edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
-to = ["u_cfg_reset_sync.first_q", "u_cfg_reset_sync.second_q"]
+to = ["u_cfg_reset_sync.first_q"]
 reason = "the configuration reset enters its synchroniser at the data input and is asserted and released at clock edges"
 
 [[allow]]
