@@ -27,10 +27,67 @@ puts "routed:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# ----------------------------------------------------------------------------
+# Insertion balance on extracted wires
+# ----------------------------------------------------------------------------
+
+# The trees were balanced on placement estimates, and routing left clk_cfg
+# 0.39 ns later than clk_core at ss (0.17 at tt, 0.10 at ff). A delay cell
+# between the earlier clock's port and its root closes the gap, and one that
+# overshoots past the tolerance is taken out for the next smaller, so that
+# neither tree is delayed more than the gap needs. Until the new nets are routed
+# they count as ideal wires, which a cell beside the port makes close to true.
+proc mean_insertion {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+
+set gap [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
+puts [format "eco balance: clk_core - clk_cfg %.3f ns before" $gap]
+global_route -start_incremental
+set added 0
+foreach cell $balance_cells {
+    if {abs($gap) <= $clock_balance} break
+    set early [expr {$gap > 0 ? "clk_cfg" : "clk_core"}]
+    set name  eco_balance_${early}_$added
+    insert_buffer -buffer_cell $cell -net [get_name [get_nets -of_objects [get_ports $early]]] \
+        -buffer_name $name -net_name $name
+    set trial [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
+    set flipped [expr {$trial * $gap < 0 && abs($trial) > $clock_balance}]
+    if {abs($trial) >= abs($gap) || $flipped} {
+        set last [get_name [get_cells -quiet $name*]]
+        if {[llength $last] != 1} { error "delay cell $name not found" }
+        remove_buffers $last
+        continue
+    }
+    set gap $trial
+    incr added
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 -droute_time_limit 900
+extract_parasitics -for_timing -ext_model_file $rules
+puts [format "eco balance: %d delay cells, clk_core - clk_cfg %.3f ns after routing" $added \
+          [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
 # Each round is routed and extracted again, and a round that loses is undone.
-# The rounds share a time limit, since each reroutes the touched nets.
+# The rounds share a time limit, since each reroutes the touched nets. Slew
+# repair keeps a tenth of each limit in hand, since sign-off's extraction
+# read two nets repaired to the limit 2% over it.
 repair_routed_timing -rounds 2 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
-    -repair_args {-skip_pin_swap} -route_args {-droute_time_limit 900}
+    -repair_args {-skip_pin_swap} -design_args {-slew_margin 10} -route_args {-droute_time_limit 900}
 
 # ----------------------------------------------------------------------------
 # Router markers and antennas
