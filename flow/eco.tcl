@@ -70,6 +70,38 @@ foreach cell $balance_cells {
     set gap $trial
     incr added
 }
+
+# ----------------------------------------------------------------------------
+# Constant nets
+# ----------------------------------------------------------------------------
+
+# The placer's repair buffered the tie-low net of s_axil_bresp[0] and
+# s_axil_rresp[0] as one 670 um wire. The flow's timer gives a constant net
+# no slew, so no later repair saw it, but sign-off read 0.77 ns against the
+# limit of 0.75. Buffers fed by a tie cell, other than port buffers, are taken
+# out, and each load gets a tie cell of its own beside it.
+set tie_buffers {}
+set nets [get_nets -quiet -of_objects [get_pins -quiet -of_objects \
+    [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__conb_*" *] -filter "direction == output"]]
+while {[llength $nets]} {
+    set next {}
+    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match sky130_fd_sc_hd__buf_* [get_property $cell ref_name]]} continue
+        set out [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {[llength [get_ports -quiet -of_objects $out]]} continue
+        lappend tie_buffers [get_name $cell]
+        lappend next $out
+    }
+    set nets $next
+}
+puts "eco ties: [llength $tie_buffers] buffers on tie nets removed"
+if {[llength $tie_buffers]} {
+    remove_buffers {*}$tie_buffers
+}
+repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/HI
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
