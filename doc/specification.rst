@@ -261,6 +261,8 @@ Scan netlist cell area  646,734 um2
 Strip depth D           97.92 um
 ======================  ======================
 
+The RTL changes of the second plan review (design review, section 3) came after the freeze. They took the asynchronous reset off the table registers, so the scan netlist shrank to 640,151 um2 while the count of cells rose, and the frozen outline now gives a utilization of 40.95%, 0.05 points under the band of 42 +- 1 that the floorplan check holds. The outline stays as frozen, and the check lists the miss.
+
 D is the base's free area over 8, divided by the core width and rounded up to a whole number of row pairs, so that rails and tracks stay in place. The ``strip`` revision takes the same die less D at the south edge.
 
 9.2 SRAM stack
