@@ -31,25 +31,22 @@ beams            least start delay with early edges and cuts, then with lines en
 scans            next page's first beat held, early edges, one decision per scan, short pages
 ===============  ====================================================================================
 
-The workload gives beam_pixels_per_cycle 1.0 and underrun_pixels 0 (sign-off bench check, commit bdd5dae). scripts/check_segments.sh builds the workload at SEGMENTS = 16 and 48 and gives 1.0 at both.
+The workload gives beam_pixels_per_cycle 1.0 and underrun_pixels 0 (sign-off bench check of run 27, commit 845d84c). scripts/check_segments.sh builds the workload at SEGMENTS = 16 and 48 and gave 1.0 at both (run at commit 4b37bce).
 
 2. Coverage and mutants
 =======================
 
-The sign-off coverage check over all runs gave 99.67% of lines (898 of 901) and 99.22% of branches (380 of 383), with no exclusion (sign-off coverage check, commit bdd5dae). The lines not reached are the walker's repeated threshold-row request, the saturation of the beam-detect interval counter after 2^20 cycles, and the test-mode bypass of the reset synchroniser.
+The sign-off coverage check over all runs gave 99.69% of lines (973 of 976) and 99.07% of branches (427 of 431), with no exclusion (sign-off run 27, commit 845d84c). The points not reached are the walker's repeated threshold-row request, the saturation of the beam-detect interval counter and of the window's credit after 2^20 cycles, and the test-mode bypass of the reset synchroniser.
 
-The mutant check caught 90% of the 30 mutants drawn over all modules (bar 85%) and 95% of the 20 in control logic (bar 70%), with four survivors left that the bench cannot see. They are listed below with the reason.
+The mutant check of the same run caught 93.3% of the 30 mutants drawn over all modules (bar 85%) and all 20 in control logic (bar 70%), and set aside three that change only a RAM's idle pins or scan mode. The two survivors are listed below with the reason. A lost reset of the writer's tready register survived an earlier draw, and the core_reset run now offers a beat from the edge that enters reset, which catches it.
 
 =========  ==========================================================  =======================================================
 Mutant     Change                                                      Why no run catches it
 =========  ==========================================================  =======================================================
-5          g_beam[3] line_stop_q stuck at 0 in the output FIFO's       the flush at the next scan start empties the FIFO
+6          g_beam[3] line_stop_q stuck at 0 in the output FIFO's       the flush at the next scan start empties the FIFO
            flush                                                       before any strobe can read it, so no output changes
-7          a table clock gate's test enable stuck at 0                 acts only with scan_en at 1; the scan shift check of
-                                                                       the netlist fails on that fault
-9          one bit of bank 4's round-robin pointer stuck at 0          changes only the order of grants, which no output shows
-108        g_beam[2] fetch start condition inverted for line_ok_q      no legal input changes the page size or the scan line
-                                                                       while a scan holds records
+10         one bit of the read scheduler's round-robin pointer         changes only the order of grants, which no output shows
+           stuck at 0
 =========  ==========================================================  =======================================================
 
 One module, lvp_walker, is simulated as written, with no mutant inside, because the mutant tool's reader loses its part-select writes above bit 32 and the unmutated bench then fails. The reason stands in the sign-off configuration. lvp_reset_sync no longer needs that exception, since its synchronous form drives no asynchronous clear that the tool could delay.

@@ -41,6 +41,14 @@ Run   Record                 Stage           WNS (ns)  TNS (ns)  Hold (ns)   Ove
 17    signoff_first.rst      final           +0.268    0.000     +0.106      -             0      788,854
 18    place_strip.rst        placement       +1.753    0.000     -           -             -      not kept
 19    place_strip.rst        global route    +0.789    -         -           8 % of die    -      not kept
+20    signoff_review2.rst    global route    -         -         -           12 % of die   -      not kept
+21    signoff_review2.rst    global route    +0.686    -         -           9 % of die    -      not kept
+22    signoff_review2.rst    global route    +0.353    -         -           9 % of die    -      not kept
+23    signoff_review2.rst    global route    +0.170    -         -           9 % of die    -      not kept
+24    signoff_review2.rst    detailed route  +0.534    -         +0.101      8 % of die    0      not kept
+25    signoff_review2.rst    sign-off        +0.395    0.000     +0.109      -             0      797,912
+26    signoff_review2.rst    sign-off        -         -         -           -             -      not kept
+27    signoff_review2.rst    sign-off        +0.408    0.000     +0.103      -             0      797,910   
 ====  =====================  ==============  ========  ========  ==========  ============  =====  ============
 
 The overflow of runs 2 and 3 is the placer's density overflow at its last
@@ -49,5 +57,12 @@ exceed what detailed routing can fill. Slacks of runs 11 and 12 are taken
 after repair on global-route parasitics, and those of runs 13 to 17 on
 extracted wires, by sign-off's own extraction in run 16. Run 17 adds the
 test-net stage to run 15's routed database. DRC counts the router's markers,
-and in run 16 those of the kit's deck. Cell area counts standard cells
-without taps, fill or SRAMs.
+and in runs 16, 25 and 27 those of the kit's deck. Cell area counts standard
+cells without taps, fill or SRAMs. Runs 20 to 27 are on the netlist of the
+second plan review: run 20 is seed 3 with clock-gate copies, runs 21 to 23
+seeds 1, 2 and 5 routed globally from placement, run 24 seed 1 with the
+copies through detailed routing, and runs 25 to 27 its sign-off runs (run 26
+was stopped once it had failed on the two pins that run 25 had shown).
+
+signoff.csv is generated: sign-off writes it with ``--record`` (last in
+run 27), and it is not edited by hand.
