@@ -13,6 +13,9 @@ set block [ord::get_db_block]
 # conb_1 beside some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Synchroniser pairs are taken before placement changes the netlist.
+set scan_units [scan_keep_pairs $block]
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -23,7 +26,7 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # Scan chains
 # ----------------------------------------------------------------------------
 
-set chain_ranges [scan_stitch $block $scan_chains]
+set chain_ranges [scan_stitch $block $scan_chains $scan_units]
 dict for {domain range} $chain_ranges { puts "scan: $domain chains [join $range { to }]" }
 
 # ----------------------------------------------------------------------------

@@ -145,13 +145,30 @@ proc scan_units {flops} {
     return $units
 }
 
+# Nothing may stand between a synchroniser's two stages. The pairs are found
+# on the synthesized netlist, before timing-driven placement can put
+# buffers or inverters on the wire between them, and that wire is kept as it
+# is from then on. Returns the stitching units.
+proc scan_keep_pairs {block} {
+    set units [scan_units [scan_flops $block]]
+    set pairs 0
+    foreach flop_unit $units {
+        if {[llength $flop_unit] != 2} continue
+        [[[lindex $flop_unit 0] findITerm Q] getNet] setDoNotTouch 1
+        incr pairs
+    }
+    puts "scan: $pairs synchroniser pairs kept as one link"
+    return $units
+}
+
 # Chains run in serpentine order over horizontal bands, one clock domain per
-# chain, with chains shared out by flop count.
-proc scan_stitch {block chains} {
+# chain, with chains shared out by flop count. The units come from
+# scan_keep_pairs.
+proc scan_stitch {block chains units} {
     set unit [$block getDbUnitsPerMicron]
     set band [expr {round(100.0 * $unit)}]
     set domains {}
-    foreach flop_unit [scan_units [scan_flops $block]] {
+    foreach flop_unit $units {
         set inst [lindex $flop_unit 0]
         lassign [$inst getLocation] x y
         set row [expr {$y / $band}]
@@ -182,12 +199,24 @@ proc scan_stitch {block chains} {
     return $chain_ranges
 }
 
+# The nets between synchroniser stages are kept from placement's changes,
+# but stitching itself has to move scan inputs on and off them.
+proc scan_reconnect {iterm net} {
+    set old [$iterm getNet]
+    set kept {}
+    foreach n [lsort -unique [list $old $net]] {
+        if {$n ne "NULL" && [$n isDoNotTouch]} { $n setDoNotTouch 0; lappend kept $n }
+    }
+    $iterm disconnect
+    $iterm connect $net
+    foreach n $kept { $n setDoNotTouch 1 }
+}
+
 proc scan_link {block index flops} {
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
     foreach inst $flops {
         set scd [$inst findITerm SCD]
-        $scd disconnect
-        $scd connect $previous
+        scan_reconnect $scd $previous
         set previous [[$inst findITerm Q] getNet]
     }
 
