@@ -54,8 +54,8 @@ The floorplan changed after the first placements (specification, section 9): the
 ====  ===========================================================  ========  ==========================================================  ========================================================
 No.   Failing case                                                 Severity  Fix                                                         Covered by
 ====  ===========================================================  ========  ==========================================================  ========================================================
-12    The strip's die starts 97.92 um higher and 97.92 mod 6.9 =   serious   In the strip revision the global router's grid keeps its    global route of the strip revision (not yet run)
-      1.32, so every SRAM top edge sits 6.38 um above a router               origin at the base die's corner, so the 6.9 um grid lines
+12    The strip's die starts 97.92 um higher and 97.92 mod 6.9 =   serious   In the strip revision the global router's grid keeps its    run 32 routed the strip globally: peak 318% in the
+      1.32, so every SRAM top edge sits 6.38 um above a router               origin at the base die's corner, so the 6.9 um grid lines   gcell over the middle row's top edge; fix not built
       grid line, not 0.8: 140 read-side pins fall in tiles 92%               stay where they were.
       covered by the macro.
 13    The met5 strap ends on the west and east edges are supply    serious   Straps placed from the north edge, so that the strip keeps  pin comparison of the floorplan check, with the supply

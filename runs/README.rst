@@ -7,8 +7,8 @@ Solano-LVP runs
 =================
 
 Each run below was made with the flow as committed at the time, on the base
-revision (run 7 on the strip revision), timed at ss_100C_1v60 with 5 percent
-OCV and 0.4 ns of setup uncertainty. Runs 1 to 7 are at SEGMENTS = 32 and
+revision (runs 7, 18, 19, 29, 30 and 32 on the strip revision), timed at
+ss_100C_1v60 with 5 percent OCV and 0.4 ns of setup uncertainty. Runs 1 to 7 are at SEGMENTS = 32 and
 the later ones at 16. Slacks at placement use ideal clocks and estimated
 wires, and hold is at ff_n40C_1v95. A record of its own explains each run
 that decided something.
@@ -48,7 +48,12 @@ Run   Record                 Stage           WNS (ns)  TNS (ns)  Hold (ns)   Ove
 24    signoff_review2.rst    detailed route  +0.534    -         +0.101      8 % of die    0      not kept
 25    signoff_review2.rst    sign-off        +0.395    0.000     +0.109      -             0      797,912
 26    signoff_review2.rst    sign-off        -         -         -           -             -      not kept
-27    signoff_review2.rst    sign-off        +0.408    0.000     +0.103      -             0      797,910   
+27    signoff_review2.rst    sign-off        +0.408    0.000     +0.103      -             0      797,910
+28    signoff_review2.rst    sign-off        +0.408    0.000     +0.103      -             0      797,910
+29    place_strip.rst        placement       +1.346    0.000     -           -             -      not kept
+30    place_strip.rst        placement       +1.371    0.000     -           -             -      not kept
+31    signoff_review2.rst    sign-off        +0.408    0.000     +0.103      -             0      797,910
+32    place_strip.rst        detailed route  +0.483    -         -           10 % of die   3,528  not kept
 ====  =====================  ==============  ========  ========  ==========  ============  =====  ============
 
 The overflow of runs 2 and 3 is the placer's density overflow at its last
@@ -62,7 +67,11 @@ cells without taps, fill or SRAMs. Runs 20 to 27 are on the netlist of the
 second plan review: run 20 is seed 3 with clock-gate copies, runs 21 to 23
 seeds 1, 2 and 5 routed globally from placement, run 24 seed 1 with the
 copies through detailed routing, and runs 25 to 27 its sign-off runs (run 26
-was stopped once it had failed on the two pins that run 25 had shown).
+was stopped once it had failed on the two pins that run 25 had shown). Run
+28 rebuilt run 27 from a clean build on a new machine, and run 31 is the
+same with synchroniser pairs kept whole through placement; runs 29, 30 and
+32 are the strip revision on the same netlist, and run 32's slack is after
+repair at global route.
 
 signoff.csv is generated: sign-off writes it with ``--record`` (last in
 run 27), and it is not edited by hand.

@@ -148,3 +148,22 @@ Clock latency, skew             -             4.68 ns, 0.746 ns
 ==============================  ============  ============
 
 The run's ``--record`` wrote signoff.csv in this folder.
+
+6. Rebuilds on a new machine
+============================
+
+The build machine was replaced after run 27, with the same tool versions
+(tools/README.rst). ``make signoff`` at commit 221dc49 (run 28) rebuilt
+synthesis, layout, GDS and picture from the committed files into an empty
+build folder and ended SIGNOFF PASS with 30 checks passed (the record check
+included, since its figures matched the committed signoff.csv), and the
+project's own checks failed no step. Every figure of run 27 above came out
+the same, and placement matched CI's +1.319 ns.
+
+Run 31 is ``make signoff`` at commit 4e94dfb, whose placement keeps each
+synchroniser's two stages on one untouched wire (runs/place_strip.rst,
+section 2). Its placed DEF, final DEF and final netlist are identical to
+run 28's, and it ended SIGNOFF PASS with every figure equal to run 28's
+(only the simulator's own run time differed). It ran in a second checkout,
+where the lock check found no lock to compare and gave N/A, so 29 checks
+passed there; the checkout on main compares it.
