@@ -1,4 +1,4 @@
-# Solano-LVP limits, from the specification
+# Solano-LVP limits, from the specification: base revision
 
 kind = "block"
 kit = "sky130hd"
@@ -94,3 +94,8 @@ min = 0.999
 [[goal]]
 figure = "bench_underrun_pixels"
 max = 0
+
+# outline: 42% utilization, fixed with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 4160000
