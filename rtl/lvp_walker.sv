@@ -352,12 +352,16 @@ module lvp_walker #(
   end
 
   // Every select of a record is written before the record is passed on.
+  // Each position has its own constant part-select, since some readers take
+  // a variable part-select write above bit 32 wrongly.
   always_ff @(posedge clk) begin
-    if (sel_valid_q) begin
-      select_q[3*sel_pos_q +: 3] <= select_first;
-    end
-    if (sel_valid_q && sel_pair_q) begin
-      select_q[3*sel_pos_second +: 3] <= select_second;
+    for (int position = 0; position < 16; position++) begin
+      if (sel_valid_q && (sel_pos_q == position)) begin
+        select_q[3*position +: 3] <= select_first;
+      end
+      if (sel_valid_q && sel_pair_q && (sel_pos_second == position)) begin
+        select_q[3*position +: 3] <= select_second;
+      end
     end
   end
 
