@@ -56,13 +56,13 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# $(1) placed DEF
-early = $(SIGNOFF) run signoff/$(DESIGN).toml --early $(1)
+# $(1) configuration, $(2) placed DEF
+early = $(SIGNOFF) run $(1) --early $(2)
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, against
-# which later runs are held.
-SIGNOFF_FLAGS ?=
-signoff_run = $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+# --record writes the run's figures to runs/signoff.csv, against which later
+# runs are held. $(1) configuration
+SIGNOFF_FLAGS ?= --record
+signoff_run = $(SIGNOFF) run $(1) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Constraints
