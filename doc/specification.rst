@@ -248,51 +248,66 @@ NCO accumulate and carry                          one cycle
 9.1 Outline
 -----------
 
-The outline is derived from the synthesized netlist at SEGMENTS = 16. Utilization is the area of the placed standard cells (taps included, fill excluded) over the core area less the macro area, measured after placement. Taps take about 1.6% of the free area, so for 42% the free area is the placed cell area over 0.404. Placement adds buffers for slew, load and fanout, measured at 1.167 times the scan netlist's area at SEGMENTS = 32, so the free area is taken as the scan netlist's cell area x 1.167 / 0.404, and the core as that plus the 2,276,300 um2 of the eight macros. The die is 1.5 times as wide as it is tall, with the core 5.52 um inside it in x and 5.44 um in y.
+The outline is derived from the synthesized netlist at SEGMENTS = 16. Utilization is the area of the placed standard cells (taps included, fill excluded) over the core area less the macro area, measured after placement. Taps take about 1.6% of the free area, so for 42% the free area is the placed cell area less taps over 0.404. Placement adds buffers for slew, load and fanout. Run 31 placed 737,590 um2 of cells (taps left out) from a scan netlist of 640,151 um2, a growth of 1.152, so the free area is taken as the scan netlist's cell area x 1.152 / 0.404, and the core as that plus the 2,276,300 um2 of the eight macros. The core height is a whole number of rows and the core width a whole number of sites. The die is 1.5 times as wide as it is tall, with the core 5.52 um inside it in x and 5.44 um in y.
 
-The outline was frozen with the RTL (commit bdd5dae) at the figures below, and the flow takes them as given from then on.
+The outline first froze with the RTL (commit bdd5dae) at 2509.30 x 1672.80 um. The RTL changes of the second plan review then shrank the scan netlist, and the floorplan check of run 27 measured 40.95% at that outline, under the band of 42 +- 1. On that report the outline was derived again from the netlist of commit b52baa7 and frozen at the figures below (commit recorded in the run table, run 33).
 
 ======================  ======================
 Figure                  Value
 ======================  ======================
-Die                     2509.30 x 1672.80 um
-Core                    2498.26 x 1661.92 um
-Scan netlist cell area  646,734 um2
-Strip depth D           97.92 um
+Die                     2496.88 x 1664.64 um
+Core                    2485.84 x 1653.76 um
+Scan netlist cell area  642,222 um2
+Placement growth        1.152
+Strip depth D           92.48 um
 ======================  ======================
 
-The RTL changes of the second plan review (design review, section 3) came after the freeze. They took the asynchronous reset off the table registers, so the scan netlist shrank to 640,151 um2 while the count of cells rose, and the frozen outline now gives a utilization of 40.95%, 0.05 points under the band of 42 +- 1 that the floorplan check holds. The outline stays as frozen, and the check lists the miss.
-
-D is the base's free area over 8, divided by the core width and rounded up to a whole number of row pairs, so that rails and tracks stay in place. The ``strip`` revision takes the same die less D at the south edge.
+D is the base's free area (1,834,675 um2) over 8, divided by the core width and rounded up to a whole number of row pairs (17 pairs of 5.44 um), so that rails and tracks stay in place. The ``strip`` revision takes the same die less D at the south edge, 2496.88 x 1572.16 um. The floorplan check holds utilization to 42 +- 1% in the base and 48 +- 1% in the strip. The point of tolerance covers the spread of the placer's repair buffers between placements, which moved the growth by up to 2% of the cell area (1.167 planned against 1.146 measured at SEGMENTS = 32), about 0.8 points.
 
 9.2 SRAM stack
 --------------
 
-The eight SRAMs (683.1 by 416.54 um) stand in three rows of three, and the centre slot of the middle row is the logic hub. The stack is fixed from the north edge and is the same in both revisions. Each row's top edge lies 0.8 um above a multiple of 6.9 um, so that the router reaches the read data pins. The margins and channels are given below, from north to south.
+The eight SRAMs (683.1 by 416.54 um) stand in three rows of three, and the centre slot of the middle row is the logic hub. The stack is fixed from the north edge. In the base each row's top edge lies 0.8 um above a multiple of 6.9 um, the router's grid step, so that the router reaches the read data pins. The margins and channels are given below, from north to south.
 
-======================  ============  ==========================================================
-Space                   Height (um)   Rule
-======================  ============  ==========================================================
-North margin            31.26         33 um, less what puts the top edge on the 6.9 um grid
-North row                             banks in MX
-CH2                     114.76        60 um plus half the height the outline leaves spare
-Middle row                            west bank MX, east bank R0, hub between them
-CH1                     128.56        75 um plus the other half
-South row                             banks in R0
-South margin            137.72        what the core height leaves, at least D plus 33 um
-======================  ============  ==========================================================
+======================  ============  ============  ==========================================================
+Space                   Base (um)     Strip (um)    Rule
+======================  ============  ============  ==========================================================
+North margin            30.00         34.12         33 um, to the nearest top edge on the router's grid
+North row                                           banks in MX
+CH2                     114.76        114.76        60 um plus half the height the outline leaves spare
+Middle row                                          west bank MX, east bank R0, hub between them
+CH1                     128.56        128.56        75 um plus the other half
+South row                                           banks in R0
+South margin            130.82        34.22         what the core height leaves, at least D plus 33 um in the base
+======================  ============  ============  ==========================================================
 
-The three columns are 50.6 um apart, and the centre column is mirrored (MY) so that like control edges face each other. The west strip is 110.4 um wide and holds the line writer. The east strip takes the rest of the core width (237.36 um) and holds lvp_regs, the output registers and the beam-detect synchronisers. Soft placement blockages 101.2 um wide cover CH1 and CH2 where each column channel meets them, because the placer otherwise fills these mouths, through which every wire between the hub and the side banks passes.
+The router's grid starts at the die's south edge, which the ``strip`` revision raises by D. Since 92.48 um is not a multiple of 6.9 um, the strip's rows move down together by 4.12 um, less than one grid step, and every top edge again lies 0.8 um above a line of the strip's own grid. The strip's north margin grows and its south margin shrinks by the same amount.
+
+The three columns are 50.6 um apart, and the centre column is mirrored (MY) so that like control edges face each other. The west strip is 110.4 um wide and holds the line writer. The east strip takes the rest of the core width (224.94 um) and holds lvp_regs, the output registers and the beam-detect synchronisers. Soft placement blockages 101.2 um wide cover CH1 and CH2 where each column channel meets them, because the placer otherwise fills these mouths, through which every wire between the hub and the side banks passes.
 
 9.3 Pins
 --------
 
-West pins are centred on the hub's height, east pins on the middle row's height, grouped by beam. North pins stand over the east strip, so the AXI4-Lite bus never runs in the north margin. South pins are the scan ports only. No west or east pin lies within 150 um of the south edge, so every north, west and east pin keeps its coordinates in the ``strip`` revision. Signals use met1 to met4.
+West and east pins are centred on the base's middle row (889.63 um above the base die's south edge), east pins grouped by beam, and neither moves with the strip's rows. North pins stand over the east strip, so the AXI4-Lite bus never runs in the north margin. South pins are the scan ports only. No west or east pin lies within 150 um of the south edge, so every north, west and east pin keeps its coordinates in the ``strip`` revision. Signals use met1 to met4.
 
 10. Power
 =========
 
 The grid uses met1 rails, met4 straps where no macro is, and met5 straps across the whole block, which meet the SRAMs' met4 vccd1 and vssd1 pins. The controller feeds the block at the ends of the met5 straps on the west and east edges, and only those points are given to sign-off as sources. The static drop limit is 3% of the supply per rail, with 6 mW for each SRAM.
+
+The table below gives the straps.
+
+=======  ======  ==========  =============================================================================
+Layer    Width   Pitch       Placement
+=======  ======  ==========  =============================================================================
+met1     0.48    2.72        rails along the rows
+met4     1.60    104.88      VDD and VSS pairs 3 um apart, one pair at the centre of each column channel
+met5     3.20    27.20       counted from the north edge, the highest VSS strap 16.32 um under the core top
+=======  ======  ==========  =============================================================================
+
+The met4 pitch follows from the routing, which is short of tracks, and not from the supply. At a pitch of 27.14 um the drop was 0.21% (sign-off run 27) and the largest current through one met1 to met4 via stack 0.044 mA. A pitch of 733.7 / 7 um (the SRAM column pitch over seven, on the met4 track grid) puts one pair in each column channel, whose row segments no other strap reaches. The rails and via stacks then carry 3.9 times that current, 0.17 mA against 0.29 mA for a single via1 cut, and the rails' share of the drop, which grows with the square of the pitch, rises to about 1 mV.
+
+The met5 straps are counted from the north edge, which both revisions share, so the strip keeps every feed point of the base above its own south edge. The base has 122 feed points on each net and the strip 116 on VDD and 114 on VSS. The floorplan check compares them.
 
 11. Verification
 ================

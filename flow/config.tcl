@@ -38,13 +38,14 @@ set row_height     2.72
 set margin_x       5.52
 set margin_y       5.44
 
-# Placed cell area over the scan netlist's, from the first placement: the
-# placer's repair adds slew, load and fanout buffers that the outline must hold.
-set placement_growth 1.167
+# Placed cell area (taps left out) over the scan netlist's: the placer's
+# repair adds slew, load and fanout buffers that the outline must hold. Run 31
+# placed 737,590 um2 of cells from a scan netlist of 640,151 um2.
+set placement_growth 1.152
 
 # Die width, die height and strip depth in um once the outline is frozen with
 # the RTL; empty while the outline follows the netlist.
-set frozen_outline {2509.30 1672.80 97.92}
+set frozen_outline {2496.88 1664.64 92.48}
 
 # Stack from the north edge. The plan's channel sizes are least values, and
 # height beyond the stack and the strip revision's margin goes into CH1 and
@@ -62,6 +63,17 @@ set column_channel   50.6
 set west_strip_width 110.4
 set mouth_width      101.2
 
+# A soft blockage over the strip's south margin (1) or none (0).
+set strip_south_keepout 0
+
+# The strip's rows move onto its own router grid (0 keeps the base's places,
+# for comparison only).
+set align_strip_rows 1
+
+# Highest placement density in percent over CH1 and CH2 east of the hub, or
+# empty for none.
+set east_channel_density {}
+
 set sram_halo      {2.76 2.72}
 set tap_distance   14
 set side_pin_pitch 2.72
@@ -74,10 +86,21 @@ set south_pin_pitch 2.76
 
 set rail_width   0.48
 set met4_width   1.60
-set met4_pitch   27.14
+set met4_spacing 3.00
 set met5_width   3.20
 set met5_pitch   27.20
 set feed_length  4.0
+
+# met4 strap pairs per SRAM column pitch (733.7 um), on the met4 tracks. The
+# design is short of routing tracks, not of supply: at the former 27.14 um
+# pitch the drop was 0.21% and the largest via-stack current 0.044 mA. At
+# 104.88 um the rails
+# and stacks carry 3.9 times that, 0.17 mA against 0.29 mA for one via1 cut,
+# and the rail drop, which grows with the square of the pitch, about 1 mV.
+set met4_per_column 7
+
+# Core top edge to the highest VSS strap; both revisions share it.
+set met5_north_offset 16.32
 
 # ----------------------------------------------------------------------------
 # Placement

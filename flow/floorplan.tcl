@@ -66,7 +66,8 @@ source $platform/make_tracks.tcl
 # SRAM stack
 # ----------------------------------------------------------------------------
 
-# The stack is fixed from the north edge and is the same in both revisions.
+# The stack is fixed from the north edge and is the same in both revisions,
+# but for the strip's shift onto the router's grid below.
 # A top edge 0.8 um above a multiple of 6.9 um lets the router reach the
 # read data pins.
 # The lower rows round up to the grid, so the channels never exceed their
@@ -84,6 +85,19 @@ if {$spare_height > 0} {
 set north_top  [top_on_grid [expr {$margin_y + $core_height - $north_margin}]]
 set middle_top [top_on_grid_above [expr {$north_top - $sram_height - $channel_north}]]
 set south_top  [top_on_grid_above [expr {$middle_top - $sram_height - $channel_south}]]
+
+# West and east pins centre on the base's middle row in both revisions.
+set hub_centre [expr {$middle_top - $sram_height / 2.0}]
+
+# The router's grid starts at the die's south edge, which the strip raises
+# by D. The strip's rows move down by less than one grid step so that each
+# top edge keeps its place on that grid.
+set grid_shift [expr {fmod($north_top - 0.8 - $die_low, 6.9)}]
+if {$grid_shift > 6.9 - 1e-6 || !$align_strip_rows} { set grid_shift 0.0 }
+foreach name {north_top middle_top south_top} {
+    set $name [expr {round(([set $name] - $grid_shift) * 200) / 200.0}]
+}
+
 set row_y [dict create \
     south  [expr {$south_top - $sram_height}] \
     middle [expr {$middle_top - $sram_height}] \
@@ -134,9 +148,9 @@ foreach {bank row column orient} $slots {
 
 set south_margin [expr {[dict get $row_y south] - $core_ly}]
 set south_least  [expr {$south_margin_least + ($revision eq "strip" ? 0.0 : $strip_depth)}]
-puts [format "stack: north row top %.2f, middle row top %.2f, south row top %.2f, CH2 %.2f, CH1 %.2f, south margin %.2f" \
+puts [format "stack: north row top %.2f, middle row top %.2f, south row top %.2f, CH2 %.2f, CH1 %.2f, south margin %.2f, moved down %.2f" \
           $north_top $middle_top $south_top [expr {$north_top - $sram_height - $middle_top}] \
-          [expr {$middle_top - $sram_height - $south_top}] $south_margin]
+          [expr {$middle_top - $sram_height - $south_top}] $south_margin $grid_shift]
 if {$south_margin < $south_least - 0.01} { error "south margin $south_margin um is under $south_least um" }
 
 # ----------------------------------------------------------------------------
@@ -157,10 +171,10 @@ foreach row {south north} {
 
 # Where the column channels meet CH1 and CH2 the same holds: a soft blockage
 # as wide as the mouth keeps the crossing for wires.
+set channel_boxes [list \
+    [list [expr {[dict get $row_y south] + $sram_height}] [dict get $row_y middle]] \
+    [list [expr {[dict get $row_y middle] + $sram_height}] [dict get $row_y north]]]
 if {$mouth_width > 0} {
-    set channel_boxes [list \
-        [list [expr {[dict get $row_y south] + $sram_height}] [dict get $row_y middle]] \
-        [list [expr {[dict get $row_y middle] + $sram_height}] [dict get $row_y north]]]
     foreach box $channel_boxes {
         lassign $box y1 y2
         for {set column 0} {$column < 2} {incr column} {
@@ -169,6 +183,22 @@ if {$mouth_width > 0} {
                 [expr {$centre + $mouth_width / 2.0}] $y2] -soft
         }
     }
+}
+
+# East of the hub, CH1 and CH2 carry the read data of the east banks, whose
+# read pins face them, and every wire between the hub and the east strip. A
+# density cap there keeps tracks for those wires.
+if {$east_channel_density ne ""} {
+    foreach box $channel_boxes {
+        lassign $box y1 y2
+        create_blockage -region [list [lindex $column_x 2] $y1 $core_ux $y2] -max_density $east_channel_density
+    }
+}
+
+# The strip's south margin is left with the write bus of the south row, whose
+# write pins face it, once D is taken away. A soft blockage keeps it for wires.
+if {$revision eq "strip" && $strip_south_keepout} {
+    create_blockage -region [list $core_lx $core_ly $core_ux [dict get $row_y south]] -soft
 }
 
 # ----------------------------------------------------------------------------
@@ -214,7 +244,6 @@ proc place_edge {names edge layer centre pitch} {
     }
 }
 
-set hub_centre    [expr {[dict get $row_y middle] + $sram_height / 2.0}]
 set east_strip_lx [expr {[lindex $column_x 2] + $sram_width}]
 set east_centre   [expr {($east_strip_lx + $core_ux) / 2.0}]
 set hub_x         [expr {[lindex $column_x 1] + $sram_width / 2.0}]

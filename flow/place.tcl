@@ -33,6 +33,12 @@ dict for {domain range} $chain_ranges { puts "scan: $domain chains [join $range 
 # Repair and legalisation
 # ----------------------------------------------------------------------------
 
+# Density caps steer global placement only. Taps stand under them, which the
+# legaliser's check refuses, so they go before legalisation.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
