@@ -5,6 +5,7 @@
 DESIGN    := solano_lvp
 SEGMENTS  ?= 16
 REVISION  ?= base
+CONFIG    := signoff/$(DESIGN)$(if $(filter strip,$(REVISION)),_strip).toml
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
@@ -47,9 +48,9 @@ export FLOW_VIEWS   := $(VIEWS)
 export FLOW_NETLIST := $(SYNTH)/$(DESIGN).v
 
 .PHONY: FORCE all synth units views floorplan pdn place cts route test-nets final gds image final-image congestion \
-        floorplan-check floorplan-check-fails clock-report clock-report-fails reset-crossings reset-crossings-fails \
-        early equivalence bench \
-        signoff ci clean-flow
+        floorplan-check floorplan-check-fails kept-pins-fails clock-report clock-report-fails reset-crossings reset-crossings-fails \
+        early equivalence bench strip-place strip-floorplan-check kept-pins-fails \
+        signoff config-name power-sources power-sources-check ci clean-flow
 
 all: place
 
@@ -154,11 +155,8 @@ congestion: $(STAGES)/4_place.odb flow/congestion.tcl scripts/congestion_map.py
 # The strip revision must keep the base's north, west and east pins.
 KEPT_PINS := $(if $(filter strip,$(REVISION)),--pins-of $(BUILD)/base/4_place.def)
 
-# Known misses are reported with their reason and stand in the README. The
-# outline froze with the RTL at 41.15%. The reset-crossing fix of the second
-# plan review then took the asynchronous reset off 4,360 table registers, and
-# the scan netlist shrank by 6,600 um2 (1%), so the frozen outline holds 40.95%.
-FLOORPLAN_MISSES_base  := --listed "utilization=RTL changed after the outline froze; 40.95% at the frozen outline"
+# Known misses are reported with their reason and stand in the README.
+FLOORPLAN_MISSES_base  :=
 FLOORPLAN_MISSES_strip :=
 
 floorplan-check: $(STAGES)/4_place.odb
@@ -180,6 +178,15 @@ floorplan-check-fails: $(VIEWS)/$(SRAM).lef
 	status=$$?; cat $(BUILD)/bad_listed.txt; test $$status -eq 1
 	grep -q '^FAIL  sram count .*listed as a miss but met' $(BUILD)/bad_listed.txt
 	grep -q '^FAIL  no such item .*no check has this name' $(BUILD)/bad_listed.txt
+
+# The strip's comparison must fail where one strap end of the base moved.
+kept-pins-fails: $(BUILD)/strip/4_place.odb $(BUILD)/base/4_place.odb
+	python3 tests/cases/move_supply_pin.py $(BUILD)/base/4_place.def $(BUILD)/moved_strap.def 27200
+	python3 scripts/check_floorplan.py --def $(BUILD)/strip/4_place.def --revision strip \
+		--lef $(CELL_LEFS) $(VIEWS)/$(SRAM).lef --pins-of $(BUILD)/moved_strap.def > $(BUILD)/moved_strap.txt; \
+	status=$$?; grep -E '^(FAIL|PASS)  kept' $(BUILD)/moved_strap.txt; test $$status -eq 1
+	grep -q '^FAIL  kept supply pins' $(BUILD)/moved_strap.txt
+	grep -q '^PASS  kept pins' $(BUILD)/moved_strap.txt
 
 clock-report: $(FINAL)/$(DESIGN).def flow/clock_report.tcl scripts/clock_report.py
 	$(call clock_report,$(FINAL)/$(DESIGN).odb,$(STAGES)/clocks)
@@ -227,7 +234,7 @@ reset-crossings-fails:
 	grep -q '^reset crossing violations: 1$$' $(BUILD)/reset_crossings_bad.txt
 
 early: $(STAGES)/4_place.odb
-	$(call early,$(STAGES)/4_place.def)
+	$(call early,$(CONFIG),$(STAGES)/4_place.def)
 
 equivalence: $(STAGES)/4_place.odb
 	$(call equivalence,$(EQUIV),$(STAGES)/4_place.v,$(SYNTH)/stages)
@@ -240,27 +247,67 @@ bench:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Sign-off of the base from its GDS, then the project's own checks of the
-# targets that sign-off does not measure. Every step runs, and any failure
-# fails the target.
-SIGNOFF_CHECKS := floorplan-check clock-report scan-shift fourstate latency
+# Both revisions are built to GDS, each is signed off with its own
+# configuration, and the project's own checks of the targets that sign-off
+# does not measure run on each. Every step runs, and any failure fails the
+# target.
+REVISIONS      := base strip
+SIGNOFF_CHECKS := power-sources-check floorplan-check clock-report scan-shift fourstate latency
+SHARED_CHECKS  := reset-crossings kept-pins-fails
 
-signoff: $(FINAL)/$(DESIGN).gds $(FINAL)/final.png
+signoff:
 	@failed=0; \
-	echo "== signoff"; $(call signoff_run) || failed=$$((failed + 1)); \
-	for step in $(SIGNOFF_CHECKS); do \
+	for revision in $(REVISIONS); do \
+		echo "== build $$revision"; \
+		$(MAKE) --no-print-directory gds final-image REVISION=$$revision || { failed=$$((failed + 1)); echo "== build $$revision failed"; }; \
+	done; \
+	for revision in $(REVISIONS); do \
+		config=$$($(MAKE) --no-print-directory -s config-name REVISION=$$revision); \
+		echo "== signoff $$config"; \
+		$(call signoff_run,$$config) || { failed=$$((failed + 1)); echo "== signoff $$config failed"; }; \
+	done; \
+	for revision in $(REVISIONS); do \
+		for step in $(SIGNOFF_CHECKS); do \
+			echo "== $$step $$revision"; \
+			$(MAKE) --no-print-directory $$step REVISION=$$revision NETLIST=$(BUILD)/$$revision/final/$(DESIGN).v \
+				|| { failed=$$((failed + 1)); echo "== $$step $$revision failed"; }; \
+		done; \
+	done; \
+	for step in $(SHARED_CHECKS); do \
 		echo "== $$step"; \
-		$(MAKE) --no-print-directory $$step NETLIST=$(FINAL)/$(DESIGN).v || { failed=$$((failed + 1)); echo "== $$step failed"; }; \
+		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step failed"; }; \
 	done; \
 	echo "$$failed steps failed"; \
 	test $$failed -eq 0
+
+config-name:
+	@echo $(CONFIG)
+
+# Each revision's sign-off feed points are its supply pins, written to a
+# generated file that its configuration includes.
+SOURCES := signoff/$(if $(filter strip,$(REVISION)),$(DESIGN)_strip,$(DESIGN))_sources.toml
+
+power-sources: $(FINAL)/$(DESIGN).def
+	python3 scripts/power_sources.py $< --source-name $< --out $(SOURCES)
+
+power-sources-check: $(FINAL)/$(DESIGN).def
+	python3 scripts/power_sources.py $< --source-name $< --out $(SOURCES) --check
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 CI_STEPS := bench synth reset-crossings reset-crossings-fails place stage-checks stage-checks-fails \
-            floorplan-check floorplan-check-fails clock-report-fails early equivalence
+            floorplan-check floorplan-check-fails strip-place strip-floorplan-check kept-pins-fails \
+            clock-report-fails early equivalence
+
+# The strip revision is placed and held to its own floorplan targets and to
+# the base's pins.
+strip-place:
+	$(MAKE) --no-print-directory place REVISION=strip
+
+strip-floorplan-check:
+	$(MAKE) --no-print-directory floorplan-check REVISION=strip
 
 ci:
 	@passed=0; failed=0; \
@@ -282,7 +329,7 @@ clean-flow:
 include tools/sim.mk
 
 NETLIST    ?= $(STAGES)/4_place.v
-CHECKS     := build/verif
+CHECKS     := build/verif/$(REVISION)
 NET_MODELS := $(CELL_MODELS) $(SRAM_MODEL)
 
 .PHONY: stage-checks stage-checks-fails netlist-checks scan-shift scan-shift-fails fourstate fourstate-fails latency latency-fails

@@ -17,12 +17,18 @@ SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s(df|edf)[a-z]+_\d$")
 PLAIN_FLOP = re.compile(r"sky130_fd_sc_hd__(df|edf)[a-z]+_\d$")
 CLOCK_THROUGH = {"GCLK": "CLK", "X": "A", "Y": "A"}
 
+# The outline is derived before placement from an earlier placement's growth
+# of cell area, and a new placement's repair buffers have moved that growth by
+# up to 2% (1.167 planned against 1.146 measured), about one point here.
 UTILIZATION = {"base": 42.0, "strip": 48.0}
 UTILIZATION_TOLERANCE = 1.0
 COLUMN_CHANNEL = (48.0, 53.0)
 CHANNEL_NORTH_LEAST = 57.0
 CHANNEL_SOUTH_LEAST = 72.0
-NORTH_MARGIN = (30.0, 36.0)
+
+# 33 um to the nearest router grid line, and in the strip up to one grid step
+# more, where its rows move down onto its own grid.
+NORTH_MARGIN = {"base": (33.0 - 3.45, 33.0 + 3.45), "strip": (33.0 - 3.45, 33.0 + 3.45 + 6.9)}
 
 # The south margin holds the strip depth D in the base, and beyond it 33 um
 # plus at most the rounding of three SRAM rows to the 6.9 um grid. Height
@@ -134,13 +140,18 @@ def read_def(path):
         name = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", item)
         if not name:
             continue
-        layer = re.search(r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
-        place = re.search(r"(PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", item)
         special = "+ SPECIAL" in item or "USE POWER" in item or "USE GROUND" in item
         entry = design["pins"].setdefault(name.group(1).replace("\\", ""), {"special": special, "shapes": []})
-        if layer and place:
-            x, y = int(place.group(2)) / scale, int(place.group(3)) / scale
-            entry["shapes"].append({"layer": layer.group(1), "x": x, "y": y})
+        ports = item.split("+ PORT")[1:] if "+ PORT" in item else [item]
+        for port in ports:
+            layer = re.search(r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            place = re.search(r"(PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", port)
+            if layer and place:
+                x, y = int(place.group(2)) / scale, int(place.group(3)) / scale
+                entry["shapes"].append({"layer": layer.group(1), "x": x, "y": y,
+                                        "low": y + int(layer.group(3)) / scale, "high": y + int(layer.group(5)) / scale})
+            elif port.strip():
+                raise CantRun(f"pin {name.group(1)} has a port without layer or place")
 
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
     for item in (section.group(1).split(";") if section else []):
@@ -285,9 +296,12 @@ def check_macros(report, design, cells, core, revision):
     off_grid = [b for b, c in banks.items() if round(c["x"] * 1000) % 5 or round(c["y"] * 1000) % 5]
     report.result(not off_grid, "sram grid", f"off the 5 nm grid: {off_grid}" if off_grid else "on the 5 nm grid")
 
-    tops = {b: (box[3] - TOP_EDGE_OFFSET) / TOP_EDGE_GRID for b, box in boxes.items()}
+    # The router's grid starts at the die's south edge.
+    origin = design["die"][1]
+    tops = {b: (box[3] - origin - TOP_EDGE_OFFSET) / TOP_EDGE_GRID for b, box in boxes.items()}
     bad_tops = [f"bank {b} top {boxes[b][3]:.2f}" for b, t in tops.items() if abs(t - round(t)) * TOP_EDGE_GRID > 0.01]
-    report.result(not bad_tops, "sram top edges", "; ".join(bad_tops) or "0.8 um above a multiple of 6.9 um")
+    report.result(not bad_tops, "sram top edges",
+                  "; ".join(bad_tops) or f"0.8 um above a multiple of 6.9 um from the die's south edge at {origin:.2f}")
 
     # Rows and columns of the stack
     rows = {"south": [0, 1, 2], "middle": [7, 3], "north": [6, 5, 4]}
@@ -316,7 +330,9 @@ def check_macros(report, design, cells, core, revision):
                   f"{channel_south:.2f} um (want {CHANNEL_SOUTH_LEAST:.0f} or more)")
     report.result(channel_north >= CHANNEL_NORTH_LEAST, "channel CH2",
                   f"{channel_north:.2f} um (want {CHANNEL_NORTH_LEAST:.0f} or more)")
-    report.result(NORTH_MARGIN[0] <= north_margin <= NORTH_MARGIN[1], "north margin", f"{north_margin:.2f} um")
+    least, most = NORTH_MARGIN[revision]
+    report.result(least <= north_margin <= most, "north margin",
+                  f"{north_margin:.2f} um (want {least:.2f} to {most:.2f})")
 
     # D as the floorplan derives it: an eighth of the base's free area over
     # the core width, rounded up to whole row pairs.
@@ -595,6 +611,26 @@ def check_kept_pins(report, design, other_path):
             moved.append(name)
     report.result(not moved, "kept pins", f"{len(moved)} north, west or east pins differ from {other_path}, such as "
                   f"{moved[:3]}" if moved else f"north, west and east pins as in {other_path}")
+
+    # Supply pins: every feed point of either revision whose shape lies within
+    # both dies must be in both, on the same layer.
+    low = max(design["die"][1], other["die"][1])
+    high = min(design["die"][3], other["die"][3])
+    faults = []
+    counted = 0
+    for name, pin in design["pins"].items():
+        if not pin["special"]:
+            continue
+        kept = {(p["layer"], p["x"], p["y"]) for p in other["pins"].get(name, {}).get("shapes", [])
+                if low <= p["low"] and p["high"] <= high}
+        here = {(p["layer"], p["x"], p["y"]) for p in pin["shapes"] if low <= p["low"] and p["high"] <= high}
+        if not here:
+            raise CantRun(f"supply pin {name} has no shapes")
+        counted += len(here)
+        faults += [f"{name} at ({x:.2f}, {y:.2f}) only in {other_path}" for layer, x, y in sorted(kept - here)]
+        faults += [f"{name} at ({x:.2f}, {y:.2f}) not in {other_path}" for layer, x, y in sorted(here - kept)]
+    report.result(not faults, "kept supply pins", "; ".join(faults[:3]) + (" ..." if len(faults) > 3 else "")
+                  if faults else f"{counted} supply pins from y = {low:.2f} up as in {other_path}")
 
 
 def main():
