@@ -131,11 +131,3 @@ driver = "sky130_fd_sc_hd__buf_4"
 [[timing.port]]
 name = "test_mode"
 driver = "sky130_fd_sc_hd__buf_4"
-
-# ----------------------------------------------------------------------------
-# Mutants
-# ----------------------------------------------------------------------------
-
-[[mutants.keep]]
-module = "lvp_walker"
-reason = "Yosys reads the part-select writes of select_q (base 3 x sel_pos_q, up to 45) with a six-bit signed shift amount and loses every select above bit 32, so the unmutated workload fails"
