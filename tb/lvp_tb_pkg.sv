@@ -227,6 +227,15 @@ package lvp_tb_pkg;
     return mix32(32'(seed) * 32'h9E37_79B9 + 32'(line) * 32'h0001_0003 + 32'(word) * 32'h27D4_EB2F);
   endfunction
 
+  // Pixel x of word w in line l is 1 + (l + w + x) mod 3, so lines next to
+  // each other differ in every pixel and none is white.
+  function automatic logic [31:0] stripe_word(int line, int word);
+    logic [31:0] value;
+    for (int x = 0; x < 16; x++)
+      value[2 * x +: 2] = 2'(1 + (line + word + x) % 3);
+    return value;
+  endfunction
+
   // Every code is nonzero and distinct, so a code of 0 marks an underrun.
   function automatic logic [7:0] pulse_code_of(int index, int key);
     logic [5:0] permuted;

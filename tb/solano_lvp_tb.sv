@@ -2483,6 +2483,30 @@ module solano_lvp_tb;
         edges(b, first + 16 * b, 420, 1);
       wait_pages(2);
       finish_checks();
+      fraction_ramp();
+    endtask
+
+    // A slope of 16 / 65536 line per column from offset 0 gives word column
+    // j the fraction j in all 16 columns, so over 4,096 columns each beam
+    // meets every threshold of its row at f = T and at f = T + 1.
+    task fraction_ramp();
+      longint first;
+      profile_entry(0, 0, 0, 16);
+      profile_entry(1, 0, 0, 0);
+      for (int b = 0; b < BEAMS; b++)
+        reg_write(A_BEAM_CONSTANT + 12'(4 * b), 32'h0);
+      reg_write(A_LINE_PIXELS, 32'd4096);
+      sync();
+      tick(2);
+      for (int i = 0; i < 4; i++)
+        for (int w = 0; w < 256; w++)
+          push_beat(stripe_word(i, w), w == 255, i == 0 && w == 0);
+      wait_line_complete(3);
+      first = cyc + 20;
+      for (int b = 0; b < BEAMS; b++)
+        edges(b, first + b, 4300, 1);
+      wait_pages(3);
+      finish_checks();
     endtask
 
     task test_beam_detect();
