@@ -21,7 +21,8 @@ workload         four beams at increment 1.0, slope 1/64, aligned, 16 lines of 5
 pages            pages of 6 and 9 lines back to back, a gap, then five one-word lines
 stream           short, long, missing tlast, mid-line tuser and no-page beats, pixel by pixel
 tables           every table written during a line; PROFILE and BEAM_CONSTANT refused
-clip             offsets below 0 and above 4 lines, beam constants at their limits
+clip             offsets below 0 and above 4 lines, beam constants at their limits, then every dither
+                 fraction against every threshold of rows 0 to 3
 beam_detect      first edges before BD_MIN, bounce, early and missed edges, cut, BD_MAX below BD_MIN
 core_reset       core reset alone in mid-line, access and beat in the first cycle after it
 cfg_reset        configuration reset alone with a response pending, access after it
@@ -36,20 +37,49 @@ The workload gives beam_pixels_per_cycle 1.0 and underrun_pixels 0 (sign-off ben
 2. Coverage and mutants
 =======================
 
-The sign-off coverage check over all runs gave 99.69% of lines (973 of 976) and 99.07% of branches (427 of 431), with no exclusion (sign-off run 27, commit 845d84c). The points not reached are the walker's repeated threshold-row request, the saturation of the beam-detect interval counter and of the window's credit after 2^20 cycles, and the test-mode bypass of the reset synchroniser.
+The figures of this section come from the sign-off run of bench,coverage,mutants at commit ef7f6f9. The coverage check over all runs gave 99.69% of lines (974 of 977) and 99.07% of branches (427 of 431), with no exclusion. The points not reached are the walker's repeated threshold-row request, the saturation of the beam-detect interval counter and of the window's credit after 2^20 cycles, and the test-mode bypass of the reset synchroniser.
 
-The mutant check of the same run caught 93.3% of the 30 mutants drawn over all modules (bar 85%) and all 20 in control logic (bar 70%), and set aside three that change only a RAM's idle pins or scan mode. The two survivors are listed below with the reason. A lost reset of the writer's tready register survived an earlier draw, and the core_reset run now offers a beat from the edge that enters reset, which catches it.
+Every module now takes mutants, lvp_walker included. The walker writes each select position through its own constant part-select, which the mutant tool reads as written, and lvp_reset_sync drives no asynchronous clear that the tool could delay.
 
-=========  ==========================================================  =======================================================
-Mutant     Change                                                      Why no run catches it
-=========  ==========================================================  =======================================================
-6          g_beam[3] line_stop_q stuck at 0 in the output FIFO's       the flush at the next scan start empties the FIFO
-           flush                                                       before any strobe can read it, so no output changes
-10         one bit of the read scheduler's round-robin pointer         changes only the order of grants, which no output shows
-           stuck at 0
-=========  ==========================================================  =======================================================
+The mutant check caught 28 of the 30 mutants drawn over all modules (93.3%, bar 85%) and 18 of the 20 in control logic (90%, bar 70%). It set aside three that change only a RAM's idle pins, unused reads or scan mode, and proved one equivalent. With the walker drawn, a stuck bit in beam 2's copy of the threshold row survived at first. The clip run's last page now sweeps the dither fraction from 0 to 255 along a line, so every beam meets each threshold of its row at f = T and at f = T + 1, and that mutant fails at pixel 784. A lost reset of the writer's tready register survived an earlier draw, and the core_reset run offers a beat from the edge that enters reset, which catches it.
 
-One module, lvp_walker, is simulated as written, with no mutant inside, because the mutant tool's reader loses its part-select writes above bit 32 and the unmutated bench then fails. The reason stands in the sign-off configuration. lvp_reset_sync no longer needs that exception, since its synchronous form drives no asynchronous clear that the tool could delay.
+The four survivors are listed below with the reason that no run catches them.
+
+=========  =======================================================  ========================================================
+Mutant     Change                                                   Why no run catches it
+=========  =======================================================  ========================================================
+7          g_beam[3] line_stop_q stuck at 0 in the output FIFO's    a cut that starts a printed scan flushes the FIFO
+           flush                                                    through the scan's start in the same cycle, and a cut
+                                                                    that starts no scan leaves words that the next start
+                                                                    clears before any strobe
+11         bit 0 of bank 3's round-robin pointer stuck at 0         changes only the order of grants at bank 3, which moves
+                                                                    a read by a few cycles against a lead of several words
+98         '!word_start' inverted in the room condition of beam     the walker waits for a free record slot inside a word
+           2's walker                                               instead of before it, so it holds three records ahead
+                                                                    instead of four, and the FIFO stays full without the
+                                                                    fourth
+108        '!flush' stuck at 1 in the valid of beam 2's select      a stale record reaches the fetch only after a cut that
+           stage                                                    starts no scan, and the next printed scan flushes it
+                                                                    and drops its answers before any strobe
+=========  =======================================================  ========================================================
+
+Survivors 11 and 98 were run against a sustained bank conflict at the steepest slope for which the specification (section 5.3) holds the sustained rate. A page of 1,024-pixel lines had a profile rising and falling between 0 and 63/64 line at slope 1/64, and beam constants of 0, 1, 2 and 3 lines. The four beams therefore read distinct lines and ask one bank for eight different words in every word column. All beams ran at increment 1.0 with a start delay of 64, and their edges fell in the same cycle. A build of the bench with probes on the output FIFO, the walker's records and the scheduler, outside the sign-off runs, measured this page and the workload run on the RTL as written and with each mutant applied by hand. The FIFO figure is the least number of words in the FIFO when a word leaves it, over every line but its last five words. The table gives the figures.
+
+==============  ==========  ========  ==============  ===================  ==================
+Run             RTL         Underrun  Least words in  Most records ahead   Longest wait for a
+                                      the FIFO        in beam 2's walker   grant at bank 3
+==============  ==========  ========  ==============  ===================  ==================
+bank conflict   as written  0         4               4                    3 cycles
+bank conflict   mutant 11   0         4               4                    3 cycles
+bank conflict   mutant 98   0         4               3                    3 cycles
+workload        as written  0         4               4                    3 cycles
+workload        mutant 11   0         4               4                    3 cycles
+workload        mutant 98   0         4               3                    3 cycles
+==============  ==========  ========  ==============  ===================  ==================
+
+The FIFO was full whenever a word left it, with and without either mutant, so neither comes near an underrun, and the bank conflict page was not kept in the bench. A fixed priority cannot starve a beam for long, because a beam asks one bank only for the few selects of one word column and then moves on to the next bank.
+
+Survivors 7 and 108 were run against a sweep of cuts that start no scan. Each of 16 one-scan pages of 128-pixel lines had its scan cut by an edge 20 to 35 cycles after the edge that started it, so that the cuts fall after every step of the walker within a word. Profile segments started at column 14 of a word, so that the walker takes position 15 alone. The probes saw the stale record of survivor 108 reach beam 2's fetch once, and the run passed with either mutant. That sweep was not kept in the bench either.
 
 3. Netlist checks
 =================
