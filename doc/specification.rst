@@ -307,7 +307,7 @@ met5     3.20    27.20       counted from the north edge, the highest VSS strap 
 
 The met4 pitch follows from the routing, which is short of tracks, and not from the supply. At a pitch of 27.14 um the drop was 0.21% (sign-off run 27) and the largest current through one met1 to met4 via stack 0.044 mA. A pitch of 733.7 / 7 um (the SRAM column pitch over seven, on the met4 track grid) puts one pair in each column channel, whose row segments no other strap reaches. The rails and via stacks then carry 3.9 times that current, 0.17 mA against 0.29 mA for a single via1 cut, and the rails' share of the drop, which grows with the square of the pitch, rises to about 1 mV.
 
-The met5 straps are counted from the north edge, which both revisions share, so the strip keeps every feed point of the base above its own south edge. The base has 122 feed points on each net and the strip 116 on VDD and 114 on VSS. The floorplan check compares them.
+The met5 straps are counted from the north edge, which both revisions share, so every strap of the strip lies where the base has one. Straps within D of the base's south edge reach its west and east edges but carry no pin, like the signal pins there, so both revisions have the same feed points: 116 on VDD and 114 on VSS, at the same coordinates. The floorplan check compares them.
 
 11. Verification
 ================

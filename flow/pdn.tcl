@@ -79,10 +79,13 @@ pdngen -dont_add_pins
 # ----------------------------------------------------------------------------
 
 # The supply pins are only the met5 strap ends on the west and east edges, so
-# sign-off feeds the grid where the controller does.
+# sign-off feeds the grid where the controller does. Straps within the strip
+# depth of the base's south edge get no pin, like the signal pins there, so
+# both revisions have the same supply pins on their kept edges.
 set met5     [[ord::get_db_tech] findLayer met5]
 set die      [$block getDieArea]
 set pin_long [expr {round($feed_length * $unit)}]
+set pin_low  [expr {round([lindex $frozen_outline 2] * $unit)}]
 
 foreach net_name {VDD VSS} {
     set net   [$block findNet $net_name]
@@ -92,7 +95,7 @@ foreach net_name {VDD VSS} {
     set ends 0
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box getTechLayer] ne $met5 || [$box isVia]} continue
+            if {[$box getTechLayer] ne $met5 || [$box isVia] || [$box yMin] < $pin_low} continue
             foreach x [list [$die xMin] [$die xMax]] {
                 if {[$box xMin] != $x && [$box xMax] != $x} continue
                 set x1 [expr {$x == [$die xMin] ? $x : $x - $pin_long}]

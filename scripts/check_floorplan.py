@@ -148,8 +148,7 @@ def read_def(path):
             place = re.search(r"(PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", port)
             if layer and place:
                 x, y = int(place.group(2)) / scale, int(place.group(3)) / scale
-                entry["shapes"].append({"layer": layer.group(1), "x": x, "y": y,
-                                        "low": y + int(layer.group(3)) / scale, "high": y + int(layer.group(5)) / scale})
+                entry["shapes"].append({"layer": layer.group(1), "x": x, "y": y})
             elif port.strip():
                 raise CantRun(f"pin {name.group(1)} has a port without layer or place")
 
@@ -612,25 +611,22 @@ def check_kept_pins(report, design, other_path):
     report.result(not moved, "kept pins", f"{len(moved)} north, west or east pins differ from {other_path}, such as "
                   f"{moved[:3]}" if moved else f"north, west and east pins as in {other_path}")
 
-    # Supply pins: every feed point of either revision whose shape lies within
-    # both dies must be in both, on the same layer.
-    low = max(design["die"][1], other["die"][1])
-    high = min(design["die"][3], other["die"][3])
+    # Supply pins: every feed point of either revision must be in both, on the
+    # same layer, so the base has none where the strip's die ends.
     faults = []
     counted = 0
-    for name, pin in design["pins"].items():
-        if not pin["special"]:
-            continue
-        kept = {(p["layer"], p["x"], p["y"]) for p in other["pins"].get(name, {}).get("shapes", [])
-                if low <= p["low"] and p["high"] <= high}
-        here = {(p["layer"], p["x"], p["y"]) for p in pin["shapes"] if low <= p["low"] and p["high"] <= high}
-        if not here:
-            raise CantRun(f"supply pin {name} has no shapes")
+    names = {name for name, pin in design["pins"].items() if pin["special"]}
+    names |= {name for name, pin in other["pins"].items() if pin["special"]}
+    for name in sorted(names):
+        kept = {(p["layer"], p["x"], p["y"]) for p in other["pins"].get(name, {}).get("shapes", [])}
+        here = {(p["layer"], p["x"], p["y"]) for p in design["pins"].get(name, {}).get("shapes", [])}
+        if not here or not kept:
+            raise CantRun(f"supply pin {name} has no shapes in one of the revisions")
         counted += len(here)
         faults += [f"{name} at ({x:.2f}, {y:.2f}) only in {other_path}" for layer, x, y in sorted(kept - here)]
         faults += [f"{name} at ({x:.2f}, {y:.2f}) not in {other_path}" for layer, x, y in sorted(here - kept)]
     report.result(not faults, "kept supply pins", "; ".join(faults[:3]) + (" ..." if len(faults) > 3 else "")
-                  if faults else f"{counted} supply pins from y = {low:.2f} up as in {other_path}")
+                  if faults else f"{counted} supply pins as in {other_path}")
 
 
 def main():
