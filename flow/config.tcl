@@ -63,16 +63,16 @@ set column_channel   50.6
 set west_strip_width 110.4
 set mouth_width      101.2
 
-# A soft blockage over the strip's south margin (1) or none (0).
-set strip_south_keepout 0
-
 # The strip's rows move onto its own router grid (0 keeps the base's places,
 # for comparison only).
 set align_strip_rows 1
 
-# Highest placement density in percent over CH1 and CH2 east of the hub, or
-# empty for none.
-set east_channel_density {}
+# With D taken away the strip's cells crowd CH1 and CH2 east of the hub,
+# where the east banks' read pins face, and its 34 um south margin, which
+# carries the south row's write bus. The strip caps the density of the first
+# at 40% and keeps the second free of cells; the base routes without either.
+set east_channel_density [dict get {base {} strip 40} $revision]
+set strip_south_keepout  1
 
 set sram_halo      {2.76 2.72}
 set tap_distance   14
@@ -111,8 +111,9 @@ set place_options {}
 # Seeds are compared at global route on each new netlist. On the netlist of
 # the second plan review, seed 1 left 1,766 tracks over 115% and no gcell
 # edge short of tracks, where seeds 2, 3 and 5 peaked at 400 to 540% at the
-# south-east bank's read pins.
-set place_seed    1
+# south-east bank's read pins. In the strip with its density cap, seed 2 left
+# 135 gcell edges short of tracks and seed 1 left 4,064.
+set place_seed    [dict get {base 1 strip 2} $revision]
 set scan_chains   16
 
 # ----------------------------------------------------------------------------
@@ -137,6 +138,7 @@ set balance_cells {
     sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_4
 }
 set hold_margin   0.10
+set setup_margin  0.15
 
 # ----------------------------------------------------------------------------
 # Routing
