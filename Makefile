@@ -255,11 +255,18 @@ REVISIONS      := base strip
 SIGNOFF_CHECKS := power-sources-check floorplan-check clock-report scan-shift fourstate latency
 SHARED_CHECKS  := reset-crossings kept-pins-fails
 
-signoff:
+# The revisions share the netlist and views, then build side by side.
+signoff: synth views
 	@failed=0; \
 	for revision in $(REVISIONS); do \
+		( $(MAKE) --no-print-directory gds final-image REVISION=$$revision > $(BUILD)/build_$$revision.log 2>&1; \
+		  echo $$? > $(BUILD)/build_$$revision.status ) & \
+	done; \
+	wait; \
+	for revision in $(REVISIONS); do \
 		echo "== build $$revision"; \
-		$(MAKE) --no-print-directory gds final-image REVISION=$$revision || { failed=$$((failed + 1)); echo "== build $$revision failed"; }; \
+		tail -n 12 $(BUILD)/build_$$revision.log; \
+		test "$$(cat $(BUILD)/build_$$revision.status)" = 0 || { failed=$$((failed + 1)); echo "== build $$revision failed"; }; \
 	done; \
 	for revision in $(REVISIONS); do \
 		config=$$($(MAKE) --no-print-directory -s config-name REVISION=$$revision); \
