@@ -67,11 +67,12 @@ set mouth_width      101.2
 # for comparison only).
 set align_strip_rows 1
 
-# With D taken away the strip's cells crowd CH1 and CH2 east of the hub,
-# where the east banks' read pins face, and its 34 um south margin, which
-# carries the south row's write bus. The strip caps the density of the first
-# at 40% and keeps the second free of cells; the base routes without either.
-set east_channel_density [dict get {base {} strip 40} $revision]
+# Cells crowd CH1 and CH2 east of the hub, where the east banks' read pins
+# face and every wire between the hub and the east strip passes, and in the
+# strip also its 34 um south margin, which carries the south row's write bus.
+# Both revisions cap the density of the first at 40%, and the strip keeps the
+# second free of cells.
+set east_channel_density 40
 set strip_south_keepout  1
 
 set sram_halo      {2.76 2.72}
@@ -111,8 +112,9 @@ set place_options {}
 # Seeds are compared at global route on each new netlist. On the netlist of
 # the second plan review, seed 1 left 1,766 tracks over 115% and no gcell
 # edge short of tracks, where seeds 2, 3 and 5 peaked at 400 to 540% at the
-# south-east bank's read pins. In the strip with its density cap, seed 2 left
-# 135 gcell edges short of tracks and seed 1 left 4,064.
+# south-east bank's read pins. With the density cap east of the hub, seed 1
+# left the base no gcell edge short of tracks and seed 2 left 1,233; in the
+# strip seed 2 left 135 and seed 1 left 4,064.
 set place_seed    [dict get {base 1 strip 2} $revision]
 set scan_chains   16
 
