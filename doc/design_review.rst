@@ -54,15 +54,15 @@ The floorplan changed after the first placements (specification, section 9): the
 ====  ===========================================================  ========  ==========================================================  ========================================================
 No.   Failing case                                                 Severity  Fix                                                         Covered by
 ====  ===========================================================  ========  ==========================================================  ========================================================
-12    The strip's die starts 97.92 um higher and 97.92 mod 6.9 =   serious   In the strip revision the global router's grid keeps its    run 32 routed the strip globally: peak 318% in the
-      1.32, so every SRAM top edge sits 6.38 um above a router               origin at the base die's corner, so the 6.9 um grid lines   gcell over the middle row's top edge; fix not built
-      grid line, not 0.8: 140 read-side pins fall in tiles 92%               stay where they were.
-      covered by the macro.
-13    The met5 strap ends on the west and east edges are supply    serious   Straps placed from the north edge, so that the strip keeps  pin comparison of the floorplan check, with the supply
-      pins of kept edges. Referenced from the south-west corner,             every feed point of the base.                               pins listed (not yet extended)
-      each moves by 97.92 mod pitch in the strip.
-14    The outline takes placement growth as 1.167, but every       minor     Outline re-derived with the measured growth at the freeze   utilization check after placement at the frozen outline
-      trial measured 41.1%, a growth of 1.146; the strip then                of the RTL.
+12    The strip's die starts 97.92 um higher and 97.92 mod 6.9 =   serious   The strip's rows move down by less than one grid step      run 32 routed the strip globally: peak 318% in the
+      1.32, so every SRAM top edge sits 6.38 um above a router               (4.12 um at the new outline), so each top edge lies 0.8    gcell over the middle row's top edge; at the new
+      grid line, not 0.8: 140 read-side pins fall in tiles 92%               um above a line of the strip's own grid (section 9.2).     outline the gcells at that edge hold 20.7 tracks
+      covered by the macro.                                                                                                             against 8.0 without the shift (runs/outline_42.rst)
+13    The met5 strap ends on the west and east edges are supply    serious   Straps counted from the north edge, and no feed pin        floorplan check: both revisions' supply pins equal
+      pins of kept edges. Referenced from the south-west corner,             within D of the base's south edge (section 10).           (230 each), and make kept-pins-fails shows it failing
+      each moves by 97.92 mod pitch in the strip.                                                                                       on one moved strap end
+14    The outline takes placement growth as 1.167, but every       minor     Outline re-derived with the growth measured in run 31     utilization check after placement: 42.31% base,
+      trial measured 41.1%, a growth of 1.146; the strip then                (1.152), after the RTL changes of section 3.              48.48% strip (run 33)
       comes to 47.0%.
 15    The stated margin rules do not give the stated values        minor     Rules restated as applied in the specification.             specification, section 9
       (north 31.26 for 33, south 137.72 for D + 33 on the row
@@ -106,3 +106,29 @@ No.   Failing case                                                 Outcome      
       the other, running domain samples, outside any timed path.                    every register read across domains is reset through    which named 4,883 registers on the unchanged netlist
                                                                                     its data input with its gate open (section 2).         and none now
 ====  ===========================================================  ===============  =====================================================  =====================================================
+
+4. Review of the outline at 42%
+===============================
+
+The outline was derived again (specification, section 9.1), the strip's rows moved onto its router grid, the met4 pitch changed and the met5 straps were counted from the north edge. A reviewer with only the requirements and the new sections 1.1, 9 and 10 worked cases through them. The table gives the findings and what became of each.
+
+====  ===========================================================  ========  ==========================================================  ========================================================
+No.   Failing case                                                 Severity  Fix                                                         Covered by
+====  ===========================================================  ========  ==========================================================  ========================================================
+24    The base had seven feed points on each of its west and east  serious   Straps whose shape reaches below D carry no pin in the      floorplan check, kept supply pins: 116 VDD and 114 VSS
+      edges below the strip's south edge (VDD 24.48 to 78.88 um,             base (section 10).                                          in both revisions
+      VSS 10.88 to 92.48 um), which the strip cannot have, so the
+      kept edges' pins differed.
+25    The strip depth changed after the RTL freeze: the first      serious   The outline and D were frozen again on run 27's report,     specification, section 9.1; the locked die-area limits
+      outline gave D = 97.92 um, the new one 92.48 um, and the               and D is stated there for the chip's band decompressor.     of both revisions
+      neighbour's strip is fixed with the outline.
+26    The last met4 pair before the east core edge feeds 146 um    minor     None: the via1 array under a strap has five cuts (1.45      sign-off IR run of each revision (run 37)
+      of rail, 0.24 mA, 82% of one via1 cut's limit.                         mA) and the via2 and via3 arrays four (1.92 mA).
+27    The frame of the strip's coordinates was not stated: in its  minor     The strip keeps the base's coordinates, its die spanning    specification, section 9.1; the floorplan check compares
+      own frame every kept pin lies 92.48 um lower.                          y = 92.48 to 1664.64 um, and the chip places it 92.48 um    the two DEFs in one frame
+                                                                             higher.
+28    One VSS strap is centred exactly on D, so whether it keeps   minor     The rule names straps whose shape reaches below D.         floorplan check, kept supply pins
+      a pin depends on how the rule is read.
+29    The die's width over its height is 1.49995, not 1.5.         minor     None: it is the nearest on the site and row grids.          specification, section 9.1
+====  ===========================================================  ========  ==========================================================  ========================================================
+

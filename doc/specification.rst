@@ -262,7 +262,7 @@ Placement growth        1.152
 Strip depth D           92.48 um
 ======================  ======================
 
-D is the base's free area (1,834,675 um2) over 8, divided by the core width and rounded up to a whole number of row pairs (17 pairs of 5.44 um), so that rails and tracks stay in place. The ``strip`` revision takes the same die less D at the south edge, 2496.88 x 1572.16 um. The floorplan check holds utilization to 42 +- 1% in the base and 48 +- 1% in the strip. The point of tolerance covers the spread of the placer's repair buffers between placements, which moved the growth by up to 2% of the cell area (1.167 planned against 1.146 measured at SEGMENTS = 32), about 0.8 points.
+D is the base's free area (1,834,675 um2) over 8, divided by the core width and rounded up to a whole number of row pairs (17 pairs of 5.44 um), so that rails and tracks stay in place. D is fixed with this outline, and the band decompressor's strip is 92.48 um deep. The ``strip`` revision takes the same die less D at the south edge, 2496.88 x 1572.16 um, and keeps the base's coordinates: its die spans y = 92.48 to 1664.64 um. In the chip its lower-left corner lies 92.48 um higher than the base's, so that the kept pins meet. The die's width over its height is 1.49995, the nearest to 1.5 on the site and row grids. The floorplan check holds utilization to 42 +- 1% in the base and 48 +- 1% in the strip. The point of tolerance covers the spread of the placer's repair buffers between placements, which moved the growth by up to 2% of the cell area (1.167 planned against 1.146 measured at SEGMENTS = 32), about 0.8 points.
 
 9.2 SRAM stack
 --------------
@@ -305,9 +305,9 @@ met4     1.60    104.88      VDD and VSS pairs 3 um apart, one pair at the centr
 met5     3.20    27.20       counted from the north edge, the highest VSS strap 16.32 um under the core top
 =======  ======  ==========  =============================================================================
 
-The met4 pitch follows from the routing, which is short of tracks, and not from the supply. At a pitch of 27.14 um the drop was 0.21% (sign-off run 27) and the largest current through one met1 to met4 via stack 0.044 mA. A pitch of 733.7 / 7 um (the SRAM column pitch over seven, on the met4 track grid) puts one pair in each column channel, whose row segments no other strap reaches. The rails and via stacks then carry 3.9 times that current, 0.17 mA against 0.29 mA for a single via1 cut, and the rails' share of the drop, which grows with the square of the pitch, rises to about 1 mV.
+The met4 pitch follows from the routing, which is short of tracks, and not from the supply. At a pitch of 27.14 um the drop was 0.21% (sign-off run 27) and the largest current through one met1 to met4 via stack 0.044 mA. A pitch of 733.7 / 7 um (the SRAM column pitch over seven, on the met4 track grid) puts one pair in each column channel, whose row segments no other strap reaches. The rails and via stacks then carry 3.9 times that current, 0.17 mA, and the last pair before the core's east edge, which feeds 146 um of rail, 0.24 mA. The via1 array under a strap has five cuts (1.45 mA) and the via2 and via3 arrays four (1.92 mA). The rails' share of the drop, which grows with the square of the pitch, rises to a few millivolts.
 
-The met5 straps are counted from the north edge, which both revisions share, so every strap of the strip lies where the base has one. Straps within D of the base's south edge reach its west and east edges but carry no pin, like the signal pins there, so both revisions have the same feed points: 116 on VDD and 114 on VSS, at the same coordinates. The floorplan check compares them.
+The met5 straps are counted from the north edge, which both revisions share, so every strap of the strip lies where the base has one. Straps whose shape reaches below D (the lowest VSS strap is centred exactly on it) reach the base's west and east edges but carry no pin, like the signal pins there, so both revisions have the same feed points: 116 on VDD and 114 on VSS, at the same coordinates. The floorplan check compares them.
 
 11. Verification
 ================
