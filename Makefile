@@ -160,8 +160,8 @@ FLOORPLAN_MISSES_base  :=
 FLOORPLAN_MISSES_strip :=
 
 floorplan-check: $(STAGES)/4_place.odb
-	python3 scripts/check_floorplan.py --def $(STAGES)/4_place.def --revision $(REVISION) \
-		--lef $(CELL_LEFS) $(VIEWS)/$(SRAM).lef $(KEPT_PINS) $(FLOORPLAN_MISSES_$(REVISION))
+	python3 scripts/check_floorplan.py --def $(STAGES)/4_place.def --global-def $(STAGES)/4_global.def \
+		--revision $(REVISION) --lef $(CELL_LEFS) $(VIEWS)/$(SRAM).lef $(KEPT_PINS) $(FLOORPLAN_MISSES_$(REVISION))
 
 # The check must fail on a floorplan with known faults.
 floorplan-check-fails: $(VIEWS)/$(SRAM).lef

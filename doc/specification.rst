@@ -248,9 +248,9 @@ NCO accumulate and carry                          one cycle
 9.1 Outline
 -----------
 
-The outline is derived from the synthesized netlist at SEGMENTS = 16. Utilization is the area of the placed standard cells (taps included, fill excluded) over the core area less the macro area, measured after placement. Taps take about 1.6% of the free area, so for 42% the free area is the placed cell area less taps over 0.404. Placement adds buffers for slew, load and fanout. Run 31 placed 737,590 um2 of cells (taps left out) from a scan netlist of 640,151 um2, a growth of 1.152, so the free area is taken as the scan netlist's cell area x 1.152 / 0.404, and the core as that plus the 2,276,300 um2 of the eight macros. The core height is a whole number of rows and the core width a whole number of sites. The die is 1.5 times as wide as it is tall, with the core 5.52 um inside it in x and 5.44 um in y.
+The outline is derived from the synthesized netlist at SEGMENTS = 16. Utilization is the area of the placed standard cells (taps included, fill excluded) over the core area less the macro area, measured after global placement, before the placer's timing and electrical repair. Taps take about 1.6% of the free area, so for 42% the free area is the placed cell area less taps over 0.404. Placement adds buffers for slew, load and fanout. Run 31 placed 737,590 um2 of cells (taps left out, repair included) from a scan netlist of 640,151 um2, a growth of 1.152, so the free area is taken as the scan netlist's cell area x 1.152 / 0.404, and the core as that plus the 2,276,300 um2 of the eight macros. The core height is a whole number of rows and the core width a whole number of sites. The die is 1.5 times as wide as it is tall, with the core 5.52 um inside it in x and 5.44 um in y.
 
-The outline first froze with the RTL (commit bdd5dae) at 2509.30 x 1672.80 um. The RTL changes of the second plan review then shrank the scan netlist, and the floorplan check of run 27 measured 40.95% at that outline, under the band of 42 +- 1. On that report the outline was derived again from the netlist of commit b52baa7 and frozen at the figures below (commit recorded in the run table, run 33).
+The outline first froze with the RTL (commit bdd5dae) at 2509.30 x 1672.80 um. The RTL changes of the second plan review then shrank the scan netlist, and the floorplan check of run 27 measured 40.95% at that outline, under the band of 42 +- 1. On that report the outline was derived again from the netlist of commit b52baa7 and frozen at the figures below (commit e2e8a44, run 33).
 
 ======================  ======================
 Figure                  Value
@@ -283,7 +283,7 @@ South margin            130.82        34.22         what the core height leaves,
 
 The router's grid starts at the die's south edge, which the ``strip`` revision raises by D. Since 92.48 um is not a multiple of 6.9 um, the strip's rows move down together by 4.12 um, less than one grid step, and every top edge again lies 0.8 um above a line of the strip's own grid. The strip's north margin grows and its south margin shrinks by the same amount.
 
-The three columns are 50.6 um apart, and the centre column is mirrored (MY) so that like control edges face each other. The west strip is 110.4 um wide and holds the line writer. The east strip takes the rest of the core width (224.94 um) and holds lvp_regs, the output registers and the beam-detect synchronisers. Soft placement blockages 101.2 um wide cover CH1 and CH2 where each column channel meets them, because the placer otherwise fills these mouths, through which every wire between the hub and the side banks passes.
+The three columns are 50.6 um apart, and the centre column is mirrored (MY) so that like control edges face each other. The west strip is 110.4 um wide and holds the line writer. The east strip takes the rest of the core width (224.94 um) and holds lvp_regs, the output registers and the beam-detect synchronisers. Soft placement blockages 101.2 um wide cover CH1 and CH2 where each column channel meets them, because the placer otherwise fills these mouths, through which every wire between the hub and the side banks passes. East of the hub, CH1 and CH2 carry the east banks' read data and every wire between the hub and the east strip, and global placement holds them to 40% density. The strip's south margin, which carries the south row's write bus past their write pins, is kept free of cells.
 
 9.3 Pins
 --------

@@ -29,6 +29,9 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 set chain_ranges [scan_stitch $block $scan_chains $scan_units]
 dict for {domain range} $chain_ranges { puts "scan: $domain chains [join $range { to }]" }
 
+# Utilization is defined after global placement, before the repairs below.
+write_def [stage_file 4_global.def]
+
 # ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------

@@ -264,7 +264,7 @@ def core_box(design):
     return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
 
 
-def check_utilization(report, design, cells, revision, core, macro_area):
+def placed_area(design, cells):
     area = 0.0
     for component in design["components"].values():
         master = component["master"]
@@ -274,11 +274,20 @@ def check_utilization(report, design, cells, revision, core, macro_area):
             raise CantRun(f"no LEF for {master}")
         width, height = cells[master]["size"]
         area += width * height
+    return area
+
+
+# Utilization is defined after global placement. The placer's later timing
+# and electrical repair is reported beside it.
+def check_utilization(report, design, cells, revision, core, macro_area, global_design):
     free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
-    utilization = 100.0 * area / free
+    measured = global_design if global_design else design
+    utilization = 100.0 * placed_area(measured, cells) / free
     target = UTILIZATION[revision]
-    report.result(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",
-                  f"{utilization:.2f}% of {free:.0f} um2 free (target {target:.0f} +- {UTILIZATION_TOLERANCE:.0f})")
+    detail = f"{utilization:.2f}% of {free:.0f} um2 free (target {target:.0f} +- {UTILIZATION_TOLERANCE:.0f})"
+    if global_design:
+        detail += f", {100.0 * placed_area(design, cells) / free:.2f}% after repair"
+    report.result(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization", detail)
 
 
 def check_macros(report, design, cells, core, revision):
@@ -637,6 +646,7 @@ def main():
     parser.add_argument("--revision", choices=sorted(UTILIZATION), default="base")
     parser.add_argument("--limits", default="signoff/solano_lvp.limits.toml")
     parser.add_argument("--flow-config", default="flow/config.tcl")
+    parser.add_argument("--global-def", help="DEF after global placement, on which utilization is measured")
     parser.add_argument("--pins-of", help="DEF of the other revision, whose north, west and east pins must match")
     parser.add_argument("--listed", action="append", default=[], metavar="ITEM=REASON",
                         help="a known miss, reported with its reason instead of failing the run")
@@ -660,7 +670,8 @@ def main():
         core = core_box(design)
         macro_area = sum(cells[SRAM]["size"][0] * cells[SRAM]["size"][1]
                          for c in design["components"].values() if c["master"] == SRAM)
-        check_utilization(report, design, cells, args.revision, core, macro_area)
+        global_design = read_def(args.global_def) if args.global_def else None
+        check_utilization(report, design, cells, args.revision, core, macro_area, global_design)
         placed = check_macros(report, design, cells, core, args.revision)
         if placed:
             boxes, column_x, row_y = placed
