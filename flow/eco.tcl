@@ -116,14 +116,14 @@ puts [format "eco balance: %d delay cells, clk_core - clk_cfg %.3f ns after rout
 
 # Each round is routed and extracted again, and a round that loses is undone.
 # The rounds share a time limit, since each reroutes the touched nets. Slew
-# repair keeps a tenth of each limit in hand, since sign-off's extraction
-# read two nets repaired to the limit 2% over it. Rounds are added while a
+# repair keeps a fifth of each limit in hand, since sign-off's extraction read
+# a scan input's buffered net 13% slower than this one (0.766 ns at ss). Rounds are added while a
 # miss is closing: in the strip two rounds left five pins over the slew limit
 # on a chain of new repeaters. Setup aims above zero by the gap between this
 # extraction and sign-off's (0.10 ns less slack in run 27).
 repair_routed_timing -rounds 2 -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
-    -repair_args {-skip_pin_swap} -design_args {-slew_margin 10} -route_args {-droute_time_limit 900}
+    -repair_args {-skip_pin_swap} -design_args {-slew_margin 20} -route_args {-droute_time_limit 900}
 
 # ----------------------------------------------------------------------------
 # Router markers and antennas
