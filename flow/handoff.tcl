@@ -1,0 +1,64 @@
+# ============================================================================
+# handoff.tcl : abstract, netlist, parasitics and timing model
+# ============================================================================
+
+source flow/config.tcl
+set_thread_count $threads
+
+set folder $::env(HANDOFF_FOLDER)
+
+# Views and routed design
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $views/$sram_master.lef
+read_db $build/$revision/final/$design.odb
+
+# ----------------------------------------------------------------------------
+# Abstract and netlist
+# ----------------------------------------------------------------------------
+
+# Session without a corner
+if {![info exists ::env(HANDOFF_CORNER)]} {
+    write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+    write_verilog $folder/$design.v
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Corner
+# ----------------------------------------------------------------------------
+
+# One corner a session. With several loaded, the fast model takes the slow
+# clock-to-output times and hides hold misses at the top.
+set corner $::env(HANDOFF_CORNER)
+set name   ${design}_[lindex [split $corner _] 0]
+
+# Cell and SRAM libraries
+read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
+read_liberty $views/${sram_master}_TT_1p8V_25C.lib
+
+# The committed SDC serves as it is. Its driving cell names no library, so
+# each session takes the buffer of its own corner, and a model written from a
+# copy without set_driving_cell came out the same at ss and ff.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Written, then read back
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $folder/$name.spef
+read_spef $folder/$name.spef
+
+# Slack at the corner
+puts "handoff $corner:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+
+write_timing_model -library_name $name -cell_name $design $folder/$name.lib
