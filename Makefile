@@ -324,3 +324,11 @@ latency-fails: $(NETLIST)
 		> $(CHECKS)/latency_broken.txt; \
 	status=$$?; cat $(CHECKS)/latency_broken.txt; test $$status -eq 1
 	grep -Eq '^FAIL  (first strobe not at E|strobes off their cycle)' $(CHECKS)/latency_broken.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff
+
+include flow/handoff.mk
