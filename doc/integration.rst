@@ -51,3 +51,28 @@ A typical start after reset is as follows.
 ===========
 
 The block's signals use met1 to met4. Its power grid ends on met5 straps, and the controller must feed the block at the ends of those straps on the west and east edges only. The static drop budget inside the block is 3% of the supply per rail, with 6 mW taken by each SRAM while reading, so the controller's own drop must be budgeted on top. Pins stand on the edges given in the interface document (section 1), and no west or east pin lies within 150 um of the south edge.
+
+6. Hand-off views
+=================
+
+Each revision hands off the views in the table below. ``make handoff REVISION=base`` or ``REVISION=strip`` writes them from the revision's routed database into ``build/flow/<revision>/handoff`` and checks them against the routed design.
+
+====================================  ==========================================================  ==============================================
+File                                  Content                                                     How it is made
+====================================  ==========================================================  ==============================================
+``solano_lvp.lef``                    Pin abstract with every signal pin, VDD and VSS at the      Written from the routed database
+                                      met5 strap ends, the die size, and an obstruction over
+                                      the whole die on every layer
+``solano_lvp.v``                      Flat netlist of the routed block                            Written from the routed database
+``solano_lvp_{ss,tt,ff}.lib``         Timing model of functional mode at ss_100C_1v60,            Timed on the extracted parasitics, one corner
+                                      tt_025C_1v80 and ff_n40C_1v95                               loaded in each session
+``solano_lvp_{ss,tt,ff}.spef``        Parasitics of every net with two or more pins               Extracted from the routed wires in the
+                                                                                                  session of each corner
+``solano_lvp_{func,shift}.sdc``       Constraints of functional and scan shift mode               Copied from the committed constraints
+====================================  ==========================================================  ==============================================
+
+Each model is written in a session that loads only its own corner, since with several corners loaded the fast model takes the slow clock-to-output times and hides hold misses at the controller. The check holds every clock-to-output arc faster at ff than at tt, and at tt than at ss. The extraction rules hold one process model, so the three SPEF files carry the same parasitics to a few parts in a million. Each is the file that its corner's model was timed on.
+
+The SRAMs have a typical Liberty view only, which serves every corner with the 10 percent derate of the constraints. Timing of the paths into and out of the SRAMs therefore rests on typical data at every corner, and its figures are estimates. No port reaches an SRAM without a register between them, so the port arcs of the models do not pass through an SRAM.
+
+The constraints source the sign-off command's SDC helper, which places each port budget at the block's mean clock arrival. Timing the block flat from the netlist and SPEF therefore needs that helper at hand.
