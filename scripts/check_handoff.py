@@ -28,7 +28,7 @@ def plain(name):
 
 
 def read_def(path):
-    """Die size, pins and the connection count of each net."""
+    """Die corners in um, pins and the connection count of each net."""
     scale = None
     die = None
     pins = {}
@@ -40,7 +40,7 @@ def read_def(path):
             scale = float(line.split()[3])
         elif line.startswith("DIEAREA"):
             numbers = [float(value) for value in re.findall(r"-?\d+", line)]
-            die = ((numbers[2] - numbers[0]) / scale, (numbers[3] - numbers[1]) / scale)
+            die = tuple(number / scale for number in numbers[:4])
         elif line.startswith("PINS "):
             section = "pins"
         elif line.startswith("NETS "):
@@ -95,8 +95,24 @@ def check_lef(path, design, die, pins):
     if not size:
         raise Failure("no SIZE")
     width, height = float(size.group(1)), float(size.group(2))
-    if abs(width - die[0]) > 0.001 or abs(height - die[1]) > 0.001:
-        raise Failure(f"size {width} x {height} um, die {die[0]} x {die[1]} um")
+    if abs(width - (die[2] - die[0])) > 0.001 or abs(height - (die[3] - die[1])) > 0.001:
+        raise Failure(f"size {width} x {height} um, die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
+
+    # A die off the origin needs ORIGIN and FOREIGN to carry its offset.
+    origin = re.search(r"ORIGIN (-?[\d.]+) (-?[\d.]+) ;", body)
+    origin = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
+    foreign = re.search(rf"FOREIGN {design}(?: (-?[\d.]+) (-?[\d.]+))? ;", body)
+    foreign = (float(foreign.group(1) or 0), float(foreign.group(2) or 0)) if foreign else None
+    offset = (0.0 - die[0], 0.0 - die[1])
+    for name, point in (("ORIGIN", origin), ("FOREIGN", foreign)):
+        if point is None or abs(point[0] - offset[0]) > 0.001 or abs(point[1] - offset[1]) > 0.001:
+            raise Failure(f"{name} {point}, the die's corner asks {offset[0]:.3f} {offset[1]:.3f}")
+    for rectangle in re.findall(r"RECT\s+(-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) ;", body):
+        lx, ly, ux, uy = (float(value) for value in rectangle)
+        if lx + origin[0] < -0.001 or ly + origin[1] < -0.001 or ux + origin[0] > width + 0.001 \
+                or uy + origin[1] > height + 0.001:
+            raise Failure(f"shape {lx} {ly} {ux} {uy} lies outside the macro")
+
     found = {}
     supply_layers = set()
     for match in re.finditer(r"^  PIN (\S+)\s*$(.*?)^  END \1\s*$", body, re.S | re.M):
