@@ -71,6 +71,8 @@ File                                  Content                                   
 ``solano_lvp_{func,shift}.sdc``       Constraints of functional and scan shift mode               Copied from the committed constraints
 ====================================  ==========================================================  ==============================================
 
+The strip revision's die starts one strip depth (92.48 um) above the base's origin, so that its north, west and east pins keep the base's coordinates. Its abstract has the size of its own die and gives the offset as ORIGIN and FOREIGN.
+
 Each model is written in a session that loads only its own corner, since with several corners loaded the fast model takes the slow clock-to-output times and hides hold misses at the controller. The check holds every clock-to-output arc faster at ff than at tt, and at tt than at ss. The extraction rules hold one process model, so the three SPEF files carry the same parasitics to a few parts in a million. Each is the file that its corner's model was timed on.
 
 The SRAMs have a typical Liberty view only, which serves every corner with the 10 percent derate of the constraints. Timing of the paths into and out of the SRAMs therefore rests on typical data at every corner, and its figures are estimates. No port reaches an SRAM without a register between them, so the port arcs of the models do not pass through an SRAM.
