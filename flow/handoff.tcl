@@ -65,8 +65,9 @@ read_sdc $sdc_func
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Written, then read back
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Shorts that the router left would stop the extraction. Sign-off judges
+# them, so here each short only warns and the make target counts them.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $folder/$name.spef
 read_spef $folder/$name.spef
 
