@@ -259,7 +259,7 @@ SHARED_CHECKS  := reset-crossings kept-pins-fails
 signoff: synth views
 	@failed=0; \
 	for revision in $(REVISIONS); do \
-		( $(MAKE) --no-print-directory gds final-image REVISION=$$revision > $(BUILD)/build_$$revision.log 2>&1; \
+		( $(MAKE) --no-print-directory gds final-image handoff REVISION=$$revision > $(BUILD)/build_$$revision.log 2>&1; \
 		  echo $$? > $(BUILD)/build_$$revision.status ) & \
 	done; \
 	wait; \

@@ -25,7 +25,6 @@ $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN).def \
 	HANDOFF_FOLDER=$(HANDOFF) HANDOFF_CORNER=$(filter $*_%,$(HANDOFF_CORNERS)) \
 		$(call layout,flow/handoff.tcl,$(STAGES)/handoff_$*.log)
 	grep -E '^(handoff|worst slack)' $(STAGES)/handoff_$*.log
-	echo "handoff $*: $$($(call layout_faults,$(STAGES)/handoff_$*.log)) nets touch metal of another net"
 
 # Constraints
 $(HANDOFF)/%.sdc: constraints/%.sdc

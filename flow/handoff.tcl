@@ -65,9 +65,8 @@ read_sdc $sdc_func
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Shorts that the router left would stop the extraction. Sign-off judges
-# them, so here each short only warns and the make target counts them.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+# A short that the router left stops the extraction, and the hand-off with it.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $folder/$name.spef
 read_spef $folder/$name.spef
 
