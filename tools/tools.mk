@@ -29,10 +29,6 @@ picture = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(abspath $(2)) \
 	$(if $(3),IMAGE_SMALL_PNG=$(abspath $(3))) \
 	$(OPENROAD) -no_init -exit flow/image.tcl > $(2).log 2>&1
 
-# $(1) log of a layout stage. Extraction that is let past the faults of a
-# layout warns once for each net whose metal touches another net's.
-layout_faults = grep -c 'RCX-0572' $(1)
-
 # Each corner runs in a timer session of its own.
 # $(1) routed database, $(2) report folder
 clock_report = python3 scripts/clock_report.py --timer "$(LAYPNR) -exit" --odb $(1) --out $(2)
