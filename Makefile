@@ -50,7 +50,7 @@ export FLOW_NETLIST := $(SYNTH)/$(DESIGN).v
 .PHONY: FORCE all synth units views floorplan pdn place cts route test-nets final gds image final-image congestion \
         floorplan-check floorplan-check-fails kept-pins-fails clock-report clock-report-fails reset-crossings reset-crossings-fails \
         early equivalence bench strip-place strip-floorplan-check kept-pins-fails \
-        signoff config-name power-sources power-sources-check ci clean-flow
+        signoff config-name power-sources power-sources-check power-sources-grid ci clean-flow
 
 all: place
 
@@ -300,12 +300,22 @@ power-sources: $(FINAL)/$(DESIGN).def
 power-sources-check: $(FINAL)/$(DESIGN).def
 	python3 scripts/power_sources.py $< --source-name $< --out $(SOURCES) --check
 
+# The supply pins are made with the grid, so CI holds the committed feed
+# points of both revisions to the grids it builds.
+power-sources-grid:
+	$(MAKE) --no-print-directory pdn REVISION=base
+	$(MAKE) --no-print-directory pdn REVISION=strip
+	python3 scripts/power_sources.py $(BUILD)/base/3_pdn.def --source-name $(BUILD)/base/final/$(DESIGN).def \
+		--out signoff/$(DESIGN)_sources.toml --check
+	python3 scripts/power_sources.py $(BUILD)/strip/3_pdn.def --source-name $(BUILD)/strip/final/$(DESIGN).def \
+		--out signoff/$(DESIGN)_strip_sources.toml --check
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 CI_STEPS := bench synth reset-crossings reset-crossings-fails place stage-checks stage-checks-fails \
-            floorplan-check floorplan-check-fails strip-place strip-floorplan-check kept-pins-fails \
+            floorplan-check floorplan-check-fails strip-place strip-floorplan-check kept-pins-fails power-sources-grid \
             clock-report-fails early equivalence
 
 # The strip revision is placed and held to its own floorplan targets and to
