@@ -7,7 +7,7 @@ Solano-LVP runs
 =================
 
 Each run below was made with the flow as committed at the time, on the base
-revision (runs 7, 18, 19, 29, 30 and 32 on the strip revision), timed at
+revision (runs 7, 18, 19, 29, 30, 32 and 36 on the strip revision), timed at
 ss_100C_1v60 with 5 percent OCV and 0.4 ns of setup uncertainty. Runs 1 to 7 are at SEGMENTS = 32 and
 the later ones at 16. Slacks at placement use ideal clocks and estimated
 wires, and hold is at ff_n40C_1v95. A record of its own explains each run
@@ -54,6 +54,10 @@ Run   Record                 Stage           WNS (ns)  TNS (ns)  Hold (ns)   Ove
 30    place_strip.rst        placement       +1.371    0.000     -           -             -      not kept
 31    signoff_review2.rst    sign-off        +0.408    0.000     +0.103      -             0      797,910
 32    place_strip.rst        detailed route  +0.483    -         -           10 % of die   3,528  not kept
+33    outline_42.rst         global route    +0.212    -         -           9 % of die    -      not kept
+34    outline_42.rst         global route    +0.308    -         -           9 % of die    -      not kept
+35    outline_42.rst         final           +0.355    0.000     +0.094      8 % of die    11     not kept
+36    outline_42.rst         final           +0.134    0.000     +0.107      12 % of die   0      not kept
 ====  =====================  ==============  ========  ========  ==========  ============  =====  ============
 
 The overflow of runs 2 and 3 is the placer's density overflow at its last
@@ -72,6 +76,14 @@ was stopped once it had failed on the two pins that run 25 had shown). Run
 same with synchroniser pairs kept whole through placement; runs 29, 30 and
 32 are the strip revision on the same netlist, and run 32's slack is after
 repair at global route.
+
+Runs 33 to 36 are at the outline derived again at 42% (commit e2e8a44),
+on the netlist of commit b52baa7. Run 33 is the base's global route of
+placement with met4 straps at 27.14 um and run 34 at 104.88 um (the strip's
+figures at both are in the record), run 35 the base taken through the ECO
+without the density cap, whose 11 markers were shorts at the south-east
+bank's read-pin corner, and run 36 the strip's trial F taken through the ECO
+(slack after the last ECO change).
 
 signoff.csv is generated: sign-off writes it with ``--record`` (last in
 run 27), and it is not edited by hand.
