@@ -54,15 +54,15 @@ The floorplan changed after the first placements (specification, section 9): the
 ====  ===========================================================  ========  ==========================================================  ========================================================
 No.   Failing case                                                 Severity  Fix                                                         Covered by
 ====  ===========================================================  ========  ==========================================================  ========================================================
-12    The strip's die starts 97.92 um higher and 97.92 mod 6.9 =   serious   The strip's rows move down by less than one grid step      run 32 routed the strip globally: peak 318% in the
-      1.32, so every SRAM top edge sits 6.38 um above a router               (4.12 um at the new outline), so each top edge lies 0.8    gcell over the middle row's top edge; at the new
-      grid line, not 0.8: 140 read-side pins fall in tiles 92%               um above a line of the strip's own grid (section 9.2).     outline the gcells at that edge hold 20.7 tracks
-      covered by the macro.                                                                                                             against 8.0 without the shift (runs/outline_42.rst)
-13    The met5 strap ends on the west and east edges are supply    serious   Straps counted from the north edge, and no feed pin        floorplan check: both revisions' supply pins equal
-      pins of kept edges. Referenced from the south-west corner,             within D of the base's south edge (section 10).           (230 each), and make kept-pins-fails shows it failing
-      each moves by 97.92 mod pitch in the strip.                                                                                       on one moved strap end
-14    The outline takes placement growth as 1.167, but every       minor     Outline re-derived with the growth measured in run 31     utilization check after placement: 42.31% base,
-      trial measured 41.1%, a growth of 1.146; the strip then                (1.152), after the RTL changes of section 3.              48.48% strip (run 33)
+12    The strip's die starts 97.92 um higher and 97.92 mod 6.9 =   serious   The strip's rows move down by less than one grid step       run 32 routed the strip globally: peak 318% in the gcell
+      1.32, so every SRAM top edge sits 6.38 um above a router               (4.12 um at the new outline), so each top edge lies 0.8 um  over the middle row's top edge; at the new outline the
+      grid line, not 0.8: 140 read-side pins fall in tiles 92%               above a line of the strip's own grid (section 9.2).         gcells at that edge hold 20.7 tracks against 8.0 without
+      covered by the macro.                                                                                                              the shift (runs/outline_42.rst)
+13    The met5 strap ends on the west and east edges are supply    serious   Straps counted from the north edge, and no feed pin within  floorplan check: both revisions' supply pins equal (230
+      pins of kept edges. Referenced from the south-west corner,             D of the base's south edge (section 10).                    each), and make kept-pins-fails shows it failing on one
+      each moves by 97.92 mod pitch in the strip.                                                                                        moved strap end
+14    The outline takes placement growth as 1.167, but every       minor     Outline re-derived with the growth measured in run 31       utilization check after global placement: 42.23% base,
+      trial measured 41.1%, a growth of 1.146; the strip then                (1.152), after the RTL changes of section 3.                48.53% strip (run 39)
       comes to 47.0%.
 15    The stated margin rules do not give the stated values        minor     Rules restated as applied in the specification.             specification, section 9
       (north 31.26 for 33, south 137.72 for D + 33 on the row
@@ -120,15 +120,14 @@ No.   Failing case                                                 Severity  Fix
       VSS 10.88 to 92.48 um), which the strip cannot have, so the
       kept edges' pins differed.
 25    The strip depth changed after the RTL freeze: the first      serious   The outline and D were frozen again on run 27's report,     specification, section 9.1; the locked die-area limits
-      outline gave D = 97.92 um, the new one 92.48 um, and the               and D is stated there for the chip's band decompressor.     of both revisions
-      neighbour's strip is fixed with the outline.
-26    The last met4 pair before the east core edge feeds 146 um    minor     None: the via1 array under a strap has five cuts (1.45      sign-off IR run of each revision (run 37)
-      of rail, 0.24 mA, 82% of one via1 cut's limit.                         mA) and the via2 and via3 arrays four (1.92 mA).
-27    The frame of the strip's coordinates was not stated: in its  minor     The strip keeps the base's coordinates, its die spanning    specification, section 9.1; the floorplan check compares
-      own frame every kept pin lies 92.48 um lower.                          y = 92.48 to 1664.64 um, and the chip places it 92.48 um    the two DEFs in one frame
-                                                                             higher.
-28    One VSS strap is centred exactly on D, so whether it keeps   minor     The rule names straps whose shape reaches below D.         floorplan check, kept supply pins
+      outline gave D = 97.92 um, the new one 92.48 um, and the               and D is stated for the chip's band decompressor (section   of both revisions
+      neighbour's strip is fixed with the outline.                           9.1).
+26    The last met4 pair before the east core edge feeds 146 um    minor     None: the via1 array under a strap has five cuts (1.45 mA)  sign-off drop analysis of both revisions (run 39)
+      of rail, 0.24 mA, 82% of one via1 cut's limit.                         and the via2 and via3 arrays four (1.92 mA).
+27    The frame of the strip's coordinates was not stated: in its  minor     The strip keeps the base's coordinates, its die spanning y  floorplan check, which compares the two DEFs in one
+      own frame every kept pin lies 92.48 um lower.                          = 92.48 to 1664.64 um, and the chip places it 92.48 um      frame; the strip's abstract carries the offset as its
+                                                                             higher (section 9.1).                                       origin
+28    One VSS strap is centred exactly on D, so whether it keeps   minor     The rule names straps whose shape reaches below D.          floorplan check, kept supply pins
       a pin depends on how the rule is read.
 29    The die's width over its height is 1.49995, not 1.5.         minor     None: it is the nearest on the site and row grids.          specification, section 9.1
 ====  ===========================================================  ========  ==========================================================  ========================================================
-
