@@ -52,6 +52,8 @@ A typical start after reset is as follows.
 
 The block's signals use met1 to met4. Its power grid ends on met5 straps, and the controller must feed the block at the ends of those straps on the west and east edges only. The static drop budget inside the block is 3% of the supply per rail, with 6 mW taken by each SRAM while reading, so the controller's own drop must be budgeted on top. Pins stand on the edges given in the interface document (section 1), and no west or east pin lies within 150 um of the south edge.
 
+The base revision's die is 2496.88 x 1664.64 um. The strip revision gives the band decompressor a strip 92.48 um deep along the south edge, so its die is 2496.88 x 1572.16 um and, in the chip, its lower-left corner stands 92.48 um higher than the base's. Every north, west and east pin then lies where the base has it. This holds for the feed points too: both revisions are fed at the same 116 VDD and 114 VSS strap ends, and the base has none within 92.48 um of its south edge.
+
 6. Hand-off views
 =================
 
