@@ -49,7 +49,7 @@ export FLOW_NETLIST := $(SYNTH)/$(DESIGN).v
 
 .PHONY: FORCE all synth units views floorplan pdn place cts route test-nets final gds image final-image congestion \
         floorplan-check floorplan-check-fails kept-pins-fails clock-report clock-report-fails reset-crossings reset-crossings-fails \
-        early equivalence bench strip-place strip-floorplan-check kept-pins-fails \
+        early equivalence bench strip-place strip-floorplan-check kept-pins-final kept-pins-fails \
         signoff config-name power-sources power-sources-check power-sources-grid ci clean-flow
 
 all: place
@@ -179,6 +179,11 @@ floorplan-check-fails: $(VIEWS)/$(SRAM).lef
 	grep -q '^FAIL  sram count .*listed as a miss but met' $(BUILD)/bad_listed.txt
 	grep -q '^FAIL  no such item .*no check has this name' $(BUILD)/bad_listed.txt
 
+# The two revisions' final DEFs keep the same north, west, east and supply pins.
+kept-pins-final: $(BUILD)/strip/final/$(DESIGN).def $(BUILD)/base/final/$(DESIGN).def
+	python3 scripts/check_floorplan.py --def $(BUILD)/strip/final/$(DESIGN).def --pins-only \
+		--pins-of $(BUILD)/base/final/$(DESIGN).def --lef $(CELL_LEFS) $(VIEWS)/$(SRAM).lef
+
 # The strip's comparison must fail where one strap end of the base moved.
 kept-pins-fails: $(BUILD)/strip/4_place.odb $(BUILD)/base/4_place.odb
 	python3 tests/cases/move_supply_pin.py $(BUILD)/base/4_place.def $(BUILD)/moved_strap.def 27200
@@ -253,7 +258,7 @@ bench:
 # target.
 REVISIONS      := base strip
 SIGNOFF_CHECKS := power-sources-check floorplan-check clock-report scan-shift fourstate latency
-SHARED_CHECKS  := reset-crossings kept-pins-fails
+SHARED_CHECKS  := reset-crossings kept-pins-final kept-pins-fails
 
 # The revisions share the netlist and views, then build side by side.
 signoff: synth views

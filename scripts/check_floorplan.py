@@ -648,6 +648,7 @@ def main():
     parser.add_argument("--flow-config", default="flow/config.tcl")
     parser.add_argument("--global-def", help="DEF after global placement, on which utilization is measured")
     parser.add_argument("--pins-of", help="DEF of the other revision, whose north, west and east pins must match")
+    parser.add_argument("--pins-only", action="store_true", help="compare the kept pins alone, as for two final DEFs")
     parser.add_argument("--listed", action="append", default=[], metavar="ITEM=REASON",
                         help="a known miss, reported with its reason instead of failing the run")
     args = parser.parse_args()
@@ -667,6 +668,11 @@ def main():
         if SRAM not in cells:
             raise CantRun(f"no LEF for {SRAM}")
         design = read_def(args.def_path)
+        if args.pins_only:
+            if not args.pins_of:
+                raise CantRun("--pins-only needs --pins-of")
+            check_kept_pins(report, design, args.pins_of)
+            raise StopIteration
         core = core_box(design)
         macro_area = sum(cells[SRAM]["size"][0] * cells[SRAM]["size"][1]
                          for c in design["components"].values() if c["master"] == SRAM)
@@ -682,6 +688,8 @@ def main():
         check_scan(report, design, cells)
         if args.pins_of:
             check_kept_pins(report, design, args.pins_of)
+    except StopIteration:
+        pass
     except (CantRun, OSError, tomllib.TOMLDecodeError) as error:
         print(f"ERROR can't run: {error}")
         return 2
