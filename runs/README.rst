@@ -7,7 +7,7 @@ Solano-LVP runs
 =================
 
 Each run below was made with the flow as committed at the time, on the base
-revision (runs 7, 18, 19, 29, 30, 32 and 36 on the strip revision), timed at
+revision (runs 7, 18, 19, 29, 30, 32 and 36 and the second row of run 39 on the strip revision), timed at
 ss_100C_1v60 with 5 percent OCV and 0.4 ns of setup uncertainty. Runs 1 to 7 are at SEGMENTS = 32 and
 the later ones at 16. Slacks at placement use ideal clocks and estimated
 wires, and hold is at ff_n40C_1v95. A record of its own explains each run
@@ -58,6 +58,10 @@ Run   Record                 Stage           WNS (ns)  TNS (ns)  Hold (ns)   Ove
 34    outline_42.rst         global route    +0.308    -         -           9 % of die    -      not kept
 35    outline_42.rst         final           +0.355    0.000     +0.094      8 % of die    11     not kept
 36    outline_42.rst         final           +0.134    0.000     +0.107      12 % of die   0      not kept
+37    outline_42.rst         sign-off        +0.314    0.000     +0.146      -             0      805,848
+38    outline_42.rst         sign-off        -         -         -           -             -      not kept
+39    outline_42.rst         sign-off        +0.354    0.000     +0.146      -             0      805,895
+39    outline_42.rst         sign-off        +0.067    0.000     +0.125      -             0      801,556
 ====  =====================  ==============  ========  ========  ==========  ============  =====  ============
 
 The overflow of runs 2 and 3 is the placer's density overflow at its last
@@ -83,7 +87,11 @@ placement with met4 straps at 27.14 um and run 34 at 104.88 um (the strip's
 figures at both are in the record), run 35 the base taken through the ECO
 without the density cap, whose 11 markers were shorts at the south-east
 bank's read-pin corner, and run 36 the strip's trial F taken through the ECO
-(slack after the last ECO change).
+(slack after the last ECO change). Runs 37 to 39 are ``make signoff`` from
+an empty build folder at commits fe0fae4, e3a801a and 2ec4bed; run 37 failed
+the base's slew and drop checks and the strip's drop check, run 38 the
+base's drop check and was stopped, and run 39 signed both revisions off. The
+second row of run 39 is the strip revision.
 
 signoff.csv is generated: sign-off writes it with ``--record`` (last in
-run 27), and it is not edited by hand.
+run 39, rows of both revisions), and it is not edited by hand.

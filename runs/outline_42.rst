@@ -10,8 +10,8 @@ The floorplan check of run 27 measured 40.95% at the outline frozen with the
 RTL, under the specification's band of 42 +- 1, after the second plan
 review's changes had shrunk the scan netlist. On that report the outline was
 derived again, and the strip revision, which run 32 could not route, was
-taken to a routed database. Runs 33 to 37 are recorded here, all on the
-netlist of commit b52baa7 (44,115 cells at synthesis).
+taken to sign-off. Runs 33 to 39 are recorded here, all on the netlist of
+commit b52baa7 (44,115 cells at synthesis).
 
 1. Outline
 ==========
@@ -66,7 +66,7 @@ Worst slack at ss (ns)             +0.212          +0.308
 =================================  ==============  ==============
 
 The strip at the same step went from 12% and 7,699 short edges to 11% and
-4,485. The drop at the new pitch is measured by sign-off in run 38.
+4,485. Sign-off measured the drop at the new pitch in run 39 (section 6).
 
 3. Strip rows on the strip's grid (design review finding 12)
 ============================================================
@@ -140,5 +140,82 @@ repair left 8% of the die over, peak 167%, 272 short edges and +0.308 ns.
 Detailed routing needed 26 iterations to reach 0 violations (382 to 453
 between iterations 11 and 13).
 
-Not run here: sign-off of either revision, which run 38 does from a clean
-checkout.
+With the density cap over CH1 and CH2 east of the hub (commit 06f1fee) the
+base's global route of placement left 5% of the die over capacity, a peak of
+138% and no gcell edge short of tracks (seed 2: 1,233 edges; a 50% cap:
+2,360), and the 11 shorts of run 35 at the south-east bank's read-pin corner
+were gone in the later runs.
+
+6. Sign-off runs
+================
+
+Run 37 was ``make signoff`` from an empty build folder at commit fe0fae4.
+Both revisions routed and passed the ECO without a marker (base +0.164 ns
+setup and +0.152 ns hold in the flow's extraction, strip +0.134 and +0.107).
+Sign-off of the base failed on two checks:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 5 pins over; worst hold26249/A 0.7657 ns (at most 0.75)
+   ERROR ir           0 of 2 items passed
+         error drop/VDD: power.sources: ['met5', 2.0, 32.64] lies on no wire of VDD
+
+The slew misses were two buffered scan-input nets, which the ECO had
+repaired to within its 10% margin and which sign-off read 13% slower; the
+ECO now keeps 20% in hand (commit 6d69ebc). The drop check read the old
+outline's feed points, since the generated file had not been written again
+from the new grid. The floorplan check failed on utilization, 43.12% in the
+base and 49.36% in the strip: it measured after the placer's repair, which
+the density cap had grown (1,568 slew and load buffers, 886 timing buffers,
+11,450 cells sized up), while the specification measures after global
+placement (42.23% and 48.53%); the check now does so and prints both
+(commit dc5f4fc). The strip's sign-off of the same run passed every check
+but the drop check, which failed on the same stale points.
+
+Run 38, at commit e3a801a, passed the base's electrical check and failed the
+drop check again, on the same stale file. The file of each revision was then
+written from its routed DEF, and CI now compares both files with the grids
+it builds (commit d9f5ece). Run 38 was stopped after the base.
+
+Run 39 was ``make signoff`` from an empty build folder at commit 2ec4bed.
+Both revisions ended SIGNOFF PASS, each with 29 checks passed, and the
+project's checks after them failed no step:
+
+.. code-block:: text
+
+   SIGNOFF PASS solano_lvp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS solano_lvp_strip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  utilization            42.23% of 1834675 um2 free (target 42 +- 1), 43.12% after repair
+   PASS  utilization            48.52% of 1604784 um2 free (target 48 +- 1), 49.36% after repair
+   PASS  kept supply pins       230 supply pins as in build/flow/base/4_place.def
+   0 steps failed
+
+The table gives sign-off's figures for the two revisions.
+
+=================================  ==================  ==================
+Figure                             Base                Strip
+=================================  ==================  ==================
+Setup, func, ss / tt / ff (ns)     +0.354 / +2.227     +0.067 / +1.592
+                                   / +2.518            / +2.087
+Setup, shift, ss (ns)              +1.457              +1.224
+Hold, ss / tt / ff (ns)            +0.485 / +0.235     +0.491 / +0.241
+                                   / +0.146            / +0.125
+Router violations                  0                   0
+DRC markers, LVS                   0, passed           0, passed
+Drop, VDD / VSS                    0.24% / 0.27%       0.22% / 0.23%
+Largest via-stack current          0.074 mA            not read
+Power                              140.0 mW            139.9 mW
+Die area (um2)                     4,156,406           3,925,495
+=================================  ==================  ==================
+
+Sign-off's setup slack in the strip, +0.067 ns, is 0.067 ns under the flow's
+own final figure (+0.134 ns), which the ECO's 0.15 ns aim had left; in the
+base sign-off read more than the flow (+0.354 against +0.221 ns). The
+largest current through one met1 to met4 via stack in the base's drop run
+was 0.074 mA, against 1.45 mA for the five-cut via1 array under a strap.
+
+Later, ``make kept-pins-final`` compared the two final DEFs of run 39: the
+207 north, west and east signal pins and the 230 supply pins agree, and the
+same comparison against a copy of the base with one VDD strap end moved
+failed as it must. That step joined ``make signoff`` after run 39.
