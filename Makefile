@@ -258,7 +258,7 @@ bench:
 # target.
 REVISIONS      := base strip
 SIGNOFF_CHECKS := power-sources-check floorplan-check clock-report scan-shift fourstate latency
-SHARED_CHECKS  := reset-crossings kept-pins-final kept-pins-fails
+SHARED_CHECKS  := reset-crossings kept-pins-final kept-pins-fails abstract-pins abstract-pins-fails
 
 # The revisions share the netlist and views, then build side by side.
 signoff: synth views

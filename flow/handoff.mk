@@ -2,27 +2,44 @@
 # handoff.mk : hand-off views of a routed revision
 # ============================================================================
 
-HANDOFF         := $(STAGES)/handoff
+HANDOFF         := build/handoff/$(REVISION)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODELS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(firstword $(subst _, ,$(corner))))
-HANDOFF_FILES   := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
-                   $(addsuffix .lib,$(HANDOFF_MODELS)) $(addsuffix .spef,$(HANDOFF_MODELS)) \
-                   $(addprefix $(HANDOFF)/,$(notdir $(SDC_FUNC) $(SDC_SHIFT)))
+HANDOFF_FILES   := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+                   $(HANDOFF)/$(DESIGN)_power.v $(addsuffix .lib,$(HANDOFF_MODELS)) \
+                   $(addsuffix .spef,$(HANDOFF_MODELS)) $(addprefix $(HANDOFF)/,$(notdir $(SDC_FUNC) $(SDC_SHIFT)))
+
+# Every view names the synthesized netlist it comes from, by hash.
+HANDOFF_SOURCE = $(shell sha256sum $(SYNTH)/$(DESIGN).v | cut -c1-16)
+export HANDOFF_FOLDER := $(HANDOFF)
 
 handoff: $(HANDOFF_FILES)
 	python3 scripts/check_handoff.py --def $(FINAL)/$(DESIGN).def --folder $(HANDOFF) --design $(DESIGN) \
-		--sdc $(SDC_FUNC) $(SDC_SHIFT)
+		--sdc $(SDC_FUNC) $(SDC_SHIFT) --gds $(FINAL)/$(DESIGN).gds --source $(HANDOFF_SOURCE)
 
-# Abstract and netlist
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(FINAL)/$(DESIGN).def $(call content,flow/handoff.tcl)
+# GDS
+$(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
 	mkdir -p $(HANDOFF)
-	HANDOFF_FOLDER=$(HANDOFF) $(call layout,flow/handoff.tcl,$(STAGES)/handoff_abstract.log)
+	cp $< $@
+
+# Abstract and netlists
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v &: $(FINAL)/$(DESIGN).def \
+                                                                              $(call content,flow/handoff.tcl)
+	mkdir -p $(HANDOFF)
+	HANDOFF_SOURCE=$(HANDOFF_SOURCE) $(call layout,flow/handoff.tcl,$(STAGES)/handoff_abstract.log)
+
+# The models are timed from the constraints without set_driving_cell, since
+# the model would count the port's driving cell into every arc.
+$(STAGES)/handoff_model.sdc: $(call content,$(SDC_FUNC))
+	mkdir -p $(STAGES)
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
 
 # Model and parasitics, one session a corner
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN).def \
-                                                         $(call content,$(SDC_FUNC) flow/handoff.tcl)
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN).def $(STAGES)/handoff_model.sdc \
+                                                         $(call content,flow/handoff.tcl)
 	mkdir -p $(HANDOFF)
-	HANDOFF_FOLDER=$(HANDOFF) HANDOFF_CORNER=$(filter $*_%,$(HANDOFF_CORNERS)) \
+	HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_SDC=$(STAGES)/handoff_model.sdc \
+		HANDOFF_CORNER=$(filter $*_%,$(HANDOFF_CORNERS)) \
 		$(call layout,flow/handoff.tcl,$(STAGES)/handoff_$*.log)
 	grep -E '^(handoff|worst slack)' $(STAGES)/handoff_$*.log
 
@@ -31,11 +48,33 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
+# Committed views: the abstract and the three models of each revision, which
+# sign-off compares with the rebuilt ones.
+handoff-views: $(HANDOFF_FILES)
+	mkdir -p views/$(REVISION)
+	cp $(HANDOFF)/$(DESIGN).lef $(addsuffix .lib,$(HANDOFF_MODELS)) views/$(REVISION)/
+
+# The two revisions' abstracts keep the same north, west and east pins, in
+# the chip's frame, where the strip's corner stands D above the base's.
+STRIP_OFFSET = $(word 3,$(shell sed -n 's/^set frozen_outline {\(.*\)}/\1/p' flow/config.tcl))
+
+abstract-pins: build/handoff/base/$(DESIGN).lef build/handoff/strip/$(DESIGN).lef
+	python3 scripts/compare_abstracts.py build/handoff/base/$(DESIGN).lef build/handoff/strip/$(DESIGN).lef \
+		--design $(DESIGN) --offset $(STRIP_OFFSET)
+
+# The comparison must fail where one kept pin of the strip moved.
+abstract-pins-fails: build/handoff/base/$(DESIGN).lef build/handoff/strip/$(DESIGN).lef
+	python3 tests/cases/move_lef_pin.py build/handoff/strip/$(DESIGN).lef $(BUILD)/moved_pin.lef 's_axil_awaddr[5]' 0.92
+	python3 scripts/compare_abstracts.py build/handoff/base/$(DESIGN).lef $(BUILD)/moved_pin.lef \
+		--design $(DESIGN) --offset $(STRIP_OFFSET) > $(BUILD)/moved_pin.txt; \
+	status=$$?; cat $(BUILD)/moved_pin.txt; test $$status -eq 1
+	grep -q '^FAIL  s_axil_awaddr\[5\]' $(BUILD)/moved_pin.txt
+
 # The check must fail on a folder with a view missing, one empty and the
 # slow model standing in for the fast one.
 HANDOFF_BAD := $(STAGES)/handoff_bad
 
-.PHONY: handoff-fails
+.PHONY: handoff-fails handoff-views abstract-pins abstract-pins-fails
 
 handoff-fails: $(HANDOFF_FILES)
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
@@ -44,7 +83,8 @@ handoff-fails: $(HANDOFF_FILES)
 	touch $(HANDOFF_BAD)/$(DESIGN).v
 	ln -s $(abspath $(HANDOFF))/$(DESIGN)_ss.lib $(HANDOFF_BAD)/$(DESIGN)_ff.lib
 	python3 scripts/check_handoff.py --def $(FINAL)/$(DESIGN).def --folder $(HANDOFF_BAD) --design $(DESIGN) \
-		--sdc $(SDC_FUNC) $(SDC_SHIFT) > $(STAGES)/handoff_bad.txt; \
+		--sdc $(SDC_FUNC) $(SDC_SHIFT) --gds $(FINAL)/$(DESIGN).gds --source $(HANDOFF_SOURCE) \
+		> $(STAGES)/handoff_bad.txt; \
 	status=$$?; grep '^FAIL' $(STAGES)/handoff_bad.txt; test $$status -eq 1
 	grep -q '^FAIL  $(DESIGN)_tt.spef: missing$$' $(STAGES)/handoff_bad.txt
 	grep -q '^FAIL  $(DESIGN).v: empty$$' $(STAGES)/handoff_bad.txt

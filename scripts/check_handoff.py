@@ -242,6 +242,28 @@ def check_spef(path, design, connected):
     return f"{len(nets)} nets, every net of two or more pins, {sum(nets.values()):.1f} pF"
 
 
+def check_power_netlist(path, design):
+    text = read_view(path)
+    module = re.search(rf"^module {design}\s*\((.*?)^endmodule", text, re.S | re.M)
+    if not module:
+        raise Failure(f"no module {design}")
+    ports = set(re.findall(r"^\s*(?:input|output|inout)\s*(?:\[\d+:\d+\])?\s*(\w+)", module.group(1), re.M))
+    missing = [supply for supply in SUPPLIES if supply not in ports]
+    if missing:
+        raise Failure(f"no supply port {missing}")
+    connections = len(re.findall(r"\.(?:VPWR|VGND)\(", module.group(1)))
+    if not connections:
+        raise Failure("no cell supply pin connected")
+    return f"VDD and VSS ports, {connections} cell supply pins connected"
+
+
+def check_source(path, source):
+    first = open(path).readline()
+    if source not in first:
+        raise Failure(f"first line does not name the synthesized netlist {source}")
+    return f"made from the synthesized netlist {source}"
+
+
 def check_copy(path, committed):
     read_view(path)
     if not filecmp.cmp(path, committed, shallow=False):
@@ -259,6 +281,8 @@ def main():
     parser.add_argument("--folder", required=True, help="hand-off folder")
     parser.add_argument("--design", required=True)
     parser.add_argument("--sdc", nargs="+", required=True, help="committed constraints, copied as they are")
+    parser.add_argument("--gds", required=True, help="the revision's merged GDS, copied as it is")
+    parser.add_argument("--source", required=True, help="hash of the synthesized netlist the views come from")
     args = parser.parse_args()
 
     try:
@@ -285,6 +309,11 @@ def main():
 
     view(f"{args.design}.lef", check_lef, args.design, die, pins)
     view(f"{args.design}.v", check_netlist, args.design, signals)
+    view(f"{args.design}_power.v", check_power_netlist, args.design)
+    view(f"{args.design}.gds", check_copy, args.gds)
+    view(f"{args.design}.lef", check_source, args.source)
+    for corner in CORNERS:
+        view(f"{args.design}_{corner}.lib", check_source, args.source)
 
     models = {}
     for corner in CORNERS:
