@@ -264,6 +264,16 @@ def check_source(path, source):
     return f"made from the synthesized netlist {source}"
 
 
+def check_binary_copy(path, original):
+    if not os.path.exists(path):
+        raise Failure("missing")
+    if os.path.getsize(path) == 0:
+        raise Failure("empty")
+    if not filecmp.cmp(path, original, shallow=False):
+        raise Failure(f"differs from {original}")
+    return f"same as {original}, {os.path.getsize(path) / 1e6:.1f} MB"
+
+
 def check_copy(path, committed):
     read_view(path)
     if not filecmp.cmp(path, committed, shallow=False):
@@ -310,7 +320,7 @@ def main():
     view(f"{args.design}.lef", check_lef, args.design, die, pins)
     view(f"{args.design}.v", check_netlist, args.design, signals)
     view(f"{args.design}_power.v", check_power_netlist, args.design)
-    view(f"{args.design}.gds", check_copy, args.gds)
+    view(f"{args.design}.gds", check_binary_copy, args.gds)
     view(f"{args.design}.lef", check_source, args.source)
     for corner in CORNERS:
         view(f"{args.design}_{corner}.lib", check_source, args.source)

@@ -11,3 +11,12 @@ include = [
 synth = "build/flow/synth/solano_lvp.v"
 def = "build/flow/base/final/solano_lvp.def"
 gds = "build/flow/base/final/solano_lvp.gds"
+
+# Hand-off views, committed under views/ and compared with the rebuilt ones.
+[[rebuilt]]
+committed = "views/base/solano_lvp.lef"
+built = "build/handoff/base/solano_lvp.lef"
+
+[[rebuilt]]
+committed = "views/base/solano_lvp_*.lib"
+built = "build/handoff/base/solano_lvp_*.lib"
