@@ -80,6 +80,14 @@ def main():
     except CantRead as error:
         print(f"ERROR can't run: {error}")
         return 2
+    sources = []
+    for path in (args.base, args.strip):
+        found = re.search(r"synthesized netlist (\w+)", open(path).readline())
+        sources.append(found.group(1) if found else None)
+    if None in sources or sources[0] != sources[1]:
+        print(f"FAIL  source: the abstracts name the synthesized netlists {sources}")
+        return 1
+    print(f"PASS  source: both abstracts come from the synthesized netlist {sources[0]}")
     if abs(base_box[3] - strip_box[3]) > 0.001 or abs(base_box[2] - strip_box[2]) > 0.001:
         print(f"FAIL  outline: north-east corners {base_box[2:]} and {strip_box[2:]} differ")
         return 1
