@@ -260,7 +260,8 @@ REVISIONS      := base strip
 SIGNOFF_CHECKS := power-sources-check floorplan-check clock-report scan-shift fourstate latency
 SHARED_CHECKS  := reset-crossings kept-pins-final kept-pins-fails abstract-pins abstract-pins-fails
 
-# The revisions share the netlist and views, then build side by side.
+# The revisions share the netlist and views, then build and sign off side by
+# side.
 signoff: synth views
 	@failed=0; \
 	for revision in $(REVISIONS); do \
@@ -275,8 +276,14 @@ signoff: synth views
 	done; \
 	for revision in $(REVISIONS); do \
 		config=$$($(MAKE) --no-print-directory -s config-name REVISION=$$revision); \
-		echo "== signoff $$config"; \
-		$(call signoff_run,$$config) || { failed=$$((failed + 1)); echo "== signoff $$config failed"; }; \
+		( $(call signoff_run,$$config) > $(BUILD)/signoff_$$revision.log 2>&1; \
+		  echo $$? > $(BUILD)/signoff_$$revision.status ) & \
+	done; \
+	wait; \
+	for revision in $(REVISIONS); do \
+		echo "== signoff $$revision"; \
+		cat $(BUILD)/signoff_$$revision.log; \
+		test "$$(cat $(BUILD)/signoff_$$revision.status)" = 0 || { failed=$$((failed + 1)); echo "== signoff $$revision failed"; }; \
 	done; \
 	for revision in $(REVISIONS); do \
 		for step in $(SIGNOFF_CHECKS); do \
