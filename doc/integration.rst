@@ -11,29 +11,119 @@ Solano-LVP integration notes
 
 The controller carries four instances of ``solano_lvp``, one for each color station. Each instance is a hard block with its own GDS, LEF abstract, Liberty timing model and netlist, built from one netlist in two revisions. The ``base`` revision serves the current stepping. The ``strip`` revision gives a strip along the south edge to the band decompressor, and keeps every north, west and east pin at the same coordinates.
 
+Measured figures in these notes come from run 39, ``make signoff`` from an empty build folder at commit 2ec4bed, which signed off both revisions.
+
 2. Clocks and resets
 ====================
 
-clk_cfg must be clk_core divided by two from the same root, with rising edges aligned at the block's pins. The block times every path between the two clocks as synchronous, so a skew between the two pins at the block's edge eats directly into those paths. Both trees inside the block are built to the same insertion delay.
+2.1 Clocks
+----------
 
-rst_core_n and rst_cfg_n are asserted asynchronously and released inside the block through two-flop synchronisers, so either may be driven from any source. Either domain may be reset alone at any time. The outcome is given in the specification (section 2). After a core reset, the next page must start with a beat carrying s_axis_tuser, and software must read RESET_STATUS.CORE_RESET as 0 before it uses the core registers.
+clk_core runs at 13.333 ns (75 MHz) and clk_cfg at 26.666 ns (37.5 MHz). clk_cfg must be clk_core divided by two from the same root, with rising edges aligned at the block's pins. The block times every path between the two clocks as synchronous, so a skew between the two pins at the block's edge eats directly into those paths.
+
+Both trees inside the block are built to the same insertion delay. The table below gives the mean clock arrival at the block's registers, counted from the clock pin, as sign-off measured it in run 39, together with the range of clock-to-output times that the hand-off check of run 39 read from the timing models. Times are in ns. Shift mode has the same arrivals. The strip's trees are longer than the base's, by up to 0.74 ns at ss.
+
+================  ==========  ==========  ===============  ==========  ==========  ================
+Corner            Base        Base        Base model       Strip       Strip       Strip model
+                  clk_core    clk_cfg     clock to output  clk_core    clk_cfg     clock to output
+================  ==========  ==========  ===============  ==========  ==========  ================
+ss_100C_1v60      5.879       5.717       6.493 to 9.296   6.616       6.501       7.231 to 10.411
+tt_025C_1v80      3.271       3.181       3.660 to 5.153   3.658       3.586       4.035 to 5.782
+ff_n40C_1v95      2.122       2.095       2.481 to 3.455   2.363       2.355       2.721 to 3.893
+================  ==========  ==========  ===============  ==========  ==========  ================
+
+The timing models count their arcs from the clock pin. Their clock-to-output times therefore include the insertion delay, and their input setup and hold times are shifted by it. At ss the inputs show hold times of several nanoseconds at the pin. Each model also gives the spread of the insertion delay over the block's registers as a minimum and a maximum clock tree path at each clock pin. The chip's clock tree must bring clk_core and clk_cfg to the two pins with aligned rising edges, and it balances the chip's registers that talk to the block against these insertion delays. The two revisions differ here, and the tree is balanced again for the strip's stepping.
+
+2.2 Resets
+----------
+
+rst_core_n and rst_cfg_n are active low and asynchronous, so either may be driven from any source and may change at any time. Each enters a two-flop synchroniser clocked by its own domain, and assertion and release both pass it. A domain's reset therefore changes only at a rising edge of its own clock, and the clock must run for a reset to act. In test mode the synchronisers are bypassed and the reset ports drive the registers directly. The specification (section 2) gives the timing edge by edge.
+
+Either domain may be reset alone at any time. The table below gives what each reset does.
+
+==========  ========  ==========  ==========================================  ==============================
+Port        Domain    Low for     Cleared                                     Kept
+==========  ========  ==========  ==========================================  ==============================
+rst_core_n  clk_core  26.7 ns     line writer, page state, every beam         configuration registers and
+                                  (walker, prefetch, FIFO, pixel timer and    tables
+                                  facet counter), error flags, event counts
+rst_cfg_n   clk_cfg   53.3 ns     every configuration register and table,     core state, the open page,
+                                  CTRL.RUN included                           event counts
+==========  ========  ==========  ==========================================  ==============================
+
+During a core reset s_axis_tready is low and the beams drive no strobe. An access to a core register answers SLVERR when it is accepted from clk_core edge 3 after rst_core_n falls up to edge 2 after it rises. A beat accepted at clk_core edge 1 or 2 after rst_core_n falls is lost with its page. After a core reset, the next page must start with a beat carrying s_axis_tuser, and software must read RESET_STATUS.CORE_RESET as 0 before it uses the core registers.
+
+A register transaction whose response has not been taken by clk_cfg edge 2 after rst_cfg_n falls ends without a response. The AXI4-Lite ready outputs are low during the configuration reset and for one cycle after it. With CTRL.RUN at 0 the writer takes no beat and no beam starts a scan, while a line being printed ends normally. The page continues once RUN is set again.
+
+Some outputs, s_axis_tready, ldi_strobe and irq among them, are unknown until their domain has been reset (four-state simulation of run 39). The chip must therefore assert both resets at power-up with both clocks running.
 
 3. Interfaces
 =============
 
-The table below gives each interface with what the neighbour must provide.
+3.1 Requirements
+----------------
+
+The table below gives each interface with what the neighbour must provide. Section 3.2 gives the timing budgets.
 
 ================  ==============================================================================
 Interface         Requirement on the neighbour
 ================  ==============================================================================
-West stream       AXI4-Stream with 6.0 ns of the 13.333 ns cycle outside the block, both ways;
-                  s_axis_tready is a register output and never depends on s_axis_tvalid
-East driver       ldi_* are register outputs with 7.3 ns left for the driver interface
-beam_detect       asynchronous, each pulse high for at least two clk_core cycles
-North AXI4-Lite   10.7 ns of the 26.666 ns cycle outside the block; no prot signals; wstrb ignored
-irq               level, active high, a clk_cfg register output
-Scan              scan_en and test_mode tied to 0 in functional use; 16 chains, 40 ns shift clock
+West stream       AXI4-Stream on clk_core. s_axis_tready is a register output and does not
+                  depend on s_axis_tvalid.
+East driver       ldi_strobe, ldi_phase and ldi_code are register outputs on clk_core.
+beam_detect       Asynchronous. Each pulse stays high for at least two clk_core cycles.
+North AXI4-Lite   On clk_cfg, with no prot signals. Write strobes are ignored, and so are
+                  address bits 1:0. The ready outputs depend on s_axil_awvalid and
+                  s_axil_wvalid in the same cycle (section 3.2).
+irq               Level, active high, from a clk_cfg register.
+Resets            As section 2.2 gives.
+Scan              scan_en and test_mode held at 0 in functional use (section 3.3).
 ================  ==============================================================================
+
+3.2 Port budgets
+----------------
+
+A port budget is the time outside the block, counted from the mean clock arrival at the block's registers, that is from the clock edge at the pin plus the insertion delay of section 2.1. A chip register clocked at that same instant has the whole budget for its path to or from the pin. Sign-off drives each input, clock ports included, from a sky130_fd_sc_hd__buf_4 and loads every output with 10 fF, with 0.4 ns of setup and 0.05 ns of hold uncertainty and 5% derates early and late. The minimum budget of each port is 0.0 ns.
+
+The table gives the maximum budgets and the time they leave inside the block (the specification, section 8).
+
+=====================================  ====  ======  ==============  =======  =======
+Ports                                  Dir   Mode    Clock           Outside  Inside
+=====================================  ====  ======  ==============  =======  =======
+s_axis_tdata, tvalid, tlast, tuser     in    func    clk_core        6.0 ns   6.93 ns
+s_axis_tready                          out   func    clk_core        6.0 ns   6.93 ns
+ldi_strobe, ldi_phase, ldi_code        out   func    clk_core        7.3 ns   5.63 ns
+s_axil_* inputs                        in    func    clk_cfg         10.7 ns  15.57 ns
+s_axil_* outputs, irq                  out   func    clk_cfg         10.7 ns  15.57 ns
+scan_in, scan_en                       in    shift   both at 40 ns   16.0 ns  23.6 ns
+scan_out                               out   shift   both at 40 ns   16.0 ns  23.6 ns
+=====================================  ====  ======  ==============  =======  =======
+
+In functional mode the scan ports are held to the west stream's budget. In shift mode the functional ports keep the budgets above against the 40 ns clock.
+
+beam_detect, rst_core_n and rst_cfg_n have no budget. The block holds the path from each pin to its synchroniser within 3.0 ns and checks no hold on them. In shift mode each reset reaches all flops of its domain within 20 ns, and the tester changes the resets only between shifts. test_mode is static in both modes.
+
+s_axil_awready and s_axil_wready are high in a cycle where the slave is idle and s_axil_awvalid and s_axil_wvalid are both high, and s_axil_arready is high when it is idle and no such write is offered. The models show these as combinational arcs from s_axil_awvalid and s_axil_wvalid to the three ready outputs. The chip's path from its valid register to the pin and its path from the ready pin to its capturing register take 10.7 ns each of the same clk_cfg cycle, and the block's arc has the remaining 4.87 ns. At ss the models give 1.5 to 2.5 ns for these arcs with a 0.05 ns input transition and a 10 fF load.
+
+3.3 Scan
+--------
+
+The block has 16 scan chains, each of one clock domain. Chain n enters at scan_in[n] and leaves at scan_out[n] without inversion. In shift mode scan_en and test_mode are 1, and both clock ports run at 40 ns (25 MHz) with rising edges aligned. scan_en is the clock gates' test enable, so every gate is open while it is 1. test_mode bypasses the reset synchronisers, and the tester holds both resets steady while it shifts.
+
+The table gives each chain's domain and length, from the scan shift check of run 39, which shifted a pattern through all chains of each routed netlist. The two netlists differ, and test patterns are made for each revision.
+
+==========  ========  ===============  ===============
+Chains      Clock     Flops, base      Flops, strip
+==========  ========  ===============  ===============
+0 to 4      clk_cfg   933 each         933 each
+5 to 11     clk_core  834 each         834 each
+12          clk_core  835              834
+13          clk_core  834              834
+14          clk_core  836              839
+15          clk_core  826              824
+==========  ========  ===============  ===============
+
+Each revision has 13,834 scan flops, all on chains. The longest chain sets a full load at 933 shift cycles, 37.32 us at 40 ns.
 
 4. Programming
 ==============
@@ -50,12 +140,139 @@ A typical start after reset is as follows.
 5. Physical
 ===========
 
-The block's signals use met1 to met4. Its power grid ends on met5 straps, and the controller must feed the block at the ends of those straps on the west and east edges only. The static drop budget inside the block is 3% of the supply per rail, with 6 mW taken by each SRAM while reading, so the controller's own drop must be budgeted on top. Pins stand on the edges given in the interface document (section 1), and no west or east pin lies within 150 um of the south edge.
+5.1 Outline and placement
+-------------------------
 
-The base revision's die is 2496.88 x 1664.64 um. The strip revision gives the band decompressor a strip 92.48 um deep along the south edge, so its die is 2496.88 x 1572.16 um and, in the chip, its lower-left corner stands 92.48 um higher than the base's. Every north, west and east pin then lies where the base has it. This holds for the feed points too: both revisions are fed at the same 116 VDD and 114 VSS strap ends, and the base has none within 92.48 um of its south edge.
+Both revisions are described in base coordinates, in um, with the origin at the lower-left corner of the base die. The strip revision gives the band decompressor a strip 92.48 um deep along the south edge. The table gives the outlines and how the abstracts carry them.
+
+=========================  ================================  ================================
+Figure                     Base                              Strip
+=========================  ================================  ================================
+Die in base coordinates    (0, 0) to (2496.88, 1664.64)      (0, 92.48) to (2496.88, 1664.64)
+Die size                   2496.88 x 1664.64 um              2496.88 x 1572.16 um
+Die area                   4,156,406 um2                     3,925,495 um2
+Abstract SIZE              2496.880 BY 1664.640              2496.880 BY 1572.160
+Abstract ORIGIN, FOREIGN   0.000 0.000                       0.000 -92.480
+=========================  ================================  ================================
+
+The strip's abstract states its pins and obstructions in base coordinates and carries the offset as ORIGIN and FOREIGN. Its GDS uses the same coordinates. In the chip, its lower-left corner therefore stands 92.48 um higher than the base's, at the same x and in the same orientation. This holds for the orientations N and FN. In an orientation flipped top to bottom (FS or S) the strip lies along the top, and its placement point is the base's own. Each north, west and east pin and each supply feed point then lies at the same chip coordinate in both steppings. The routed layouts of run 39 agree on all 207 of these signal pins and all 230 supply pins. Only the south edge, which carries the scan ports, moves up by 92.48 um. The band decompressor takes the area that the base covers from y = 0 to 92.48.
+
+The block's signals use met1 to met4, and its power grid ends on met5. Each abstract obstructs the whole die on all layers from nwell to met5, and the chip routes nothing over the block. Signal pins stand on the edges that the interface document gives (section 1), and no west or east pin lies within 150 um of the south edge.
+
+5.2 Pins
+--------
+
+The tables below give the signal pins by edge, from the base's routed layout of run 39. Coordinates are pin centres along the edge in base coordinates, and bit 0 of each bus lies at the lower coordinate. North and south pins are 0.14 um wide and 0.49 um deep on met2, and west and east pins 0.30 um wide and 0.80 um deep on met3.
+
+The north pins stand on the edge at y = 1664.64, at a pitch of 0.92 um, all over the east strip.
+
+====================  ===  ======================  =====
+Pin                   Dir  x (um)                  Layer
+====================  ===  ======================  =====
+clk_core              in   2328.29                 met2
+clk_cfg               in   2329.21                 met2
+rst_core_n            in   2330.13                 met2
+rst_cfg_n             in   2331.05                 met2
+irq                   out  2331.97                 met2
+s_axil_awaddr[11:0]   in   2332.89 to 2343.01      met2
+s_axil_awready        out  2343.93                 met2
+s_axil_awvalid        in   2344.85                 met2
+s_axil_bready         in   2345.77                 met2
+s_axil_bresp[1:0]     out  2346.69 to 2347.61      met2
+s_axil_bvalid         out  2348.53                 met2
+s_axil_wdata[31:0]    in   2349.45 to 2377.97      met2
+s_axil_wready         out  2378.89                 met2
+s_axil_wstrb[3:0]     in   2379.81 to 2382.57      met2
+s_axil_wvalid         in   2383.49                 met2
+s_axil_araddr[11:0]   in   2384.41 to 2394.53      met2
+s_axil_arready        out  2395.45                 met2
+s_axil_arvalid        in   2396.37                 met2
+s_axil_rdata[31:0]    out  2397.29 to 2425.81      met2
+s_axil_rready         in   2426.73                 met2
+s_axil_rresp[1:0]     out  2427.65 to 2428.57      met2
+s_axil_rvalid         out  2429.49                 met2
+====================  ===  ======================  =====
+
+The west pins stand on the edge at x = 0, at a pitch of 2.72 um.
+
+====================  ===  ======================  =====
+Pin                   Dir  y (um)                  Layer
+====================  ===  ======================  =====
+s_axis_tdata[31:0]    in   842.18 to 926.50        met3
+s_axis_tlast          in   929.22                  met3
+s_axis_tready         out  931.94                  met3
+s_axis_tuser          in   934.66                  met3
+s_axis_tvalid         in   937.38                  met3
+====================  ===  ======================  =====
+
+The east pins stand on the edge at x = 2496.88, at a pitch of 2.72 um, in four groups of 15 pins, one for each beam.
+
+====================  ===  ======================  =====
+Pin                   Dir  y (um)                  Layer
+====================  ===  ======================  =====
+ldi_strobe[0]         out  809.54                  met3
+ldi_phase[4:0]        out  812.26 to 823.14        met3
+ldi_code[7:0]         out  825.86 to 844.90        met3
+beam_detect[0]        in   847.62                  met3
+ldi_strobe[1]         out  850.34                  met3
+ldi_phase[9:5]        out  853.06 to 863.94        met3
+ldi_code[15:8]        out  866.66 to 885.70        met3
+beam_detect[1]        in   888.42                  met3
+ldi_strobe[2]         out  891.14                  met3
+ldi_phase[14:10]      out  893.86 to 904.74        met3
+ldi_code[23:16]       out  907.46 to 926.50        met3
+beam_detect[2]        in   929.22                  met3
+ldi_strobe[3]         out  931.94                  met3
+ldi_phase[19:15]      out  934.66 to 945.54        met3
+ldi_code[31:24]       out  948.26 to 967.30        met3
+beam_detect[3]        in   970.02                  met3
+====================  ===  ======================  =====
+
+The south pins are the scan ports, at a pitch of 2.76 um. They keep their x coordinates in both revisions and stand on each revision's own south edge.
+
+====================  ===  ======================  ==========  ==========  =====
+Pin                   Dir  x (um)                  y, base     y, strip    Layer
+====================  ===  ======================  ==========  ==========  =====
+scan_en               in   1145.63                 0           92.48       met2
+test_mode             in   1148.39                 0           92.48       met2
+scan_in[15:0]         in   1151.15 to 1192.55      0           92.48       met2
+scan_out[15:0]        out  1195.31 to 1236.71      0           92.48       met2
+====================  ===  ======================  ==========  ==========  =====
+
+5.3 Supply
+----------
+
+The grid's met5 straps are 3.20 um wide and run across the whole die. VDD and VSS straps alternate 13.60 um apart, and each net repeats at a pitch of 27.20 um. The controller feeds the block at the strap ends on the west and east edges only, and only those points are given to sign-off as sources. The routed layout and the abstract give each strap end as a met5 pin 4.00 um long and 3.20 um wide, from x = 0 to 4.00 on the west edge and from x = 2492.88 to 2496.88 on the east edge.
+
+The table gives the feed points, which are the same in both revisions.
+
+=====  ============  ===========  ===========  ===========  ========
+Net    Feed points   Each edge    First y      Last y       Pitch
+=====  ============  ===========  ===========  ===========  ========
+VDD    116           58           106.08 um    1656.48 um   27.20 um
+VSS    114           57           119.68 um    1642.88 um   27.20 um
+=====  ============  ===========  ===========  ===========  ========
+
+No feed point lies within 92.48 um of the base's south edge. The base's straps below that line reach its west and east edges but carry no pin there.
+
+Sign-off holds the static drop inside the block to 3% of the supply per rail (54 mV at 1.80 V), at the typical corner (tt_025C_1v80), with the feed points as ideal sources and 6 mW for each SRAM. The table gives the drop that run 39 measured. It is an estimate, since the SRAM power is an assumed figure.
+
+=====  ======================  ======================  =====
+Rail   Base                    Strip                   Limit
+=====  ======================  ======================  =====
+VDD    0.24% (4.39 mV)         0.22% (4.02 mV)         3%
+VSS    0.27% (4.80 mV)         0.23% (4.07 mV)         3%
+=====  ======================  ======================  =====
+
+Power at the workload is 140.0 mW in the base and 139.9 mW in the strip, about 78 mA on each rail at 1.80 V, and is an estimate on the same account.
+
+The block's share of the static drop is its own limit, 3% per rail, counted from its feed points. The controller's grid drop up to the feed points comes on top of it and is budgeted by the controller. The measured drop of under 0.3% does not hand any part of the block's 3% to the controller, since it rests on the assumed SRAM power.
 
 6. Hand-off views
 =================
+
+6.1 Files
+---------
 
 Each revision hands off the views in the table below. ``make handoff REVISION=base`` or ``REVISION=strip`` writes them from the revision's routed database into ``build/flow/<revision>/handoff`` and checks them against the routed design.
 
@@ -73,10 +290,41 @@ File                                  Content                                   
 ``solano_lvp_{func,shift}.sdc``       Constraints of functional and scan shift mode               Copied from the committed constraints
 ====================================  ==========================================================  ==============================================
 
-The strip revision's die starts one strip depth (92.48 um) above the base's origin, so that its north, west and east pins keep the base's coordinates. Its abstract has the size of its own die and gives the offset as ORIGIN and FOREIGN.
+The hand-off check of run 39 found 241 signal pins and met5 supply pins in each abstract and 241 ports in each netlist, and it failed no check in either revision.
 
-Each model is written in a session that loads only its own corner, since with several corners loaded the fast model takes the slow clock-to-output times and hides hold misses at the controller. The check holds every clock-to-output arc faster at ff than at tt, and at tt than at ss. The extraction rules hold one process model, so the three SPEF files carry the same parasitics to a few parts in a million. Each is the file that its corner's model was timed on.
+6.2 Timing models
+-----------------
 
-The SRAMs have a typical Liberty view only, which serves every corner with the 10 percent derate of the constraints. Timing of the paths into and out of the SRAMs therefore rests on typical data at every corner, and its figures are estimates. No port reaches an SRAM without a register between them, so the port arcs of the models do not pass through an SRAM.
+Each model is written in a session that loads only its own corner, since with several corners loaded the fast model takes the slow clock-to-output times and hides hold misses at the controller. The hand-off check holds each of the 452 clock-to-output arcs faster at ff than at tt, and at tt than at ss. The extraction rules hold one process model, so the three SPEF files carry the same parasitics to a few parts in a million. Each is the file that its corner's model was timed on.
 
-The constraints source the sign-off command's SDC helper, which places each port budget at the block's mean clock arrival. Timing the block flat from the netlist and SPEF therefore needs that helper at hand.
+Each model also gives each clock a minimum period and a minimum pulse width. At ss the minimum period of clk_core is 13.112 ns in the base and 13.199 ns in the strip, and that of clk_cfg 15.560 ns and 17.303 ns. The models carry no power data, and their area attribute is not the die area, so the chip takes the die size from the abstract and the power from section 5.3.
+
+The constraints source the sign-off command's SDC procedures, which place each port budget at the block's mean clock arrival. Timing the block flat from the netlist and SPEF therefore needs those procedures at hand.
+
+6.3 What the models leave out
+-----------------------------
+
+The table lists what the models leave out or show only in part.
+
+======================================  ==================================================================
+Item                                    In the models
+======================================  ==================================================================
+Paths inside the block                  Left out. Sign-off of run 39 closed them with setup slack at ss of
+                                        +0.354 ns (base) and +0.067 ns (strip), and worst hold slack of
+                                        +0.146 ns and +0.125 ns.
+Paths into and out of the SRAMs         Left out with the other paths inside the block. No port arc
+                                        passes through an SRAM.
+Early and late derates                  In part. The clock tree paths have a minimum and a maximum, but the
+                                        early and late clock-to-output times agree within 1% on all arcs
+                                        but those of the three AXI4-Lite ready outputs.
+AXI4-Lite valid to ready                Shown as combinational arcs (section 3.2).
+beam_detect, rst_core_n, rst_cfg_n      Setup arcs only, with no hold.
+scan_en, test_mode                      No arcs, since both are 0 in functional mode.
+s_axil_awaddr[1:0], s_axil_araddr[1:0]  No arcs, since the block does not read them.
+and s_axil_wstrb
+s_axil_bresp[0], s_axil_rresp[0]        No arcs, since both are constant 0.
+Shift mode                              Left out. In functional mode the scan ports have arcs against
+                                        clk_core and clk_cfg like data ports.
+======================================  ==================================================================
+
+The SRAMs have a typical Liberty view only, which serves all three corners with the 10 percent derate of the constraints. Timing of the paths into and out of the SRAMs therefore rests on typical data at each corner, and its figures are estimates, as is the internal slack wherever such a path sets it. The power and IR drop figures are estimates too, since they take 6 mW for each SRAM.
