@@ -274,19 +274,22 @@ The block's share of the static drop is its own limit, 3% per rail, counted from
 6.1 Files
 ---------
 
-Each revision hands off the views in the table below. ``make handoff REVISION=base`` or ``REVISION=strip`` writes them from the revision's routed database into ``build/flow/<revision>/handoff`` and checks them against the routed design.
+Each revision hands off the views in the table below. ``make handoff REVISION=base`` or ``REVISION=strip`` writes them from the revision's routed database into ``build/handoff/<revision>`` and checks them against the routed design. The abstract and the models name on their first line the synthesized netlist they come from, by hash, and both revisions must name the same one. The abstracts and models are also committed under views/, and sign-off compares them with the rebuilt ones.
 
 ====================================  ==========================================================  ==============================================
 File                                  Content                                                     How it is made
 ====================================  ==========================================================  ==============================================
+``solano_lvp.gds``                    Merged GDS of the routed block                              Copied from the final GDS of the flow
 ``solano_lvp.lef``                    Pin abstract with every signal pin, VDD and VSS at the      Written from the routed database
-                                      met5 strap ends, the die size, and an obstruction over
-                                      the whole die on every layer
-``solano_lvp.v``                      Flat netlist of the routed block                            Written from the routed database
-``solano_lvp_{ss,tt,ff}.lib``         Timing model of functional mode at ss_100C_1v60,            Timed on the extracted parasitics, one corner
-                                      tt_025C_1v80 and ff_n40C_1v95                               loaded in each session
-``solano_lvp_{ss,tt,ff}.spef``        Parasitics of every net with two or more pins               Extracted from the routed wires in the
-                                                                                                  session of each corner
+                                      met5 strap ends, the die size, and an obstruction over the
+                                      whole die on every layer from the wells to met5
+``solano_lvp.v``                      Flat netlist of the routed block, without supply pins       Written from the routed database
+``solano_lvp_power.v``                The same netlist with VDD and VSS on every cell             Written from the routed database
+``solano_lvp_{ss,tt,ff}.lib``         Timing model of functional mode at ss_100C_1v60,            Timed on the extracted parasitics from the
+                                      tt_025C_1v80 and ff_n40C_1v95                               constraints without set_driving_cell, one
+                                                                                                  corner loaded in each session
+``solano_lvp_{ss,tt,ff}.spef``        Parasitics of every net with two or more pins               Extracted from the routed wires in the session
+                                                                                                  of each corner
 ``solano_lvp_{func,shift}.sdc``       Constraints of functional and scan shift mode               Copied from the committed constraints
 ====================================  ==========================================================  ==============================================
 
@@ -295,7 +298,7 @@ The hand-off check of run 39 found 241 signal pins and met5 supply pins in each 
 6.2 Timing models
 -----------------
 
-Each model is written in a session that loads only its own corner, since with several corners loaded the fast model takes the slow clock-to-output times and hides hold misses at the controller. The hand-off check holds each of the 452 clock-to-output arcs faster at ff than at tt, and at tt than at ss. The extraction rules hold one process model, so the three SPEF files carry the same parasitics to a few parts in a million. Each is the file that its corner's model was timed on.
+Each model is written in a session that loads only its own corner, since with several corners loaded the fast model takes the slow clock-to-output times and hides hold misses at the controller. The constraints it is timed from leave out set_driving_cell, which the model would otherwise count into every arc, so the chip's own drivers are counted once. The hand-off check holds each of the 452 clock-to-output arcs faster at ff than at tt, and at tt than at ss. The extraction rules hold one process model, so the three SPEF files carry the same parasitics to a few parts in a million. Each is the file that its corner's model was timed on.
 
 Each model also gives each clock a minimum period and a minimum pulse width. At ss the minimum period of clk_core is 13.112 ns in the base and 13.199 ns in the strip, and that of clk_cfg 15.560 ns and 17.303 ns. The models carry no power data, and their area attribute is not the die area, so the chip takes the die size from the abstract and the power from section 5.3.
 
