@@ -257,8 +257,8 @@ bench:
 # does not measure run on each. Every step runs, and any failure fails the
 # target.
 REVISIONS      := base strip
-SIGNOFF_CHECKS := power-sources-check floorplan-check clock-report scan-shift fourstate latency
-SHARED_CHECKS  := reset-crossings kept-pins-final kept-pins-fails abstract-pins abstract-pins-fails
+SIGNOFF_CHECKS := power-sources-check floorplan-check clock-report scan-shift fourstate latency model-check
+SHARED_CHECKS  := reset-crossings kept-pins-final kept-pins-fails abstract-pins abstract-pins-fails model-check-fails
 
 # The revisions share the netlist and views, then build and sign off side by
 # side.
@@ -408,3 +408,4 @@ latency-fails: $(NETLIST)
 .PHONY: handoff
 
 include flow/handoff.mk
+include flow/models.mk

@@ -31,15 +31,25 @@ model_sessions = rm -rf $(2) && mkdir -p $(2) && \
 	done; done; done && \
 	for log in $(2)/*.log; do $(call sdc_matched,$$log) || exit 1; done
 
-# $(1) report folder, $(2) corners, $(3) modes
+# Groups whose difference is known, with its cause (runs/models_check.rst).
+# The block's output slack counts back the clock tree that its reference
+# register shares with the launching registers, which logic outside does not
+# share. The asynchronous inputs are bounded by set_max_delay without clock
+# latency, while the model's setup arcs hold the synchroniser's arrival.
+MODEL_CRPR  := reconvergence credit inside the block, which outside logic does not share
+MODEL_ASYNC := set_max_delay without clock latency, which the model's arcs cannot express
+MODEL_LISTED := $(foreach group,west_output east_outputs north_outputs irq scan_outputs,--listed "$(group)=$(MODEL_CRPR)") \
+                $(foreach group,beam_detect resets,--listed "$(group)=$(MODEL_ASYNC)")
+
+# $(1) report folder, $(2) corners, $(3) modes, $(4) listed groups
 model_compare = python3 scripts/check_models.py --folder $(1) --revision $(REVISION) \
-	--corners $(call short_corners,$(2)) --modes $(3)
+	--corners $(call short_corners,$(2)) --modes $(3) $(4)
 
 .PHONY: model-check model-check-fails
 
 model-check:
 	$(call model_sessions,$(HANDOFF),$(MODEL_CHECK),$(MODEL_CORNERS),$(MODEL_MODES))
-	$(call model_compare,$(MODEL_CHECK),$(MODEL_CORNERS),$(MODEL_MODES))
+	$(call model_compare,$(MODEL_CHECK),$(MODEL_CORNERS),$(MODEL_MODES),$(MODEL_LISTED))
 
 # The check must fail where the fast model stands in for the slow one, and
 # must not run where a report is missing.

@@ -55,7 +55,7 @@ def read_report(path):
     return references, slacks
 
 
-def compare(folder, revision, corner, mode):
+def compare(folder, revision, corner, mode, listed, seen):
     """One line per group and check; the count of differences over the limit."""
     block_references, block = read_report(os.path.join(folder, f"block_{corner}_{mode}.rpt"))
     model_references, model = read_report(os.path.join(folder, f"model_{corner}_{mode}.rpt"))
@@ -88,12 +88,18 @@ def compare(folder, revision, corner, mode):
                 continue
             difference = theirs[0] - ours[0]
             over = abs(difference) > LIMIT_NS
-            text = (f"{'FAIL' if over else 'PASS'}  {label} {group:<14} {check:<5}  block {ours[0]:+8.3f}  "
+            verdict = "PASS"
+            if over:
+                verdict = "MISS" if group in listed else "FAIL"
+                seen.add(group)
+            text = (f"{verdict}  {label} {group:<14} {check:<5}  block {ours[0]:+8.3f}  "
                     f"model {theirs[0]:+8.3f}  difference {difference:+.3f} ns")
             if over and ours[1] > 0:
                 text += f", reconvergence credit in the block {ours[1]:.3f} ns"
+            if verdict == "MISS":
+                text += f" (listed: {listed[group]})"
             print(text)
-            failures += over
+            failures += verdict == "FAIL"
     return failures
 
 
@@ -104,16 +110,33 @@ def main():
     parser.add_argument("--revision", required=True)
     parser.add_argument("--corners", nargs="+", required=True, help="short corner names, as ss")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=sorted(GROUPS))
+    parser.add_argument("--listed", action="append", default=[], metavar="GROUP=CAUSE",
+                        help="a group whose known difference and cause are written down")
     args = parser.parse_args()
 
+    listed = {}
+    for entry in args.listed:
+        group, _, cause = entry.partition("=")
+        if group not in sum(GROUPS.values(), []) or not cause.strip():
+            print(f"ERROR --listed {entry!r} needs a known GROUP=CAUSE")
+            return 2
+        listed[group] = cause.strip()
+
     failures = 0
+    seen = set()
     try:
         for corner in args.corners:
             for mode in args.modes:
-                failures += compare(args.folder, args.revision, corner, mode)
+                failures += compare(args.folder, args.revision, corner, mode, listed, seen)
     except CannotRun as error:
         print(f"ERROR {error}")
         return 2
+
+    # A listed group that never differs has lost its cause.
+    checked = {group for mode in args.modes for group in GROUPS[mode]}
+    for group in sorted(set(listed) & checked - seen):
+        print(f"FAIL  {group} is listed as differing, but is within {LIMIT_NS * 1000:.0f} ps everywhere")
+        failures += 1
 
     print(f"models: {failures} group checks differ by more than {LIMIT_NS * 1000:.0f} ps")
     return 1 if failures else 0
