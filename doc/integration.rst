@@ -326,6 +326,15 @@ scan_en, test_mode                      No arcs, since both are 0 in functional 
 s_axil_awaddr[1:0], s_axil_araddr[1:0]  No arcs, since the block does not read them.
 and s_axil_wstrb
 s_axil_bresp[0], s_axil_rresp[0]        No arcs, since both are constant 0.
+set_max_delay bounds of the             Not expressible. The block bounds beam_detect and the resets to
+asynchronous inputs                     their synchronisers' first registers from the ideal clock edge,
+                                        and the model's setup arcs hold those registers' clock arrival, so
+                                        its slack reads high by that arrival (5.2 ns at ss in the base).
+                                        The chip keeps the block's own bounds, which sign-off closed.
+Clock reconvergence at the outputs      Not given. The block's flat output slack counts back the clock tree
+                                        that its reference register shares with the launching registers,
+                                        79 to 512 ps, which logic outside does not share, so the model's
+                                        output slack is the lower and the one the budgets describe.
 Shift mode                              Left out. In functional mode the scan ports have arcs against
                                         clk_core and clk_cfg like data ports.
 ======================================  ==================================================================
