@@ -62,6 +62,9 @@ Run   Record                 Stage           WNS (ns)  TNS (ns)  Hold (ns)   Ove
 38    outline_42.rst         sign-off        -         -         -           -             -      not kept
 39    outline_42.rst         sign-off        +0.354    0.000     +0.146      -             0      805,895
 39    outline_42.rst         sign-off        +0.067    0.000     +0.125      -             0      801,556
+40    release_1_0.rst        final           -         -         -           -             0      not kept
+41    release_1_0.rst        sign-off        +0.354    0.000     +0.146      -             0      805,895
+41    release_1_0.rst        sign-off        +0.067    0.000     +0.125      -             0      801,556
 ====  =====================  ==============  ========  ========  ==========  ============  =====  ============
 
 The overflow of runs 2 and 3 is the placer's density overflow at its last
@@ -91,7 +94,11 @@ bank's read-pin corner, and run 36 the strip's trial F taken through the ECO
 an empty build folder at commits fe0fae4, e3a801a and 2ec4bed; run 37 failed
 the base's slew and drop checks and the strip's drop check, run 38 the
 base's drop check and was stopped, and run 39 signed both revisions off. The
-second row of run 39 is the strip revision.
+second row of run 39 is the strip revision. Runs 40 and 41 are release 1.0
+at commit d6f7a84: run 40 built both revisions and passed the project's
+checks, but its sign-off runs refused --record with --release, and run 41
+signed both off with the release bars in the same build folder (second row:
+strip).
 
 signoff.csv is generated: sign-off writes it with ``--record`` (last in
 run 39, rows of both revisions), and it is not edited by hand.
