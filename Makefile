@@ -451,3 +451,4 @@ latency-fails: $(NETLIST)
 include flow/handoff.mk
 include flow/models.mk
 include flow/paths.mk
+include eco/eco.mk

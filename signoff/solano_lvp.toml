@@ -6,6 +6,7 @@ include = [
     "signoff/solano_lvp_common.toml",
     "signoff/solano_lvp_sources.toml",
 ]
+design = "design.json"
 
 [files]
 synth = "build/flow/synth/solano_lvp.v"

@@ -1,7 +1,6 @@
 # ============================================================================
 # solano_lvp_common.toml : sign-off settings both revisions share
 # ============================================================================
-design = "design.json"
 
 # clk_cfg is clk_core divided by two at the source, with rising edges aligned
 # at the pins, so paths between the two are timed as synchronous.
