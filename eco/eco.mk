@@ -49,3 +49,5 @@ $(ECO_SYNTH)/$(DESIGN).v: $(ECO_DESIGN) $(call content,$(SDC_FUNC) tools/synth.t
 eco-equivalence: RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 eco-equivalence: $(ECO_SYNTH)/$(DESIGN).v
 	$(call equivalence,$(ECO)/equivalence,$(ECO_SYNTH)/$(DESIGN).v,$(ECO_SYNTH)/stages)
+
+include eco/bench.mk

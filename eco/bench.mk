@@ -1,0 +1,3 @@
+# ============================================================================
+# bench.mk : testbench runs of the patched sources
+# ============================================================================
