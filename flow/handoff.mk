@@ -56,9 +56,11 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 
 # Committed views: the abstract and the three models of each revision, which
 # sign-off compares with the rebuilt ones.
+HANDOFF_VIEWS ?= views/$(REVISION)
+
 handoff-views: $(HANDOFF_FILES)
-	mkdir -p views/$(REVISION)
-	cp $(HANDOFF)/$(DESIGN).lef $(addsuffix .lib,$(HANDOFF_MODELS)) views/$(REVISION)/
+	mkdir -p $(HANDOFF_VIEWS)
+	cp $(HANDOFF)/$(DESIGN).lef $(addsuffix .lib,$(HANDOFF_MODELS)) $(HANDOFF_VIEWS)/
 
 # The two revisions' abstracts keep the same north, west and east pins, in
 # the chip's frame, where the strip's corner stands D above the base's.

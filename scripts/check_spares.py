@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--revision", choices=sorted(spare_plan.CLUSTERS), required=True)
+    parser.add_argument("--used", action="store_true",
+                        help="a late change may take spares: list those in use and hold the rest")
     args = parser.parse_args()
 
     report = floorplan.Report([])
@@ -27,7 +29,7 @@ def main():
         cells = floorplan.read_lef(args.lef)
         design = floorplan.read_def(args.def_path)
         plan = spare_plan.windows(design, cells[floorplan.SRAM]["size"], args.revision)
-        check(report, design, cells, plan, args.revision)
+        check(report, design, cells, plan, args.revision, args.used)
     except (floorplan.CantRun, KeyError) as error:
         print(f"FAIL  spare check cannot run: {error}")
         return 1
@@ -35,7 +37,7 @@ def main():
     return 1 if report.failures else 0
 
 
-def check(report, design, cells, plan, revision):
+def check(report, design, cells, plan, revision, allow_use=False):
     components = design["components"]
     spares = collections.defaultdict(list)
     stray = []
@@ -104,7 +106,8 @@ def check(report, design, cells, plan, revision):
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             pin_net[(inst, pin)] = net
-    untied, driven = [], []
+    untied, driven = collections.defaultdict(list), collections.defaultdict(list)
+    used_ties = set()
     for cluster, members in sorted(spares.items()):
         ties = {name for name, kind, component in members if component["master"] == TIE}
         for name, kind, component in members:
@@ -117,15 +120,33 @@ def check(report, design, cells, plan, revision):
                 if info["direction"] == "INPUT":
                     source = [i for i, p in others if i in ties and p in ("LO", "HI")]
                     if not source:
-                        untied.append(f"{name}/{pin}")
+                        untied[name].append(f"{name}/{pin}")
                 elif component["master"] != TIE:
                     if others:
-                        driven.append(f"{name}/{pin} drives {others[0][0]}/{others[0][1]}")
+                        driven[name].append(f"{name}/{pin} drives {others[0][0]}/{others[0][1]}")
                 elif any(not i.startswith(f"spare_{cluster:02d}_") for i, p in others):
-                    driven.append(f"{name}/{pin} ties cells outside its cluster")
-    report.result(not untied, "spare inputs", f"{len(untied)} inputs not on their cluster's tie cell: {untied[:3]}"
-                  if untied else "every input on its cluster's own tie cell")
-    report.result(not driven, "spare outputs", "; ".join(driven[:3]) if driven else "every output open")
+                    driven[name].append(f"{name}/{pin} ties cells outside its cluster")
+                    used_ties.add(name)
+
+    # A spare in use drives logic from at least one input off its tie
+    in_use = sorted((set(untied) | set(driven)) - used_ties) if allow_use else []
+    if allow_use:
+        half = [name for name in in_use if not driven.get(name) or not untied.get(name)]
+        report.result(not half, "spares in use", f"{len(half)} with inputs or output left on the tie: {half[:3]}"
+                      if half else f"{len(in_use)} in use, each driving logic from its own inputs")
+        kinds = collections.Counter(NAME.match(name).group(2) for name in in_use)
+        left = collections.Counter(kind for members in spares.values() for name, kind, component in members
+                                   if name not in in_use and kind != "tie")
+        print("spares used: " + (", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())) or "none"))
+        print("spares used by name: " + " ".join(in_use))
+        print("spares left: " + ", ".join(f"{count} {kind}" for kind, count in sorted(left.items())))
+    unused_untied = [pin for name, pins in untied.items() if name not in in_use for pin in pins]
+    unused_driven = [text for name, texts in driven.items() if name not in in_use for text in texts]
+    report.result(not unused_untied, "spare inputs",
+                  f"{len(unused_untied)} inputs not on their cluster's tie cell: {unused_untied[:3]}"
+                  if unused_untied else "every input of a free spare on its cluster's own tie cell")
+    report.result(not unused_driven, "spare outputs", "; ".join(unused_driven[:3]) if unused_driven
+                  else "every output of a free spare open")
 
 
 if __name__ == "__main__":
