@@ -295,8 +295,8 @@ bench:
 
 # Both revisions are built to GDS, each is signed off with its own
 # configuration, and the project's own checks of the targets that sign-off
-# does not measure run on each. Every step runs, and any failure fails the
-# target.
+# does not measure run on each. The ready change follows on both layouts.
+# Every step runs, and any failure fails the target.
 REVISIONS      := base strip
 SIGNOFF_CHECKS := power-sources-check floorplan-check spares-final-check handoff-gds-fails clock-report scan-shift fourstate latency model-check
 SHARED_CHECKS  := reset-crossings kept-pins-final kept-pins-fails abstract-pins abstract-pins-fails model-check-fails
@@ -337,6 +337,8 @@ signoff: synth views
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step failed"; }; \
 	done; \
+	echo "== eco-signoff"; \
+	$(MAKE) --no-print-directory eco-signoff || { failed=$$((failed + 1)); echo "== eco-signoff failed"; }; \
 	echo "$$failed steps failed"; \
 	test $$failed -eq 0
 

@@ -14,9 +14,11 @@ ECO_STAGES   := $(ECO)/$(REVISION)
 ECO_FINAL    := $(ECO_STAGES)/final
 ECO_HANDOFF  := build/handoff/eco/$(REVISION)
 ECO_CONFIG   := signoff/$(DESIGN)$(if $(filter strip,$(REVISION)),_strip)_eco.toml
+ECO_READY    := s_axil_awready s_axil_wready s_axil_arready
 ECO_SOURCES  := $(shell ls rtl/*.sv tb/*.sv model/*.py 2>/dev/null)
 
-.PHONY: eco-sources eco-synth eco-equivalence eco-layout eco-views eco-handoff-views eco-spares
+.PHONY: eco-sources eco-synth eco-equivalence eco-layout eco-views eco-handoff-views eco-spares eco-registered-fails \
+        eco-kept-pins eco-signoff eco-config-name
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -42,7 +44,7 @@ $(ECO_DESIGN): $(call content,design.json $(ECO_PATCHES) $(ECO_SOURCES) scripts/
 # and final folders of the change lie. There the final layout and netlist are
 # taken as they stand.
 ECO_MAKE = $(MAKE) --no-print-directory REVISION=$(REVISION) BUILD=$(ECO) VIEWS=$(VIEWS) HANDOFF=$(ECO_HANDOFF) \
-	HANDOFF_VIEWS=views/eco/$(REVISION) \
+	HANDOFF_VIEWS=views/eco/$(REVISION) HANDOFF_REGISTERED="$(ECO_READY)" \
 	-o $(ECO_FINAL)/$(DESIGN).def -o $(ECO_SYNTH)/$(DESIGN).v
 
 ifneq ($(BUILD),$(ECO))
@@ -75,9 +77,81 @@ eco-views: $(ECO_FINAL)/$(DESIGN).def
 eco-handoff-views: $(ECO_FINAL)/$(DESIGN).def
 	$(ECO_MAKE) handoff-views
 
+# The release's models carry valid-to-ready arcs, which the hand-off check of
+# the change must find.
+eco-registered-fails:
+	$(MAKE) --no-print-directory handoff HANDOFF_REGISTERED="$(ECO_READY)" > $(ECO)/registered_$(REVISION).txt 2>&1; \
+	status=$$?; grep '^FAIL' $(ECO)/registered_$(REVISION).txt; test $$status -ne 0
+	grep -q '^FAIL  $(DESIGN)_ss.lib: .* other than from a clock: combinational s_axil_awvalid to s_axil_arready' \
+		$(ECO)/registered_$(REVISION).txt
+
 # Spares in use and left
 eco-spares: $(ECO_FINAL)/$(DESIGN).def
 	$(call spare_check,$(ECO_FINAL)/$(DESIGN).def) --used
+
+# Main-flow checks run on the changed layout
+eco-run-%: $(ECO_FINAL)/$(DESIGN).def
+	$(ECO_MAKE) $* NETLIST=$(ECO_FINAL)/$(DESIGN).v
+
+# Kept pins of both revisions, against each other and against release 1.1's
+# committed abstracts
+eco-kept-pins: build/handoff/eco/base/$(DESIGN).lef build/handoff/eco/strip/$(DESIGN).lef
+	python3 scripts/compare_abstracts.py build/handoff/eco/base/$(DESIGN).lef build/handoff/eco/strip/$(DESIGN).lef \
+		--design $(DESIGN) --offset $(STRIP_OFFSET)
+	for revision in base strip; do \
+		python3 scripts/compare_abstracts.py views/$$revision/$(DESIGN).lef build/handoff/eco/$$revision/$(DESIGN).lef \
+			--design $(DESIGN) --offset 0 --releases | tail -n 1 || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Sign-off of the change
+# ----------------------------------------------------------------------------
+
+# Both revisions are changed and signed off side by side, then the project's
+# own checks run on each. Floorplan and supply-pin checks are left to the
+# frozen base layers, pins and ports that sign-off compares with release 1.1.
+ECO_CHECKS   := eco-spares eco-masks eco-run-clock-report eco-run-scan-shift eco-run-fourstate eco-run-latency \
+                eco-run-model-check eco-run-handoff-gds-fails eco-registered-fails
+ECO_SHARED   := eco-kept-pins eco-run-kept-pins-final
+
+eco-signoff: eco-synth
+	@failed=0; \
+	for revision in $(REVISIONS); do \
+		( $(MAKE) --no-print-directory eco-views REVISION=$$revision > $(ECO)/build_$$revision.log 2>&1; \
+		  echo $$? > $(ECO)/build_$$revision.status ) & \
+	done; \
+	wait; \
+	for revision in $(REVISIONS); do \
+		echo "== eco build $$revision"; \
+		grep -E '^eco: [0-9]+ (spares|antenna|nets)|^worst slack' $(ECO)/$$revision/eco.log | tail -n 6; \
+		test "$$(cat $(ECO)/build_$$revision.status)" = 0 || { failed=$$((failed + 1)); echo "== eco build $$revision failed"; }; \
+	done; \
+	for revision in $(REVISIONS); do \
+		config=$$($(MAKE) --no-print-directory -s eco-config-name REVISION=$$revision); \
+		( $(call signoff_run,$$config) > $(ECO)/signoff_$$revision.log 2>&1; \
+		  echo $$? > $(ECO)/signoff_$$revision.status ) & \
+	done; \
+	wait; \
+	for revision in $(REVISIONS); do \
+		echo "== eco signoff $$revision"; \
+		cat $(ECO)/signoff_$$revision.log; \
+		test "$$(cat $(ECO)/signoff_$$revision.status)" = 0 || { failed=$$((failed + 1)); echo "== eco signoff $$revision failed"; }; \
+	done; \
+	for revision in $(REVISIONS); do \
+		for step in $(ECO_CHECKS); do \
+			echo "== $$step $$revision"; \
+			$(MAKE) --no-print-directory $$step REVISION=$$revision || { failed=$$((failed + 1)); echo "== $$step $$revision failed"; }; \
+		done; \
+	done; \
+	for step in $(ECO_SHARED); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step failed"; }; \
+	done; \
+	echo "$$failed steps of the change failed"; \
+	test $$failed -eq 0
+
+eco-config-name:
+	@echo $(ECO_CONFIG)
 
 endif
 

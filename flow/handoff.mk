@@ -20,7 +20,8 @@ HANDOFF_GDS_CHECK  = $(KLAYOUT_PYTHON) scripts/check_gds_abstract.py --gds $(HAN
 
 handoff: $(HANDOFF_FILES)
 	python3 scripts/check_handoff.py --def $(FINAL)/$(DESIGN).def --folder $(HANDOFF) --design $(DESIGN) \
-		--sdc $(SDC_FUNC) $(SDC_SHIFT) --gds $(FINAL)/$(DESIGN).gds --source $(HANDOFF_SOURCE); \
+		--sdc $(SDC_FUNC) $(SDC_SHIFT) --gds $(FINAL)/$(DESIGN).gds --source $(HANDOFF_SOURCE) \
+		$(if $(HANDOFF_REGISTERED),--registered $(HANDOFF_REGISTERED)); \
 	status=$$?; $(HANDOFF_GDS_CHECK) --lef $(HANDOFF)/$(DESIGN).lef && test $$status -eq 0
 
 # GDS

@@ -224,6 +224,34 @@ def check_liberty(path, design, signals):
     return f"{len(pins)} pins, clock to output {min(delays):.3f} to {max(delays):.3f} ns", arcs
 
 
+def check_registered(path, design, ports):
+    """Outputs that must come from registers: clock arcs only, in every model."""
+    root = parse_liberty(read_view(path))
+    cells = [cell for library in root["groups"] if library["kind"] == "library"
+             for cell in library["groups"] if cell["kind"] == "cell" and cell["name"] == design]
+    if len(cells) != 1:
+        raise Failure(f"no cell {design}")
+    pins = {pin["name"]: pin for pin in liberty_pins(cells[0])}
+    other = []
+    for port in ports:
+        if port not in pins:
+            raise Failure(f"no pin {port}")
+        clocked = 0
+        for timing in pins[port]["groups"]:
+            if timing["kind"] != "timing":
+                continue
+            kind = timing["attributes"].get("timing_type", "combinational")
+            if kind in ("rising_edge", "falling_edge"):
+                clocked += 1
+            else:
+                other.append(f"{kind} {timing['attributes'].get('related_pin')} to {port}")
+        if not clocked:
+            other.append(f"no clock arc to {port}")
+    if other:
+        raise Failure(f"{len(other)} arcs other than from a clock: " + ", ".join(sorted(set(other))[:4]))
+    return f"{', '.join(ports)} with clock arcs only"
+
+
 def spef_nets(path, design):
     text = read_view(path)
     if not re.search(rf'^\*DESIGN "{design}"', text, re.M):
@@ -294,6 +322,7 @@ def main():
     parser.add_argument("--sdc", nargs="+", required=True, help="committed constraints, copied as they are")
     parser.add_argument("--gds", required=True, help="the revision's merged GDS, copied as it is")
     parser.add_argument("--source", required=True, help="hash of the synthesized netlist the views come from")
+    parser.add_argument("--registered", nargs="+", default=[], help="outputs that must come from registers")
     args = parser.parse_args()
 
     try:
@@ -331,6 +360,9 @@ def main():
         arcs = view(f"{args.design}_{corner}.lib", check_liberty, args.design, signals)
         if arcs:
             models[corner] = arcs
+    if args.registered:
+        for corner in CORNERS:
+            view(f"{args.design}_{corner}.lib", check_registered, args.design, args.registered)
     for corner in CORNERS:
         view(f"{args.design}_{corner}.spef", check_spef, args.design, connected)
 

@@ -73,6 +73,8 @@ def main():
     parser.add_argument("strip")
     parser.add_argument("--design", required=True)
     parser.add_argument("--offset", type=float, required=True, help="height of the strip's corner above the base's")
+    parser.add_argument("--releases", action="store_true",
+                        help="the abstracts are two releases, which come from different netlists")
     args = parser.parse_args()
     try:
         base_box, base = read_abstract(args.base, args.design, 0.0)
@@ -84,10 +86,13 @@ def main():
     for path in (args.base, args.strip):
         found = re.search(r"synthesized netlist (\w+)", open(path).readline())
         sources.append(found.group(1) if found else None)
-    if None in sources or sources[0] != sources[1]:
+    if None in sources or (sources[0] != sources[1] and not args.releases):
         print(f"FAIL  source: the abstracts name the synthesized netlists {sources}")
         return 1
-    print(f"PASS  source: both abstracts come from the synthesized netlist {sources[0]}")
+    if args.releases:
+        print(f"PASS  source: the abstracts come from the synthesized netlists {sources[0]} and {sources[1]}")
+    else:
+        print(f"PASS  source: both abstracts come from the synthesized netlist {sources[0]}")
     if abs(base_box[3] - strip_box[3]) > 0.001 or abs(base_box[2] - strip_box[2]) > 0.001:
         print(f"FAIL  outline: north-east corners {base_box[2:]} and {strip_box[2:]} differ")
         return 1
