@@ -1,5 +1,5 @@
 # ============================================================================
-# sim.mk : simulator commands of the netlist checks
+# sim.mk : simulator commands of the netlist and bench checks
 # ============================================================================
 
 POPPY ?= poppy
@@ -14,3 +14,8 @@ NETLIST_SIM := $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1n
 	--top {top} -f {files}
 
 export NETLIST_SIM
+
+# RTL runs of the testbench with the same models. $(1) file list,
+# $(2) plusargs, $(3) log
+bench_sim = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps --threads 4 \
+	--top solano_lvp_tb $(CELL_MODELS) $(SRAM_MODEL) -f $(1) $(2) > $(3) 2>&1
