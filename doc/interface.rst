@@ -25,17 +25,17 @@ East   ldi_code          out  32     clk_core    8-bit pulse code per beam
 East   beam_detect       in   4      async       beam-detect, one per beam
 North  s_axil_awaddr     in   12     clk_cfg     write address
 North  s_axil_awvalid    in   1      clk_cfg
-North  s_axil_awready    out  1      clk_cfg
+North  s_axil_awready    out  1      clk_cfg     register, high for one cycle per write
 North  s_axil_wdata      in   32     clk_cfg
 North  s_axil_wstrb      in   4      clk_cfg     ignored, every write is a full word
 North  s_axil_wvalid     in   1      clk_cfg
-North  s_axil_wready     out  1      clk_cfg
+North  s_axil_wready     out  1      clk_cfg     register, high with s_axil_awready
 North  s_axil_bresp      out  2      clk_cfg     OKAY (0) or SLVERR (2)
 North  s_axil_bvalid     out  1      clk_cfg
 North  s_axil_bready     in   1      clk_cfg
 North  s_axil_araddr     in   12     clk_cfg     read address
 North  s_axil_arvalid    in   1      clk_cfg
-North  s_axil_arready    out  1      clk_cfg
+North  s_axil_arready    out  1      clk_cfg     register, high for one cycle per read
 North  s_axil_rdata      out  32     clk_cfg
 North  s_axil_rresp      out  2      clk_cfg     OKAY (0) or SLVERR (2)
 North  s_axil_rvalid     out  1      clk_cfg
@@ -87,7 +87,22 @@ The strobe, phase and code of a pixel are seen at the pins 5 clk_core rising edg
 4. Register access
 ==================
 
-The AXI4-Lite slave serves one transaction at a time. A write needs its address and data together, and both are accepted in one cycle. The response follows in the next cycle and is held until taken. A read answers in the second cycle after its address is accepted. When a write (address and data) and a read are both valid in the same idle cycle, the write is served first, so a read of the same address returns the new value. All ready outputs are low while the configuration domain is in reset, and for one cycle after it.
+The AXI4-Lite slave serves one transaction at a time. From release 1.2 its ready outputs are registers, which change only at rising edges of clk_cfg and depend on no input of the same cycle. Releases up to 1.1 raised ready combinationally from the valid inputs.
+
+A write needs its address and data together. The table gives the edges of a write and of a read offered to an idle slave. Edge E is the first clk_cfg edge at which the valids are sampled high. A ready is high for one cycle, and the master holds its valids, address and data until the edge that ends it.
+
+=====  =============================================  =============================================
+Edge   Write                                          Read
+=====  =============================================  =============================================
+E      awready and wready rise                        arready rises
+E + 1  write accepted, awready and wready fall,       read accepted, arready falls
+       bvalid rises
+E + 2  bvalid falls if bready is high, else is held   rvalid rises with rdata and rresp
+=====  =============================================  =============================================
+
+Release 1.1 accepted at edge E, so a write and a read each take one clk_cfg cycle (26.666 ns) longer from their valids to their responses. The time from the accept to the response, the register map, the responses and every other function are unchanged.
+
+The write response and the read data are held until taken, and the slave is idle again from the edge after that (specification, section 13). When a write (address and data) and a read are both valid in the same idle cycle, the write is served first, so a read of the same address returns the new value. All ready outputs are low while the configuration domain is in reset and for two cycles after it.
 
 Registers are owned by one of the two clock domains. A register of the core domain answers SLVERR, and a write to it changes nothing, when the access is accepted while the synchronised core reset is low. The specification (section 2) gives that window in clk_core edges. Registers of the configuration domain answer normally at all times. An address that holds no register answers SLVERR, and reads return 0 with SLVERR.
 

@@ -412,7 +412,18 @@ The layout is flat, so the units spread further than the plan's regions suggest.
 
 Utilization counts the spares, which add 0.34 points in the base and 0.39 in the strip. The scan chains hold every functional register and no spare register, so the scan figures (16 chains, their lengths and the shift check) are those of the functional design. A spare register that a fix takes into use joins no chain and is not tested by scan. The spare-cell check compares the final layout of each revision with this plan: cluster count and mix, clusters per region, each cluster within its window, every input on its own cluster's tie cell and every output open.
 
-13. Verification
+13. AXI4-Lite handshake
+=======================
+
+lvp_regs serves one AXI4-Lite transaction at a time in the clk_cfg domain. From release 1.2 its ready outputs are registers. A write ready register drives both s_axil_awready and s_axil_wready, and a read ready register drives s_axil_arready. Releases up to 1.1 raised ready combinationally from the valid inputs. The interface document (Solano-LVP interface, section 4) gives the handshake at the ports edge by edge.
+
+The slave is idle when it is out of reset and no response is due or held. A write keeps it busy from its accept until bready is sampled high with bvalid. A read keeps it busy from its accept, through the cycle in which its address is decoded, until rready is sampled high with rvalid. At an edge at which the slave is idle and neither ready register is set, the write ready is set if awvalid and wvalid are both sampled high, and otherwise the read ready is set if arvalid is sampled high. A write offered with a read in the same cycle is therefore served first. A read offered while only one of awvalid and wvalid is high, or a cycle before the write's valids, is served first instead.
+
+A ready register is set for exactly one cycle and is cleared at the next edge, which accepts the transaction. The master holds its valids, address and data until that edge, as the protocol requires. If it drops them earlier, the slave accepts nothing and waits for the next offer. The response timing after the accept is that of release 1.1. bvalid rises at the accept edge, and rvalid rises with the read data at the edge after it.
+
+Both ready registers are cleared by the synchronised configuration reset. The slave counts as out of reset from edge 3 after rst_cfg_n rises, the first edge at which the domain's registers load new values (section 2). A ready can therefore first rise at edge 4, for valids sampled high at that edge.
+
+14. Verification
 ================
 
 The reference model (model/) and the testbench (tb/) are written from this document. The testbench's runs, coverage and mutant results and the project's own netlist checks are summarized in the verification summary (Solano-LVP verification).
