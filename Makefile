@@ -452,3 +452,4 @@ include flow/handoff.mk
 include flow/models.mk
 include flow/paths.mk
 include eco/eco.mk
+include flow/masks.mk
