@@ -60,10 +60,14 @@ all: place
 
 synth: $(SYNTH)/$(DESIGN).v
 
+# A caller that hands in a final layout and its netlist (GIVEN_LAYOUT=1)
+# builds only views and checks from them.
+ifndef GIVEN_LAYOUT
 $(SYNTH)/$(DESIGN).v: $(call content,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl)
 	mkdir -p $(SYNTH)
 	$(call synthesize,$(SYNTH),0)
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH)/results.rpt
+endif
 
 units: $(SYNTH)/units/cell_counts.rst
 
@@ -124,9 +128,11 @@ $(STAGES)/6_test_nets.odb: $(STAGES)/6_route.odb $(call content,$(SDC_FUNC) flow
 	$(call layout,flow/test_nets.tcl,$(STAGES)/test_nets.log)
 	grep -E '^test nets:|RSZ-00(27|28|34|38)' $(STAGES)/test_nets.log
 
+ifndef GIVEN_LAYOUT
 $(FINAL)/$(DESIGN).def: $(STAGES)/6_test_nets.odb $(call content,$(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl)
 	$(call layout,flow/eco.tcl,$(STAGES)/eco.log)
 	grep -E '^(routed:|final:|eco:|worst slack|tns|Design area)' $(STAGES)/eco.log
+endif
 
 # ----------------------------------------------------------------------------
 # GDS and pictures
@@ -371,7 +377,7 @@ power-sources-grid:
 
 CI_STEPS := bench synth reset-crossings reset-crossings-fails place stage-checks stage-checks-fails \
             floorplan-check floorplan-check-fails spares-check spares-check-fails strip-place strip-floorplan-check kept-pins-fails power-sources-grid \
-            clock-report-fails early equivalence
+            clock-report-fails early equivalence eco-synth eco-equivalence eco-bench eco-bench-fails
 
 # The strip revision is placed and held to its own floorplan targets and to
 # the base's pins.

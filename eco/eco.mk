@@ -18,7 +18,7 @@ ECO_READY    := s_axil_awready s_axil_wready s_axil_arready
 ECO_SOURCES  := $(shell ls rtl/*.sv tb/*.sv model/*.py 2>/dev/null)
 
 .PHONY: eco-sources eco-synth eco-equivalence eco-layout eco-views eco-handoff-views eco-spares eco-registered-fails \
-        eco-kept-pins eco-signoff eco-config-name
+        eco-kept-pins eco-signoff eco-config-name eco-masks
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -41,31 +41,37 @@ $(ECO_DESIGN): $(call content,design.json $(ECO_PATCHES) $(ECO_SOURCES) scripts/
 
 # The views and checks of the changed layout are those of the main flow, made
 # by make itself with the build folder moved to build/eco, where the synthesis
-# and final folders of the change lie. There the final layout and netlist are
-# taken as they stand.
+# and final folders of the change lie, and the final layout and netlist given.
 ECO_MAKE = $(MAKE) --no-print-directory REVISION=$(REVISION) BUILD=$(ECO) VIEWS=$(VIEWS) HANDOFF=$(ECO_HANDOFF) \
-	HANDOFF_VIEWS=views/eco/$(REVISION) HANDOFF_REGISTERED="$(ECO_READY)" \
-	-o $(ECO_FINAL)/$(DESIGN).def -o $(ECO_SYNTH)/$(DESIGN).v
+	HANDOFF_VIEWS=views/eco/$(REVISION) HANDOFF_REGISTERED="$(ECO_READY)" GIVEN_LAYOUT=1
 
-ifneq ($(BUILD),$(ECO))
+ifndef GIVEN_LAYOUT
 
 # Same script and settings as the release netlist, on the patched copy
 eco-synth: $(ECO_SYNTH)/$(DESIGN).v
 
-$(ECO_SYNTH)/$(DESIGN).v: RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-$(ECO_SYNTH)/$(DESIGN).v: $(ECO_DESIGN) $(call content,$(SDC_FUNC) tools/synth.tcl)
+# The patched copy is made before its files are hashed.
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+$(call content,$(ECO_RTL)): $(ECO_DESIGN)
+
+$(ECO_SYNTH)/$(DESIGN).v: RTL_FILES := $(ECO_RTL)
+$(ECO_SYNTH)/$(DESIGN).v: $(call content,$(ECO_RTL) $(SDC_FUNC) tools/synth.tcl)
 	mkdir -p $(ECO_SYNTH)
 	$(call synthesize,$(ECO_SYNTH),0)
 	grep -E '^(cells|registers|area|worst slack)' $(ECO_SYNTH)/results.rpt
 
-eco-equivalence: RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+eco-equivalence: RTL_FILES := $(ECO_RTL)
 eco-equivalence: $(ECO_SYNTH)/$(DESIGN).v
 	$(call equivalence,$(ECO)/equivalence,$(ECO_SYNTH)/$(DESIGN).v,$(ECO_SYNTH)/stages)
 
 eco-layout: $(ECO_FINAL)/$(DESIGN).def
 
-$(ECO_FINAL)/$(DESIGN).def: $(FINAL)/$(DESIGN).def $(ECO_SYNTH)/$(DESIGN).v \
-                            $(call content,$(SDC_FUNC) $(SDC_SHIFT) flow/config.tcl flow/setup.tcl eco/ready_layout.tcl)
+# A new synthesis of the same netlist changes nothing here.
+$(call content,$(ECO_SYNTH)/$(DESIGN).v): $(ECO_SYNTH)/$(DESIGN).v
+
+$(ECO_FINAL)/$(DESIGN).def: $(FINAL)/$(DESIGN).def \
+                            $(call content,$(ECO_SYNTH)/$(DESIGN).v $(SDC_FUNC) $(SDC_SHIFT) flow/config.tcl flow/setup.tcl \
+                            eco/ready_layout.tcl)
 	mkdir -p $(ECO_FINAL)
 	ECO_START=$(FINAL)/$(DESIGN).odb ECO_OUT=$(ECO_FINAL) $(call layout,eco/ready_layout.tcl,$(ECO_STAGES)/eco.log)
 	grep -E '^(eco|start:|patched:|final:|worst slack)' $(ECO_STAGES)/eco.log
@@ -84,6 +90,13 @@ eco-registered-fails:
 	status=$$?; grep '^FAIL' $(ECO)/registered_$(REVISION).txt; test $$status -ne 0
 	grep -q '^FAIL  $(DESIGN)_ss.lib: .* other than from a clock: combinational s_axil_awvalid to s_axil_arready' \
 		$(ECO)/registered_$(REVISION).txt
+
+# Masks that differ from release 1.1, from the two GDS files; only metal,
+# via and the li1-to-met1 contact may
+eco-masks:
+	$(MASKS_COMPARE) --old $(FINAL)/$(DESIGN).gds --new $(ECO_FINAL)/$(DESIGN).gds --allow $(MASKS_METAL) \
+		--out $(ECO_STAGES)/masks.rst > $(ECO_STAGES)/masks.txt; \
+	status=$$?; grep -E '^(FAIL|masks differing)' $(ECO_STAGES)/masks.txt; exit $$status
 
 # Spares in use and left
 eco-spares: $(ECO_FINAL)/$(DESIGN).def
@@ -110,7 +123,7 @@ eco-kept-pins: build/handoff/eco/base/$(DESIGN).lef build/handoff/eco/strip/$(DE
 # Both revisions are changed and signed off side by side, then the project's
 # own checks run on each. Floorplan and supply-pin checks are left to the
 # frozen base layers, pins and ports that sign-off compares with release 1.1.
-ECO_CHECKS   := eco-spares eco-masks eco-run-clock-report eco-run-scan-shift eco-run-fourstate eco-run-latency \
+ECO_CHECKS   := eco-spares eco-masks masks-fails eco-run-clock-report eco-run-scan-shift eco-run-fourstate eco-run-latency \
                 eco-run-model-check eco-run-handoff-gds-fails eco-registered-fails
 ECO_SHARED   := eco-kept-pins eco-run-kept-pins-final
 
