@@ -73,8 +73,8 @@ West stream       AXI4-Stream on clk_core. s_axis_tready is a register output an
 East driver       ldi_strobe, ldi_phase and ldi_code are register outputs on clk_core.
 beam_detect       Asynchronous. Each pulse stays high for at least two clk_core cycles.
 North AXI4-Lite   On clk_cfg, with no prot signals. Write strobes are ignored, and so are
-                  address bits 1:0. The ready outputs depend on s_axil_awvalid and
-                  s_axil_wvalid in the same cycle (section 3.2).
+                  address bits 1:0. From release 1.2 the ready outputs are register
+                  outputs (section 3.2).
 irq               Level, active high, from a clk_cfg register.
 Resets            As section 2.2 gives.
 Scan              scan_en and test_mode held at 0 in functional use (section 3.3).
@@ -103,7 +103,7 @@ In functional mode the scan ports are held to the west stream's budget. In shift
 
 beam_detect, rst_core_n and rst_cfg_n have no budget. The block holds the path from each pin to its synchroniser within 3.0 ns and checks no hold on them. In shift mode each reset reaches all flops of its domain within 20 ns, and the tester changes the resets only between shifts. test_mode is static in both modes.
 
-s_axil_awready and s_axil_wready are high in a cycle where the slave is idle and s_axil_awvalid and s_axil_wvalid are both high, and s_axil_arready is high when it is idle and no such write is offered. The models show these as combinational arcs from s_axil_awvalid and s_axil_wvalid to the three ready outputs. The chip's path from its valid register to the pin and its path from the ready pin to its capturing register take 10.7 ns each of the same clk_cfg cycle, and the block's arc has the remaining 4.87 ns. At ss the models give 1.5 to 2.5 ns for these arcs with a 0.05 ns input transition and a 10 fF load.
+From release 1.2, s_axil_awready, s_axil_wready and s_axil_arready come from registers (specification, section 13), as every other north output does, and the models give them clock-to-output arcs only. A ready rises one clk_cfg cycle after the valids are sampled, so a write and a read are each accepted one cycle later than in release 1.1. Releases 1.0 and 1.1 raised the ready outputs in the cycle in which s_axil_awvalid and s_axil_wvalid were high, and their models show combinational arcs from those two inputs to the three ready outputs. With those releases the chip's path from its valid register to the pin and its path from the ready pin to its capturing register take 10.7 ns each of the same clk_cfg cycle, and the block's arc has the remaining 4.87 ns.
 
 3.3 Scan
 --------
@@ -280,7 +280,7 @@ From release 1.1 both revisions carry 48 clusters of spare cells for a change ma
 6.1 Files
 ---------
 
-Each revision hands off the views in the table below. ``make handoff REVISION=base`` or ``REVISION=strip`` writes them from the revision's routed database into ``build/handoff/<revision>`` and checks them against the routed design. The abstract and the models name on their first line the synthesized netlist they come from, by hash, and both revisions must name the same one. The abstracts and models are also committed under views/, and sign-off compares them with the rebuilt ones.
+Each revision hands off the views in the table below. ``make handoff REVISION=base`` or ``REVISION=strip`` writes them from the revision's routed database into ``build/handoff/<revision>`` and checks them against the routed design. The abstract and the models name on their first line the synthesized netlist they come from, by hash, and both revisions must name the same one. The abstracts and models are also committed under views/, and sign-off compares them with the rebuilt ones. Release 1.2's views come from the changed layouts (specification, section 12.3). ``make eco-views REVISION=base`` or ``REVISION=strip`` writes them into ``build/handoff/eco/<revision>`` with the same checks, and they are committed under views/eco/. Release 1.1's views stay under views/base and views/strip, since the main flow still builds release 1.1's layouts as the start of the change.
 
 ====================================  ==========================================================  ==============================================
 File                                  Content                                                     How it is made
@@ -328,7 +328,9 @@ Paths into and out of the SRAMs         Left out with the other paths inside the
 Early and late derates                  In part. The clock tree paths have a minimum and a maximum, but the
                                         early and late clock-to-output times agree within 1% on all arcs
                                         but those of the three AXI4-Lite ready outputs.
-AXI4-Lite valid to ready                Shown as combinational arcs (section 3.2).
+AXI4-Lite valid to ready                None from release 1.2, whose ready outputs have clock arcs only,
+                                        as the hand-off check holds. Release 1.1's models show
+                                        combinational arcs (section 3.2).
 beam_detect, rst_core_n, rst_cfg_n      Setup arcs only, with no hold.
 scan_en, test_mode                      No arcs, since both are 0 in functional mode.
 s_axil_awaddr[1:0], s_axil_araddr[1:0]  No arcs, since the block does not read them.

@@ -412,6 +412,31 @@ The layout is flat, so the units spread further than the plan's regions suggest.
 
 Utilization counts the spares, which add 0.34 points in the base and 0.39 in the strip. The scan chains hold every functional register and no spare register, so the scan figures (16 chains, their lengths and the shift check) are those of the functional design. A spare register that a fix takes into use joins no chain and is not tested by scan. The spare-cell check compares the final layout of each revision with this plan: cluster count and mix, clusters per region, each cluster within its window, every input on its own cluster's tie cell and every output open.
 
+12.3 Release 1.2 change
+-----------------------
+
+Release 1.2 registers the AXI4-Lite ready outputs (section 13) as a change in metal on release 1.1's routed layouts, whose cells stay where they are. The change is a patch on a copy of the RTL (eco/), synthesized with the release's script and settings into the new netlist, and a layout stage (eco/ready_layout.tcl) on each revision's final database, which the main flow rebuilds from this checkout. The stage finds the release's handshake by query: the valid nets that the input buffers hand on, the write accept (an and3b of the idle flag's complement and both valids) and the port buffers of the three ready outputs. It then makes the logic of the patch from spare cells of the cluster nearest the accept logic, cluster 43 in the base and cluster 41 in the strip, both about 80 um south of the AXI4-Lite pins.
+
+Two spare registers hold the write ready and the read ready, clocked from the clk_cfg leaf of the nearest configuration register and cleared by the handshake registers' reset. Each register's scan multiplexer is the last gate of its next state, with SCD on the cluster's low tie: SCE is high when its valids are missing, and D carries the offer (idle and neither ready set). wvalid and arvalid reach the release logic only while their ready is set, through a mux2 and an a21oi with an inverter. Gating wvalid alone serves the write, since the release logic reads the two write valids only as a pair. The port buffers of the ready outputs take the registers' outputs.
+
+The idle flag's driver in the release netlist, a nand4_1, and arvalid's input buffer, a buf_1, cannot drive the 80 um to the cluster within the slew limit, and making the flag again from the registers' outputs takes more cells than one cluster holds. The repeaters that fed the old ready outputs are freed by the change, and the two nearest those drivers take the idle flag and arvalid to the cluster. No cell is added, moved or resized, and the touched nets are routed again with antenna faults cured by metal bridges alone. A new register input short of the flow's hold margin (0.10 ns at ff) takes the cluster's delay cell or buffer in front of it. The table below gives what each revision uses.
+
+==================================  ======================================  ======================================
+Item                                Base                                    Strip
+==================================  ======================================  ======================================
+Cluster                             43                                      41
+Spare cells used                    12: 2 sdfrtp_1, 2 nor2_1, 2 nand2_1,    10: 2 sdfrtp_1, 2 nor2_1, 2 nand2_1,
+                                    2 inv_2, mux2_1, a21oi_1,               2 inv_2, mux2_1, a21oi_1
+                                    dlygate4sd3_1 and buf_4 for hold
+Freed repeaters taken               hold26453 and rebuffer5933              _61296_ (buf_1) and rebuffer6034
+                                    (clkdlybuf4s50_1)                       (clkbuf_1)
+Release cells reconnected           3 port buffers, 3 gates of the accept   3 port buffers, 3 gates of the accept
+                                    logic, 2 repeaters                      logic, 2 repeaters
+Cells left without loads            _61296_, hold26513                      hold29421
+==================================  ======================================  ======================================
+
+Equivalence is proved against the new netlist and the patched RTL at sign-off, which also holds the final layout's base layers, ports, pins and outline to release 1.1's (the frozen check). The masks that differ are listed for each revision in runs/release_1_2.rst.
+
 13. AXI4-Lite handshake
 =======================
 

@@ -200,25 +200,12 @@ proc new_net {name} {
     return $net
 }
 
-# A cluster's high tie: the tie cell's HI pin, open until first asked for
-proc tie_high {cluster} {
-    set tie [instance spare_${cluster}_tie_0]
-    set net [pin_net $tie HI]
-    if {$net eq "NULL"} {
-        set net [new_net spare_${cluster}_tie_hi]
-        join_pin $tie HI $net
-    }
-    return $net
-}
-
-# A spare gate of a cluster with its inputs joined to nets (HI for the
-# cluster's high tie; pins not named stay on the low tie) and its output on a
-# new net
+# A spare gate of a cluster with its inputs joined to nets (pins not named
+# stay on the low tie) and its output on a new net
 proc gate {kind cluster name inputs} {
     set inst [take_spare $kind $cluster]
     set out [new_net $name]
     foreach {pin net} $inputs {
-        if {$net eq "HI"} { set net [tie_high $cluster] }
         join_pin $inst $pin $net
     }
     foreach iterm [$inst getITerms] {
