@@ -158,3 +158,28 @@ No.   Failing case                                                 Severity  Fix
       buffers in series (10.8 ns recovery path).                             (specification, section 11.3); repair still strings the     section 5
                                                                              upper levels into a chain of 43 to 45 cells.
 ====  ===========================================================  ========  ==========================================================  ========================================================
+
+6. Review of the release 1.2 change
+===================================
+
+The registered ready outputs change the AXI4-Lite interface, so the change was worked through the same way before its layout stage, and its layout runs raised two more faults. All five are fixed. The table gives them with their fixes.
+
+====  ===========================================================  ========  ==========================================================  ========================================================
+No.   Failing case                                                 Severity  Fix                                                         Covered by
+====  ===========================================================  ========  ==========================================================  ========================================================
+36    A read whose arready is set is refused when the master       serious   A read is refused only while a write is accepted, which     bench: registers run (reads offered ahead of a write)
+      raises both write valids in that cycle, though the                     needs the write ready set; the two readies are never set
+      protocol counts the read as handed over.                               together.
+37    A ready left high for a second cycle shows a handshake       serious   A ready is set only while neither ready is set, so it       bench: ready timing check (held exactly one cycle)
+      that the slave, busy with the first transaction, does                  falls at the edge that accepts.
+      not take.
+38    The release netlist's idle flag (nand4_1) and arvalid's      serious   The repeaters that the change frees from the old ready      sign-off electrical (run 57), runs/release_1_2.rst
+      input buffer (buf_1) reached the nearest spare cluster,                outputs carry both nets to the cluster.
+      80 um away, at 1.02 and 0.92 ns of slew against 0.75.
+39    The router cured an antenna fault of the change with a       serious   The change's routes cure antennas with metal bridges        sign-off frozen (run 57), runs/release_1_2.rst
+      diode, which replaced two fill cells and so changed the                alone.
+      base layers.
+40    The new registers load through their scan multiplexers,      minor     The change's configurations list the shift-mode reset       sign-off crossings (run 57)
+      so shift mode no longer only shifts the chains, and its                crossings, which test_mode's bypass makes and the tester
+      reset crossings are searched.                                          holds still during each shift.
+====  ===========================================================  ========  ==========================================================  ========================================================

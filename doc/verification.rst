@@ -81,6 +81,28 @@ The FIFO was full whenever a word left it, with and without either mutant, so ne
 
 Survivors 7 and 108 were run against a sweep of cuts that start no scan. Each of 16 one-scan pages of 128-pixel lines had its scan cut by an edge 20 to 35 cycles after the edge that started it, so that the cuts fall after every step of the walker within a word. Profile segments started at column 14 of a word, so that the walker takes position 15 alone. The probes saw the stale record of survivor 108 reach beam 2's fetch once, and the run passed with either mutant. That sweep was not kept in the bench either.
 
+2.1 Release 1.2 bench
+---------------------
+
+Release 1.2 changes the bench by a patch in eco/, applied with the RTL patch to a copy of the sources (``make eco-sources``). The AXI4-Lite driver takes the write address and write data in handshakes of their own and holds each valid until its ready, so it accepts any ready timing that the protocol allows. It moves its inputs 20 ns after a clk_cfg edge, and a monitor fails the run on any change of s_axil_awready, s_axil_wready or s_axil_arready at a time other than a clk_cfg rising edge. A second check predicts the three ready outputs in every cycle from the valids and responses seen at the ports, as the specification (section 13) gives them. The registers run gained reads waiting behind a held write response, reads offered ahead of a write or beside half a write, write valids that arrive in different cycles, and valids withdrawn before their handshake.
+
+``make eco-bench`` runs the sign-off command's bench, coverage and mutant checks on the patched copy, and ``make eco-bench-fails`` runs the patched registers run on release 1.1's RTL, where it must fail on the ready monitor. The figures below come from those targets at commit a546311.
+
+==============================  ==========================================================================
+Check                           Result
+==============================  ==========================================================================
+Runs on the patched RTL         all 12 pass, in the simulator and in Verilator
+Coverage                        99.69% of lines and 99.07% of branches
+Mutants                         28 of 30 (bar 85%) and 18 of 20 in control logic (bar 70%); no survivor in
+                                lvp_regs
+Patched bench on release 1.1    every run fails; the registers run reports 201 ready changes between
+                                clk_cfg edges
+Mutants of the ready logic      20 drawn by hand, all caught; four survived before the withdrawn-valid and
+                                half-write cases were added
+==============================  ==========================================================================
+
+A draw with another seed (--seed 7) caught 21 of 30 (70%), under the bar. Its 13 survivors lie in the writer, the tables, the synchronisers, the beam, the walker and the timer, outside this change, and every mutant of lvp_regs in that draw was caught. Sign-off draws with its default seed.
+
 3. Netlist checks
 =================
 
