@@ -1,6 +1,8 @@
 # ============================================================================
 # ready_rtl.patch : ready outputs of the register slave from registers
 # ============================================================================
+# No path then runs from a valid input to a ready output within one clk_cfg
+# cycle, and every north output comes from a register.
 --- a/rtl/lvp_regs.sv
 +++ b/rtl/lvp_regs.sv
 @@ -102,6 +102,8 @@
