@@ -30,6 +30,10 @@ layout = $(LAYPNR) -exit $(1) > $(2) 2>&1 || (grep -E 'ERROR|Error' $(2) | tail 
 picture = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(abspath $(2)) IMAGE_VIEW=$(3) \
 	$(OPENROAD) -no_init -no_settings -gui -exit flow/image.tcl > $(2).log 2>&1 || (tail -20 $(2).log; false)
 
+# The same for a picture script of its own. $(1) script, $(2) DEF, $(3) picture
+picture_script = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(2) IMAGE_PNG=$(abspath $(3)) \
+	$(OPENROAD) -no_init -no_settings -gui -exit $(1) > $(3).log 2>&1 || (tail -20 $(3).log; false)
+
 # Each corner runs in a timer session of its own.
 # $(1) routed database, $(2) report folder
 clock_report = python3 scripts/clock_report.py --timer "$(LAYPNR) -exit" --odb $(1) --out $(2)
