@@ -18,7 +18,7 @@ ECO_READY    := s_axil_awready s_axil_wready s_axil_arready
 ECO_SOURCES  := $(shell ls rtl/*.sv tb/*.sv model/*.py 2>/dev/null)
 
 .PHONY: eco-sources eco-synth eco-equivalence eco-layout eco-views eco-handoff-views eco-spares eco-registered-fails \
-        eco-kept-pins eco-signoff eco-config-name eco-masks
+        eco-kept-pins eco-signoff eco-config-name eco-masks eco-image
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -78,6 +78,12 @@ $(ECO_FINAL)/$(DESIGN).def: $(FINAL)/$(DESIGN).def \
 
 eco-views: $(ECO_FINAL)/$(DESIGN).def
 	$(ECO_MAKE) gds final-image handoff
+
+# Picture of the change, copied to doc/images for the README
+eco-image: $(ECO_FINAL)/$(DESIGN).def $(call content,eco/change_image.tcl scripts/png_palette.py)
+	$(call picture_script,eco/change_image.tcl,$<,$(ECO_FINAL)/change.png)
+	$(KLAYOUT_PYTHON) scripts/png_palette.py $(ECO_FINAL)/change.png || (rm -f $(ECO_FINAL)/change.png; false)
+	grep '^Change pictured' $(ECO_FINAL)/change.png.log
 
 # Committed views of the changed layout
 eco-handoff-views: $(ECO_FINAL)/$(DESIGN).def
