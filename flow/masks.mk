@@ -5,7 +5,7 @@
 MASKS_LYP     := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp
 MASKS_METAL   := 'met*' 'via*' 'mcon*'
 MASKS_COMPARE  = $(KLAYOUT_PYTHON) scripts/compare_masks.py --top $(DESIGN) --lyp $(MASKS_LYP)
-MASKS_CHANGED := $(BUILD)/changed_masks
+MASKS_CHANGED := $(STAGES)/changed_masks
 
 .PHONY: masks-fails
 

@@ -46,8 +46,10 @@ shape.transform(db.DTrans(db.DVector(POLY_SHIFT, 0.0)))
 print(f"poly {before} moved by {POLY_SHIFT} um in {owner.name}")
 
 # One logic cell of another kind moved by a site
+# A standard cell, since moving an SRAM makes the comparison flatten it
 instance = next((instance for instance in top.each_inst()
                  if instance.cell_index != owner.cell_index() and not instance.cell.bbox(poly).empty()
+                 and instance.cell.name.startswith("sky130_fd_sc_hd__")
                  and not any(word in instance.cell.name for word in ("decap", "fill", "tap"))), None)
 if instance is None:
     sys.exit(f"{args.source}: no placed cell with poly")
