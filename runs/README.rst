@@ -77,6 +77,21 @@ Run   Record                 Stage           WNS (ns)  TNS (ns)  Hold (ns)   Ove
 49    release_1_1.rst        sign-off        +0.166    0.000     +0.098      -             0      819,755
 50    release_1_1.rst        sign-off        +0.137    0.000     +0.113      -             0      819,172
 50    release_1_1.rst        sign-off        +0.166    0.000     +0.098      -             0      819,755
+51    release_1_2.rst        ECO stage       +0.209    0.000     +0.112      -             0      819,172
+52    release_1_2.rst        sign-off        -         -         -           -             0      819,172
+53    release_1_2.rst        ECO stage       +0.209    0.000     +0.112      -             0      819,172
+53    release_1_2.rst        ECO stage       +0.219    0.000     +0.111      -             0      819,755
+54    release_1_2.rst        ECO stage       +0.209    0.000     +0.112      -             0      819,172
+54    release_1_2.rst        ECO stage       +0.219    0.000     +0.111      -             0      819,755
+55    release_1_2.rst        ECO stage       +0.209    0.000     +0.104      -             0      819,172
+55    release_1_2.rst        ECO stage       +0.220    0.000     +0.106      -             0      819,755
+56    release_1_2.rst        ECO stage       +0.209    0.000     +0.112      -             0      819,172
+56    release_1_2.rst        ECO stage       +0.220    0.000     +0.111      -             0      819,755
+57    release_1_2.rst        sign-off        -         -         -           -             -      819,172
+58    release_1_2.rst        sign-off        +0.137    0.000     +0.113      -             0      819,172
+58    release_1_2.rst        sign-off        +0.166    0.000     +0.093      -             0      819,755
+59    release_1_2.rst        sign-off        +0.137    0.000     +0.113      -             0      819,172
+59    release_1_2.rst        sign-off        +0.166    0.000     +0.093      -             0      819,755
 ====  =====================  ==============  ========  ========  ==========  ============  =====  ============
 
 The overflow of runs 2 and 3 is the placer's density overflow at its last
@@ -122,5 +137,19 @@ commit 1663238 and signed them off with ``--record``, and run 50 is
 ``make signoff SIGNOFF_FLAGS=--release`` in the same folder at commit
 9dbaf95, release 1.1. The figures of runs 49 and 50 are sign-off's.
 
+Runs 51 to 59 made release 1.2, the registered ready outputs as a change
+in metal on release 1.1's layouts (release_1_2.rst). Runs 51 and 53 to 56
+are the change's layout stage in a working build folder whose release 1.1
+layouts are run 49's, with the flow's own figures after the stage (the
+strip's in the second row; run 51 reached the end in the base alone). Cell
+area is that of release 1.1, since the change adds no cell. Runs 52 and 57
+are sign-off runs of the change there whose figures were not kept: run 52
+failed on slew in both revisions and on the strip's frozen base layers, and
+run 57 passed all but the shift-mode crossings, with its DRC not run to the
+end. Run 58 is ``make signoff`` at commit a6cac7c, which signed release 1.1
+off again and recorded the change's configurations, and run 59 is
+``signoff run --release`` on the change's configurations at commit d347924,
+release 1.2. The figures of runs 58 and 59 are sign-off's.
+
 signoff.csv is generated: sign-off writes it with ``--record`` (last in
-run 49, rows of both revisions), and it is not edited by hand.
+run 58, rows of all four configurations), and it is not edited by hand.

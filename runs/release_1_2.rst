@@ -33,6 +33,9 @@ Run   Mapping                                           Worst slew (ns)  Result
 55    freed repeater for the idle flag, one cluster     0.735, 0.758     arvalid's buf_1 drives two gates 80 um away
 56    freed repeaters for the idle flag and arvalid     0.523, 0.730     kept
 57    sign-off of run 56                                within limits    crossings failed in shift mode, then listed
+58    ``make signoff`` at a6cac7c                       0.523, 0.730     recorded; committed views stale, one failing case
+                                                                         ran on the wrong copy
+59    ``signoff run --release`` at d347924              within limits    release 1.2
 ====  ================================================  ===============  ===================================================
 
 Run 51 took the spares nearest ready_q. In the strip ready_q stands 230 um west of the accept logic, and cluster 01 in the north margin, 300 um from the AXI4-Lite pins, was nearest, so the stage now measures from the accept logic. Its check that the accept is fed by both valids stopped on the strip, where awvalid passes a hold buffer first, and now follows repeaters. A trial on the base, with the delay cell of the hold step, read +0.085 ns of hold at the write register before it and +0.112 ns after.
@@ -59,3 +62,83 @@ Runs 53 and 54 made the idle flag again from the four handshake registers' outpu
 Runs 55 and 56 keep the whole patch in the nearest cluster. The change frees the repeaters that drove the old ready outputs from the accept logic, and the stage takes the two nearest the nand4_1 and arvalid's input buffer to carry those nets to the cluster. A freed delay buffer (clkdlybuf4s50_1) drove arvalid's 80 um at 0.52 ns in the base, a freed clkbuf_1 at 0.73 ns in the strip; sign-off read both within the limit (run 57).
 
 Run 57 passed every check but one in both revisions. Shift mode had never been searched for crossings, since it only shifted the chains; the new registers load through their scan multiplexers, so it now is, and test_mode's reset bypass gave 4,843 (base) and 4,814 (strip) crossings from rst_core_n and rst_cfg_n. The change's configurations list them for shift mode as scheme other, with the reason that the resets change only between shifts.
+
+Run 57's DRC was still running when the memory of the machine ran out under run 58's sign-off runs, which had started beside it; it was stopped there, and runs 52 and 58 cover DRC.
+
+3. Runs 58 and 59
+=================
+
+Run 58 was ``make signoff`` in a clone at commit a6cac7c, in a build folder that held run 49's release 1.1 layouts. The main flow rebuilt nothing, since its scripts are those of run 49, and both release 1.1 configurations gave SIGNOFF PASS again with every check of the project's own passing. ``make eco-signoff`` then synthesized the patched RTL, changed both layouts, built their views and signed them off with ``--record``. Both change configurations passed every check but the comparison of the committed views:
+
+::
+
+   fail views/eco/base/solano_lvp.lef: differs from build/handoff/eco/base/solano_lvp.lef
+   fail views/eco/strip/solano_lvp_tt.lib: 1268 entries differ from build/handoff/eco/strip/solano_lvp_tt.lib: ...
+
+The committed views had been written from the change's layouts of run 56, before an unused procedure was taken out of the stage. Run 58's layouts equal those that the stage made again in the working folder afterwards, so the stage repeats exactly, but they differ from run 56's in the route of some nets (one pin's antenna area in the base abstract), and that cause was not traced further. The views of run 58 were committed (d347924). Of the project's own checks of the change, the mask comparison's failing case in the strip took the base's changed copy, which had the same path in both revisions, and compared the whole die; it was stopped after 18 minutes. The copy now lies in each revision's stage folder (3d4070a), and in the folder of run 59 the strip's failing case then failed as it must, on poly, diff and li1. Every other step of the change passed: the spare-cell check with the spares in use, the mask comparison, the clock report, the scan shift, four-state and latency checks, the model check, the hand-off check (the ready outputs with clock arcs only) and its two failing cases, and the kept pins of both revisions against each other and against release 1.1's abstracts.
+
+Run 59 was ``signoff run --release`` on both change configurations in the same folder at commit d347924, nothing rebuilt.
+
+4. Figures
+==========
+
+The table gives sign-off's figures for the change, against release 1.1's (run 50) where they differ.
+
+==================================  ======================================  ======================================
+Figure                              Base                                    Strip
+==================================  ======================================  ======================================
+Verdict (run 59, release bars)      SIGNOFF PASS                            SIGNOFF PASS
+Setup func, ss / tt / ff            +0.137 / +2.250 / +2.531 ns             +0.166 / +1.700 / +2.137 ns
+Setup shift, ss / tt / ff           +1.493 / +2.250 / +2.531 ns             +1.346 / +2.194 / +2.504 ns
+Hold, both modes, ss / tt / ff      +0.494 / +0.223 / +0.113 ns             +0.309 / +0.193 / +0.093 ns (1.1:
+                                                                            +0.098 at ff)
+Cells added, removed, resized,      0, 0, 0, 0                              0, 0, 0, 0
+moved
+Nets rerouted                       38                                      130
+Router violations, DRC, LVS         0, 0 markers, passed                    0, 0 markers, passed
+IR drop, power                      0.27% (4.84 mV), 140.4 mW               0.22% (4.05 mV), 139.2 mW
+Clock insertion at ss, skew         5.91 ns, 0.56 ns                        4.86 ns, 0.39 ns
+Port skew, clock pin slew at tt     0.206 ns, 131 ps                        0.149 ns, 133 ps
+Coverage, mutants                   99.7% and 99.1%, 93% and 90%            99.7% and 99.1%, 93% and 90%
+==================================  ======================================  ======================================
+
+The worst slack of each revision is on the paths of release 1.1, which the change does not touch. The change's own paths have hold slacks at ff of +0.10 ns or more in the flow's extraction (the base's write register after its delay cell), and many nanoseconds of setup slack in the 26.666 ns clk_cfg cycle. The strip's arvalid net read 0.730 ns of slew in the flow's extraction, over the flow's own repair limit of 0.64 ns, and sign-off found no pin over its limit of 0.75 ns.
+
+5. Masks
+========
+
+scripts/compare_masks.py compared each revision's release 1.1 GDS with its changed GDS, layer by layer (run 58). Both revisions differ on the same eight masks and no other:
+
+::
+
+   masks differing: 8
+     mcon.drawing             67/44
+     met1.drawing             68/20
+     via.drawing              68/44
+     met2.drawing             69/20
+     via2.drawing             69/44
+     met3.drawing             70/20
+     via3.drawing             70/44
+     met4.drawing             71/20
+
+In the base the top cell gained 90.6 um2 of met2 and lost 13.0 um2, gained 79.4 um2 of met3 and 89.2 um2 of met4; li1 has the same geometry, its shapes rearranged under the new li1-to-met1 via cells. met5, via4 and every layer from the wells to li1 are identical, which sign-off's frozen check also found for the cells and the fill.
+
+6. Spares
+=========
+
+The spare-cell check of run 58 (``make eco-spares``) gave the spares in use and those left:
+
+=================  ======================================================  ======================================================
+Item               Base                                                    Strip
+=================  ======================================================  ======================================================
+Used               12 of cluster 43: 2 flop, 2 nor2, 2 nand2, 2 inv,       10 of cluster 41: 2 flop, 2 nor2, 2 nand2, 2 inv,
+                   mux2, aoi21, delay, buf                                 mux2, aoi21
+Left               660: 47 aoi21, 47 buf, 47 delay, 94 flop, 94 inv,       662: 47 aoi21, 48 buf, 48 delay, 94 flop, 94 inv,
+                   47 mux2, 94 nand2, 94 nor2, 48 xor2, 48 tie             47 mux2, 94 nand2, 94 nor2, 48 xor2, 48 tie
+Freed repeaters    hold26453 and rebuffer5933 (clkdlybuf4s50_1)            _61296_ (buf_1) and rebuffer6034 (clkbuf_1)
+=================  ======================================================  ======================================================
+
+7. Not checked
+==============
+
+The equivalence checker's own proof of the base's final netlist of the change against the patched RTL (a trial in the working folder) ended undecided, with the registers beside the clock gates' copies unpaired, so the change's layouts rest on sign-off's equiv and rtl checks. The two new registers are on no scan chain and are not tested by scan. Shift mode's reset crossings are listed with a reason and not verified. Run 57's DRC did not finish.
