@@ -77,7 +77,17 @@ Run 58 was ``make signoff`` in a clone at commit a6cac7c, in a build folder that
 
 The committed views had been written from the change's layouts of run 56, before an unused procedure was taken out of the stage. Run 58's layouts equal those that the stage made again in the working folder afterwards, so the stage repeats exactly, but they differ from run 56's in the route of some nets (one pin's antenna area in the base abstract), and that cause was not traced further. The views of run 58 were committed (d347924). Of the project's own checks of the change, the mask comparison's failing case in the strip took the base's changed copy, which had the same path in both revisions, and compared the whole die; it was stopped after 18 minutes. The copy now lies in each revision's stage folder (3d4070a), and in the folder of run 59 the strip's failing case then failed as it must, on poly, diff and li1. Every other step of the change passed: the spare-cell check with the spares in use, the mask comparison, the clock report, the scan shift, four-state and latency checks, the model check, the hand-off check (the ready outputs with clock arcs only) and its two failing cases, and the kept pins of both revisions against each other and against release 1.1's abstracts.
 
-Run 59 was ``signoff run --release`` on both change configurations in the same folder at commit d347924, nothing rebuilt.
+Run 59 was ``signoff run --release`` on both change configurations in the same folder at commit d347924, nothing rebuilt, and signed release 1.2 off:
+
+::
+
+   PASS  frozen       4 of 4 items passed, 468 s
+   PASS  drc          3 of 3 items passed, 1522 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS solano_lvp_eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS solano_lvp_strip_eco: 32 passed; not applicable: levels, faults
+
+CI passed 22 of 22 steps on a clean clone at commit ea6edf7, with the change's synthesis, equivalence, bench and the patched bench's failure on release 1.1's RTL among them.
 
 4. Figures
 ==========
