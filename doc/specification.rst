@@ -432,7 +432,8 @@ Freed repeaters taken               hold26453 and rebuffer5933              _612
                                     (clkdlybuf4s50_1)                       (clkbuf_1)
 Release cells reconnected           3 port buffers, 3 gates of the accept   3 port buffers, 3 gates of the accept
                                     logic, 2 repeaters                      logic, 2 repeaters
-Cells left without loads            _61296_, hold26513                      hold29421
+Cells left without loads            _61296_, and hold26513 that feeds only  hold29421
+                                    it
 ==================================  ======================================  ======================================
 
 Equivalence is proved against the new netlist and the patched RTL at sign-off, which also holds the final layout's base layers, ports, pins and outline to release 1.1's (the frozen check). The masks that differ are listed for each revision in runs/release_1_2.rst.
