@@ -43,7 +43,8 @@ MODEL_LISTED := $(foreach group,west_output east_outputs north_outputs irq scan_
 
 # $(1) report folder, $(2) corners, $(3) modes, $(4) listed groups
 model_compare = python3 scripts/check_models.py --folder $(1) --revision $(REVISION) \
-	--corners $(call short_corners,$(2)) --modes $(3) $(4)
+	--corners $(call short_corners,$(2)) --modes $(3) $(4) \
+	$(if $(HANDOFF_REGISTERED),--models $(HANDOFF) --registered $(HANDOFF_REGISTERED))
 
 .PHONY: model-check model-check-fails
 

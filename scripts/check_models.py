@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+import check_handoff as handoff
+
 LIMIT_NS = 0.020
 
 # The reference registers of the two sessions must stand at one time, or the
@@ -114,7 +116,12 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=sorted(GROUPS))
     parser.add_argument("--listed", action="append", default=[], metavar="GROUP=CAUSE",
                         help="a group whose known difference and cause are written down")
+    parser.add_argument("--models", help="hand-off folder of the models, for --registered")
+    parser.add_argument("--registered", nargs="+", default=[], help="outputs whose arcs must all start at a clock")
     args = parser.parse_args()
+    if args.registered and not args.models:
+        print("ERROR --registered needs --models")
+        return 2
 
     listed = {}
     for entry in args.listed:
@@ -140,8 +147,22 @@ def main():
         print(f"FAIL  {group} is listed as differing, but is within {LIMIT_NS * 1000:.0f} ps everywhere")
         failures += 1
 
-    print(f"models: {failures} group checks differ by more than {LIMIT_NS * 1000:.0f} ps")
-    return 1 if failures else 0
+    # Outputs from registers: no arc from an input in any model
+    registered_failures = 0
+    for corner in args.corners:
+        if not args.registered:
+            break
+        path = os.path.join(args.models, f"solano_lvp_{corner}.lib")
+        try:
+            summary = handoff.check_registered(path, "solano_lvp", args.registered)
+            print(f"PASS  {corner} model: {summary}")
+        except (handoff.Failure, OSError) as error:
+            print(f"FAIL  {corner} model: {error}")
+            registered_failures += 1
+
+    print(f"models: {failures} group checks differ by more than {LIMIT_NS * 1000:.0f} ps"
+          + (f", {registered_failures} models with arcs into the registered outputs" if args.registered else ""))
+    return 1 if failures or registered_failures else 0
 
 
 if __name__ == "__main__":
