@@ -87,6 +87,8 @@ Run 59 was ``signoff run --release`` on both change configurations in the same f
    SIGNOFF PASS solano_lvp_eco: 32 passed; not applicable: levels, faults
    SIGNOFF PASS solano_lvp_strip_eco: 32 passed; not applicable: levels, faults
 
+After the release the model check was given the same hold on the ready outputs as the hand-off check (commit a284aa5). ``make eco-run-model-check REVISION=base`` in the working folder printed, for each of ss, tt and ff, ``PASS  ss model: s_axil_awready, s_axil_wready, s_axil_arready with clock arcs only``, and the script failed all three of release 1.1's models on their 12 arcs from s_axil_awvalid and s_axil_wvalid. The strip's models passed the hand-off check's hold in run 58.
+
 CI passed 22 of 22 steps on a clean clone at commit ea6edf7, with the change's synthesis, equivalence, bench and the patched bench's failure on release 1.1's RTL among them.
 
 4. Figures
