@@ -301,11 +301,12 @@ bench:
 
 # Both revisions are built to GDS, each is signed off with its own
 # configuration, and the project's own checks of the targets that sign-off
-# does not measure run on each. The ready change follows on both layouts.
-# Every step runs, and any failure fails the target.
+# does not measure run on each. Every step runs, and any failure fails the
+# target.
 REVISIONS      := base strip
-SIGNOFF_CHECKS := power-sources-check floorplan-check spares-final-check handoff-gds-fails clock-report scan-shift fourstate latency model-check
-SHARED_CHECKS  := reset-crossings kept-pins-final kept-pins-fails abstract-pins abstract-pins-fails model-check-fails
+SIGNOFF_CHECKS := power-sources-check floorplan-check spares-final-check handoff-gds-fails registered-fails clock-report \
+                  scan-shift fourstate latency model-check
+SHARED_CHECKS  := reset-crossings kept-pins-final kept-pins-fails abstract-pins abstract-pins-fails release-pins model-check-fails
 
 # The revisions share the netlist and views, then build and sign off side by
 # side.
@@ -343,8 +344,6 @@ signoff: synth views
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step failed"; }; \
 	done; \
-	echo "== eco-signoff"; \
-	$(MAKE) --no-print-directory eco-signoff || { failed=$$((failed + 1)); echo "== eco-signoff failed"; }; \
 	echo "$$failed steps failed"; \
 	test $$failed -eq 0
 
@@ -377,7 +376,7 @@ power-sources-grid:
 
 CI_STEPS := bench synth reset-crossings reset-crossings-fails place stage-checks stage-checks-fails \
             floorplan-check floorplan-check-fails spares-check spares-check-fails strip-place strip-floorplan-check kept-pins-fails power-sources-grid \
-            clock-report-fails early equivalence eco-synth eco-equivalence eco-bench eco-bench-fails
+            clock-report-fails early equivalence
 
 # The strip revision is placed and held to its own floorplan targets and to
 # the base's pins.
@@ -459,5 +458,3 @@ latency-fails: $(NETLIST)
 include flow/handoff.mk
 include flow/models.mk
 include flow/paths.mk
-include eco/eco.mk
-include flow/masks.mk

@@ -9,6 +9,10 @@ HANDOFF_FILES   := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/
                    $(HANDOFF)/$(DESIGN)_power.v $(addsuffix .lib,$(HANDOFF_MODELS)) \
                    $(addsuffix .spef,$(HANDOFF_MODELS)) $(addprefix $(HANDOFF)/,$(notdir $(SDC_FUNC) $(SDC_SHIFT)))
 
+# The AXI4-Lite ready outputs come from registers, so the models must give
+# them clock arcs only (specification, section 13).
+HANDOFF_REGISTERED ?= s_axil_awready s_axil_wready s_axil_arready
+
 # Every view names the synthesized netlist it comes from, by hash.
 HANDOFF_SOURCE = $(shell sha256sum $(SYNTH)/$(DESIGN).v | cut -c1-16)
 export HANDOFF_FOLDER := $(HANDOFF)
@@ -83,7 +87,7 @@ abstract-pins-fails: build/handoff/base/$(DESIGN).lef build/handoff/strip/$(DESI
 # slow model standing in for the fast one.
 HANDOFF_BAD := $(STAGES)/handoff_bad
 
-.PHONY: handoff-fails handoff-gds-fails handoff-views abstract-pins abstract-pins-fails
+.PHONY: handoff-fails handoff-gds-fails handoff-views abstract-pins abstract-pins-fails registered-fails release-pins
 
 handoff-fails: $(HANDOFF_FILES)
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
@@ -107,3 +111,30 @@ handoff-gds-fails: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef
 	status=$$?; grep '^FAIL' $(STAGES)/shifted_foreign.txt; test $$status -eq 1
 	grep -q '^FAIL  FOREIGN 2\.000 ' $(STAGES)/shifted_foreign.txt
 	grep -q '^FAIL  pin s_axil_awaddr\[5\]: .* off by -2\.000 ' $(STAGES)/shifted_foreign.txt
+
+# The check of the registered ready outputs must fail on a copy of the slow
+# model with a valid-to-ready arc, as release 1.1's models had.
+HANDOFF_ARC := $(STAGES)/handoff_arc
+
+registered-fails: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF_ARC) && mkdir -p $(HANDOFF_ARC)
+	ln -s $(abspath $(HANDOFF_FILES)) $(HANDOFF_ARC)/
+	rm $(HANDOFF_ARC)/$(DESIGN)_ss.lib
+	python3 tests/cases/add_ready_arc.py $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF_ARC)/$(DESIGN)_ss.lib
+	python3 scripts/check_handoff.py --def $(FINAL)/$(DESIGN).def --folder $(HANDOFF_ARC) --design $(DESIGN) \
+		--sdc $(SDC_FUNC) $(SDC_SHIFT) --gds $(FINAL)/$(DESIGN).gds --source $(HANDOFF_SOURCE) \
+		--registered $(HANDOFF_REGISTERED) > $(STAGES)/handoff_arc.txt; \
+	status=$$?; grep '^FAIL' $(STAGES)/handoff_arc.txt; test $$status -eq 1
+	grep -q '^FAIL  $(DESIGN)_ss.lib: .* other than from a clock: combinational s_axil_awvalid to s_axil_arready' \
+		$(STAGES)/handoff_arc.txt
+
+# Each revision's north, west and east pins, supply pins included, stand
+# where release 1.2's committed abstract has them.
+release-pins: build/handoff/base/$(DESIGN).lef build/handoff/strip/$(DESIGN).lef
+	@failed=0; for revision in base strip; do \
+		python3 scripts/compare_abstracts.py views/release_1_2/$$revision/$(DESIGN).lef \
+			build/handoff/$$revision/$(DESIGN).lef --design $(DESIGN) --offset 0 --releases \
+			> $(BUILD)/release_pins_$$revision.txt; \
+		status=$$?; echo "$$revision: $$(tail -n 1 $(BUILD)/release_pins_$$revision.txt)"; \
+		test $$status -eq 0 || failed=1; \
+	done; test $$failed -eq 0

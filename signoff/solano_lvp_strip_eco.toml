@@ -1,41 +1,0 @@
-# ============================================================================
-# solano_lvp_strip_eco.toml : sign-off of the strip revision's ready change
-# ============================================================================
-include = [
-    "signoff/solano_lvp_strip.limits.toml",
-    "signoff/solano_lvp_common.toml",
-    "signoff/solano_lvp_strip_sources.toml",
-]
-design = "build/eco/design.json"
-
-[files]
-synth = "build/eco/synth/solano_lvp.v"
-def = "build/eco/strip/final/solano_lvp.def"
-gds = "build/eco/strip/final/solano_lvp.gds"
-
-# Release 1.1's layout, rebuilt by the main flow from this checkout, whose
-# layout scripts are those of the release.
-[frozen]
-start = "build/flow/strip/final/solano_lvp.def"
-keep = ["base_layers", "ports", "pins", "outline"]
-reason = "the registered ready outputs are a late change after the base layers were frozen, made in metal with the spare cells"
-
-# The ready registers take their next state through their scan multiplexers,
-# so shift mode no longer only shifts the chains, and its crossings are
-# searched. There test_mode takes each raw reset past its synchroniser to
-# every register of its domain, and the tester changes the resets only
-# between shifts (integration notes, section 3.2).
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_core_n", "rst_cfg_n"]
-reason = "in shift mode test_mode bypasses the reset synchronisers, and the resets change only between shifts"
-
-# Hand-off views of the changed layout
-[[rebuilt]]
-committed = "views/eco/strip/solano_lvp.lef"
-built = "build/handoff/eco/strip/solano_lvp.lef"
-
-[[rebuilt]]
-committed = "views/eco/strip/solano_lvp_*.lib"
-built = "build/handoff/eco/strip/solano_lvp_*.lib"
