@@ -4,6 +4,7 @@
     "rtl/lvp_sync.sv",
     "rtl/lvp_reset_sync.sv",
     "rtl/lvp_clock_gate.sv",
+    "rtl/lvp_revision.sv",
     "rtl/lvp_sram.sv",
     "rtl/lvp_table_word.sv",
     "rtl/lvp_table_port.sv",

@@ -93,7 +93,12 @@ module lvp_regs (
     localparam logic [2:0]  GROUP_DISCARDED    = 3'd6;
     localparam logic [2:0]  GROUP_HOLE         = 3'd7;
 
-    localparam logic [31:0] ID_VALUE           = 32'h4C56_0100;
+    // ID: 'LV' in bits 31:16, the stepping's major and minor number in bits
+    // 15:8 and 7:4 (release 1.3), and the metal revision, from tie cells, in
+    // bits 3:0 (specification, section 15).
+    localparam logic [15:0] ID_DESIGN          = 16'h4C56;
+    localparam logic [7:0]  ID_MAJOR           = 8'h01;
+    localparam logic [3:0]  ID_MINOR           = 4'h3;
     localparam logic [1:0]  RESP_OKAY          = 2'b00;
     localparam logic [1:0]  RESP_SLVERR        = 2'b10;
 
@@ -391,6 +396,15 @@ module lvp_regs (
     // Read data
     // ------------------------------------------------------------------------
 
+    logic [3:0]  metal_revision;
+    logic [31:0] id_value;
+
+    lvp_revision #(.VALUE(4'h0)) u_revision (
+        .revision (metal_revision)
+    );
+
+    assign id_value = {ID_DESIGN, ID_MAJOR, ID_MINOR, metal_revision};
+
     logic [31:0] regs_value;
 
     always_comb begin
@@ -402,7 +416,7 @@ module lvp_regs (
             GROUP_DISCARDED:   regs_value = discarded_pixels_q[access_beam];
             default: begin
                 case (access_word)
-                    WORD_ID:            regs_value = ID_VALUE;
+                    WORD_ID:            regs_value = id_value;
                     WORD_CTRL:          regs_value = {25'd0, ctrl_facets_q, 3'd0, ctrl_run_q};
                     WORD_STATUS:        regs_value = {lines_written, 8'd0, line_active, 2'd0, printing, page_open};
                     WORD_ERROR:         regs_value = {4'd0, error_q};

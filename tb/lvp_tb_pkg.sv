@@ -33,7 +33,13 @@ package lvp_tb_pkg;
   localparam logic [11:0] A_THRESHOLD        = 12'h400;
   localparam logic [11:0] A_PROFILE          = 12'h800;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C56_0100;
+  // ID format (specification, section 15): 'LV', major, minor and the metal
+  // revision that the tie cells give, 0 as release 1.3 is laid out.
+  localparam logic [15:0] ID_DESIGN = 16'h4C56;
+  localparam logic [7:0]  ID_MAJOR  = 8'h01;
+  localparam logic [3:0]  ID_MINOR  = 4'h3;
+  localparam logic [3:0]  ID_METAL  = 4'h0;
+  localparam logic [31:0] ID_VALUE  = {ID_DESIGN, ID_MAJOR, ID_MINOR, ID_METAL};
   localparam logic [31:0] ONE      = 32'h0100_0000;
 
   // ERROR fields
