@@ -65,6 +65,10 @@ read_sdc -read_dir /opt/signoff $sdc
 # otherwise be dissolved.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
 
+# The tie cells of the ID register's metal revision are kept, each with both
+# outputs, so that a metal-only change can move a bit from LO to HI.
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__conb_1"]
+
 synthesize -stages $out/stages
 
 # ----------------------------------------------------------------------------
