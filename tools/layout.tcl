@@ -37,3 +37,24 @@ proc even_routed_clock_trees {skew rules time_limit} {
     repair_clock_tree -max_skew $skew -no_timing -route_args [list -droute_time_limit $time_limit] \
         -extract_args [list -ext_model_file $rules]
 }
+
+# Detailed route on met1 to met4 that stops at a time limit (s), leaving its
+# markers for the next stage. Extra arguments are OpenROAD's own.
+proc route_details {time_limit args} {
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 -droute_time_limit $time_limit {*}$args
+}
+
+# Parasitics for timing from the extraction rules
+proc extract_for_timing {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# Timing-driven global placement from a fixed seed, so that runs repeat
+proc place_global {density seed options} {
+    global_placement -timing_driven -density $density -random_seed $seed {*}$options
+}
+
+# Router markers of a routed design, written to a report; nothing is routed.
+proc check_routes {report} {
+    detailed_route -check_only -output_drc $report
+}
