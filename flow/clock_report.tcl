@@ -18,7 +18,7 @@ read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Clock pins

@@ -30,7 +30,7 @@ set rules $platform/rcx_patterns.rules
 # Timing and limits on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 puts "routed:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -45,7 +45,7 @@ source flow/clock_balance.tcl
 source flow/tree_report.tcl
 report_trees $reports/tree_routed.rpt
 even_routed_clock_trees $clock_skew $rules 900
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 puts "evened:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -91,8 +91,8 @@ repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/HI
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 -droute_time_limit 900
-extract_parasitics -for_timing -ext_model_file $rules
+route_details 900
+extract_for_timing $rules
 puts [format "eco balance: %d delay cells, clk_core - clk_cfg %.3f ns after routing" $added \
           [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]]
 report_trees $reports/tree_final.rpt
@@ -121,13 +121,13 @@ puts "eco: $markers router markers left"
 # go in here and the touched nets are routed again.
 if {[check_antennas] > 0} {
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 -droute_time_limit 900
+    route_details 900
     set markers [mend_route_markers]
     puts "eco: $markers router markers left after antenna repair"
 }
 puts "eco: [check_antennas -report_file $reports/eco_antenna.rpt] antenna violations"
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco limits: $violators pins over the slew or capacitance limit after the rounds"
 
@@ -136,7 +136,7 @@ puts "eco limits: $violators pins over the slew or capacitance limit after the r
 # rounds takes what is left.
 if {$violators > 0} {
     repair_routed_design $setup_margin $eco_hold_margin $rules 900
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_for_timing $rules
     set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "eco limits: $violators pins over the slew or capacitance limit after the second rounds"
     puts "eco: [mend_route_markers] router markers left after the second rounds"
@@ -159,7 +159,7 @@ check_placement -verbose
 
 # The views are written before the last extraction, which drops the router's
 # patches from the database.
-detailed_route -check_only -output_drc $reports/final_drc.rpt
+check_routes $reports/final_drc.rpt
 save_stage 7_final
 write_db  $final/solano_lvp.odb
 write_def $final/solano_lvp.def
@@ -169,7 +169,7 @@ write_verilog $final/solano_lvp.v
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 puts "final:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -29,7 +29,7 @@ foreach name [reset_nets $block $reset_tree_least] {
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed {*}$place_options
+place_global $place_density $place_seed $place_options
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -108,8 +108,7 @@ check_placement -verbose
 # A route that does not close stops at the time limit with its markers left
 # in the report, for the ECO stage to mend or the record to list.
 set route_time_limit 1800
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
-    -droute_time_limit $route_time_limit
+route_details $route_time_limit -output_drc $reports/route_drc.rpt
 check_antennas -report_file $reports/route_antenna.rpt
 
 save_stage 6_route

@@ -18,7 +18,7 @@ set rules $platform/rcx_patterns.rules
 # Their case analysis is lifted here alone, so that repair_design rebuilds
 # their trees against the slew and load limits.
 unset_case_analysis [get_ports {scan_en test_mode}]
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 
 # ----------------------------------------------------------------------------
 # Buffers
@@ -71,11 +71,11 @@ global_route -end_incremental
 # Route
 # ----------------------------------------------------------------------------
 
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 -droute_time_limit 900
+route_details 900
 set markers [mend_route_markers]
 puts "test nets: $markers router markers left"
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_check_types -max_slew -max_capacitance -violators > [stage_file reports/test_nets_electrical.rpt]
 
 save_stage 6_test_nets
