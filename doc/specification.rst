@@ -453,3 +453,43 @@ Both ready registers are cleared by the synchronised configuration reset. The sl
 ================
 
 The reference model (model/) and the testbench (tb/) are written from this document. The testbench's runs, coverage and mutant results and the project's own netlist checks are summarized in the verification summary (Solano-LVP verification).
+
+15. Identification
+==================
+
+The ID register (offset 0x000) names the design, its release and its metal revision. It reads 0x4C56_0130 as release 1.3 is laid out. The table below gives its fields.
+
+=======  ==============  =======  ==========================================================
+Bits     Field           Value    Meaning
+=======  ==============  =======  ==========================================================
+31:16    design          0x4C56   'LV'
+15:8     major           0x01     major release number
+7:4      minor           0x3      minor release number
+3:0      metal revision  0x0      metal-only steppings since the release was laid out
+=======  ==============  =======  ==========================================================
+
+The design, major and minor fields are constants of lvp_regs and change only with a release that re-spins every layer. The metal revision is 0 in such a release, and each later metal-only stepping increments it, so software tells the steppings of one release apart by bits 3:0 alone.
+
+15.1 Metal revision
+-------------------
+
+Each bit b of the metal revision comes from a tie cell of its own, a sky130_fd_sc_hd__conb_1 named u_regs.u_revision.g_bit[b].u_tie in the wrapper module lvp_revision. The wrapper's parameter VALUE connects the bit to the cell's LO output for 0 or to its HI output for 1. Synthesis keeps the four cells with both outputs (dont_touch), so the layout always holds both levels of every bit.
+
+A metal-only stepping sets bit b by moving its connection from the LO pin to the HI pin of the bit's tie cell, and clears it by the reverse move. Only the mcon and met1 shapes over that cell and the short wire to its load change. li1 and every layer below stay as they are, and no cell is added or moved. VALUE in lvp_regs is changed to the new revision with the layout, so that the RTL and the changed netlist stay equivalent.
+
+15.2 Placement and check
+------------------------
+
+The four tie cells are placed as a group named ``revision_ties``, FIXED, in one row with a free site between neighbours. The group stands beside the register block's read logic, at the centre of the gates that read the tie outputs and inside the bounding box of lvp_regs's cells, so that the wire that a change moves stays short.
+
+The revision check finds the group in the final layout of each revision and holds it to the rules below.
+
+=================  ===================================================================
+Rule               Requirement
+=================  ===================================================================
+Cells              four sky130_fd_sc_hd__conb_1 named u_regs.u_revision.*
+Placement          every cell FIXED
+Row                all four in one row, within 20 um
+Position           the group's centre within 50 um of the centre of the pins that the
+                   tie outputs drive
+=================  ===================================================================
