@@ -412,42 +412,16 @@ The layout is flat, so the units spread further than the plan's regions suggest.
 
 Utilization counts the spares, which add 0.34 points in the base and 0.39 in the strip. The scan chains hold every functional register and no spare register, so the scan figures (16 chains, their lengths and the shift check) are those of the functional design. A spare register that a fix takes into use joins no chain and is not tested by scan. The spare-cell check compares the final layout of each revision with this plan: cluster count and mix, clusters per region, each cluster within its window, every input on its own cluster's tie cell and every output open.
 
-12.3 Release 1.2 change
------------------------
-
-Release 1.2 registers the AXI4-Lite ready outputs (section 13) as a change in metal on release 1.1's routed layouts, whose cells stay where they are. The change is a patch on a copy of the RTL (eco/), synthesized with the release's script and settings into the new netlist, and a layout stage (eco/ready_layout.tcl) on each revision's final database, which the main flow rebuilds from this checkout. The stage finds the release's handshake by query: the valid nets that the input buffers hand on, the write accept (an and3b of the idle flag's complement and both valids) and the port buffers of the three ready outputs. It then makes the logic of the patch from spare cells of the cluster nearest the accept logic, cluster 43 in the base and cluster 41 in the strip, both about 80 um south of the AXI4-Lite pins.
-
-Two spare registers hold the write ready and the read ready, clocked from the clk_cfg leaf of the nearest configuration register and cleared by the handshake registers' reset. Each register's scan multiplexer is the last gate of its next state, with SCD on the cluster's low tie: SCE is high when its valids are missing, and D carries the offer (idle and neither ready set). wvalid and arvalid reach the release logic only while their ready is set, through a mux2 and an a21oi with an inverter. Gating wvalid alone serves the write, since the release logic reads the two write valids only as a pair. The port buffers of the ready outputs take the registers' outputs.
-
-The idle flag's driver in the release netlist, a nand4_1, and arvalid's input buffer, a buf_1, cannot drive the 80 um to the cluster within the slew limit, and making the flag again from the registers' outputs takes more cells than one cluster holds. The repeaters that fed the old ready outputs are freed by the change, and the two nearest those drivers take the idle flag and arvalid to the cluster. No cell is added, moved or resized, and the touched nets are routed again with antenna faults cured by metal bridges alone. A new register input short of the flow's hold margin (0.10 ns at ff) takes the cluster's delay cell or buffer in front of it. The table below gives what each revision uses.
-
-==================================  ======================================  ======================================
-Item                                Base                                    Strip
-==================================  ======================================  ======================================
-Cluster                             43                                      41
-Spare cells used                    12: 2 sdfrtp_1, 2 nor2_1, 2 nand2_1,    10: 2 sdfrtp_1, 2 nor2_1, 2 nand2_1,
-                                    2 inv_2, mux2_1, a21oi_1,               2 inv_2, mux2_1, a21oi_1
-                                    dlygate4sd3_1 and buf_4 for hold
-Freed repeaters taken               hold26453 and rebuffer5933              _61296_ (buf_1) and rebuffer6034
-                                    (clkdlybuf4s50_1)                       (clkbuf_1)
-Release cells reconnected           3 port buffers, 3 gates of the accept   3 port buffers, 3 gates of the accept
-                                    logic, 2 repeaters                      logic, 2 repeaters
-Cells left without loads            _61296_, and hold26513 that feeds only  hold29421
-                                    it
-==================================  ======================================  ======================================
-
-Equivalence is proved against the new netlist and the patched RTL at sign-off, which also holds the final layout's base layers, ports, pins and outline to release 1.1's (the frozen check). The masks that differ are listed for each revision in runs/release_1_2.rst.
-
 13. AXI4-Lite handshake
 =======================
 
-lvp_regs serves one AXI4-Lite transaction at a time in the clk_cfg domain. From release 1.2 its ready outputs are registers. A write ready register drives both s_axil_awready and s_axil_wready, and a read ready register drives s_axil_arready. Releases up to 1.1 raised ready combinationally from the valid inputs. The interface document (Solano-LVP interface, section 4) gives the handshake at the ports edge by edge.
+lvp_regs serves one AXI4-Lite transaction at a time in the clk_cfg domain. Its ready outputs come from registers, as every other north output does. A write ready register drives both s_axil_awready and s_axil_wready, and a read ready register drives s_axil_arready, so no input reaches a ready output within a cycle. The interface document (Solano-LVP interface, section 4) gives the handshake at the ports edge by edge.
 
 The slave is idle when it is out of reset and no response is due or held. A write keeps it busy from its accept until bready is sampled high with bvalid. A read keeps it busy from its accept, through the cycle in which its address is decoded, until rready is sampled high with rvalid. At an edge at which the slave is idle and neither ready register is set, the write ready is set if awvalid and wvalid are both sampled high, and otherwise the read ready is set if arvalid is sampled high. A write offered with a read in the same cycle is therefore served first. A read offered while only one of awvalid and wvalid is high, or a cycle before the write's valids, is served first instead.
 
-A ready register is set for exactly one cycle and is cleared at the next edge, which accepts the transaction. The master holds its valids, address and data until that edge, as the protocol requires. If it drops them earlier, the slave accepts nothing and waits for the next offer. The response timing after the accept is that of release 1.1. bvalid rises at the accept edge, and rvalid rises with the read data at the edge after it.
+A ready register is set for exactly one cycle and is cleared at the next edge, which accepts the transaction. The master holds its valids, address and data until that edge, as the protocol requires. If it drops them earlier, the slave accepts nothing and waits for the next offer. bvalid rises at the accept edge, and rvalid rises with the read data at the edge after it.
 
-Both ready registers are cleared by the synchronised configuration reset. The slave counts as out of reset from edge 3 after rst_cfg_n rises, the first edge at which the domain's registers load new values (section 2). A ready can therefore first rise at edge 4, for valids sampled high at that edge.
+Both ready registers are cleared by the synchronised configuration reset. The slave counts as out of reset from edge 3 after rst_cfg_n rises, the first edge at which the domain's registers load new values (section 2). A ready can therefore first rise at edge 4, for valids sampled high at that edge. The two registers are scan flops on the configuration domain's chains, like the other registers of lvp_regs.
 
 14. Verification
 ================
@@ -493,3 +467,62 @@ Row                all four in one row, within 20 um
 Position           the group's centre within 50 um of the centre of the pins that the
                    tie outputs drive
 =================  ===================================================================
+
+16. Release history
+===================
+
+Releases 1.0 to 1.2 each gave SIGNOFF PASS in both revisions with the release bars. The table below gives each release against the one before it.
+
+=======  =======  ========  ========================================================================
+Release  Commit   Sign-off  Changes
+=======  =======  ========  ========================================================================
+1.0      d6f7a84  run 41    First release of both revisions. ID read 0x4C56_0100. The ready outputs
+                            were raised in the cycle in which their valids were high, and the
+                            models carried combinational arcs from s_axil_awvalid and s_axil_wvalid
+                            to the three ready outputs. The chip's paths to the valid pins and from
+                            the ready pins then took 10.7 ns each of one clk_cfg cycle, and the
+                            block's arc had the remaining 4.87 ns. The ready outputs were low for one
+                            cycle after the configuration reset. The strip abstract's FOREIGN had
+                            the sign of ORIGIN, so a merge by KLayout placed its GDS 184.96 um above
+                            the abstract.
+1.1      9dbaf95  run 50    Release 1.0's netlist (34394f989edd504b), constraints, outline and
+                            pins. 48 spare-cell clusters in each revision (section 12), reset trees
+                            planned at their two lower levels, clock trees evened out and balanced
+                            at each stage, and hold padded on the short path's branch. The strip
+                            abstract's FOREIGN was corrected, and the hand-off check compares the
+                            GDS with the abstract.
+1.2      d347924  run 59    Ready outputs from registers, so each access is accepted one clk_cfg
+                            cycle later and the models have no valid-to-ready arc. Made in metal on
+                            release 1.1's layouts (section 16.1), with the netlist 141f80f6c6f5674d.
+                            ID unchanged. The release is rebuilt from its commit, and its abstracts
+                            are kept under views/release_1_2 for the comparison of the kept pins.
+1.3               not yet   All layers re-spun. Ready outputs registered in the RTL (section 13).
+                            ID 0x4C56_0130 with the metal revision field (section 15). Other changes
+                            of this release are still to be listed.
+=======  =======  ========  ========================================================================
+
+16.1 Release 1.2 metal change
+-----------------------------
+
+Release 1.2 registered the ready outputs in metal on release 1.1's routed layouts, whose cells stayed where they were. A patch on a copy of the RTL was synthesized with the release's script and settings, and a layout stage on each revision's final database found the handshake by query: the valid nets that the input buffers hand on, the write accept (an and3b of the idle flag's complement and both valids) and the port buffers of the three ready outputs. The stage built the patch's logic from spare cells of the cluster nearest the accept logic, about 80 um south of the AXI4-Lite pins.
+
+Two spare registers held the write ready and the read ready. They were clocked from the clk_cfg leaf of the nearest configuration register, and each loaded its next state through its scan multiplexer, with SCD on the cluster's low tie. The port buffers of the ready outputs took the registers' outputs. The idle flag's driver (a nand4_1) and arvalid's input buffer (a buf_1) could not drive the 80 um to the cluster within the slew limit, and one cluster held too few gates to make the flag again. The two repeaters nearest those drivers, freed from the old ready outputs, took the idle flag and arvalid to the cluster instead. No cell was added, moved or resized, the touched nets were routed again with antenna faults cured by metal bridges alone, and a new register input short of the 0.10 ns hold margin at ff took the cluster's delay cell or buffer. The table below gives what each revision used.
+
+==================================  ======================================  ======================================
+Item                                Base                                    Strip
+==================================  ======================================  ======================================
+Cluster                             43                                      41
+Spare cells used                    12: 2 sdfrtp_1, 2 nor2_1, 2 nand2_1,    10: 2 sdfrtp_1, 2 nor2_1, 2 nand2_1,
+                                    2 inv_2, mux2_1, a21oi_1,               2 inv_2, mux2_1, a21oi_1
+                                    dlygate4sd3_1 and buf_4 for hold
+Freed repeaters taken               hold26453 and rebuffer5933              _61296_ (buf_1) and rebuffer6034
+                                    (clkdlybuf4s50_1)                       (clkbuf_1)
+Release cells reconnected           3 port buffers, 3 gates of the accept   3 port buffers, 3 gates of the accept
+                                    logic, 2 repeaters                      logic, 2 repeaters
+Cells left without loads            _61296_, and hold26513 that feeds only  hold29421
+                                    it
+==================================  ======================================  ======================================
+
+Sign-off checked the new netlist for equivalence with the patched RTL and held each final layout's base layers, ports, pins and outline to release 1.1's. The masks mcon, met1, via, met2, via2, met3, via3 and met4 changed in both revisions, and met5, via4, li1 and every layer below did not (release 1.2 record, mask comparison of run 58).
+
+The two ready registers were spare registers on no scan chain, so scan did not test them, and since they loaded through their scan multiplexers, shift mode no longer only shifted the chains. Release 1.2's sign-off therefore searched shift mode for reset crossings and listed those through test_mode's bypass under scheme other. In release 1.3 the ready registers are ordinary scan flops on a chain, and that entry is not needed.
