@@ -87,7 +87,7 @@ The strobe, phase and code of a pixel are seen at the pins 5 clk_core rising edg
 4. Register access
 ==================
 
-The AXI4-Lite slave serves one transaction at a time. From release 1.2 its ready outputs are registers, which change only at rising edges of clk_cfg and depend on no input of the same cycle. Releases up to 1.1 raised ready combinationally from the valid inputs.
+The AXI4-Lite slave serves one transaction at a time. Its ready outputs are registers, which change only at rising edges of clk_cfg and depend on no input of the same cycle.
 
 A write needs its address and data together. The table gives the edges of a write and of a read offered to an idle slave. Edge E is the first clk_cfg edge at which the valids are sampled high. A ready is high for one cycle, and the master holds its valids, address and data until the edge that ends it.
 
@@ -99,8 +99,6 @@ E + 1  write accepted, awready and wready fall,       read accepted, arready fal
        bvalid rises
 E + 2  bvalid falls if bready is high, else is held   rvalid rises with rdata and rresp
 =====  =============================================  =============================================
-
-Release 1.1 accepted at edge E, so a write and a read each take one clk_cfg cycle (26.666 ns) longer from their valids to their responses. The time from the accept to the response, the register map, the responses and every other function are unchanged.
 
 The write response and the read data are held until taken, and the slave is idle again from the edge after that (specification, section 13). When a write (address and data) and a read are both valid in the same idle cycle, the write is served first, so a read of the same address returns the new value. All ready outputs are low while the configuration domain is in reset and for two cycles after it.
 
@@ -116,7 +114,7 @@ The table below lists the registers. The owner column gives the domain whose res
 =======  ===================  ======  =====  ==============================================
 Offset   Name                 Access  Owner  Reset value
 =======  ===================  ======  =====  ==============================================
-0x000    ID                   RO      cfg    0x4C56_0100
+0x000    ID                   RO      cfg    0x4C56_0130
 0x004    CTRL                 RW      cfg    0x0000_0000
 0x008    STATUS               RO      core   0x0000_0000
 0x00C    ERROR                W1C     core   0x0000_0000
@@ -140,6 +138,8 @@ Offset   Name                 Access  Owner  Reset value
 0x400    THRESHOLD            RW      cfg    0, 64 words
 0x800    PROFILE              RW      cfg    0, SEGMENTS entries of 2 words
 =======  ===================  ======  =====  ==============================================
+
+ID is a constant. It holds 'LV' (0x4C56) in bits 31:16, the major release number in bits 15:8, the minor release number in bits 7:4 and the metal revision in bits 3:0, which is 0 as release 1.3 is laid out and counts each later metal-only stepping (specification, section 15).
 
 5.1 Control and status
 ----------------------
