@@ -53,7 +53,7 @@ rst_cfg_n   clk_cfg   53.3 ns     every configuration register and table,     co
 
 During a core reset s_axis_tready is low and the beams drive no strobe. An access to a core register answers SLVERR when it is accepted from clk_core edge 3 after rst_core_n falls up to edge 2 after it rises. A beat accepted at clk_core edge 1 or 2 after rst_core_n falls is lost with its page. After a core reset, the next page must start with a beat carrying s_axis_tuser, and software must read RESET_STATUS.CORE_RESET as 0 before it uses the core registers.
 
-A register transaction whose response has not been taken by clk_cfg edge 2 after rst_cfg_n falls ends without a response. The AXI4-Lite ready outputs are low during the configuration reset and for one cycle after it. With CTRL.RUN at 0 the writer takes no beat and no beam starts a scan, while a line being printed ends normally. The page continues once RUN is set again.
+A register transaction whose response has not been taken by clk_cfg edge 2 after rst_cfg_n falls ends without a response. The AXI4-Lite ready outputs are low during the configuration reset and for two cycles after it. With CTRL.RUN at 0 the writer takes no beat and no beam starts a scan, while a line being printed ends normally. The page continues once RUN is set again.
 
 Some outputs, s_axis_tready, ldi_strobe and irq among them, are unknown until their domain has been reset (four-state simulation of run 39). The chip must therefore assert both resets at power-up with both clocks running.
 
@@ -73,8 +73,8 @@ West stream       AXI4-Stream on clk_core. s_axis_tready is a register output an
 East driver       ldi_strobe, ldi_phase and ldi_code are register outputs on clk_core.
 beam_detect       Asynchronous. Each pulse stays high for at least two clk_core cycles.
 North AXI4-Lite   On clk_cfg, with no prot signals. Write strobes are ignored, and so are
-                  address bits 1:0. From release 1.2 the ready outputs are register
-                  outputs (section 3.2).
+                  address bits 1:0. The ready outputs are register outputs
+                  (section 3.2).
 irq               Level, active high, from a clk_cfg register.
 Resets            As section 2.2 gives.
 Scan              scan_en and test_mode held at 0 in functional use (section 3.3).
@@ -103,7 +103,7 @@ In functional mode the scan ports are held to the west stream's budget. In shift
 
 beam_detect, rst_core_n and rst_cfg_n have no budget. The block holds the path from each pin to its synchroniser within 3.0 ns and checks no hold on them. In shift mode each reset reaches all flops of its domain within 20 ns, and the tester changes the resets only between shifts. test_mode is static in both modes.
 
-From release 1.2, s_axil_awready, s_axil_wready and s_axil_arready come from registers (specification, section 13), as every other north output does, and the models give them clock-to-output arcs only. A ready rises one clk_cfg cycle after the valids are sampled, so a write and a read are each accepted one cycle later than in release 1.1. Releases 1.0 and 1.1 raised the ready outputs in the cycle in which s_axil_awvalid and s_axil_wvalid were high, and their models show combinational arcs from those two inputs to the three ready outputs. With those releases the chip's path from its valid register to the pin and its path from the ready pin to its capturing register take 10.7 ns each of the same clk_cfg cycle, and the block's arc has the remaining 4.87 ns.
+s_axil_awready, s_axil_wready and s_axil_arready come from registers (specification, section 13), as every other north output does, and the models give them clock-to-output arcs only. A ready rises one clk_cfg cycle after the valids are sampled. The chip's path to a valid pin and its path from a ready pin therefore lie in different cycles, and each has the full budget of the table.
 
 3.3 Scan
 --------
@@ -156,7 +156,7 @@ Abstract ORIGIN            0.000 0.000                       0.000 -92.480
 Abstract FOREIGN           0.000 0.000                       0.000 92.480
 =========================  ================================  ================================
 
-The strip's abstract states its pins and obstructions in base coordinates, and its ORIGIN moves them onto the macro's box. Its GDS uses the same coordinates, and FOREIGN names the die's corner as the GDS point that lands on the placement point. Release 1.0's strip abstract gave FOREIGN the sign of ORIGIN, so that a merge by KLayout placed its GDS 184.96 um above the abstract. Release 1.1 corrects it, and the hand-off check now compares the GDS with the abstract. In the chip, its lower-left corner therefore stands 92.48 um higher than the base's, at the same x and in the same orientation. This holds for the orientations N and FN. In an orientation flipped top to bottom (FS or S) the strip lies along the top, and its placement point is the base's own. Each north, west and east pin and each supply feed point then lies at the same chip coordinate in both steppings. The routed layouts of run 39 agree on all 207 of these signal pins and all 230 supply pins. Only the south edge, which carries the scan ports, moves up by 92.48 um. The band decompressor takes the area that the base covers from y = 0 to 92.48.
+The strip's abstract states its pins and obstructions in base coordinates, and its ORIGIN moves them onto the macro's box. Its GDS uses the same coordinates, and FOREIGN names the die's corner as the GDS point that lands on the placement point. The hand-off check compares the GDS with the abstract (section 6.1). In the chip, its lower-left corner therefore stands 92.48 um higher than the base's, at the same x and in the same orientation. This holds for the orientations N and FN. In an orientation flipped top to bottom (FS or S) the strip lies along the top, and its placement point is the base's own. Each north, west and east pin and each supply feed point then lies at the same chip coordinate in both steppings. The routed layouts of run 39 agree on all 207 of these signal pins and all 230 supply pins. Only the south edge, which carries the scan ports, moves up by 92.48 um. The band decompressor takes the area that the base covers from y = 0 to 92.48.
 
 The block's signals use met1 to met4, and its power grid ends on met5. Each abstract obstructs the whole die on all layers from nwell to met5, and the chip routes nothing over the block. Signal pins stand on the edges that the interface document gives (section 1), and no west or east pin lies within 150 um of the south edge.
 
@@ -272,7 +272,7 @@ The block's share of the static drop is its own limit, 3% per rail, counted from
 5.4 Spare cells
 ---------------
 
-From release 1.1 both revisions carry 48 clusters of spare cells for a change made in metal alone (specification, section 12). Each cluster holds two sdfrtp_1 registers, two each of nand2_1, nor2_1 and inv_2, one each of mux2_1, xor2_1, a21oi_1, buf_4 and dlygate4sd3_1, and a conb_1 that ties every input of the cluster low. The cells are named spare_NN_KIND_K and placed FIXED, and their outputs are open. The register block's clusters stand at the north end of the east strip. A spare register taken into use joins no scan chain, and its clock pin must be joined to a leaf of its domain's tree.
+Both revisions carry 48 clusters of spare cells for a change made in metal alone (specification, section 12). Each cluster holds two sdfrtp_1 registers, two each of nand2_1, nor2_1 and inv_2, one each of mux2_1, xor2_1, a21oi_1, buf_4 and dlygate4sd3_1, and a conb_1 that ties every input of the cluster low. The cells are named spare_NN_KIND_K and placed FIXED, and their outputs are open. The register block's clusters stand at the north end of the east strip. A spare register taken into use joins no scan chain, and its clock pin must be joined to a leaf of its domain's tree.
 
 6. Hand-off views
 =================
@@ -280,7 +280,7 @@ From release 1.1 both revisions carry 48 clusters of spare cells for a change ma
 6.1 Files
 ---------
 
-Each revision hands off the views in the table below. ``make handoff REVISION=base`` or ``REVISION=strip`` writes them from the revision's routed database into ``build/handoff/<revision>`` and checks them against the routed design. The abstract and the models name on their first line the synthesized netlist they come from, by hash, and both revisions must name the same one. The abstracts and models are also committed under views/, and sign-off compares them with the rebuilt ones. Release 1.2's views come from the changed layouts (specification, section 12.3). ``make eco-views REVISION=base`` or ``REVISION=strip`` writes them into ``build/handoff/eco/<revision>`` with the same checks, and they are committed under views/eco/. Release 1.1's views stay under views/base and views/strip, since the main flow still builds release 1.1's layouts as the start of the change.
+Each revision hands off the views in the table below. ``make handoff REVISION=base`` or ``REVISION=strip`` writes them from the revision's routed database into ``build/handoff/<revision>`` and checks them against the routed design. The abstract and the models name on their first line the synthesized netlist they come from, by hash, and both revisions must name the same one. The abstracts and models are also committed under views/, and sign-off compares them with the rebuilt ones. Release 1.2's abstracts are kept under views/release_1_2, and ``make release-pins``, a step of ``make signoff``, holds each revision's north, west and east pins, supply pins included, where those abstracts have them.
 
 ====================================  ==========================================================  ==============================================
 File                                  Content                                                     How it is made
@@ -325,12 +325,12 @@ Paths inside the block                  Left out. Sign-off of run 39 closed them
                                         +0.146 ns and +0.125 ns.
 Paths into and out of the SRAMs         Left out with the other paths inside the block. No port arc
                                         passes through an SRAM.
-Early and late derates                  In part. The clock tree paths have a minimum and a maximum, but the
-                                        early and late clock-to-output times agree within 1% on all arcs
-                                        but those of the three AXI4-Lite ready outputs.
-AXI4-Lite valid to ready                None from release 1.2, whose ready outputs have clock arcs only,
-                                        as the hand-off check holds. Release 1.1's models show
-                                        combinational arcs (section 3.2).
+Early and late derates                  In part. The clock tree paths have a minimum and a maximum. In run
+                                        39 the early and late clock-to-output times agreed within 1% on all
+                                        arcs but those of the three AXI4-Lite ready outputs, which were not
+                                        yet registered.
+AXI4-Lite valid to ready                None. The ready outputs have clock arcs only, and the hand-off
+                                        check fails a model with any other arc to them (section 3.2).
 beam_detect, rst_core_n, rst_cfg_n      Setup arcs only, with no hold.
 scan_en, test_mode                      No arcs, since both are 0 in functional mode.
 s_axil_awaddr[1:0], s_axil_araddr[1:0]  No arcs, since the block does not read them.
