@@ -47,7 +47,7 @@ Scans, blanking, line cut              ``Beam``                     3.3, 6.4
 Page start and end, slot release       ``Solano.run``               3.2, 3.4
 =====================================  ===========================  ========================
 
-``Solano(settings).run(beats, edges, cycles)`` returns the strobes of each beam as (pin cycle, phase, code), the scan events, the event counts, the ERROR bits, the cycle of every accepted beat and the start and end cycle of each page. ``Settings.from_registers`` builds the settings from a map of register offsets to written words, and ``page_beats`` turns lines of 2-bit pixels into stream beats. The model takes the settings as already written and has no AXI4-Lite timing, so release 1.2's registered ready outputs, which move each access by one clk_cfg cycle, leave it unchanged. The testbench checks the handshake itself (specification, section 13).
+``Solano(settings).run(beats, edges, cycles)`` returns the strobes of each beam as (pin cycle, phase, code), the scan events, the event counts, the ERROR bits, the cycle of every accepted beat and the start and end cycle of each page. ``Settings.from_registers`` builds the settings from a map of register offsets to written words, and ``page_beats`` turns lines of 2-bit pixels into stream beats. The model takes the settings as already written and has no AXI4-Lite timing. The testbench checks the handshake itself (specification, section 13).
 
 2.2 Timing conventions
 ----------------------
