@@ -163,12 +163,8 @@ ERROR          7:4      CLIP[b]           beam b's offset saturated at some colu
 ERROR          11:8     BD_EARLY[b]       beam-detect edge before the lower limit, ignored
 ERROR          15:12    BD_TIMEOUT[b]     no beam-detect edge by BD_MAX
 ERROR          19:16    UNDERRUN[b]       a strobe found its pixel missing
-ERROR          23:20    LINE_UNDERRUN[b]  first beam started it
-                        beam b blanked a
-                        scan, whose
-                        lines were not
-                        complete when
-                        its
+ERROR          23:20    LINE_UNDERRUN[b]  beam b blanked a scan whose lines were not complete when its
+                                          first beam started it
 ERROR          27:24    LINE_CUT[b]       an edge ended a line before its last pixel
 IRQ_ENABLE     27:0     as ERROR          irq is high while (ERROR & IRQ_ENABLE) is not 0
 RESET_STATUS   0        CORE_RESET        the synchronised core reset is low
@@ -195,11 +191,9 @@ ZONE_PIXELS          12:0     pixels per linearity zone, 16 or more; smaller val
 FACET_COUNT[b]       2:0      facet of beam b's next line; a write sets it
 UNDERRUN_PIXELS[b]   31:0     strobes of beam b that found their pixel missing; wraps
 LINE_UNDERRUNS[b]    15:0     scans of beam b blanked for incomplete lines; wraps
-DISCARDED_PIXELS[b]           pixels of beam b discarded by a line cut; wraps
-31:0
+DISCARDED_PIXELS[b]  31:0     pixels of beam b discarded by a line cut; wraps
 BEAM_CONSTANT[b]     21:0     beam b's sub-scan offset, two's complement, 2^-16 line
-BEAM_START_DELAY[b]           beam b's start delay in cycles
-15:0
+BEAM_START_DELAY[b]  15:0     beam b's start delay in cycles
 ===================  =======  =========================================================================
 
 Writes of BEAM_CONSTANT answer SLVERR and change nothing while STATUS.PAGE_OPEN is 1.
@@ -215,12 +209,12 @@ Table       Word address                   Contents
 PULSE_CODE  0x100 + 4i, i = 0 to 15        code of index 4i + j in bits 8j+7:8j
 LINEARITY   0x200 + 4i, i = 0 to 15        correction of zone 2i + j in bits 16j+15:16j, two's complement,
                                            2^-24 of a pixel per cycle
-FACET       0x280 + 8i, i = 0 to 7 0x284   word 0: start delay in cycles, bits 15:0 word 1: increment trim,
-            + 8i                           bits 23:0, two's complement, 2^-24
+FACET       0x280 + 8i, i = 0 to 7         word 0: start delay in cycles, bits 15:0
+FACET       0x284 + 8i, i = 0 to 7         word 1: increment trim, bits 23:0, two's complement, 2^-24
 THRESHOLD   0x400 + 16r + 4i               threshold of row r, column 4i + j in bits 8j+7:8j
-PROFILE     0x800 + 8k, k < SEGMENTS       word 0: start offset, bits 21:0, two's complement, 2^-16 line word
-            0x804 + 8k                     1: slope in bits 15:0 (two's complement, 2^-16 line per column) and
-                                           start column in bits 28:16
+PROFILE     0x800 + 8k, k < SEGMENTS       word 0: start offset, bits 21:0, two's complement, 2^-16 line
+PROFILE     0x804 + 8k, k < SEGMENTS       word 1: slope in bits 15:0 (two's complement, 2^-16 line per
+                                           column) and start column in bits 28:16
 ==========  =============================  ===================================================================
 
 FACET and PROFILE entries are wider than one word. Word 0 goes into the table's staging register, and word 1 writes the whole entry from the staging register and its own data in one cycle. A read of word 0 returns the entry's committed field, never the staging register. Writes to PROFILE answer SLVERR and change nothing while STATUS.PAGE_OPEN is 1. Profile addresses at or above 0x800 + 8 x SEGMENTS answer SLVERR.
