@@ -53,6 +53,7 @@ lvp_sram            SRAM macro wrapper
 lvp_clock_gate      sdlclkp clock gate wrapper
 lvp_sync            two-flop synchroniser
 lvp_reset_sync      reset synchroniser with test bypass
+lvp_revision        tie cells of the ID register's metal revision (section 15)
 ==================  ============================================================  =========
 
 2. Clocks, resets and modes
