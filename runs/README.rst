@@ -151,5 +151,8 @@ off again and recorded the change's configurations, and run 59 is
 ``signoff run --release`` on the change's configurations at commit d347924,
 release 1.2. The figures of runs 58 and 59 are sign-off's.
 
+releases.rst gives how each release was put together from its runs, what
+the releases share, and the checks that release 1.2's commit ran.
+
 signoff.csv is generated: sign-off writes it with ``--record`` (last in
 run 58, rows of all four configurations), and it is not edited by hand.
