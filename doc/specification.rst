@@ -344,25 +344,33 @@ The registers behind the west inputs and in front of the east outputs count thei
 11.2 Hold repair
 ----------------
 
-Hold is repaired at the tree stage and on global-route parasitics with 0.10 ns in hand, and after routing only where an end is under 0.05 ns. A register whose setup slack is under 1.5 ns gets its hold delay on the short path's own branch: walking back from its D pin along the short path, at the first load pin whose setup slack covers the delay cell's slow delay with 0.5 ns to spare. Other registers are padded at the D pin, which delays every path into them.
+Hold is repaired at the tree stage and on global-route parasitics with 0.10 ns in hand, and after routing only where an end is under 0.05 ns. A register whose setup slack is under 4.0 ns when hold is repaired gets its hold delay on the short path's own branch: walking back from its D pin along the short path, at the first load pin whose setup slack covers the delay cell's slow delay with 0.5 ns to spare. Other registers are padded at the D pin, which delays every path into them.
+
+The bound was 1.5 ns up to release 1.2. It left u_writer.line_words_q out, whose short path runs from the clk_cfg register u_regs.line_pixels through one gate, and the delay cell put at its D pin (1.2 ns at ss) then cost the long path from s_axis_tuser all but 0.14 ns of its setup slack after routing.
 
 11.3 Reset trees
 ----------------
 
-Each synchronised reset (the outputs of the two test-bypass muxes behind the reset synchronisers) is distributed by a tree built from the global placement. Global placement's own buffers on the reset nets are taken out, loads that took an inverted reset are moved to one inverter beside the mux, and each of the two nets then gets the tree given below, leaf level first. A level groups its loads by halving them at the median of the longer side until a group holds no more than the count within the span (half perimeter), and a buffer is placed at each group's centre.
+Each synchronised reset (the outputs of the two test-bypass muxes behind the reset synchronisers) is distributed by a tree built from the global placement and kept from repair at every level. Global placement's own buffers on the reset nets are taken out, and loads that took an inverted reset are moved to one inverter beside the mux. Each of the resulting nets gets the three levels given below, leaf level first. A level groups its loads by halving them at the median of the longer side until a group holds no more than the count within the span (half perimeter), and a buffer is placed at each group's centre.
 
-=====  =====  =========  ==============  ==========================
-Level  Loads  Span (um)  Cell            Later repair
-=====  =====  =========  ==============  ==========================
-0      16     200        buf_8           kept (dont_touch)
-1      4      350        buf_16          kept (dont_touch)
-2      6      1200       buf_16          may resize and buffer
-3      6      3000       buf_16          may resize and buffer
-=====  =====  =========  ==============  ==========================
+=====  =====  =========  ==============
+Level  Loads  Span (um)  Cell
+=====  =====  =========  ==============
+0      16     200        buf_8
+1      4      350        buf_16
+2      4      700        buf_16
+=====  =====  =========  ==============
 
-The mux then drives at most six buffers, and repair buffers their long wires. The two lower levels are kept from repair (dont_touch), which otherwise strings them into chains again. Global placement leaves some registers over the SRAMs, which legalisation then moves to either edge, so at global route a kept net whose pins spread over twice its level's span is left to repair.
+A trunk then feeds the level-2 buffers from the mux. It is a binary tree of buf_8 nodes: the root stands at the centre of all level-2 buffers, near the middle of the die, and each node stands at the centre of the buffers below it and feeds the two halves, split at the median of the longer side. Every wire of the trunk, from the mux to the root included, runs along an L (across, then up or down) with a buf_8 repeater at equal steps of at most 400 um. A cell that would fall on an SRAM moves to the nearest point 3 um outside it. Every buffer, repeater and net of the tree and the trunk is kept from repair (dont_touch), since repair otherwise strings the long upper nets into chains. Global placement leaves some registers over the SRAMs, which legalisation then moves to either edge, so at global route a kept net of levels 0 to 2 whose pins spread over twice its level's span is left to repair.
 
-The upper two levels are not planned to the end in release 1.1. Repair buffers their long nets and strings them into chains, and the worst recovery path of release 1.1 passes 45 cells in the base and 43 in the strip (11.1 and 12.1 ns at ss from the synchroniser's clock pin, slack +1.91 and +0.81 ns), against 35 cells and 10.8 ns in release 1.0. In release 1.0 the core reset reached bank 0's write data registers through about 35 repair buffers in series, a recovery path of 10.8 ns at ss.
+Up to release 1.2 the two upper levels were left to repair, which strung them into chains: the worst recovery path of release 1.1 passed 45 cells in the base and 43 in the strip (11.1 and 12.1 ns at ss from the synchroniser's clock pin, slack +1.91 and +0.81 ns).
+
+11.4 Synchroniser placement
+---------------------------
+
+The two stages of every synchroniser (the beam-detect synchroniser of each beam and the two reset synchronisers) stand side by side: after global placement the second stage is moved beside the first, in its row, and both are fixed once legalised. Their centres must lie within 30 um of each other. After the clock tree is built, a second stage whose clock pin is on another leaf than its first stage's is moved to that leaf, so that no clock skew stands between them. The wire between the stages is kept from repair, so hold between them is met without a delay cell.
+
+The group check finds every first stage by name (``*_sync.first_q``), follows its Q net to the one second stage that it must drive alone, and holds the pair to the distance and to one clock net, on the placement in CI and on each final layout at sign-off.
 
 12. Spare cells
 ===============
@@ -455,9 +463,9 @@ A metal-only stepping sets bit b by moving its connection from the LO pin to the
 15.2 Placement and check
 ------------------------
 
-The four tie cells are placed as a group named ``revision_ties``, FIXED, in one row with a free site between neighbours. The group stands beside the register block's read logic, at the centre of the gates that read the tie outputs and inside the bounding box of lvp_regs's cells, so that the wire that a change moves stays short.
+The four tie cells are placed as a group named ``revision_ties``, FIXED, in one row with two free sites between neighbours and one at each end, so that no other cell abuts a tie cell. The group stands beside the register block's read logic, at the centre of the gates that read the tie outputs, so that the wire that a change moves stays short.
 
-The revision check finds the group in the final layout of each revision and holds it to the rules below.
+The group check finds the group in the placement in CI and in the final layout of each revision at sign-off, and holds it to the rules below.
 
 =================  ===================================================================
 Rule               Requirement

@@ -116,20 +116,28 @@ set place_options {}
 # left the base no gcell edge short of tracks and seed 2 left 1,233; in the
 # strip seed 2 left 135 and seed 1 left 4,064.
 set place_seed    [dict get {base 1 strip 2} $revision]
+
+# Centre-to-centre distance (um) within which a synchroniser's two stages
+# stand: two abutted scan flops of the kit are about 20 um apart.
+set sync_pair_limit 30.0
 set scan_chains   16
 
+# Tie cells of the ID register's metal revision
+set revision_ties {u_regs.u_revision.g_bit*.u_tie}
+
 # Reset trees: loads per buffer, span of a group (half perimeter, um), cell
-# and whether later repair must leave the level alone, leaf level first. The
-# upper levels' long wires are left to repair. At global route run 42 read
-# 0.64 ns of slew at ss on 24 loads of a buf_8, and run 45 0.78 ns after six
-# buf_8 spread over 500 um.
+# and whether later repair must leave the level alone, leaf level first. Left
+# to repair, the upper levels' long wires became chains of 36 to 40 buffers
+# (release 1.1), so every level is kept and the top level's buffers are fed
+# by a trunk: a binary tree of nodes, each at the centre of the buffers it
+# feeds, with a repeater at most every 400 um of wire.
 set reset_tree_least  64
 set reset_tree_levels {
     {16  200 sky130_fd_sc_hd__buf_8  1}
     {4   350 sky130_fd_sc_hd__buf_16 1}
-    {6  1200 sky130_fd_sc_hd__buf_16 0}
-    {6  3000 sky130_fd_sc_hd__buf_16 0}
+    {4   700 sky130_fd_sc_hd__buf_16 1}
 }
+set reset_trunk {400 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_8}
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -168,9 +176,14 @@ set port_cells {
     sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2
 }
 
-# Hold misses at registers with under hold_guard + 1 ns of setup slack are
-# padded on the short path's own branch, where setup slack covers the cell's
-# slow delay with hold_guard to spare. Cells, with their slow delay in ns.
+# Hold misses at registers with under hold_branch_below ns of setup slack
+# are padded on the short path's own branch, where setup slack covers the
+# cell's slow delay with hold_guard to spare. Cells, with their slow delay in
+# ns. At 1.5 ns the rule left u_writer.line_words_q out (its setup slack was
+# higher when hold was repaired), and the pad put at its D pin for the short
+# path from the clk_cfg register u_regs.line_pixels cost the s_axis_tuser
+# path all but 0.14 ns after routing (release 1.1).
+set hold_branch_below 4.0
 set hold_guard  0.5
 set hold_rounds 4
 set hold_cells {

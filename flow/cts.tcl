@@ -4,6 +4,8 @@
 
 set corners {ss ff}
 source flow/setup.tcl
+source flow/scan.tcl
+source flow/sync_pairs.tcl
 read_db [stage_file 4_place.odb]
 read_modes {func shift}
 wire_settings
@@ -109,6 +111,7 @@ check_placement -verbose
 # 0.8 ns between registers of one table port, which global-route parasitics
 # turned into setup misses and hold buffers.
 build_clock_trees $clock_buffers $clock_root $clock_skew $clock_ndr $clock_tree_options
+share_sync_leaves [placed_sync_pairs]
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

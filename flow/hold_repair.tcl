@@ -21,7 +21,7 @@ proc repair_hold_branches {margin guard cells rounds update} {
         foreach path $paths {
             set need [expr {$margin - [get_property $path slack]}]
             set end [get_property $path endpoint]
-            if {[get_property $end slack_max] > $guard + 1.0} continue
+            if {[get_property $end slack_max] > $::hold_branch_below} continue
 
             # Smallest cell of the list that covers the need at a quarter of
             # its slow delay, else the longest

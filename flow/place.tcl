@@ -6,6 +6,8 @@ source flow/setup.tcl
 source flow/scan.tcl
 source flow/spares.tcl
 source flow/reset_tree.tcl
+source flow/sync_pairs.tcl
+source flow/revision_ties.tcl
 read_db [stage_file 3_pdn.odb]
 read_sdc $sdc_func
 wire_settings
@@ -31,6 +33,9 @@ foreach name [reset_nets $block $reset_tree_least] {
 
 place_global $place_density $place_seed $place_options
 
+set pairs [sync_pairs $scan_units]
+place_sync_pairs $pairs
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -49,6 +54,8 @@ set spares [add_spare_clusters $block $spare_mix $spare_clusters]
 global_connect
 puts "spares: [llength $spares] cells in [llength $spare_clusters] clusters"
 
+place_revision_ties $block $revision_ties
+
 # Utilization is defined after global placement, before the repairs below.
 write_def [stage_file 4_global.def]
 
@@ -59,13 +66,17 @@ write_def [stage_file 4_global.def]
 # Left to repair, the core reset's 4,241 loads became a chain of 35 buffers.
 # The buffers and inverters that global placement's repair put below each
 # reset driver are taken out again, and the reset gets a tree grouped by
-# place instead.
+# place, fed from its driver by a trunk of planned repeaters instead.
 set number 0
 foreach driver [lsort -unique $resets] {
     lassign $driver inst pin
     lassign [flatten_reset $block reset_tree_$number $inst $pin] root inverted
-    build_reset_tree $block reset_tree_$number $root $reset_tree_levels
-    if {$inverted ne ""} { build_reset_tree $block reset_tree_${number}_invert $inverted $reset_tree_levels }
+    set top [build_reset_tree $block reset_tree_$number $root $reset_tree_levels]
+    build_reset_trunk $block reset_tree_$number $root $top
+    if {$inverted ne ""} {
+        set top [build_reset_tree $block reset_tree_${number}_invert $inverted $reset_tree_levels]
+        build_reset_trunk $block reset_tree_${number}_invert $inverted $top
+    }
     incr number
 }
 global_connect
@@ -85,6 +96,7 @@ repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
 hold_spares $spares
+fix_sync_pairs $pairs $sync_pair_limit
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

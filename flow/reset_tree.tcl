@@ -74,6 +74,124 @@ proc build_reset_tree {block name net levels} {
         set_dont_touch [get_nets ${cell}_net]
     }
     puts "reset tree $name: $loads loads, [join $summary {, }], [llength $points] on the root net"
+    return $points
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# A point inside a macro (with margin, um) moves to the nearest side outside it.
+proc clear_of_macros {block x y margin} {
+    set units [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] / double($units) - $margin}]
+        set y0 [expr {[$box yMin] / double($units) - $margin}]
+        set x1 [expr {[$box xMax] / double($units) + $margin}]
+        set y1 [expr {[$box yMax] / double($units) + $margin}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+    }
+    return [list $x $y]
+}
+
+proc trunk_cell {block name cell x y} {
+    set units [$block getDbUnitsPerMicron]
+    lassign [clear_of_macros $block $x $y 3.0] x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+    lappend ::trunk_cells $name
+    return $inst
+}
+
+# Repeaters at equal steps of at most spacing um along an L from (x0, y0),
+# first across, then up or down, to the load pin at (x1, y1)
+proc trunk_wire {block name net x0 y0 load x1 y1} {
+    lassign $::reset_trunk spacing - cell
+    set across [expr {abs($x1 - $x0)}]
+    set length [expr {$across + abs($y1 - $y0)}]
+    set steps  [expr {max(1, int(ceil($length / $spacing)))}]
+    for {set step 1} {$step < $steps} {incr step} {
+        set along [expr {$length * $step / $steps}]
+        if {$along <= $across} {
+            set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across)}]
+        }
+        set repeater [trunk_cell $block ${name}_trunk[incr ::trunk_index] $cell $x $y]
+        [$repeater findITerm A] connect $net
+        set net [odb::dbNet_create $block [$repeater getName]_net]
+        [$repeater findITerm X] connect $net
+        lappend ::trunk_nets [$net getName]
+    }
+    $load connect $net
+    return [expr {$steps - 1}]
+}
+
+# Points are {iterm x y}. Each node stands at its points' centre and feeds
+# the two halves, split at the median of the longer side.
+proc trunk_node {block name net x0 y0 points} {
+    if {[llength $points] == 1} {
+        lassign [lindex $points 0] iterm x y
+        return [trunk_wire $block $name $net $x0 $y0 $iterm $x $y]
+    }
+    set xs [lmap p $points {lindex $p 1}]
+    set ys [lmap p $points {lindex $p 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $points]}]
+    set node [trunk_cell $block ${name}_trunk[incr ::trunk_index] [lindex $::reset_trunk 1] $x $y]
+    set repeaters [trunk_wire $block $name $net $x0 $y0 [$node findITerm A] $x $y]
+    set out [odb::dbNet_create $block [$node getName]_net]
+    [$node findITerm X] connect $out
+    lappend ::trunk_nets [$out getName]
+
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set axis   [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set half   [expr {[llength $sorted] / 2}]
+    incr repeaters [trunk_node $block $name $out $x $y [lrange $sorted 0 [expr {$half - 1}]]]
+    incr repeaters [trunk_node $block $name $out $x $y [lrange $sorted $half end]]
+    return $repeaters
+}
+
+# The top level's buffers leave the driver's net and are fed by a trunk of
+# repeaters and nodes from the driver, all kept from repair.
+proc build_reset_trunk {block name net points} {
+    set units [$block getDbUnitsPerMicron]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { error "reset trunk: [$net getName] has no driver" }
+    set box [[$driver getInst] getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set held {}
+    foreach point $points {
+        set inst [[lindex $point 0] getInst]
+        if {[$inst isDoNotTouch]} { lappend held $inst }
+    }
+    foreach inst $held { $inst setDoNotTouch 0 }
+    foreach point $points { [lindex $point 0] disconnect }
+
+    set ::trunk_cells {}
+    set ::trunk_nets  {}
+    set ::trunk_index 0
+    set repeaters [trunk_node $block $name $net $x0 $y0 $points]
+    foreach inst $held { $inst setDoNotTouch 1 }
+    foreach cell $::trunk_cells { set_dont_touch [get_cells $cell] }
+    foreach trunk_net $::trunk_nets { set_dont_touch [get_nets $trunk_net] }
+    set nodes [expr {[llength $::trunk_cells] - $repeaters}]
+    puts [format "reset trunk %s: %d top buffers, %d nodes and %d repeaters from the driver at (%.0f, %.0f)" \
+        $name [llength $points] $nodes $repeaters $x0 $y0]
 }
 
 # Loads below a net through buffers and inverters, each with its count of
