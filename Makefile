@@ -111,25 +111,28 @@ $(STAGES)/spare_plan.tcl: $(STAGES)/3_pdn.odb $(call content,scripts/spare_plan.
 
 $(STAGES)/4_place.odb: $(STAGES)/3_pdn.odb $(STAGES)/spare_plan.tcl \
                        $(call content,$(SDC_FUNC) flow/config.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl \
-                       flow/reset_tree.tcl)
+                       flow/reset_tree.tcl flow/sync_pairs.tcl flow/revision_ties.tcl tools/layout.tcl)
 	$(call layout,flow/place.tcl,$(STAGES)/place.log)
 	grep -E '^(scan:|spares:|reset tree|worst slack|tns|Design area)' $(STAGES)/place.log
 
 $(STAGES)/5_cts.odb: $(STAGES)/4_place.odb $(call content,$(SDC_FUNC) flow/config.tcl flow/cts.tcl \
-                     flow/clock_balance.tcl flow/tree_report.tcl)
+                     flow/clock_balance.tcl flow/tree_report.tcl flow/sync_pairs.tcl flow/scan.tcl \
+                     flow/hold_repair.tcl flow/setup.tcl tools/layout.tcl)
 	$(call layout,flow/cts.tcl,$(STAGES)/cts.log)
 	grep -E '^(worst slack|tns|Design area)' $(STAGES)/cts.log
 
-$(STAGES)/6_route.odb: $(STAGES)/5_cts.odb $(call content,$(SDC_FUNC) $(SDC_SHIFT) flow/route.tcl)
+$(STAGES)/6_route.odb: $(STAGES)/5_cts.odb $(call content,$(SDC_FUNC) $(SDC_SHIFT) flow/route.tcl flow/config.tcl \
+                       flow/hold_repair.tcl flow/clock_balance.tcl flow/tree_report.tcl tools/layout.tcl)
 	$(call layout,flow/route.tcl,$(STAGES)/route.log)
 	grep -E '^(global route:|worst slack|tns)|GRT-9012|DRT-.*violations' $(STAGES)/route.log | tail -12
 
-$(STAGES)/6_test_nets.odb: $(STAGES)/6_route.odb $(call content,$(SDC_FUNC) flow/test_nets.tcl)
+$(STAGES)/6_test_nets.odb: $(STAGES)/6_route.odb $(call content,$(SDC_FUNC) flow/test_nets.tcl tools/layout.tcl)
 	$(call layout,flow/test_nets.tcl,$(STAGES)/test_nets.log)
 	grep -E '^test nets:|RSZ-00(27|28|34|38)' $(STAGES)/test_nets.log
 
 ifndef GIVEN_LAYOUT
-$(FINAL)/$(DESIGN).def: $(STAGES)/6_test_nets.odb $(call content,$(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl)
+$(FINAL)/$(DESIGN).def: $(STAGES)/6_test_nets.odb $(call content,$(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl flow/config.tcl \
+                         tools/layout.tcl)
 	$(call layout,flow/eco.tcl,$(STAGES)/eco.log)
 	grep -E '^(routed:|final:|eco:|worst slack|tns|Design area)' $(STAGES)/eco.log
 endif
@@ -226,6 +229,28 @@ spares-check-fails: $(STAGES)/4_place.odb
 	grep -q '^FAIL  spare inputs .*spare_09_nor2_0/A' $(BUILD)/broken_spares.txt
 	grep -q '^FAIL  spare outputs .*spare_05_inv_0/Y' $(BUILD)/broken_spares.txt
 
+# Synchroniser stages side by side on one clock leaf, and the ID revision's
+# tie cells as one group beside their loads (specification, sections 11.4
+# and 15): on the placement in CI, on the final layout at sign-off.
+SYNC_LIMIT  = $(shell sed -n 's/^set sync_pair_limit *//p' flow/config.tcl)
+group_check = python3 scripts/check_groups.py --def $(1) --lef $(CELL_LEFS) --sync-limit $(SYNC_LIMIT)
+
+groups-check: $(STAGES)/4_place.odb
+	$(call group_check,$(STAGES)/4_place.def)
+
+groups-final-check: $(FINAL)/$(DESIGN).def
+	$(call group_check,$(FINAL)/$(DESIGN).def)
+
+# The check must fail on a placement with a second stage and a tie moved
+# away and a tie out of the group.
+groups-check-fails: $(STAGES)/4_place.odb
+	python3 tests/cases/move_group_cells.py $(STAGES)/4_place.def $(BUILD)/moved_groups.def
+	$(call group_check,$(BUILD)/moved_groups.def) > $(BUILD)/moved_groups.txt; \
+	status=$$?; grep '^FAIL' $(BUILD)/moved_groups.txt; test $$status -eq 1
+	grep -q '^FAIL  sync distance .*u_core_reset_sync: stages 2[0-9][0-9]\.[0-9] um apart' $(BUILD)/moved_groups.txt
+	grep -q '^FAIL  revision group' $(BUILD)/moved_groups.txt
+	grep -q '^FAIL  revision row' $(BUILD)/moved_groups.txt
+
 # The two revisions' final DEFs keep the same north, west, east and supply pins.
 kept-pins-final: $(BUILD)/strip/final/$(DESIGN).def $(BUILD)/base/final/$(DESIGN).def
 	python3 scripts/check_floorplan.py --def $(BUILD)/strip/final/$(DESIGN).def --pins-only \
@@ -304,7 +329,7 @@ bench:
 # does not measure run on each. Every step runs, and any failure fails the
 # target.
 REVISIONS      := base strip
-SIGNOFF_CHECKS := power-sources-check floorplan-check spares-final-check handoff-gds-fails registered-fails clock-report \
+SIGNOFF_CHECKS := power-sources-check floorplan-check spares-final-check groups-final-check handoff-gds-fails registered-fails clock-report \
                   scan-shift fourstate latency model-check
 SHARED_CHECKS  := reset-crossings kept-pins-final kept-pins-fails abstract-pins abstract-pins-fails release-pins model-check-fails
 
@@ -375,7 +400,7 @@ power-sources-grid:
 # ----------------------------------------------------------------------------
 
 CI_STEPS := bench synth reset-crossings reset-crossings-fails place stage-checks stage-checks-fails \
-            floorplan-check floorplan-check-fails spares-check spares-check-fails strip-place strip-floorplan-check kept-pins-fails power-sources-grid \
+            floorplan-check floorplan-check-fails spares-check spares-check-fails groups-check groups-check-fails strip-place strip-floorplan-check kept-pins-fails power-sources-grid \
             clock-report-fails early equivalence
 
 # The strip revision is placed and held to its own floorplan targets and to
