@@ -268,6 +268,18 @@ kept-pins-fails: $(BUILD)/strip/4_place.odb $(BUILD)/base/4_place.odb
 clock-report: $(FINAL)/$(DESIGN).def flow/clock_report.tcl scripts/clock_report.py
 	$(call clock_report,$(FINAL)/$(DESIGN).odb,$(STAGES)/clocks)
 
+# Worst recovery path at ss and removal path at ff of each reset, each corner
+# in a session of its own
+reset-report: $(FINAL)/$(DESIGN).def $(call content,flow/reset_report.tcl)
+	@rm -f $(STAGES)/reset_report.txt
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		RESET_CORNER=$$corner RESET_ODB=$(FINAL)/$(DESIGN).odb \
+			$(call layout,flow/reset_report.tcl,$(STAGES)/reset_report_$$corner.log) || exit 1; \
+		grep '^reset ' $(STAGES)/reset_report_$$corner.log >> $(STAGES)/reset_report.txt; \
+	done
+	cat $(STAGES)/reset_report.txt
+	test $$(grep -c '^reset ' $(STAGES)/reset_report.txt) -eq 4
+
 # The report must fail where a corner's session leaves no report.
 clock-report-fails:
 	mkdir -p $(BUILD)/clocks_bad
@@ -329,7 +341,7 @@ bench:
 # does not measure run on each. Every step runs, and any failure fails the
 # target.
 REVISIONS      := base strip
-SIGNOFF_CHECKS := power-sources-check floorplan-check spares-final-check groups-final-check handoff-gds-fails registered-fails clock-report \
+SIGNOFF_CHECKS := power-sources-check floorplan-check spares-final-check groups-final-check handoff-gds-fails registered-fails clock-report reset-report \
                   scan-shift fourstate latency model-check
 SHARED_CHECKS  := reset-crossings kept-pins-final kept-pins-fails abstract-pins abstract-pins-fails release-pins model-check-fails
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/config.tcl
+source tools/layout.tcl
 set_thread_count $threads
 
 set corner  $::env(CLOCK_CORNER)
