@@ -57,6 +57,28 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
 	(cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1); \
 	status=$$?; grep -E 'Verdict|error' $(1)/eqcheck.log | tail -3; exit $$status
 
+# A routed netlist against the same reference. The layout flow's copies of the
+# clock gates are mapped back to their originals in the netlist copy, and only
+# where each copy's inputs reach the original's nets through buffers and
+# inverters with the same polarity (scripts/final_netlist.py, which stops on
+# any other copy). tools/eqcheck_final.yaml drops the cells without function.
+# Only exit 0 with an EQUIVALENT report passes (scripts/eq_verdict.py): a
+# difference, an undecided proof, a refused input or a timeout fails with its
+# cause. The checker's own budget (budget_wall_s) ends before the timeout.
+# $(1) work folder, $(2) routed netlist, $(3) stages folder of the synthesis
+EQ_FINAL_TIMEOUT ?= 1800
+final_equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
+	{ $(GATESYN) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SRAM_LIB) -G SEGMENTS=$(SEGMENTS) --names flat \
+		--remove-port scan_out --threads 8 -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 || \
+		{ echo "FAIL  final equivalence: gatesyn ref wrote no reference"; tail -5 $(1)/ref.log; false; }; } && \
+	{ python3 scripts/final_netlist.py $(2) $(1)/in/net.v --lib $(SLOW_LIB) --drop-port scan_out || \
+		{ echo "FAIL  final equivalence: no netlist copy for the checker"; false; }; } && \
+	{ cp -r $(3) $(1)/in/stages || { echo "FAIL  final equivalence: no synthesis stages in $(3)"; false; }; } && \
+	sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eqcheck_final.yaml > $(1)/job.yaml && \
+	{ (cd $$(realpath $(1)) && timeout -k 60 $(EQ_FINAL_TIMEOUT) $(EQCHECK) --config job.yaml > eqcheck.log 2>&1); \
+	  python3 scripts/eq_verdict.py --status $$? --timeout $(EQ_FINAL_TIMEOUT) --report $(1)/report.json \
+		--log $(1)/eqcheck.log > $(1)/verdict.txt; status=$$?; cat $(1)/verdict.txt; exit $$status; }
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
