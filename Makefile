@@ -49,7 +49,7 @@ export FLOW_NETLIST := $(SYNTH)/$(DESIGN).v
 
 .PHONY: FORCE all synth units views floorplan pdn place cts route test-nets final gds image final-image image-spares congestion \
         floorplan-check floorplan-check-fails spares-check spares-final-check spares-check-fails kept-pins-fails clock-report clock-report-fails reset-crossings reset-crossings-fails \
-        early equivalence bench strip-place strip-floorplan-check kept-pins-final kept-pins-fails \
+        early equivalence final-equivalence final-equivalence-fails bench strip-place strip-floorplan-check kept-pins-final kept-pins-fails \
         signoff config-name power-sources power-sources-check power-sources-grid ci clean-flow
 
 all: place
@@ -291,6 +291,31 @@ early: $(STAGES)/4_place.odb
 equivalence: $(STAGES)/4_place.odb
 	$(call equivalence,$(EQUIV),$(STAGES)/4_place.v,$(SYNTH)/stages)
 
+# Each revision's routed netlist against the RTL, guided by the synthesis
+# stages. Only a proof passes: a difference, an undecided proof or a timeout
+# fails with its cause. For another layout, or another release's RTL, give
+# FINAL_NETLIST, FINAL_STAGES and RTL_FILES on the command line.
+FINAL_NETLIST ?= $(FINAL)/$(DESIGN).v
+FINAL_STAGES  ?= $(SYNTH)/stages
+FINAL_EQUIV   ?= $(BUILD)/$(REVISION)/final_equivalence
+
+# The final stage writes the netlist beside the DEF.
+$(FINAL)/$(DESIGN).v: $(FINAL)/$(DESIGN).def
+
+final-equivalence: $(FINAL_NETLIST) $(if $(filter $(SYNTH)/stages,$(FINAL_STAGES)),$(SYNTH)/$(DESIGN).v)
+	$(call final_equivalence,$(FINAL_EQUIV),$(FINAL_NETLIST),$(FINAL_STAGES))
+
+# The check must fail on a copy of the routed netlist with one gate changed.
+final-equivalence-fails: $(FINAL_NETLIST) $(if $(filter $(SYNTH)/stages,$(FINAL_STAGES)),$(SYNTH)/$(DESIGN).v)
+	mkdir -p $(FINAL_EQUIV)_fails
+	python3 tests/cases/change_gate.py $(FINAL_NETLIST) $(FINAL_EQUIV)_fails/changed.v > $(FINAL_EQUIV)_fails/changed.txt; \
+	status=$$?; cat $(FINAL_EQUIV)_fails/changed.txt; test $$status -eq 0
+	( $(call final_equivalence,$(FINAL_EQUIV)_fails/work,$(FINAL_EQUIV)_fails/changed.v,$(FINAL_STAGES)) ) \
+		> $(FINAL_EQUIV)_fails/output.txt 2>&1; \
+	status=$$?; cat $(FINAL_EQUIV)_fails/output.txt; test $$status -eq 1
+	grep -q '^FAIL  final equivalence: NOT-EQUIVALENT (exit 1' $(FINAL_EQUIV)_fails/output.txt
+	grep -qF "suspect: $$(cut -d' ' -f2 $(FINAL_EQUIV)_fails/changed.txt | sed 's/^\\//') " $(FINAL_EQUIV)_fails/output.txt
+
 # Coverage joined the bench checks at the freeze of the RTL.
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8
@@ -305,7 +330,7 @@ bench:
 # target.
 REVISIONS      := base strip
 SIGNOFF_CHECKS := power-sources-check floorplan-check spares-final-check handoff-gds-fails registered-fails clock-report \
-                  scan-shift fourstate latency model-check
+                  scan-shift fourstate latency model-check final-equivalence final-equivalence-fails
 SHARED_CHECKS  := reset-crossings kept-pins-final kept-pins-fails abstract-pins abstract-pins-fails release-pins model-check-fails
 
 # The revisions share the netlist and views, then build and sign off side by
