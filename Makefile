@@ -294,19 +294,21 @@ equivalence: $(STAGES)/4_place.odb
 # Each revision's routed netlist against the RTL, guided by the synthesis
 # stages. Only a proof passes: a difference, an undecided proof or a timeout
 # fails with its cause. For another layout, or another release's RTL, give
-# FINAL_NETLIST, FINAL_STAGES and RTL_FILES on the command line.
+# FINAL_NETLIST, FINAL_STAGES and RTL_FILES on the command line; an empty
+# FINAL_STAGES runs the search without hints.
 FINAL_NETLIST ?= $(FINAL)/$(DESIGN).v
 FINAL_STAGES  ?= $(SYNTH)/stages
 FINAL_EQUIV   ?= $(BUILD)/$(REVISION)/final_equivalence
+FINAL_SYNTH   := $(if $(GIVEN_LAYOUT),,$(if $(filter $(SYNTH)/stages,$(FINAL_STAGES)),$(SYNTH)/$(DESIGN).v))
 
 # The final stage writes the netlist beside the DEF.
 $(FINAL)/$(DESIGN).v: $(FINAL)/$(DESIGN).def
 
-final-equivalence: $(FINAL_NETLIST) $(if $(filter $(SYNTH)/stages,$(FINAL_STAGES)),$(SYNTH)/$(DESIGN).v)
+final-equivalence: $(FINAL_NETLIST) $(FINAL_SYNTH)
 	$(call final_equivalence,$(FINAL_EQUIV),$(FINAL_NETLIST),$(FINAL_STAGES))
 
 # The check must fail on a copy of the routed netlist with one gate changed.
-final-equivalence-fails: $(FINAL_NETLIST) $(if $(filter $(SYNTH)/stages,$(FINAL_STAGES)),$(SYNTH)/$(DESIGN).v)
+final-equivalence-fails: $(FINAL_NETLIST) $(FINAL_SYNTH)
 	mkdir -p $(FINAL_EQUIV)_fails
 	python3 tests/cases/change_gate.py $(FINAL_NETLIST) $(FINAL_EQUIV)_fails/changed.v > $(FINAL_EQUIV)_fails/changed.txt; \
 	status=$$?; cat $(FINAL_EQUIV)_fails/changed.txt; test $$status -eq 0
