@@ -62,7 +62,7 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
 # where each copy's inputs reach the original's nets through buffers and
 # inverters with the same polarity (scripts/final_netlist.py, which stops on
 # any other copy). tools/eqcheck_final.yaml drops the cells without function.
-# Only exit 0 with an EQUIVALENT report passes (scripts/eq_verdict.py): a
+# Only exit 0 with an EQUIVALENT report passes (tools/eq_verdict.py): a
 # difference, an undecided proof, a refused input or a timeout fails with its
 # cause. The checker's own budget (budget_wall_s) ends before the timeout.
 # The synthesis stages only guide the search; without them it runs unguided.
@@ -78,7 +78,7 @@ final_equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
 		echo "note  final equivalence: no synthesis stages in '$(3)', the search runs without hints"; fi; } && \
 	sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eqcheck_final.yaml > $(1)/job.yaml && \
 	{ (cd $$(realpath $(1)) && timeout -k 60 $(EQ_FINAL_TIMEOUT) $(EQCHECK) --config job.yaml > eqcheck.log 2>&1); \
-	  python3 scripts/eq_verdict.py --status $$? --timeout $(EQ_FINAL_TIMEOUT) --report $(1)/report.json \
+	  python3 tools/eq_verdict.py --status $$? --timeout $(EQ_FINAL_TIMEOUT) --report $(1)/report.json \
 		--log $(1)/eqcheck.log > $(1)/verdict.txt; status=$$?; cat $(1)/verdict.txt; exit $$status; }
 
 # ----------------------------------------------------------------------------
