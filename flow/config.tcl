@@ -114,8 +114,12 @@ set place_options {}
 # edge short of tracks, where seeds 2, 3 and 5 peaked at 400 to 540% at the
 # south-east bank's read pins. With the density cap east of the hub, seed 1
 # left the base no gcell edge short of tracks and seed 2 left 1,233; in the
-# strip seed 2 left 135 and seed 1 left 4,064.
-set place_seed    [dict get {base 1 strip 2} $revision]
+# strip seed 2 left 135 and seed 1 left 4,064. On the netlist of release
+# 1.3 the base's seed 1 left 2,562 gcell edges short of tracks in the south
+# row's column channels and 43.06% utilization, over its band; seeds 2, 3
+# and 4 left 2,441, 0 and 0 edges short, seed 3 at 42.67% and -0.53 ns,
+# seed 4 at 42.95% and -0.09 ns at global route.
+set place_seed    [dict get {base 4 strip 2} $revision]
 
 # Centre-to-centre distance (um) within which a synchroniser's two stages
 # stand: two abutted scan flops of the kit are about 20 um apart.
@@ -130,14 +134,17 @@ set revision_ties {u_regs.u_revision.g_bit*.u_tie}
 # to repair, the upper levels' long wires became chains of 36 to 40 buffers
 # (release 1.1), so every level is kept and the top level's buffers are fed
 # by a trunk: a binary tree of nodes, each at the centre of the buffers it
-# feeds, with a repeater at most every 400 um of wire.
+# feeds, with a repeater at most every 300 um of wire. Wires round the SRAMs
+# run longer than planned: with 400 um steps, buf_8 nodes and level-2 groups
+# of 700 um the first layout read up to 0.83 ns of slew on a node and 1.09 ns
+# on a level-2 net at ss.
 set reset_tree_least  64
 set reset_tree_levels {
     {16  200 sky130_fd_sc_hd__buf_8  1}
     {4   350 sky130_fd_sc_hd__buf_16 1}
-    {4   700 sky130_fd_sc_hd__buf_16 1}
+    {4   500 sky130_fd_sc_hd__buf_16 1}
 }
-set reset_trunk {400 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_8}
+set reset_trunk {300 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12}
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -167,7 +174,12 @@ set balance_cells {
     sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_4
 }
 set hold_margin   0.10
-set setup_margin  0.15
+
+# The routed repair keeps this setup slack in hand. Sign-off's extraction
+# reads wire-heavy paths slower than the flow's: the strip's cfg read path
+# from s_axil_awaddr to u_regs.s_axil_rdata read +0.117 ns in the flow and
+# -0.181 ns in sign-off with 0.15 ns in hand.
+set setup_margin  0.40
 
 # Registers behind the west and east ports are held within this of the
 # mean clock arrival, from which their budgets count.

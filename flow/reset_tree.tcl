@@ -27,14 +27,18 @@ proc iterm_point {iterm units} {
 }
 
 # Each level is {count span cell held}; the cells and nets of a held level
-# are kept from later repair. The loads of a reset net are grouped by
+# are kept from later repair. The inverter of the inverted loads stays on the
+# driver's net: behind a leaf it took the whole trunk, and the reset's path
+# into u_regs's write logic missed setup by 0.02 ns. The loads of a reset net are grouped by
 # place, each group gets a buffer at its centre, and the buffers are grouped
 # again at the next level, until the driver's own net holds few enough.
 proc build_reset_tree {block name net levels} {
     set units [$block getDbUnitsPerMicron]
     set points {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend points [iterm_point $iterm $units] }
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getInst] getName] eq "${name}_invert"} continue
+        lappend points [iterm_point $iterm $units]
     }
     set loads [llength $points]
     set summary {}
@@ -109,21 +113,55 @@ proc trunk_cell {block name cell x y} {
     return $inst
 }
 
-# Repeaters at equal steps of at most spacing um along an L from (x0, y0),
-# first across, then up or down, to the load pin at (x1, y1)
+# Length (um) of a horizontal or vertical segment that lies over macros
+proc over_macros {block x0 y0 x1 y1} {
+    set units [$block getDbUnitsPerMicron]
+    set length 0.0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set bx0 [expr {[$box xMin] / double($units)}]
+        set by0 [expr {[$box yMin] / double($units)}]
+        set bx1 [expr {[$box xMax] / double($units)}]
+        set by1 [expr {[$box yMax] / double($units)}]
+        set low_x  [expr {max(min($x0, $x1), $bx0)}]
+        set high_x [expr {min(max($x0, $x1), $bx1)}]
+        set low_y  [expr {max(min($y0, $y1), $by0)}]
+        set high_y [expr {min(max($y0, $y1), $by1)}]
+        if {$low_x > $high_x || $low_y > $high_y} continue
+        set length [expr {$length + ($high_x - $low_x) + ($high_y - $low_y)}]
+    }
+    return $length
+}
+
+# Repeaters at equal steps of at most spacing um along an L from (x0, y0) to
+# the load pin at (x1, y1), across first or up and down first, whichever
+# passes less over the SRAMs, round which the wire must go.
 proc trunk_wire {block name net x0 y0 load x1 y1} {
     lassign $::reset_trunk spacing - cell
+    set across_first [expr {[over_macros $block $x0 $y0 $x1 $y0] + [over_macros $block $x1 $y0 $x1 $y1]}]
+    set upright_first [expr {[over_macros $block $x0 $y0 $x0 $y1] + [over_macros $block $x0 $y1 $x1 $y1]}]
+    set first_x [expr {$across_first <= $upright_first}]
     set across [expr {abs($x1 - $x0)}]
-    set length [expr {$across + abs($y1 - $y0)}]
+    set upright [expr {abs($y1 - $y0)}]
+    set length [expr {$across + $upright}]
     set steps  [expr {max(1, int(ceil($length / $spacing)))}]
     for {set step 1} {$step < $steps} {incr step} {
         set along [expr {$length * $step / $steps}]
-        if {$along <= $across} {
-            set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+        set step_x [expr {$x1 > $x0 ? 1 : -1}]
+        set step_y [expr {$y1 > $y0 ? 1 : -1}]
+        if {$first_x && $along <= $across} {
+            set x [expr {$x0 + $step_x * $along}]
             set y $y0
-        } else {
+        } elseif {$first_x} {
             set x $x1
-            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across)}]
+            set y [expr {$y0 + $step_y * ($along - $across)}]
+        } elseif {$along <= $upright} {
+            set x $x0
+            set y [expr {$y0 + $step_y * $along}]
+        } else {
+            set x [expr {$x0 + $step_x * ($along - $upright)}]
+            set y $y1
         }
         set repeater [trunk_cell $block ${name}_trunk[incr ::trunk_index] $cell $x $y]
         [$repeater findITerm A] connect $net
@@ -146,6 +184,7 @@ proc trunk_node {block name net x0 y0 points} {
     set ys [lmap p $points {lindex $p 2}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $points]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $points]}]
+    lassign [clear_of_macros $block $x $y 3.0] x y
     set node [trunk_cell $block ${name}_trunk[incr ::trunk_index] [lindex $::reset_trunk 1] $x $y]
     set repeaters [trunk_wire $block $name $net $x0 $y0 [$node findITerm A] $x $y]
     set out [odb::dbNet_create $block [$node getName]_net]
@@ -183,7 +222,7 @@ proc build_reset_trunk {block name net points} {
     foreach point $points { [lindex $point 0] disconnect }
 
     set ::trunk_cells {}
-    set ::trunk_nets  {}
+    set ::trunk_nets  [list [$net getName]]
     set ::trunk_index 0
     set repeaters [trunk_node $block $name $net $x0 $y0 $points]
     foreach inst $held { $inst setDoNotTouch 1 }
