@@ -444,6 +444,11 @@ module solano_lvp_tb;
   int         cut_pixels    [BEAMS];
   bit         cut_clip      [BEAMS];
   int         lines_printed [BEAMS];
+  // Edges at the window's limits are judged exactly (specification, section
+  // 6.1) while exact_window is set, and a level held high through a core reset
+  // is an edge first sampled at edge 3 after the release (section 2).
+  bit         exact_window;
+  longint     bd_release_arrival [BEAMS];
 
   // pin statistics
   longint     st_good;
@@ -591,6 +596,7 @@ module solano_lvp_tb;
     ready_moves     = 0;
     allow_underrun  = 1'b0;
     ready_required  = 1'b0;
+    exact_window    = 1'b0;
     segments        = 48;
     cycle_limit     = 200000;
     judge_from      = NEVER;
@@ -693,6 +699,7 @@ module solano_lvp_tb;
       st_open[b]         = 1'b0;
       bd_pulses[b].delete();
       bd_level[b]        = 1'b0;
+      bd_release_arrival[b] = -100;
       for (int k = 0; k < MAX_SCANS; k++)
         scan_end_at[b][k] = NEVER;
       for (int z = 0; z < 33; z++)
@@ -776,6 +783,11 @@ module solano_lvp_tb;
       core_release_at = e;
       if (judge_from == NEVER)
         judge_from = e;
+      for (int b = 0; b < BEAMS; b++)
+        if (bd_level[b] && exact_window) begin
+          arrivals[b].push_back(e + 4);
+          bd_release_arrival[b] = e + 4;
+        end
       track_set(T_CORE_RESET, e + 2, 0);
     end
 
@@ -1249,7 +1261,7 @@ module solano_lvp_tb;
     if (arrivals[b].size() > 0 && arrivals[b][0] == e) begin
       arrival = 1'b1;
       void'(arrivals[b].pop_front());
-      if (e < core_release_at + 6)
+      if (e < core_release_at + 6 && e != bd_release_arrival[b])
         stimulus_fault($sformatf("beam %0d edge right after the core reset", b));
     end
 
@@ -1263,7 +1275,7 @@ module solano_lvp_tb;
     count    = e - bd_last[b];
     if (bd_ever[b] && !arrival && count >= bd_max) begin
       timeout = 1'b1;
-      if (last_arrival[b] >= e - 3 || (arrivals[b].size() > 0 && arrivals[b][0] <= e + 3))
+      if (!exact_window && (last_arrival[b] >= e - 3 || (arrivals[b].size() > 0 && arrivals[b][0] <= e + 3)))
         stimulus_fault($sformatf("beam %0d edge within 3 cycles of a timeout", b));
       error_event(E_BD_TIMEOUT + b, e - 3, e + 4);
     end
@@ -1271,14 +1283,14 @@ module solano_lvp_tb;
       last_arrival[b] = e;
       if (!bd_ever[b] || count >= lower) begin
         accepted = 1'b1;
-        if (bd_ever[b] && lower > 3 && count <= lower + 2)
+        if (bd_ever[b] && lower > 3 && count <= lower + 2 && !exact_window)
           stimulus_fault($sformatf("beam %0d edge within 2 cycles of the lower limit", b));
       end else begin
-        if (count >= lower - 2)
+        if (count >= lower - 2 && !exact_window)
           stimulus_fault($sformatf("beam %0d edge within 2 cycles of the lower limit", b));
         error_event(E_BD_EARLY + b, e - 1, e + 4);
       end
-      if (bd_ever[b] && count >= bd_max - 3 && count <= bd_max + 3)
+      if (bd_ever[b] && count >= bd_max - 3 && count <= bd_max + 3 && !exact_window)
         stimulus_fault($sformatf("beam %0d edge within 3 cycles of BD_MAX", b));
     end
 
@@ -1555,6 +1567,16 @@ module solano_lvp_tb;
       s_axil_wvalid  = 1'b0;
       s_axil_arvalid = 1'b0;
     end
+    // AXI4 gives address and data no meaning while their valid is low, so
+    // they carry other values then, as a master that moves on would drive.
+    if (!s_axil_awvalid)
+      s_axil_awaddr = 12'(mix32(32'(e) ^ 32'h0A0A_0001));
+    if (!s_axil_wvalid) begin
+      s_axil_wdata = mix32(32'(e) ^ 32'h0B0B_0002);
+      s_axil_wstrb = 4'(mix32(32'(e) ^ 32'h0C0C_0003));
+    end
+    if (!s_axil_arvalid)
+      s_axil_araddr = 12'(mix32(32'(e) ^ 32'h0D0D_0004));
     s_axil_rready  = 1'b1;
     s_axil_bready  = 1'b1;
     if (ax_busy && ax_cur.hold > 0 && ax_cur.kind != AX_READ && (!ax_b_seen || ax_hold_left > 0)) begin
@@ -2639,6 +2661,92 @@ module solano_lvp_tb;
       sync();
       missed_edges();
       max_below_min();
+      window_edges();
+    endtask
+
+    // Edges at the limits of the window, judged to the cycle: an edge one
+    // cycle before BD_MIN is early, one at BD_MIN is accepted, and one at
+    // BD_MAX is accepted with no timeout. Arrival times are the cycles in
+    // which the synchronised edge is seen, as the specification counts them.
+    task window_edges();
+      longint first;
+      longint at [BEAMS];
+      for (int b = 0; b < BEAMS; b++)
+        edges_clear(b);
+      reg_write(A_BD_MIN, 32'd0);
+      reg_write(A_BD_MAX, 32'h000F_FFFF);
+      clear_errors();
+      exact_window = 1'b1;
+
+      // an edge accepted whatever the lower limit, then one at BD_MIN - 1;
+      // after the timeout the lower limit is 0, and the same with BD_MIN - 2
+      for (int early = 1; early <= 2; early++) begin
+        first = cyc + 20;
+        for (int b = 0; b < BEAMS; b++) begin
+          at[b] = first + 3 * b + 2;
+          edge_at(b, at[b] - 2, 2);
+          edge_at(b, at[b] + 60 - early - 2, 2);
+        end
+        if (early == 1) begin
+          `WAIT_FOR(cyc >= first + 12);
+          reg_write(A_BD_MIN, 32'd60);
+          reg_write(A_BD_MAX, 32'd150);
+          sync();
+        end
+        `WAIT_FOR(cyc >= first + 80);
+        for (int b = 0; b < BEAMS; b++)
+          expect_error(E_BD_EARLY + b);
+        sync();
+        `WAIT_FOR(cyc >= first + 170);
+        clear_errors();
+      end
+
+      // an edge at BD_MIN is accepted
+      first = cyc + 10;
+      for (int b = 0; b < BEAMS; b++) begin
+        at[b] = first + 3 * b + 2;
+        edge_at(b, at[b] - 2, 2);
+        edge_at(b, at[b] + 60 - 2, 2);
+      end
+      `WAIT_FOR(cyc >= first + 80);
+      reg_read_need(A_ERROR, 32'h0000_FF00, 32'h0000_0000, "no BD_EARLY or BD_TIMEOUT for edges at BD_MIN");
+      sync();
+
+      // an edge at BD_MAX is accepted, with no timeout
+      first = cyc + 10;
+      for (int b = 0; b < BEAMS; b++)
+        edge_at(b, at[b] + 60 + 150 - 2, 2);
+      `WAIT_FOR(cyc >= at[3] + 60 + 150 + 20);
+      reg_read_need(A_ERROR, 32'h0000_FF00, 32'h0000_0000, "no BD_EARLY or BD_TIMEOUT for edges at BD_MAX");
+      for (int b = 0; b < BEAMS; b++)
+        reg_read(A_FACET_COUNT + 12'(4 * b));
+      sync();
+      `WAIT_FOR(cyc >= at[3] + 60 + 300 + 20);
+      expect_error(E_BD_TIMEOUT + 0);
+      sync();
+
+      // A level held high through a core reset is first sampled at edge 3
+      // after the release and seen at edge 5, and that edge is accepted. An
+      // edge BD_MIN - 1 cycles after it is early.
+      first = cyc + 10;
+      for (int b = 0; b < BEAMS; b++)
+        edge_at(b, first, 40);
+      `WAIT_FOR(cyc >= first + 8);
+      #(3.1);
+      rst_core_n = 1'b0;
+      tick(10);
+      #(3.1);
+      rst_core_n = 1'b1;
+      `WAIT_FOR(!core_in_reset);
+      for (int b = 0; b < BEAMS; b++)
+        edge_at(b, core_release_at + 4 + 60 - 1 - 2, 2);
+      `WAIT_FOR(cyc >= core_release_at + 90);
+      for (int b = 0; b < BEAMS; b++)
+        expect_error(E_BD_EARLY + b);
+      for (int b = 0; b < BEAMS; b++)
+        reg_read(A_FACET_COUNT + 12'(4 * b));
+      sync();
+      exact_window = 1'b0;
     endtask
 
     // Facets 600 cycles apart at BD_MIN 595 and BD_MAX 610. Beam 1 misses
@@ -2883,6 +2991,35 @@ module solano_lvp_tb;
           mismatch("underrun count lost in the configuration reset");
     endtask
 
+    // Every word of every table is written, then all are read back, so a
+    // word that aliases another or a bit that cannot take the pattern's
+    // value shows. Two calls with complementary patterns set each bit both ways.
+    function void table_sweep(logic [31:0] pattern);
+      logic [11:0] words [$];
+      for (int b = 0; b < BEAMS; b++) begin
+        words.push_back(A_BEAM_CONSTANT + 12'(4 * b));
+        words.push_back(A_BEAM_START_DELAY + 12'(4 * b));
+      end
+      for (int i = 0; i < 16; i++) begin
+        words.push_back(A_PULSE_CODE + 12'(4 * i));
+        words.push_back(A_LINEARITY + 12'(4 * i));
+      end
+      for (int i = 0; i < 64; i++)
+        words.push_back(A_THRESHOLD + 12'(4 * i));
+      for (int f = 0; f < 8; f++) begin
+        words.push_back(A_FACET + 12'(8 * f));
+        words.push_back(A_FACET + 12'(8 * f + 4));
+      end
+      for (int k = 0; k < segments; k++) begin
+        words.push_back(A_PROFILE + 12'(8 * k));
+        words.push_back(A_PROFILE + 12'(8 * k + 4));
+      end
+      foreach (words[i])
+        reg_write(words[i], pattern ^ mix32(32'(words[i])));
+      foreach (words[i])
+        reg_read(words[i]);
+    endfunction
+
     task test_registers();
       logic [31:0] data;
       logic [1:0]  resp;
@@ -3038,6 +3175,9 @@ module solano_lvp_tb;
       void'(axi_post(AX_READ, 12'h0, 32'h0, A_BEAM_START_DELAY + 12'h4, 0, 1'b0, 4'hF, -1, 32'h0, 32'h0, "",
                      0, 0, 1'b1));
       reg_read_need(A_BEAM_START_DELAY + 12'h4, 32'hFFFF_FFFF, 32'h0000_0321, "BEAM_START_DELAY[1] kept after a withdrawn write");
+
+      table_sweep(32'h5A3C_96E1);
+      table_sweep(~32'h5A3C_96E1);
 
       // FACET_COUNT is a core register that reads back
       for (int b = 0; b < BEAMS; b++) begin
@@ -3414,7 +3554,12 @@ module solano_lvp_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    cycle_limit = (test_name == "workload") ? 40000 : 12000;
+    case (test_name)
+      "workload":  cycle_limit = 40000;
+      "registers": cycle_limit = 20000;
+      "beam_detect": cycle_limit = 25000;
+      default:     cycle_limit = 12000;
+    endcase
 
     run = new;
     run.reset_all();
