@@ -569,7 +569,7 @@ module solano_lvp_tb;
     if (e % 2 == 0)
       axi_sample(e);
     if (e > cycle_limit) begin
-      $display("[cycle %0d] watchdog: run still going after %0d cycles", e, cycle_limit);
+      $display("[cycle %0d] watchdog: run still going after %0d cycles (pages opened %0d, ended %0d)", e, cycle_limit, pg_id, pages_ended);
       $display("BENCH FAIL");
       $finish;
     end
@@ -2371,6 +2371,46 @@ module solano_lvp_tb;
         if (lines_printed[b] != 10)
           mismatch($sformatf("beam %0d: 10 printed scans expected over the four pages, %0d modelled", b, lines_printed[b]));
       end
+      held_behind_held();
+    endtask
+
+    // A one-word page arrives behind an open page, so its only beat is held,
+    // and the opening beat of the page after it is then offered with
+    // s_axis_tready low until the one-word page has ended. The held beat must
+    // keep its own data.
+    task held_behind_held();
+      longint first;
+      for (int b = 0; b < BEAMS; b++)
+        edges_clear(b);
+      tick(10);
+      send_page(21, 5, 1);
+      push_beat(32'h9C9C_6363, 1'b1, 1'b1);
+      for (int i = 0; i < 3; i++)
+        send_line(22, i, 1, i == 0);
+      `WAIT_FOR(pg_id >= 5);
+      tick(8);
+      reg_write(A_PAGE_LINES, 32'd1);
+      wait_line_complete(4);
+      `WAIT_FOR(wr_held);
+      first = cyc + 20;
+      for (int b = 0; b < BEAMS; b++)
+        edges(b, first + b, 200, 2);
+      `WAIT_FOR(pg_id >= 6);
+      tick(8);
+      reg_write(A_PAGE_LINES, 32'd3);
+      wait_line_complete(0);
+      `WAIT_FOR(bd_pulses[0].size() == 0 && bd_pulses[3].size() == 0);
+      first = cyc + 20;
+      for (int b = 0; b < BEAMS; b++)
+        edges(b, first + b, 200, 1);
+      `WAIT_FOR(pg_id >= 7);
+      wait_line_complete(2);
+      `WAIT_FOR(bd_pulses[0].size() == 0 && bd_pulses[3].size() == 0);
+      first = cyc + 20;
+      for (int b = 0; b < BEAMS; b++)
+        edges(b, first + b, 200, 1);
+      wait_pages(7);
+      finish_checks();
     endtask
 
     // A page of ordinary lines comes first, so that white fill overwrites old data.
@@ -2912,6 +2952,36 @@ module solano_lvp_tb;
         require_exact(C_UNDERRUN, b, count_total(C_UNDERRUN, b), "UNDERRUN_PIXELS");
       $display("underrun pixels after the core reset: %0d %0d %0d %0d",
                count_total(C_UNDERRUN, 0), count_total(C_UNDERRUN, 1), count_total(C_UNDERRUN, 2), count_total(C_UNDERRUN, 3));
+      reset_mid_walk();
+    endtask
+
+    // A core reset while every walker is in mid-line, on a line whose every
+    // column clips: no walk may go on after the reset, so ERROR stays 0.
+    task reset_mid_walk();
+      longint first;
+      for (int b = 0; b < BEAMS; b++)
+        reg_write(A_BEAM_CONSTANT + 12'(4 * b), 32'h001F_FFFF);
+      reg_write(A_LINE_PIXELS, 32'd2048);
+      reg_write(A_PAGE_LINES, 32'd8);
+      send_page(16, 8, 128);
+      wait_line_complete(7);
+      first = cyc + 30;
+      for (int b = 0; b < BEAMS; b++)
+        edges(b, first + b, 3000, 1);
+      `WAIT_FOR(live[3] && strobes[3] >= 100);
+      for (int b = 0; b < BEAMS; b++)
+        edges_clear(b);
+      @(posedge clk_core);
+      #(3.1);
+      rst_core_n = 1'b0;
+      tick(8);
+      #(3.1);
+      rst_core_n = 1'b1;
+      `WAIT_FOR(!core_in_reset);
+      tick(200);
+      reg_read_need(A_ERROR, 32'h0FFF_FFFF, 32'h0, "ERROR must stay 0 after a core reset in mid-line");
+      reg_read(A_STATUS);
+      sync();
     endtask
 
     task test_cfg_reset();
@@ -3309,6 +3379,24 @@ module solano_lvp_tb;
         edges(b, first, 380, 2);
       wait_pages(2);
       finish_checks();
+
+      // the same profiles with the beams a word and more apart, so that they
+      // read different banks in the same cycles
+      for (int page = 0; page < 2; page++) begin
+        tick(30);
+        for (int k = 0; k < 16; k++)
+          if (page == 0)
+            profile_entry(k, 16 * k, 0, 16383);
+          else
+            profile_entry(k, 16 * k, 262000 - 4000 * k, (k % 2 == 0) ? -16383 : -8000);
+        send_page(18 + page, 8, 16);
+        wait_line_complete(7);
+        first = cyc + 20;
+        for (int b = 0; b < BEAMS; b++)
+          edges(b, first + 21 * b, 440, 2);
+        wait_pages(3 + page);
+      end
+      finish_checks();
       $display("underrun pixels per beam: %0d %0d %0d %0d",
                count_total(C_UNDERRUN, 0), count_total(C_UNDERRUN, 1), count_total(C_UNDERRUN, 2), count_total(C_UNDERRUN, 3));
     endtask
@@ -3378,6 +3466,8 @@ module solano_lvp_tb;
             stimulus_fault($sformatf("beam %0d line %0d: %0d pixels lost at a start delay of 8, more than 16 wanted", b, 4 * k + b, lost));
           if (k % 2 == 1 && lost != 0)
             mismatch($sformatf("beam %0d line %0d: %0d pixels lost after a line with underruns", b, 4 * k + b, lost));
+          // the count after each line, odd or even
+          reg_read(A_UNDERRUN_PIXELS + 12'(4 * b));
         end
       end
       wait_pages(2);
@@ -3519,6 +3609,53 @@ module solano_lvp_tb;
           mismatch($sformatf("beam %0d: %0d blanked scans expected, %0d modelled", b, blanked[b], count_total(C_LINE_UNDER, b)));
       end
       sync();
+      long_page();
+    endtask
+
+    // A page of 65,535 lines of which only lines 0 to 7 are written. After
+    // scan 0 prints, every beam skips scans by timeouts until more than 8,192
+    // scans have started, so the scan counts use their top bits. Edges then
+    // start four scans, each beam first to start one of them, and each is
+    // blanked, its lines being far from written. The next page's first beat
+    // ends the page at the lines started.
+    task long_page();
+      longint first;
+      wait_edges_done();
+      reg_write(A_BD_MIN, 32'd0);
+      reg_write(A_BD_MAX, 32'h000F_FFFF);
+      reg_write(A_PAGE_LINES, 32'd65535);
+      send_page(49, 8, 4);
+      wait_line_complete(7);
+      first = cyc + 20;
+      for (int b = 0; b < BEAMS; b++)
+        edges(b, first + b, 200, 1);
+      `WAIT_FOR(scans_ended[0] >= 1 && scans_ended[1] >= 1 && scans_ended[2] >= 1 && scans_ended[3] >= 1);
+      tick(20);
+      reg_write(A_BD_MAX, 32'd6);
+      `WAIT_FOR(scans_started[0] >= 8200 && scans_started[1] >= 8200 && scans_started[2] >= 8200 && scans_started[3] >= 8200);
+      reg_write(A_BD_MAX, 32'h000F_FFFF);
+      sync();
+      tick(20);
+      // each beam in turn is first to start one of four scans
+      first = cyc + 20;
+      for (int j = 0; j < BEAMS; j++)
+        for (int b = 0; b < BEAMS; b++)
+          edge_at(b, first + 200 * j + (b - j + BEAMS) % BEAMS, 4);
+      `WAIT_FOR(cyc >= first + 800);
+      for (int b = 0; b < BEAMS; b++)
+        reg_read(A_LINE_UNDERRUNS + 12'(4 * b));
+      reg_read(A_STATUS);
+      reg_write(A_PAGE_LINES, 32'd4);
+      send_page(50, 4, 4);
+      `WAIT_FOR(pg_id >= 10);
+      wait_line_complete(3);
+      first = cyc + 20;
+      for (int b = 0; b < BEAMS; b++)
+        edges(b, first + b, 200, 1);
+      wait_pages(10);
+      finish_checks();
+      expect_error(E_STREAM_TUSER);
+      sync();
     endtask
 
   endclass
@@ -3558,6 +3695,7 @@ module solano_lvp_tb;
       "workload":  cycle_limit = 40000;
       "registers": cycle_limit = 20000;
       "beam_detect": cycle_limit = 25000;
+      "scans":     cycle_limit = 80000;
       default:     cycle_limit = 12000;
     endcase
 
