@@ -101,7 +101,132 @@ Mutants of the ready logic      20 drawn by hand, all caught; four survived befo
                                 half-write cases were added
 ==============================  ==========================================================================
 
-A draw with another seed (--seed 7) caught 21 of 30 (70%), under the bar. Its 13 survivors lie in the writer, the tables, the synchronisers, the beam, the walker and the timer, outside this change, and every mutant of lvp_regs in that draw was caught. Sign-off draws with its default seed.
+A bench that meets the bar on one draw only is fitted to that draw, so the mutant check was run on three draws: the default seed, --seed 7 and --seed 11. Each figure below comes from one of these commands, run from the project's root (the first with no --seed):
+
+::
+
+    signoff run signoff/solano_lvp.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut_default
+    signoff run signoff/solano_lvp.toml --only lock,design,bench,coverage,mutants -j 4 --seed 7 --out build/mut_seed7
+    signoff run signoff/solano_lvp.toml --only lock,design,bench,coverage,mutants -j 4 --seed 11 --out build/mut_seed11
+
+"Before" is the bench at commit 5681ee1 and "after" the bench at commit 6cba41e, both on the same RTL. The bars are 26 of 30 over all modules and 14 of 20 in control logic.
+
+=========  =====================  =====================
+Draw       Before (all, control)  After (all, control)
+=========  =====================  =====================
+default    28 of 30, 18 of 20     28 of 30, 18 of 20
+--seed 7   21 of 30, 15 of 20     25 of 30, 17 of 20
+--seed 11  27 of 30, 17 of 20     30 of 30, 19 of 20
+=========  =====================  =====================
+
+The default draw caught the same numbers before and after, but not the same mutants. Its proof that a mutant changes only a RAM's pins does not always finish in time: the before run set aside mutant 7 below by that rule and drew mutant 33 in its place (lvp_walker.sv:326, beam 0: a stuck bit that keeps the record's lowest select from restarting at each word, so a record reads from the lowest select seen since reset; extra reads only, and it survived), and the after run kept mutant 7 as a survivor. The --seed 7 draw stays one under the bar over all modules: of its five survivors, three change no output (13, 15, 27), one changes only how far the walker runs ahead (23), and one needs over a million cycles of timeouts (33).
+
+The table lists the checks added to the bench for the survivors of the --seed 7 and --seed 11 draws. Every run passes on the RTL, in Verilator (the sign-off bench) and in poppy, and the 12 runs take about 3 s together in Verilator.
+
+===========  ==============================================  ==============================
+Run          Added                                           Survivor answered
+===========  ==============================================  ==============================
+registers    every word of every table written with a        seed 7: 10 (threshold word 40,
+             pattern, all read back, then the same with its  bit 25 stuck at 0)
+             complement
+all runs     AXI4-Lite address, data and strobes carry       seed 11: 102 (bresp register
+             other values while their valid is low, as AXI4  loaded in every cycle, so
+             allows                                          bresp moved while held)
+beam_detect  window_edges: edges one and two cycles before   seed 7: 24, 95; seed 11: 20
+             BD_MIN, at BD_MIN and at BD_MAX on every beam,  (window credit and timeout of
+             judged to the cycle; ERROR and FACET_COUNT      the pixel timer)
+             read after each
+beam_detect  beam_detect held high through a core reset:     seed 7: 16 (first flop of beam
+             the edge is first sampled at edge 3 after the   0's synchroniser never reset)
+             release (specification, section 2), and an
+             edge BD_MIN - 1 cycles after it is early
+core_reset   a second core reset while every walker is in    seed 7: 90 (beam 0's walking_q
+             mid-line on a line whose every column clips;    never reset)
+             ERROR must read 0 after it
+scans        a page of 65,535 lines with lines 0 to 7        seed 7: 0 (bit 13 of the
+             written: timeouts every 6 cycles skip scans     writer's started-scan count)
+             past scan 8,192, then edges start four scans,
+             each beam first in one, all blanked; the next
+             page's first beat ends the page
+pages        a one-word page held behind an open page while  seed 11: 19 (held beat's data
+             the opening beat of the page after it waits     loaded on any s_axis_tuser)
+             with s_axis_tready low
+steep        the two steep pages again with the beams 21     seed 11: 101 (bank 1's read
+             cycles apart, so that they read different       address taking other banks'
+             banks in the same cycles                        reads)
+beams        UNDERRUN_PIXELS of every beam read after each   seed 11: 18 (bit 23 of beam
+             line of the late-words page, so that odd        0's underrun count flipped at
+             counts are read too                             each count)
+===========  ==============================================  ==============================
+
+Edges at the window's limits need the bench's beam model to the cycle, which the other runs avoid with a margin of two or three cycles. The exact_window flag lifts that margin for these edges only, and the run passes on the RTL, so the model's counts agree with it at both limits.
+
+The survivors left are listed below with the reason that no reasonable run catches them. "Ctl" marks a mutant of the control-logic draw.
+
+=================  ============================  ==============================================
+Draw and mutant    Place and change              Why no run catches it
+=================  ============================  ==============================================
+default 7          lvp_beam.sv:223, beam 3:      a cut that starts a printed scan flushes the
+                   line_stop_q stuck at 0 in     FIFO through the scan's start in the same
+                   the output FIFO's flush       cycle; after a cut that starts none, the pixel
+                                                 timer issues no strobe and the next printed
+                                                 scan's start empties the FIFO first. No output
+                                                 can differ
+default 11         lvp_read_sched.sv:88: bit 0   changes only the order of grants at bank 3;
+                   of bank 3's round-robin       measured in section 2 against a sustained bank
+                   pointer stuck at 0            conflict with no loss
+default 98 (ctl)   lvp_walker.sv:233, beam 2:    the walker holds three records ahead instead
+                   '!word_start' inverted in     of four; performance only, measured in section
+                   the walker's room             2
+default 108 (ctl)  lvp_walker.sv:307, beam 2:    a stale record reaches the fetch only after a
+                   '!flush' stuck at 1 in        cut that starts no scan, and the next printed
+                   sel_valid_q                   scan flushes it (section 2)
+seed 7 13          lvp_table_port.sv:45: the     the register reloads from the walkers'
+                   threshold port's valid_q      requests at every edge, which are 0 from the
+                   never reset                   first edge of a reset, and the walkers it
+                                                 feeds are in reset in the one cycle it may
+                                                 differ. The clock must run for a reset
+                                                 (specification, section 2), so no output can
+                                                 differ. The same lost reset of the linearity
+                                                 port was proved equivalent in the --seed 11
+                                                 draw
+seed 7 15          lvp_beam.sv:212, beam 0:      as default 7
+                   line_stop_q stuck at 0
+seed 7 23          lvp_walker.sv:233, beam 0:    the walker waits for a record credit at every
+                   '!word_start' stuck at 0 in   column, not only at a word's first, so it
+                   the walker's room             holds three records and part of a fourth
+                                                 ahead; performance only, as default 98
+seed 7 27          lvp_line_writer.sv:168:       a done beam has ended the page's last scan, so
+                   '!done[b]' stuck at 1 in      its scans plus two exceed a quarter of every
+                   free_current                  line number of the page and it never holds a
+                                                 slot; redundant
+seed 7 33          lvp_pixel_timer.sv:164, beam  the credit grows by BD_MAX - BD_MIN per
+                   1: bit 8 of the window        timeout, and a timeout takes BD_MAX cycles, so
+                   credit's saturation value     it saturates at 2^20 only after more than a
+                   inverted                      million cycles of timeouts; coverage lists
+                                                 this arm as never reached
+seed 7 92 (ctl)    lvp_walker.sv:347, beam 1:    while the select stage is idle it folds in the
+                   sel_valid_q stuck at 1 as     select of the column that the walker waits at,
+                   the enable of the record's    which only widens the record's range, so the
+                   lowest and highest select     beam reads a line more at most; performance
+                                                 only
+seed 7 97 (ctl)    lvp_beam.sv:212, beam 1:      the register reloads line_stop, 0 in reset, at
+                   line_stop_q never reset       every edge, and the FIFO it flushes is in
+                                                 reset in the one cycle it may differ; no
+                                                 output can differ
+seed 7 106 (ctl)   lvp_line_writer.sv:465:       the oldest scan never passes the least scan
+                   '!done[b]' stuck at 1 in      count of the beams not done, and a done beam
+                   advance_oldest                has ended more scans than any of them, so it
+                                                 never stands at the oldest scan while the page
+                                                 is open; redundant
+seed 11 110 (ctl)  lvp_fetch.sv:111, beam 1:     responses of an old scan arrive at most four
+                   the scan's generation bit     cycles after the flush, and the new scan's
+                   set to 1 at each start        first record, which clears its slot's flags,
+                   instead of toggled            is written at least six cycles after the
+                                                 start, so the generation bit never decides
+=================  ============================  ==============================================
+
+The coverage check of the after bench gives 99.69% of lines (979 of 982) and 99.07% of branches (428 of 432), both above the 90% bars, with no exclusion (``signoff run signoff/solano_lvp.toml --only lock,design,bench,coverage -j 4 -v --out build/cov_check``). Sign-off draws with its default seed.
 
 3. Netlist checks
 =================
