@@ -3631,7 +3631,7 @@ module solano_lvp_tb;
         edges(b, first + b, 200, 1);
       `WAIT_FOR(scans_ended[0] >= 1 && scans_ended[1] >= 1 && scans_ended[2] >= 1 && scans_ended[3] >= 1);
       tick(20);
-      reg_write(A_BD_MAX, 32'd6);
+      reg_write(A_BD_MAX, 32'd3);
       `WAIT_FOR(scans_started[0] >= 8200 && scans_started[1] >= 8200 && scans_started[2] >= 8200 && scans_started[3] >= 8200);
       reg_write(A_BD_MAX, 32'h000F_FFFF);
       sync();
