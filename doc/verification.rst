@@ -109,7 +109,7 @@ A bench that meets the bar on one draw only is fitted to that draw, so the mutan
     signoff run signoff/solano_lvp.toml --only lock,design,bench,coverage,mutants -j 4 --seed 7 --out build/mut_seed7
     signoff run signoff/solano_lvp.toml --only lock,design,bench,coverage,mutants -j 4 --seed 11 --out build/mut_seed11
 
-"Before" is the bench at commit 5681ee1 and "after" the bench at commit 6cba41e, both on the same RTL. The bars are 26 of 30 over all modules and 14 of 20 in control logic.
+"Before" is the bench at commit 5681ee1 and "after" the bench at commit a1a8612, both on the same RTL. The bars are 26 of 30 over all modules and 14 of 20 in control logic.
 
 =========  =====================  =====================
 Draw       Before (all, control)  After (all, control)
@@ -119,9 +119,9 @@ default    28 of 30, 18 of 20     28 of 30, 18 of 20
 --seed 11  27 of 30, 17 of 20     30 of 30, 19 of 20
 =========  =====================  =====================
 
-The default draw caught the same numbers before and after, but not the same mutants. Its proof that a mutant changes only a RAM's pins does not always finish in time: the before run set aside mutant 7 below by that rule and drew mutant 33 in its place (lvp_walker.sv:326, beam 0: a stuck bit that keeps the record's lowest select from restarting at each word, so a record reads from the lowest select seen since reset; extra reads only, and it survived), and the after run kept mutant 7 as a survivor. The --seed 7 draw stays one under the bar over all modules: of its five survivors, three change no output (13, 15, 27), one changes only how far the walker runs ahead (23), and one needs over a million cycles of timeouts (33).
+The default draw caught the same numbers before and after. Its analysis that sets a mutant aside as changing only a RAM's pins or the order of words does not always finish in time: the before run and the after run set mutant 7 aside and drew mutant 33 in its place, while a run on the intermediate commit 6cba41e kept 7 as a survivor, with the same figures. Both are listed below. The --seed 7 draw stays one under the bar over all modules: of its five survivors, three change no output (13, 15, 27), one changes only how far the walker runs ahead (23), and one shows only where the specification leaves the outcome open (33).
 
-The table lists the checks added to the bench for the survivors of the --seed 7 and --seed 11 draws. Every run passes on the RTL, in Verilator (the sign-off bench) and in poppy, and the 12 runs take about 3 s together in Verilator.
+The table lists the checks added to the bench for the survivors of the --seed 7 and --seed 11 draws. Every run passes on the RTL, in Verilator (the sign-off bench) and in poppy, and the 12 runs take about 1.6 s together in Verilator (the scans run, the longest, 0.44 s).
 
 ===========  ==============================================  ==============================
 Run          Added                                           Survivor answered
@@ -144,7 +144,7 @@ core_reset   a second core reset while every walker is in    seed 7: 90 (beam 0'
              mid-line on a line whose every column clips;    never reset)
              ERROR must read 0 after it
 scans        a page of 65,535 lines with lines 0 to 7        seed 7: 0 (bit 13 of the
-             written: timeouts every 6 cycles skip scans     writer's started-scan count)
+             written: timeouts every 3 cycles skip scans     writer's started-scan count)
              past scan 8,192, then edges start four scans,
              each beam first in one, all blanked; the next
              page's first beat ends the page
@@ -172,6 +172,12 @@ default 7          lvp_beam.sv:223, beam 3:      a cut that starts a printed sca
                                                  timer issues no strobe and the next printed
                                                  scan's start empties the FIFO first. No output
                                                  can differ
+default 33         lvp_walker.sv:326, beam 0:    the lowest select no longer restarts at a
+                   sel_pos_q[3] stuck at 1 in    word's first column, so each record reads from
+                   'sel_pos_q == 4'd0' of the    the lowest select since reset up to its
+                   record's lowest select        highest; the merge takes each pixel from its
+                                                 own select all the same, so only extra reads
+                                                 are made, within the sustained rate
 default 11         lvp_read_sched.sv:88: bit 0   changes only the order of grants at bank 3;
                    of bank 3's round-robin       measured in section 2 against a sustained bank
                    pointer stuck at 0            conflict with no loss
@@ -200,11 +206,15 @@ seed 7 27          lvp_line_writer.sv:168:       a done beam has ended the page'
                    '!done[b]' stuck at 1 in      its scans plus two exceed a quarter of every
                    free_current                  line number of the page and it never holds a
                                                  slot; redundant
-seed 7 33          lvp_pixel_timer.sv:164, beam  the credit grows by BD_MAX - BD_MIN per
-                   1: bit 8 of the window        timeout, and a timeout takes BD_MAX cycles, so
-                   credit's saturation value     it saturates at 2^20 only after more than a
-                   inverted                      million cycles of timeouts; coverage lists
-                                                 this arm as never reached
+seed 7 33          lvp_pixel_timer.sv:164, beam  the credit passes 2^20 only after a million
+                   1: bit 8 of the window        cycles of timeouts, or at a timeout that
+                   credit's saturation value     counts a BD_MAX just raised, as when the scans
+                   inverted                      run's long page raises BD_MAX from 3 (coverage
+                                                 reaches the arm there). The saturated value
+                                                 shows only with BD_MIN above 0xFFEFF, where
+                                                 the lower limit then depends on which BD_MAX
+                                                 such a timeout counts, which the specification
+                                                 leaves open, so no run can require it
 seed 7 92 (ctl)    lvp_walker.sv:347, beam 1:    while the select stage is idle it folds in the
                    sel_valid_q stuck at 1 as     select of the column that the walker waits at,
                    the enable of the record's    which only widens the record's range, so the
@@ -226,7 +236,7 @@ seed 11 110 (ctl)  lvp_fetch.sv:111, beam 1:     responses of an old scan arrive
                                                  start, so the generation bit never decides
 =================  ============================  ==============================================
 
-The coverage check of the after bench gives 99.69% of lines (979 of 982) and 99.07% of branches (428 of 432), both above the 90% bars, with no exclusion (``signoff run signoff/solano_lvp.toml --only lock,design,bench,coverage -j 4 -v --out build/cov_check``). Sign-off draws with its default seed.
+The coverage check of the after bench gives 99.69% of lines (979 of 982) and 99.31% of branches (429 of 432), both above the 90% bars, with no exclusion. The long page now reaches the saturation of the window's credit; the walker's repeated threshold-row request, the saturation of the interval counter and the reset synchroniser's test bypass stay unreached (``signoff run signoff/solano_lvp.toml --only lock,design,bench,coverage -j 2 -v --out build/cov_check``). Sign-off draws with its default seed.
 
 3. Netlist checks
 =================
