@@ -121,7 +121,7 @@ default    28 of 30, 18 of 20     28 of 30, 18 of 20
 
 The default draw caught the same numbers before and after. Its analysis that sets a mutant aside as changing only a RAM's pins or the order of words does not always finish in time: the before run and the after run set mutant 7 aside and drew mutant 33 in its place, while a run on the intermediate commit 6cba41e kept 7 as a survivor, with the same figures. Both are listed below. The --seed 7 draw stays one under the bar over all modules: of its five survivors, three change no output (13, 15, 27), one changes only how far the walker runs ahead (23), and one shows only where the specification leaves the outcome open (33).
 
-The table lists the checks added to the bench for the survivors of the --seed 7 and --seed 11 draws. Every run passes on the RTL, in Verilator (the sign-off bench) and in poppy, and the 12 runs take about 1.6 s together in Verilator (the scans run, the longest, 0.44 s).
+The table lists the checks added to the bench for the survivors of the --seed 7 and --seed 11 draws. Every run passes on the RTL, in Verilator (the sign-off bench) and in the simulator, and the 12 runs take about 1.6 s together in Verilator (the scans run, the longest, 0.44 s).
 
 ===========  ==============================================  ==============================
 Run          Added                                           Survivor answered
