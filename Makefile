@@ -122,7 +122,7 @@ $(STAGES)/5_cts.odb: $(STAGES)/4_place.odb $(call content,$(SDC_FUNC) flow/confi
 	grep -E '^(worst slack|tns|Design area)' $(STAGES)/cts.log
 
 $(STAGES)/6_route.odb: $(STAGES)/5_cts.odb $(call content,$(SDC_FUNC) $(SDC_SHIFT) flow/route.tcl flow/config.tcl \
-                       flow/hold_repair.tcl flow/clock_balance.tcl flow/tree_report.tcl tools/layout.tcl)
+                       flow/hold_repair.tcl flow/clock_balance.tcl flow/tree_report.tcl flow/sync_pairs.tcl flow/scan.tcl tools/layout.tcl)
 	$(call layout,flow/route.tcl,$(STAGES)/route.log)
 	grep -E '^(global route:|worst slack|tns)|GRT-9012|DRT-.*violations' $(STAGES)/route.log | tail -12
 
@@ -132,7 +132,7 @@ $(STAGES)/6_test_nets.odb: $(STAGES)/6_route.odb $(call content,$(SDC_FUNC) flow
 
 ifndef GIVEN_LAYOUT
 $(FINAL)/$(DESIGN).def: $(STAGES)/6_test_nets.odb $(call content,$(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl flow/config.tcl \
-                         tools/layout.tcl)
+                         flow/sync_pairs.tcl flow/scan.tcl tools/layout.tcl)
 	$(call layout,flow/eco.tcl,$(STAGES)/eco.log)
 	grep -E '^(routed:|final:|eco:|worst slack|tns|Design area)' $(STAGES)/eco.log
 endif

@@ -4,6 +4,8 @@
 
 set corners {ss ff}
 source flow/setup.tcl
+source flow/scan.tcl
+source flow/sync_pairs.tcl
 read_db [stage_file 6_test_nets.odb]
 set ::clock_tree_built 1
 read_modes {func shift}
@@ -88,6 +90,7 @@ if {[llength $tie_buffers]} {
 repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/HI
 
+share_sync_leaves [placed_sync_pairs]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

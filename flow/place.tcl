@@ -97,6 +97,8 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 hold_spares $spares
 fix_sync_pairs $pairs $sync_pair_limit
+regroup_reset_leaves $block $reset_tree_levels
+detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

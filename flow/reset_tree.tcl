@@ -113,56 +113,95 @@ proc trunk_cell {block name cell x y} {
     return $inst
 }
 
-# Length (um) of a horizontal or vertical segment that lies over macros
-proc over_macros {block x0 y0 x1 y1} {
+# Macro boxes in um, grown by margin
+proc macro_boxes {block margin} {
     set units [$block getDbUnitsPerMicron]
-    set length 0.0
+    set boxes {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        set bx0 [expr {[$box xMin] / double($units)}]
-        set by0 [expr {[$box yMin] / double($units)}]
-        set bx1 [expr {[$box xMax] / double($units)}]
-        set by1 [expr {[$box yMax] / double($units)}]
-        set low_x  [expr {max(min($x0, $x1), $bx0)}]
-        set high_x [expr {min(max($x0, $x1), $bx1)}]
-        set low_y  [expr {max(min($y0, $y1), $by0)}]
-        set high_y [expr {min(max($y0, $y1), $by1)}]
-        if {$low_x > $high_x || $low_y > $high_y} continue
-        set length [expr {$length + ($high_x - $low_x) + ($high_y - $low_y)}]
+        lappend boxes [list [expr {[$box xMin] / double($units) - $margin}] [expr {[$box yMin] / double($units) - $margin}] \
+                            [expr {[$box xMax] / double($units) + $margin}] [expr {[$box yMax] / double($units) + $margin}]]
+    }
+    return $boxes
+}
+
+# A straight segment that crosses a macro goes round it on the nearer side,
+# along the channel beside it. Returns the corner points after (x0, y0).
+proc round_macros {boxes x0 y0 x1 y1} {
+    set upright [expr {$x0 == $x1}]
+    set crossed {}
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$upright} {
+            if {$x0 <= $bx0 || $x0 >= $bx1 || max($y0, $y1) <= $by0 || min($y0, $y1) >= $by1} continue
+            if {min($y0, $y1) > $by0 || max($y0, $y1) < $by1} continue
+            lappend crossed [list [expr {$y1 > $y0 ? $by0 : -$by1}] $box]
+        } else {
+            if {$y0 <= $by0 || $y0 >= $by1 || max($x0, $x1) <= $bx0 || min($x0, $x1) >= $bx1} continue
+            if {min($x0, $x1) > $bx0 || max($x0, $x1) < $bx1} continue
+            lappend crossed [list [expr {$x1 > $x0 ? $bx0 : -$bx1}] $box]
+        }
+    }
+    set corners {}
+    foreach entry [lsort -real -index 0 $crossed] {
+        lassign [lindex $entry 1] bx0 by0 bx1 by1
+        if {$upright} {
+            set side [expr {abs($x0 - $bx0) <= abs($bx1 - $x0) ? $bx0 : $bx1}]
+            set enter [expr {$y1 > $y0 ? $by0 : $by1}]
+            set leave [expr {$y1 > $y0 ? $by1 : $by0}]
+            lappend corners [list $x0 $enter] [list $side $enter] [list $side $leave] [list $x0 $leave]
+        } else {
+            set side [expr {abs($y0 - $by0) <= abs($by1 - $y0) ? $by0 : $by1}]
+            set enter [expr {$x1 > $x0 ? $bx0 : $bx1}]
+            set leave [expr {$x1 > $x0 ? $bx1 : $bx0}]
+            lappend corners [list $enter $y0] [list $enter $side] [list $leave $side] [list $leave $y0]
+        }
+    }
+    lappend corners [list $x1 $y1]
+    return $corners
+}
+
+proc path_length {points} {
+    set length 0.0
+    for {set k 1} {$k < [llength $points]} {incr k} {
+        lassign [lindex $points [expr {$k - 1}]] xa ya
+        lassign [lindex $points $k] xb yb
+        set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
     }
     return $length
 }
 
+# Point at a distance along a path of corner points
+proc point_along {points distance} {
+    for {set k 1} {$k < [llength $points]} {incr k} {
+        lassign [lindex $points [expr {$k - 1}]] xa ya
+        lassign [lindex $points $k] xb yb
+        set piece [expr {abs($xb - $xa) + abs($yb - $ya)}]
+        if {$distance <= $piece || $k == [llength $points] - 1} {
+            set share [expr {$piece > 0 ? min(1.0, double($distance) / $piece) : 0.0}]
+            return [list [expr {$xa + ($xb - $xa) * $share}] [expr {$ya + ($yb - $ya) * $share}]]
+        }
+        set distance [expr {$distance - $piece}]
+    }
+}
+
 # Repeaters at equal steps of at most spacing um along an L from (x0, y0) to
-# the load pin at (x1, y1), across first or up and down first, whichever
-# passes less over the SRAMs, round which the wire must go.
+# the load pin at (x1, y1), across first or up and down first, whichever is
+# shorter once each crossed SRAM is gone round along its channel. Repeaters
+# then stand in the channels, at the planned spacing along the wire's way.
 proc trunk_wire {block name net x0 y0 load x1 y1} {
     lassign $::reset_trunk spacing - cell
-    set across_first [expr {[over_macros $block $x0 $y0 $x1 $y0] + [over_macros $block $x1 $y0 $x1 $y1]}]
-    set upright_first [expr {[over_macros $block $x0 $y0 $x0 $y1] + [over_macros $block $x0 $y1 $x1 $y1]}]
-    set first_x [expr {$across_first <= $upright_first}]
-    set across [expr {abs($x1 - $x0)}]
-    set upright [expr {abs($y1 - $y0)}]
-    set length [expr {$across + $upright}]
+    set boxes [macro_boxes $block 3.0]
+    set across_first [concat [list [list $x0 $y0]] [round_macros $boxes $x0 $y0 $x1 $y0]]
+    set across_first [concat $across_first [lrange [round_macros $boxes $x1 $y0 $x1 $y1] 0 end]]
+    set upright_first [concat [list [list $x0 $y0]] [round_macros $boxes $x0 $y0 $x0 $y1]]
+    set upright_first [concat $upright_first [lrange [round_macros $boxes $x0 $y1 $x1 $y1] 0 end]]
+    set path [expr {[path_length $across_first] <= [path_length $upright_first] ? $across_first : $upright_first}]
+    set length [path_length $path]
     set steps  [expr {max(1, int(ceil($length / $spacing)))}]
     for {set step 1} {$step < $steps} {incr step} {
-        set along [expr {$length * $step / $steps}]
-        set step_x [expr {$x1 > $x0 ? 1 : -1}]
-        set step_y [expr {$y1 > $y0 ? 1 : -1}]
-        if {$first_x && $along <= $across} {
-            set x [expr {$x0 + $step_x * $along}]
-            set y $y0
-        } elseif {$first_x} {
-            set x $x1
-            set y [expr {$y0 + $step_y * ($along - $across)}]
-        } elseif {$along <= $upright} {
-            set x $x0
-            set y [expr {$y0 + $step_y * $along}]
-        } else {
-            set x [expr {$x0 + $step_x * ($along - $upright)}]
-            set y $y1
-        }
+        lassign [point_along $path [expr {$length * $step / $steps}]] x y
         set repeater [trunk_cell $block ${name}_trunk[incr ::trunk_index] $cell $x $y]
         [$repeater findITerm A] connect $net
         set net [odb::dbNet_create $block [$repeater getName]_net]
@@ -336,4 +375,71 @@ proc reset_nets {block least} {
     }
     if {![llength $nets]} { error "reset tree: no net drives $least reset pins" }
     return $nets
+}
+
+# ----------------------------------------------------------------------------
+# Leaves after legalisation
+# ----------------------------------------------------------------------------
+
+# Legalisation moves registers that global placement left over the SRAMs to
+# either edge, so a leaf can spread far beyond its span. Left to repair, such
+# a leaf became a chain of up to 13 buffers. Its loads are grouped again from
+# where they stand: the leaf buffer takes the first group and moves to its
+# centre, and each other group gets a buffer of its own on the same parent.
+proc regroup_reset_leaves {block levels} {
+    set units [$block getDbUnitsPerMicron]
+    lassign [lindex $levels 0] count span cell
+    set master [[ord::get_db] findMaster $cell]
+    set split 0
+    set added 0
+    foreach net [$block getNets] {
+        if {![regexp {^reset_tree_.*_0_\d+_net$} [$net getName]]} continue
+        set points {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+            lappend points [iterm_point $iterm $units]
+        }
+        if {$driver eq "" || [llength $points] < 2} continue
+        set groups [reset_groups $points $count $span]
+        if {[llength $groups] < 2} continue
+
+        set parent [[$driver findITerm A] getNet]
+        unset_dont_touch [get_cells [$driver getName]]
+        unset_dont_touch [get_nets [$net getName]]
+        unset_dont_touch [get_nets [$parent getName]]
+        foreach object [list $driver $net $parent] { $object setDoNotTouch 0 }
+        set kept {}
+        set index 0
+        foreach group $groups {
+            set x [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 2}]] / [llength $group]}]
+            if {$index == 0} {
+                set buffer $driver
+                set branch $net
+            } else {
+                set buffer [odb::dbInst_create $block $master "[$driver getName]_split$index"]
+                set branch [odb::dbNet_create $block "[$driver getName]_split${index}_net"]
+                [$buffer findITerm A] connect $parent
+                [$buffer findITerm X] connect $branch
+                foreach point $group {
+                    set iterm [lindex $point 0]
+                    $iterm disconnect
+                    $iterm connect $branch
+                }
+                incr added
+            }
+            $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+            $buffer setPlacementStatus PLACED
+            lappend kept $buffer $branch
+            incr index
+        }
+        foreach {buffer branch} $kept {
+            set_dont_touch [get_cells [$buffer getName]]
+            set_dont_touch [get_nets [$branch getName]]
+        }
+        set_dont_touch [get_nets [$parent getName]]
+        incr split
+    }
+    puts "reset leaves: $split spread by legalisation, split with $added more buffers"
 }

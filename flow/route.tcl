@@ -4,6 +4,8 @@
 
 set corners {ss ff}
 source flow/setup.tcl
+source flow/scan.tcl
+source flow/sync_pairs.tcl
 read_db [stage_file 5_cts.odb]
 set ::clock_tree_built 1
 read_modes {func shift}
@@ -42,17 +44,29 @@ report_trees $reports/tree_groute_built.rpt
 global_route -start_incremental
 even_clock_trees $clock_skew
 balance_clocks route $clock_balance $balance_cells {estimate_parasitics -global_routing}
+
+# Evening the trees regroups the leaves, which split a synchroniser pair of
+# the strip onto two leaves; the second stage goes back to the first's leaf.
+share_sync_leaves [placed_sync_pairs]
 report_trees $reports/tree_groute.rpt
 
 # Global placement leaves some registers over the SRAMs, and legalisation
 # moves them to either edge, which split a reset leaf of run 47 by 427 um
 # (0.92 ns of slew in sign-off). A kept reset net whose pins now spread over
-# twice its level's span is left to repair.
+# twice its level's span is left to repair, and so is a trunk wire whose
+# ends stand over 1.5 steps apart: where both Ls cross an SRAM, repeaters
+# land at its edges, and a 441 um wire of the strip read 1.15 ns of slew.
 set loose 0
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 foreach net [[ord::get_db_block] getNets] {
     if {![string match reset_tree_* [$net getName]] || ![$net isDoNotTouch]} continue
-    if {![regexp {_(\d+)_\d+_net$} [$net getName] - level]} continue
+    if {[regexp {_trunk\d+_net$} [$net getName]]} {
+        set limit [expr {1.5 * [lindex $reset_trunk 0]}]
+    } elseif {[regexp {_(\d+)_\d+_net$} [$net getName] - level]} {
+        set limit [expr {2 * [lindex $reset_tree_levels $level 1]}]
+    } else {
+        continue
+    }
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -63,7 +77,21 @@ foreach net [[ord::get_db_block] getNets] {
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
     set spread [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($units)}]
-    if {$spread > 2 * [lindex $reset_tree_levels $level 1]} {
+
+    # A trunk wire is measured from its driver to each load.
+    if {[regexp {_trunk\d+_net$} [$net getName]]} {
+        set spread 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set from [[$iterm getInst] getBBox] }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set to [[$iterm getInst] getBBox]
+            set distance [expr {(abs([$to xMin] - [$from xMin]) + abs([$to yMin] - [$from yMin])) / double($units)}]
+            set spread [expr {max($spread, $distance)}]
+        }
+    }
+    if {$spread > $limit} {
         $net setDoNotTouch 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 0 }
@@ -71,7 +99,7 @@ foreach net [[ord::get_db_block] getNets] {
         incr loose
     }
 }
-puts "reset trees: $loose kept nets spread over twice their span, left to repair"
+puts "reset trees: $loose kept nets spread over their limit, left to repair"
 
 # Routed wires read slower than these estimates, and each net that breaks
 # its slew limit after routing gets a buffer where rows have room, which in
