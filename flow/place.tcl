@@ -35,6 +35,7 @@ place_global $place_density $place_seed $place_options
 
 set pairs [sync_pairs $scan_units]
 place_sync_pairs $pairs
+place_reset_muxes $block $pairs
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -98,6 +99,7 @@ detailed_placement
 hold_spares $spares
 fix_sync_pairs $pairs $sync_pair_limit
 regroup_reset_leaves $block $reset_tree_levels
+mend_trunk_wires $block
 detailed_placement
 check_placement -verbose
 

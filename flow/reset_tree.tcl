@@ -443,3 +443,71 @@ proc regroup_reset_leaves {block levels} {
     }
     puts "reset leaves: $split spread by legalisation, split with $added more buffers"
 }
+
+# A trunk wire whose ends legalisation left over 1.5 steps apart gets one
+# more repeater halfway along its L, kept like the rest.
+proc mend_trunk_wires {block} {
+    set units [$block getDbUnitsPerMicron]
+    lassign $::reset_trunk spacing - cell
+    set master [[ord::get_db] findMaster $cell]
+    set added 0
+    foreach net [$block getNets] {
+        if {![regexp {^reset_tree_.*_trunk\d+_net$} [$net getName]]} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} continue
+        set from [[$driver getInst] getBBox]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set to [[$iterm getInst] getBBox]
+            set dx [expr {([$to xMin] - [$from xMin]) / double($units)}]
+            set dy [expr {([$to yMin] - [$from yMin]) / double($units)}]
+            if {abs($dx) + abs($dy) <= 1.5 * $spacing} continue
+            unset_dont_touch [get_nets [$net getName]]
+            $net setDoNotTouch 0
+            set name "[[$driver getInst] getName]_mend$added"
+            set x [expr {[$from xMin] / double($units) + $dx / 2.0}]
+            set y [expr {[$from yMin] / double($units) + $dy / 2.0}]
+            lassign [clear_of_macros $block $x $y 3.0] x y
+            set repeater [odb::dbInst_create $block $master $name]
+            set branch [odb::dbNet_create $block ${name}_net]
+            $repeater setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+            $repeater setPlacementStatus PLACED
+            set load [$iterm getInst]
+            set held [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm X] connect $branch
+            $iterm connect $branch
+            if {$held} { $load setDoNotTouch 1 }
+            set_dont_touch [get_cells $name]
+            set_dont_touch [get_nets ${name}_net]
+            set_dont_touch [get_nets [$net getName]]
+            incr added
+        }
+    }
+    puts "reset trunk: $added wires stretched by legalisation, mended with a repeater halfway"
+}
+
+# The test-bypass mux of each reset synchroniser stands beside its second
+# stage, where the trunk starts. Placed by timing, the mux of the strip's
+# core reset stood 330 um away, and repair strung six buf_1 on the wire.
+proc place_reset_muxes {block pairs} {
+    set moved 0
+    foreach pair $pairs {
+        lassign $pair first second
+        if {![string match *_reset_sync.* [$second getName]]} continue
+        foreach iterm [[[$second findITerm Q] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {$inst eq $second || ![string match *__mux2_* [[$inst getMaster] getName]]} continue
+            lassign [$second getLocation] x y
+            $inst setLocation [expr {$x + [[$second getMaster] getWidth]}] $y
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    puts "reset muxes: $moved moved beside their synchroniser"
+}
