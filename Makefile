@@ -126,13 +126,14 @@ $(STAGES)/6_route.odb: $(STAGES)/5_cts.odb $(call content,$(SDC_FUNC) $(SDC_SHIF
 	$(call layout,flow/route.tcl,$(STAGES)/route.log)
 	grep -E '^(global route:|worst slack|tns)|GRT-9012|DRT-.*violations' $(STAGES)/route.log | tail -12
 
-$(STAGES)/6_test_nets.odb: $(STAGES)/6_route.odb $(call content,$(SDC_FUNC) flow/test_nets.tcl tools/layout.tcl)
+$(STAGES)/6_test_nets.odb: $(STAGES)/6_route.odb $(call content,$(SDC_FUNC) flow/test_nets.tcl flow/test_controls.tcl \
+                           tools/layout.tcl)
 	$(call layout,flow/test_nets.tcl,$(STAGES)/test_nets.log)
 	grep -E '^test nets:|RSZ-00(27|28|34|38)' $(STAGES)/test_nets.log
 
 ifndef GIVEN_LAYOUT
 $(FINAL)/$(DESIGN).def: $(STAGES)/6_test_nets.odb $(call content,$(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl flow/config.tcl \
-                         flow/sync_pairs.tcl flow/scan.tcl tools/layout.tcl)
+                         flow/sync_pairs.tcl flow/scan.tcl flow/test_controls.tcl tools/layout.tcl)
 	$(call layout,flow/eco.tcl,$(STAGES)/eco.log)
 	grep -E '^(routed:|final:|eco:|worst slack|tns|Design area)' $(STAGES)/eco.log
 endif

@@ -6,6 +6,7 @@ set corners {ss ff}
 source flow/setup.tcl
 source flow/scan.tcl
 source flow/sync_pairs.tcl
+source flow/test_controls.tcl
 read_db [stage_file 6_test_nets.odb]
 set ::clock_tree_built 1
 read_modes {func shift}
@@ -144,6 +145,33 @@ if {$violators > 0} {
     puts "eco limits: $violators pins over the slew or capacitance limit after the second rounds"
     puts "eco: [mend_route_markers] router markers left after the second rounds"
 }
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# The rounds reroute the test controls' trees too, which no repair here sees
+# under case analysis: a scan_en net of the base came out 1,431 um long for a
+# 550 um span and read 1.04 ns of slew in sign-off (run 68). Their trees are
+# repaired again with the case analysis lifted, then set back.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode func
+extract_for_timing $rules
+global_route -start_incremental
+repair_test_controls "eco test nets"
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+route_details 900
+puts "eco: [mend_route_markers] router markers left after the test controls"
+foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports {scan_en test_mode}]
+}
+set_mode func
 
 # ----------------------------------------------------------------------------
 # Filler

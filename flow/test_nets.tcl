@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+source flow/test_controls.tcl
 read_db [stage_file 6_route.odb]
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -29,40 +30,9 @@ extract_for_timing $rules
 # Only the test controls' trees are repaired here. Other nets over a limit
 # after routing got buffers that the legaliser moved up to 230 um away
 # (runs 43 and 46), and the ECO's routed repair places its own near the wire.
-proc test_control_nets {ports} {
-    set found {}
-    set nets [lmap port $ports { [[ord::get_db_block] findBTerm $port] getNet }]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            if {[dict exists $found [$net getName]]} continue
-            dict set found [$net getName] 1
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                set inst [$iterm getInst]
-                if {![regexp {__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} continue
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
-                }
-            }
-        }
-        set nets $next
-    }
-    return $found
-}
-
 global_route -start_incremental
 buffer_ports -inputs -outputs
-set controls [test_control_nets {scan_en test_mode}]
-set held {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $controls [$net getName]]} continue
-    $net setDoNotTouch 1
-    lappend held $net
-}
-repair_design -slew_margin 20
-foreach net $held { $net setDoNotTouch 0 }
-puts "test nets: [dict size $controls] nets of the test controls repaired, [llength $held] others held"
+repair_test_controls "test nets"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
