@@ -100,6 +100,7 @@ hold_spares $spares
 fix_sync_pairs $pairs $sync_pair_limit
 regroup_reset_leaves $block $reset_tree_levels
 mend_trunk_wires $block
+global_connect
 detailed_placement
 check_placement -verbose
 
