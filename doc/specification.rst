@@ -358,10 +358,12 @@ Level  Loads  Span (um)  Cell
 =====  =====  =========  ==============
 0      16     200        buf_8
 1      4      350        buf_16
-2      4      700        buf_16
+2      4      500        buf_16
 =====  =====  =========  ==============
 
-A trunk then feeds the level-2 buffers from the mux. It is a binary tree of buf_8 nodes: the root stands at the centre of all level-2 buffers, near the middle of the die, and each node stands at the centre of the buffers below it and feeds the two halves, split at the median of the longer side. Every wire of the trunk, from the mux to the root included, runs along an L (across, then up or down) with a buf_8 repeater at equal steps of at most 400 um. A cell that would fall on an SRAM moves to the nearest point 3 um outside it. Every buffer, repeater and net of the tree and the trunk is kept from repair (dont_touch), since repair otherwise strings the long upper nets into chains. Global placement leaves some registers over the SRAMs, which legalisation then moves to either edge, so at global route a kept net of levels 0 to 2 whose pins spread over twice its level's span is left to repair.
+A trunk then feeds the level-2 buffers from the mux. A mux that the second synchroniser stage drives directly (that of the core reset) is placed beside it after global placement. The trunk is a binary tree of buf_16 nodes: the root stands at the centre of all level-2 buffers, near the middle of the die, and each node stands at the centre of the buffers below it and feeds the two halves, split at the median of the longer side. Each wire of the trunk, from the mux to the root included, runs along an L (across, then up or down, or the reverse, whichever is shorter), and where it would cross an SRAM it goes round it along the channel on the nearer side. A buf_12 repeater stands at equal steps of at most 300 um along that way, and a node that would fall on an SRAM moves 3 um outside it before its wires are planned.
+
+Every buffer, repeater and net of the tree and the trunk is kept from repair (dont_touch), since repair otherwise strings the long upper nets and scattered leaves into chains. Legalisation moves registers that global placement left over the SRAMs to either edge, so after it a leaf whose loads spread beyond its span is grouped again from where they stand, with a buffer of its own for each further group on the same parent, and a trunk wire whose ends stand over 1.5 steps apart gets one more repeater halfway. At global route a kept net that still spreads over twice its level's span, or a trunk wire still over 1.5 steps long, is left to repair.
 
 Up to release 1.2 the two upper levels were left to repair, which strung them into chains: the worst recovery path of release 1.1 passed 45 cells in the base and 43 in the strip (11.1 and 12.1 ns at ss from the synchroniser's clock pin, slack +1.91 and +0.81 ns).
 
