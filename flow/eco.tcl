@@ -152,7 +152,7 @@ if {$violators > 0} {
 
 # The rounds reroute the test controls' trees too, which no repair here sees
 # under case analysis: a scan_en net of the base came out 1,431 um long for a
-# 550 um span and read 1.04 ns of slew in sign-off (run 68). Their trees are
+# 550 um span and read 1.04 ns of slew in sign-off (run 69). Their trees are
 # repaired again with the case analysis lifted, then set back.
 foreach mode {func shift} {
     set_mode $mode

@@ -8,7 +8,7 @@ Release 1.3: all layers, findings fixed
 
 Release 1.3 re-spins every layer of both revisions. Release 1.2's registered ready outputs are ordinary logic of the RTL and the testbench (commit ae7d332), the ID register reads 0x4C56_0130 with a metal revision field from tie cells (52ac442), and the layout flow plans the reset distribution, places each synchroniser's stages side by side and pads hold on the short path's own branch. The synthesized netlist (same script and settings as every release) holds 44,275 cells, 13,836 registers and 2,831,989 um2, against 44,135 cells of release 1.2's.
 
-Runs 60 to 68 were made in a working build folder, and their sign-off figures come from ``signoff run --only slack,electrical``. Runs 69 and 70 are the release's (section 8).
+Runs 60 to 71 were made in a working build folder, and their sign-off figures come from ``signoff run --only slack,electrical``. Run 72 is ``make signoff`` from an empty build folder and run 73 ``signoff run --release`` (section 8).
 
 1. Runs
 =======
@@ -19,7 +19,7 @@ The table gives each layout run with what it changed and what it showed. The res
 Run   Change                                          Base                    Strip                   Result
 ====  ==============================================  ======================  ======================  ==========================================
 60    trunk with 400 um steps, buf_8 nodes, level-2   24 cells, +1.809 ns     -                       nodes 0.83 ns and a level-2 net 1.09 ns
-      groups of 700 um; seed 1                                                                        of slew at ss
+      groups of 700 um; base seed 1                                                                   of slew at ss
 61    300 um steps, buf_12 repeaters, buf_16 nodes,   -                       28 cells, +3.582 ns     slew 1.437 ns on a node moved off an SRAM
       level-2 groups of 500 um                                                                        after its wire was planned; setup -0.181 ns
                                                                                                       on the cfg read path
@@ -28,20 +28,26 @@ Run   Change                                          Base                    St
 63    base seeds 2, 3 and 4 at global route           section 6               -                       seed 4 kept
 64    seed 4, nodes placed before their wires         23 cells, +5.358 ns     -                       setup -0.022 ns on the reset's path into
                                                                                                       u_regs's write logic through the trunk
-65    inverter of the inverted loads on the mux's     24 cells, +5.232 ns     35 cells, +1.751 ns     base passed; strip: slew on a trunk wire
-      net; long trunk wires left to repair                                                            across an SRAM, repair chains
-66    trunk wires round the SRAMs; spread leaves      27 cells, +4.705 ns     37 cells, +2.146 ns     both passed; strip's worst path held a
-      split after legalisation                                                                        6-buffer chain at the mux and one on a
-                                                                                                      trunk wire
-67    core reset's mux beside its synchroniser;       27 cells, +4.781 ns     32 cells, +2.859 ns     strip passed; base: 3 pins over the slew
-      stretched trunk wires mended                                                                    limit on the scan_en tree (1.047 ns)
-68    test controls repaired again after the ECO      27 cells, +4.781 ns     32 cells, +2.859 ns     both passed: setup +0.565 and +0.562 ns,
+65    inverter of the inverted loads on the mux's     24 cells, +5.232 ns     -                       base passed (+0.588, +0.069 ns); strip:
+      net                                                                                             1.154 ns on a trunk wire across an SRAM
+66    long trunk wires left to repair at global       27 cells, +4.818 ns     35 cells, +1.751 ns     base passed; strip 0.771 ns on a trunk
+      route; synchroniser leaves shared at every                                                      wire, and repair chains on its worst path
+      tree step
+67    trunk wires round the SRAMs                     28 cells, +4.548 ns     37 cells, +2.034 ns     both passed; a 13-buffer chain on a leaf
+                                                                                                      that legalisation split
+68    spread leaves split after legalisation          27 cells, +4.705 ns     37 cells, +2.146 ns     both passed; strip's worst path held a
+                                                                                                      6-buffer chain at the mux
+69    core reset's mux beside its synchroniser,       27 cells, +4.781 ns     32 cells, +2.859 ns     strip passed; base 1.047 ns on the scan_en
+      stretched trunk wires mended                                                                    tree
+70    test controls repaired again after the ECO      27 cells, +4.781 ns     32 cells, +2.859 ns     both passed: setup +0.565 and +0.562 ns,
       rounds                                                                                          hold +0.103 and +0.068 ns
+71    hold padded on branches for every end (trial)   -                       -                       setup +0.387 and +0.380 ns, more hold cells
+                                                                                                      on the worst paths; not kept
 ====  ==============================================  ======================  ======================  ==========================================
 
-Runs 60 to 62 read the slews of the trunk where the wires ran round the SRAMs: a planned 300 to 400 um step became up to 1.4 mm of routed wire. Run 64's setup miss was the core reset's path into the write logic of u_regs, which left the inverted tree's inverter behind a leaf of the main tree and so passed the whole trunk. Run 67's base failed on nets of the scan_en tree that the ECO rounds had routed again: one net of 550 um span was routed over 1,431 um and read 1.04 ns in sign-off, 0.16 ns in the flow, since scan_en is constant under the case analysis of both modes. The ECO stage now repairs the test controls' trees once more with their case analysis lifted, as the test-net stage does.
+Runs 60 to 62 read the slews of the trunk where the wires ran round the SRAMs: a planned 300 to 400 um step became up to 1.4 mm of routed wire. Run 64's setup miss was the core reset's path into the write logic of u_regs, which left the inverted tree's inverter behind a leaf of the main tree and so passed the whole trunk. Run 69's base failed on nets of the scan_en tree that the ECO rounds had routed again: one net of 550 um span was routed over 1,431 um and read 1.04 ns in sign-off, 0.16 ns in the flow, since scan_en is constant under the case analysis of both modes. The ECO stage now repairs the test controls' trees once more with their case analysis lifted, as the test-net stage does.
 
-Two runs of run 68 were overlapped by mistake in the working folder (a second ``make gds`` started before the first had ended), and their sign-off results were discarded; run 68's figures are those of a rebuild from the placement in a cleared folder.
+Two builds of run 70 overlapped by mistake in the working folder (a second ``make gds`` started before the first had ended), and their sign-off results were discarded; run 70's figures are those of a rebuild from the placement in a cleared folder.
 
 2. Reset distribution
 =====================
@@ -49,7 +55,7 @@ Two runs of run 68 were overlapped by mistake in the working folder (a second ``
 The finding was that repair strung the upper levels of the reset trees into chains. Every level of the trees is now kept from repair, and a trunk of planned repeaters feeds the top level from the mux (specification, section 11.3). The table compares the worst recovery path at ss and removal path at ff of each reset with release 1.2's layouts (run 58), both measured by ``make reset-report``. The delay counts from the synchroniser's clock pin.
 
 =====================================  ======================  ======================  ======================  ======================
-Figure                                 Base, release 1.2       Base, run 68            Strip, release 1.2      Strip, run 68
+Figure                                 Base, release 1.2       Base, run 70            Strip, release 1.2      Strip, run 70
 =====================================  ======================  ======================  ======================  ======================
 Core reset recovery, cells and delay   43 cells, 10.160 ns     27 cells, 7.640 ns      44 cells, 10.939 ns     32 cells, 9.482 ns
 Core reset recovery slack, ss          +2.128 ns               +4.781 ns               +1.193 ns               +2.859 ns
@@ -64,13 +70,13 @@ The core reset's worst path in the strip still ends in a chain: the strip's leav
 3. Synchronisers
 ================
 
-The six synchronisers (four beam-detect and the two reset synchronisers) have their second stage moved beside the first after global placement and fixed, and share the first stage's clock leaf after every tree step (specification, section 11.4). The group check found the pairs in each final layout of run 68.
+The six synchronisers (four beam-detect and the two reset synchronisers) have their second stage moved beside the first after global placement and fixed, and share the first stage's clock leaf after every tree step (specification, section 11.4). The group check found the pairs in each final layout of run 70.
 
 ======================================  ======================  ======================
 Figure                                  Base                    Strip
 ======================================  ======================  ======================
 Worst stage distance, release 1.2       up to 600 um (strip)    up to 600 um
-Worst stage distance, run 68            14.2 um                 12.3 um
+Worst stage distance, run 70            14.2 um                 12.3 um
 Pairs on one clock leaf                 6 of 6                  6 of 6
 Delay cells between the stages          0                       0
 ======================================  ======================  ======================
