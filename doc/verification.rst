@@ -241,7 +241,7 @@ The coverage check of the after bench gives 99.69% of lines (979 of 982) and 99.
 3. Netlist checks
 =================
 
-Four scripts of the project's own check a netlist. Each fails when it cannot run.
+These scripts of the project's own check a netlist or a layout. Each fails when it cannot run.
 
 ===========================  ======================================================================================
 Script                       Check
@@ -251,6 +251,12 @@ fourstate.sh                 starts from all X, applies each reset alone, and fa
 latency.sh                   runs the workload on the netlist and fails unless every first strobe is at E(8 + D)
 check_reset_crossings.tcl    fails where a raw reset port reaches a register other than a synchroniser's first
                              stage, or a register with a live asynchronous clear feeds the other clock
+check_groups.py              fails where a synchroniser's stages stand over 30 um apart or on two clock nets, or
+                             where the ID revision's tie cells are not the fixed group revision_ties in one row
+                             beside their loads (placement in CI, final layouts at sign-off)
+final_netlist.py             writes the equivalence checker's copy of a final netlist, each clock gate copy mapped
+                             back to its original after its inputs are traced to the original's; the proof of
+                             each revision against the RTL passes only as a proof (``make final-equivalence``)
 ===========================  ======================================================================================
 
-The reset check runs in the static timer on the synthesized netlist with the functional constraints, so test_mode and scan_en hold at 0 and the test bypass is cut. It follows only timing arcs that those constants leave enabled, and takes a pin with a setup or recovery check as an input of a register, clock gate or SRAM, clocked by the clock at its related clock pin. ``make reset-crossings-fails`` runs it on a small netlist with one fault of each kind.
+The reset check runs in the static timer on the synthesized netlist with the functional constraints, so test_mode and scan_en hold at 0 and the test bypass is cut. It follows only timing arcs that those constants leave enabled, and takes a pin with a setup or recovery check as an input of a register, clock gate or SRAM, clocked by the clock at its related clock pin. ``make reset-crossings-fails`` runs it on a small netlist with one fault of each kind. ``make groups-check-fails`` moves a second stage 200 um and a tie cell 60 um and takes a tie out of the group, and ``make final-equivalence-fails`` changes one gate in front of a register that drives a port; both must fail.
