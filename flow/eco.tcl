@@ -173,6 +173,16 @@ foreach {mode value} {func 0 shift 1} {
 }
 set_mode func
 
+# The later rounds and the test controls' repair route nets again, and
+# sign-off found a net of the strip at its met3 antenna limit (ratio 400,
+# run 72) where the check above read none. The margin is applied once more
+# on the finished route.
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+route_details 900
+puts "eco: [mend_route_markers] router markers left after the last antenna repair"
+puts "eco: [check_antennas -report_file $reports/eco_antenna_last.rpt] antenna violations at the end"
+
 # ----------------------------------------------------------------------------
 # Filler
 # ----------------------------------------------------------------------------
