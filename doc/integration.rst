@@ -110,20 +110,19 @@ s_axil_awready, s_axil_wready and s_axil_arready come from registers (specificat
 
 The block has 16 scan chains, each of one clock domain. Chain n enters at scan_in[n] and leaves at scan_out[n] without inversion. In shift mode scan_en and test_mode are 1, and both clock ports run at 40 ns (25 MHz) with rising edges aligned. scan_en is the clock gates' test enable, so every gate is open while it is 1. test_mode bypasses the reset synchronisers, and the tester holds both resets steady while it shifts.
 
-The table gives each chain's domain and length, from the scan shift check of run 39, which shifted a pattern through all chains of each routed netlist. The two netlists differ, and test patterns are made for each revision.
+The table gives each chain's domain and length, from the scan shift check of run 74, which shifted a pattern through all chains of each routed netlist. The two netlists differ, and test patterns are made for each revision.
 
 ==========  ========  ===============  ===============
 Chains      Clock     Flops, base      Flops, strip
 ==========  ========  ===============  ===============
-0 to 4      clk_cfg   933 each         933 each
-5 to 11     clk_core  834 each         834 each
-12          clk_core  835              834
-13          clk_core  834              834
-14          clk_core  836              839
-15          clk_core  826              824
+0 to 3      clk_cfg   934 each         934 each
+4           clk_cfg   931              931
+5 to 13     clk_core  834 each         834 each
+14          clk_core  835              839
+15          clk_core  828              824
 ==========  ========  ===============  ===============
 
-Each revision has 13,834 scan flops, all on chains. The longest chain sets a full load at 933 shift cycles, 37.32 us at 40 ns.
+Each revision has 13,836 scan flops, the two AXI4-Lite ready registers among them, all on chains. The longest chain sets a full load at 934 shift cycles, 37.36 us at 40 ns.
 
 4. Programming
 ==============

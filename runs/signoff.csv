@@ -1,20 +1,20 @@
 name,figure,value
 solano_lvp,bench_beam_pixels_per_cycle,1
-solano_lvp,bench_cycles,24208
+solano_lvp,bench_cycles,24496
 solano_lvp,bench_underrun_pixels,0
-solano_lvp,cell_area_um2,819172
+solano_lvp,cell_area_um2,819956
 solano_lvp,core_area_um2,4.11098e+06
 solano_lvp,die_area_um2,4.15641e+06
-solano_lvp,excepted_endpoints,19754
+solano_lvp,excepted_endpoints,19580
 solano_lvp,exceptions,12
-solano_lvp,hold_slack_ns,0.113468
+solano_lvp,hold_slack_ns,0.102871
 solano_lvp,max_delays_ns,23
 solano_lvp,period_ns,13.333
-solano_lvp,power_mw,140.465
-solano_lvp,setup_slack_ns,0.137305
-solano_lvp,synth_cells,44107
-solano_lvp,timed_endpoints,75246
-solano_lvp,wire_length_um,4.84294e+06
+solano_lvp,power_mw,143.119
+solano_lvp,setup_slack_ns,0.564214
+solano_lvp,synth_cells,44267
+solano_lvp,timed_endpoints,75081
+solano_lvp,wire_length_um,5.0822e+06
 solano_lvp_eco,bench_beam_pixels_per_cycle,1
 solano_lvp_eco,bench_cycles,24496
 solano_lvp_eco,bench_underrun_pixels,0
@@ -32,21 +32,21 @@ solano_lvp_eco,synth_cells,44135
 solano_lvp_eco,timed_endpoints,75258
 solano_lvp_eco,wire_length_um,4.84394e+06
 solano_lvp_strip,bench_beam_pixels_per_cycle,1
-solano_lvp_strip,bench_cycles,24208
+solano_lvp_strip,bench_cycles,24496
 solano_lvp_strip,bench_underrun_pixels,0
-solano_lvp_strip,cell_area_um2,819755
+solano_lvp_strip,cell_area_um2,821375
 solano_lvp_strip,core_area_um2,3.88109e+06
 solano_lvp_strip,die_area_um2,3.92549e+06
-solano_lvp_strip,excepted_endpoints,19638
+solano_lvp_strip,excepted_endpoints,19386
 solano_lvp_strip,exceptions,12
-solano_lvp_strip,hold_slack_ns,0.098313
+solano_lvp_strip,hold_slack_ns,0.067428
 solano_lvp_strip,max_delays_ns,23
 solano_lvp_strip,period_ns,13.333
-solano_lvp_strip,power_mw,139.258
-solano_lvp_strip,setup_slack_ns,0.166025
-solano_lvp_strip,synth_cells,44107
-solano_lvp_strip,timed_endpoints,75159
-solano_lvp_strip,wire_length_um,5.09471e+06
+solano_lvp_strip,power_mw,141.605
+solano_lvp_strip,setup_slack_ns,0.561156
+solano_lvp_strip,synth_cells,44267
+solano_lvp_strip,timed_endpoints,74891
+solano_lvp_strip,wire_length_um,5.01425e+06
 solano_lvp_strip_eco,bench_beam_pixels_per_cycle,1
 solano_lvp_strip_eco,bench_cycles,24496
 solano_lvp_strip_eco,bench_underrun_pixels,0
