@@ -482,7 +482,7 @@ Position           the group's centre within 50 um of the centre of the pins tha
 16. Release history
 ===================
 
-Releases 1.0 to 1.2 each gave SIGNOFF PASS in both revisions with the release bars. The table below gives each release against the one before it.
+Releases 1.0 to 1.3 each gave SIGNOFF PASS in both revisions with the release bars. The table below gives each release against the one before it.
 
 =======  =======  ========  ========================================================================
 Release  Commit   Sign-off  Changes
@@ -507,9 +507,13 @@ Release  Commit   Sign-off  Changes
                             release 1.1's layouts (section 16.1), with the netlist 141f80f6c6f5674d.
                             ID unchanged. The release is rebuilt from its commit, and its abstracts
                             are kept under views/release_1_2 for the comparison of the kept pins.
-1.3               not yet   All layers re-spun. Ready outputs registered in the RTL (section 13).
-                            ID 0x4C56_0130 with the metal revision field (section 15). Other changes
-                            of this release are still to be listed.
+1.3      24cabf7  run 75    All layers re-spun. Ready outputs registered in the RTL (section 13),
+                            on scan chains like every register. ID 0x4C56_0130 with the metal
+                            revision field (section 15). Reset trees kept from repair at every
+                            level and fed by trunks of planned repeaters (section 11.3),
+                            synchroniser stages side by side on one clock leaf (section 11.4), hold
+                            padded on branches below 4.0 ns of setup slack (section 11.2), and the
+                            final netlists proved by the equivalence checker.
 =======  =======  ========  ========================================================================
 
 16.1 Release 1.2 metal change

@@ -92,6 +92,31 @@ Run   Record                 Stage           WNS (ns)  TNS (ns)  Hold (ns)   Ove
 58    release_1_2.rst        sign-off        +0.166    0.000     +0.093      -             0      819,755
 59    release_1_2.rst        sign-off        +0.137    0.000     +0.113      -             0      819,172
 59    release_1_2.rst        sign-off        +0.166    0.000     +0.093      -             0      819,755
+60    release_1_3.rst        final           +0.159    0.000     +0.087      -             0      not kept
+61    release_1_3.rst        sign-off        -0.181    -         +0.089      -             -      not kept
+62    release_1_3.rst        sign-off        -0.050    -         +0.078      3,962 edges   -      not kept
+63    release_1_3.rst        global route    -0.088    -         -           0 edges       -      not kept
+64    release_1_3.rst        sign-off        -0.022    -         +0.109      -             -      not kept
+65    release_1_3.rst        sign-off        +0.588    -         +0.069      -             -      not kept
+65    release_1_3.rst        sign-off        +0.588    -         +0.117      -             -      not kept
+66    release_1_3.rst        sign-off        +0.492    -         +0.076      -             -      not kept
+66    release_1_3.rst        sign-off        +0.568    -         +0.121      -             -      not kept
+67    release_1_3.rst        sign-off        +0.516    -         +0.109      -             -      not kept
+67    release_1_3.rst        sign-off        +0.229    -         +0.092      -             -      not kept
+68    release_1_3.rst        sign-off        +0.770    -         +0.079      -             -      not kept
+68    release_1_3.rst        sign-off        +0.455    -         +0.109      -             -      not kept
+69    release_1_3.rst        sign-off        +0.565    -         +0.103      -             -      not kept
+69    release_1_3.rst        sign-off        +0.562    -         +0.067      -             -      not kept
+70    release_1_3.rst        sign-off        +0.565    -         +0.103      -             -      not kept
+70    release_1_3.rst        sign-off        +0.562    -         +0.068      -             -      not kept
+71    release_1_3.rst        sign-off        +0.387    -         +0.080      -             -      not kept
+71    release_1_3.rst        sign-off        +0.380    -         +0.074      -             -      not kept
+72    release_1_3.rst        sign-off        +0.565    0.000     +0.103      -             0      819,742
+72    release_1_3.rst        sign-off        +0.562    0.000     +0.068      -             0      821,125
+74    release_1_3.rst        sign-off        +0.564    0.000     +0.103      -             0      819,956
+74    release_1_3.rst        sign-off        +0.561    0.000     +0.067      -             0      821,375
+75    release_1_3.rst        sign-off        +0.564    0.000     +0.103      -             0      819,956
+75    release_1_3.rst        sign-off        +0.561    0.000     +0.067      -             0      821,375
 ====  =====================  ==============  ========  ========  ==========  ============  =====  ============
 
 The overflow of runs 2 and 3 is the placer's density overflow at its last
@@ -150,6 +175,8 @@ end. Run 58 is ``make signoff`` at commit a6cac7c, which signed release 1.1
 off again and recorded the change's configurations, and run 59 is
 ``signoff run --release`` on the change's configurations at commit d347924,
 release 1.2. The figures of runs 58 and 59 are sign-off's.
+
+Runs 60 to 75 built release 1.3 (release_1_3.rst). Runs 60 to 71 were made in a working build folder, the base in the first row of a run and the strip in the second where both were built, with sign-off's slack and electrical groups alone (run 60: the flow's own figures after the ECO stage; run 63: the placement's global route of the base's trial seeds, seed 4's row). Run 72 is ``make signoff`` from an empty build folder at commit 60f6457, which failed on the strip's antenna check and on the comparison of the committed views; its remaining project checks ran to the end in the same folder (run 73, all passed). Run 74 is ``make signoff`` from an empty build folder at commit 3c0395d, and run 75 ``signoff run --release`` on both configurations in the same folder at commit 24cabf7, release 1.3. The figures of runs 72, 74 and 75 are sign-off's.
 
 releases.rst gives how each release was put together from its runs, what
 the releases share, and the checks that release 1.2's commit ran.

@@ -151,6 +151,17 @@ the only place where it alters the layouts (run 58, ``make eco-image``).
 What went unchecked at the release is listed in runs/release_1_2.rst,
 section 7.
 
+3a. Release 1.3
+===============
+
+Release 1.3 (commit 24cabf7) re-spins every layer of both revisions from a
+new netlist, with release 1.2's change in the RTL. ``make signoff`` built it
+from an empty build folder at commit 3c0395d (run 74), and
+``signoff run --release`` signed both configurations off in that folder at
+24cabf7 (run 75), whose views, pictures and recorded figures are those of
+run 74. runs/release_1_3.rst gives its runs, failed ones included, and its
+figures. The release is rebuilt from its commit with ``make signoff``.
+
 4. Hand-off views
 =================
 
