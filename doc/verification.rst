@@ -81,12 +81,12 @@ The FIFO was full whenever a word left it, with and without either mutant, so ne
 
 Survivors 7 and 108 were run against a sweep of cuts that start no scan. Each of 16 one-scan pages of 128-pixel lines had its scan cut by an edge 20 to 35 cycles after the edge that started it, so that the cuts fall after every step of the walker within a word. Profile segments started at column 14 of a word, so that the walker takes position 15 alone. The probes saw the stale record of survivor 108 reach beam 2's fetch once, and the run passed with either mutant. That sweep was not kept in the bench either.
 
-2.1 Release 1.2 bench
----------------------
+2.1 Ready outputs and mutant draws
+----------------------------------
 
-Release 1.2 changes the bench by a patch in eco/, applied with the RTL patch to a copy of the sources (``make eco-sources``). The AXI4-Lite driver takes the write address and write data in handshakes of their own and holds each valid until its ready, so it accepts any ready timing that the protocol allows. It moves its inputs 20 ns after a clk_cfg edge, and a monitor fails the run on any change of s_axil_awready, s_axil_wready or s_axil_arready at a time other than a clk_cfg rising edge. A second check predicts the three ready outputs in every cycle from the valids and responses seen at the ports, as the specification (section 13) gives them. The registers run gained reads waiting behind a held write response, reads offered ahead of a write or beside half a write, write valids that arrive in different cycles, and valids withdrawn before their handshake.
+The bench of the registered ready outputs came with release 1.2 as a patch and has been part of tb/ since release 1.3. The AXI4-Lite driver takes the write address and write data in handshakes of their own and holds each valid until its ready, so it accepts any ready timing that the protocol allows. It moves its inputs 20 ns after a clk_cfg edge, and a monitor fails the run on any change of s_axil_awready, s_axil_wready or s_axil_arready at a time other than a clk_cfg rising edge. A second check predicts the three ready outputs in every cycle from the valids and responses seen at the ports, as the specification (section 13) gives them. The registers run gained reads waiting behind a held write response, reads offered ahead of a write or beside half a write, write valids that arrive in different cycles, and valids withdrawn before their handshake.
 
-``make eco-bench`` runs the sign-off command's bench, coverage and mutant checks on the patched copy, and ``make eco-bench-fails`` runs the patched registers run on release 1.1's RTL, where it must fail on the ready monitor. The figures below come from those targets at commit a546311.
+At release 1.2 (commit a546311) the sign-off command's bench, coverage and mutant checks ran on the patched copy of the sources, and the patched registers run failed on release 1.1's RTL at the ready monitor. The figures below come from those runs.
 
 ==============================  ==========================================================================
 Check                           Result
