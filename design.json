@@ -24,8 +24,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "clk_cfg", "period_ns": 26.666, "target_ns": 26.666}
+    {"port": "clk_core", "period_ns": 11.764, "target_ns": 11.764},
+    {"port": "clk_cfg", "period_ns": 23.528, "target_ns": 23.528}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],

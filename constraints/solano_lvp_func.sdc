@@ -8,8 +8,8 @@
 
 # clk_cfg is clk_core divided by two at the source, with rising edges aligned
 # at the pins, so both start at 0 and every path between them is timed.
-create_clock -name clk_core -period 13.333 [get_ports clk_core]
-create_clock -name clk_cfg  -period 26.666 [get_ports clk_cfg]
+create_clock -name clk_core -period 11.764 [get_ports clk_core]
+create_clock -name clk_cfg  -period 23.528 [get_ports clk_cfg]
 
 set_clock_uncertainty -setup 0.40 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]

@@ -53,7 +53,7 @@ for n in $counts; do
     fi
 
     log=$out/workload_seg$n.log
-    timeout 300 "$dir/sim" +test=workload +period_ns=13.333 > "$log" 2>&1 || true
+    timeout 300 "$dir/sim" +test=workload +period_ns=11.764 > "$log" 2>&1 || true
     entries=$(sed -n 's/^profile entries: //p' "$log")
     figure[$n]=$(sed -n 's/^FIGURE beam_pixels_per_cycle //p' "$log")
     underruns=$(sed -n 's/^FIGURE underrun_pixels //p' "$log")

@@ -12,7 +12,7 @@ import sys
 
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 CLOCKS = ["clk_core", "clk_cfg"]
-PERIOD = 13.333
+PERIOD = 11.764
 
 # Both trees are built to one insertion delay. Port registers follow the
 # clocks rule of sign-off for a block with macros.

@@ -1,4 +1,4 @@
-# Solano-LVP limits, from the specification: strip revision
+# Solano-LVP limits, from the specification: strip revision, 85 MHz grade
 
 kind = "block"
 kit = "sky130hd"
@@ -22,19 +22,19 @@ top_layer = "met4"
 top_supply_layer = "met5"
 
 [power]
-macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 6.8    # 6 mW while reading at 75 MHz, scaled to 85 MHz
 
-# clocks: functional mode
+# clocks: functional mode, 85 MHz core and 42.5 MHz configuration
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 13.333
+period_ns = 11.764
 uncertainty_ns = [0.05, 0.4]
 
 [[timing.clock]]
 name = "clk_cfg"
 modes = ["func"]
-period_ns = 26.666
+period_ns = 23.528
 uncertainty_ns = [0.05, 0.4]
 
 # clocks: scan shift
@@ -44,7 +44,7 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.4]
 
-# west: raster pipeline
+# west: raster pipeline (absolute: the neighbour's delay does not scale with this clock)
 [[timing.port]]
 name = "s_axis_*"
 modes = ["func"]
@@ -53,7 +53,7 @@ output_ns = [0.0, 6.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
-# east: laser driver interface
+# east: laser driver interface at the die edge (absolute)
 [[timing.port]]
 name = "ldi_*"
 modes = ["func"]
@@ -61,7 +61,7 @@ output_ns = [0.0, 7.3]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
-# north: AXI4-Lite and interrupt
+# north: AXI4-Lite and interrupt (absolute)
 [[timing.port]]
 name = "s_axil_*"
 modes = ["func"]
@@ -94,6 +94,11 @@ min = 0.999
 [[goal]]
 figure = "bench_underrun_pixels"
 max = 0
+
+# power at the workload: the base's 143.1 mW of release 1.3 scaled to 85 MHz, plus 5%
+[[goal]]
+figure = "power_mw"
+max = 170
 
 # outline less the south strip (one eighth of the base's free area): 48% utilization
 [[goal]]

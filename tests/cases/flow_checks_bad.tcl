@@ -11,7 +11,7 @@ read_db [stage_file 4_place.odb]
 set block [ord::get_db_block]
 
 # A clock alone leaves most endpoints unconstrained.
-create_clock -name clk_core -period 13.333 [get_ports clk_core]
+create_clock -name clk_core -period 11.764 [get_ports clk_core]
 set missed {}
 if {[catch {check_constrained}]} { puts "caught: unconstrained endpoints" } else { lappend missed constrained }
 
