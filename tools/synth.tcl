@@ -69,6 +69,10 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 # outputs, so that a metal-only change can move a bit from LO to HI.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__conb_1"]
 
+# The core reset's second bypass, for the configuration side, is a kit cell
+# that would otherwise be merged with the first.
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux2_1"]
+
 synthesize -stages $out/stages
 
 # ----------------------------------------------------------------------------
