@@ -82,6 +82,9 @@ module lvp_pixel_timer (
   logic        cut_q;
 
   // Start delay
+  logic        load_q;
+  logic [15:0] facet_delay_q;
+  logic [15:0] start_delay_q;
   logic [16:0] delay_sum;
   logic [16:0] delay_load;
   logic [16:0] wait_q;
@@ -246,15 +249,34 @@ module lvp_pixel_timer (
   // Start delay
   // ---------------------------------------------------------------------------
 
-  // The line is loaded one edge after the edge is seen, so the counter holds
-  // D - 1 and the first accumulation falls D edges after the load.
-  assign delay_sum  = {1'b0, facet_data[15:0]} + {1'b0, beam_start_delay};
-  assign delay_load = (delay_sum < 17'd8) ? 17'd7 : delay_sum - 17'd1;
+  // The delay is summed in the cycle after the edge, from the facet entry
+  // and beam delay taken at the edge, so the table read and the adder share
+  // no cycle. The counter holds a placeholder above zero for that cycle and
+  // then D - 2, and the first accumulation still falls D edges after the
+  // edge that saw the line start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_q        <= 1'b0;
+      facet_delay_q <= '0;
+      start_delay_q <= '0;
+    end else begin
+      load_q <= printed;
+      if (printed) begin
+        facet_delay_q <= facet_data[15:0];
+        start_delay_q <= beam_start_delay;
+      end
+    end
+  end
+
+  assign delay_sum  = {1'b0, facet_delay_q} + {1'b0, start_delay_q};
+  assign delay_load = (delay_sum < 17'd9) ? 17'd6 : delay_sum - 17'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_q <= '0;
     end else if (printed) begin
+      wait_q <= 17'd1;
+    end else if (load_q) begin
       wait_q <= delay_load;
     end else if (wait_q != '0) begin
       wait_q <= wait_q - 17'd1;

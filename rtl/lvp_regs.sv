@@ -7,6 +7,7 @@ module lvp_regs (
     input  logic        rst_cfg_n,
     input  logic        clk_core,
     input  logic        rst_core_n,
+    input  logic        core_status_n,
 
     // AXI4-Lite slave
     input  logic [11:0] s_axil_awaddr,
@@ -40,6 +41,7 @@ module lvp_regs (
 
     // Table access
     output logic [11:0] tbl_addr,
+    output logic [11:2] tbl_raddr,
     output logic [31:0] tbl_wdata,
     output logic        tbl_wr,
     input  logic [31:0] tbl_rdata,
@@ -161,6 +163,7 @@ module lvp_regs (
     logic        write_ok;
 
     assign tbl_addr  = read_pending_q ? read_addr_q : s_axil_awaddr;
+    assign tbl_raddr = read_addr_q[11:2];
     assign tbl_wdata = s_axil_wdata;
     assign tbl_wr    = write_accept & tbl_hit;
 
@@ -176,10 +179,11 @@ module lvp_regs (
 
     // Core registers answer SLVERR while the synchronised core reset is low.
     // A read is decoded a cycle after its accept, so it takes the reset state
-    // seen at the accept edge as well.
+    // seen at the accept edge as well. The state comes from the core reset's
+    // own copy for this domain, which is the same signal.
     logic core_in_reset;
 
-    assign core_in_reset = ~rst_core_n | (read_pending_q & read_core_reset_q);
+    assign core_in_reset = ~core_status_n | (read_pending_q & read_core_reset_q);
     assign access_error  = tbl_hit ? tbl_error : hole | (core_owned & core_in_reset);
 
     // Value checks
@@ -240,7 +244,7 @@ module lvp_regs (
             read_pending_q <= read_accept;
             if (read_accept) begin
                 read_addr_q       <= s_axil_araddr;
-                read_core_reset_q <= ~rst_core_n;
+                read_core_reset_q <= ~core_status_n;
             end
 
             if (read_pending_q) begin
@@ -405,23 +409,34 @@ module lvp_regs (
 
     assign id_value = {ID_DESIGN, ID_MAJOR, ID_MINOR, metal_revision};
 
+    // The read multiplexer is steered by the registered read address alone,
+    // which holds the address through the cycle after the accept.
+    logic [4:0]  read_word;
+    logic [2:0]  read_group;
+    logic [1:0]  read_beam;
+    logic        read_hit;
     logic [31:0] regs_value;
+
+    assign read_word  = read_addr_q[6:2];
+    assign read_group = read_addr_q[6:4];
+    assign read_beam  = read_addr_q[3:2];
+    assign read_hit   = |read_addr_q[11:7];
 
     always_comb begin
         regs_value = 32'd0;
-        case (access_group)
-            GROUP_FACET_COUNT: regs_value = {29'd0, facet_count[3*access_beam +: 3]};
-            GROUP_UNDERRUNS:   regs_value = underrun_pixels_q[access_beam];
-            GROUP_LINE_UNDER:  regs_value = {16'd0, line_underruns_q[access_beam]};
-            GROUP_DISCARDED:   regs_value = discarded_pixels_q[access_beam];
+        case (read_group)
+            GROUP_FACET_COUNT: regs_value = {29'd0, facet_count[3*read_beam +: 3]};
+            GROUP_UNDERRUNS:   regs_value = underrun_pixels_q[read_beam];
+            GROUP_LINE_UNDER:  regs_value = {16'd0, line_underruns_q[read_beam]};
+            GROUP_DISCARDED:   regs_value = discarded_pixels_q[read_beam];
             default: begin
-                case (access_word)
+                case (read_word)
                     WORD_ID:            regs_value = id_value;
                     WORD_CTRL:          regs_value = {25'd0, ctrl_facets_q, 3'd0, ctrl_run_q};
                     WORD_STATUS:        regs_value = {lines_written, 8'd0, line_active, 2'd0, printing, page_open};
                     WORD_ERROR:         regs_value = {4'd0, error_q};
                     WORD_IRQ_ENABLE:    regs_value = {4'd0, irq_enable_q};
-                    WORD_RESET_STATUS:  regs_value = {31'd0, ~rst_core_n};
+                    WORD_RESET_STATUS:  regs_value = {31'd0, ~core_status_n};
                     WORD_PAGE_LINES:    regs_value = {16'd0, page_lines_q};
                     WORD_LINE_PIXELS:   regs_value = {19'd0, line_pixels_q};
                     WORD_NCO_INCREMENT: regs_value = {7'd0, nco_increment_q};
@@ -438,7 +453,7 @@ module lvp_regs (
         if (!rst_cfg_n) begin
             rdata_q <= 32'd0;
         end else if (read_pending_q) begin
-            rdata_q <= tbl_hit ? tbl_rdata : regs_value;
+            rdata_q <= read_hit ? tbl_rdata : regs_value;
         end
     end
 

@@ -2,11 +2,14 @@
 // lvp_reset_sync.sv : reset synchroniser with test bypass
 // ============================================================================
 
-module lvp_reset_sync (
+module lvp_reset_sync #(
+    parameter bit STATUS = 1'b0
+) (
     input  logic clk,
     input  logic rst_n_in,
     input  logic test_mode,
-    output logic rst_n_out
+    output logic rst_n_out,
+    output logic rst_n_status
 );
 
     logic first_q;
@@ -21,5 +24,20 @@ module lvp_reset_sync (
 
     // Scan drives the reset pin straight to the registers
     assign rst_n_out = test_mode ? rst_n_in : second_q;
+
+    // A reader in the other clock domain takes the reset from a bypass of its
+    // own, so that its paths start beside the synchroniser and not at the far
+    // end of the reset's distribution tree. The copy is a kit cell, which
+    // synthesis keeps apart from the first bypass.
+    if (STATUS) begin : g_status
+        sky130_fd_sc_hd__mux2_1 u_status_bypass (
+            .A0 (second_q),
+            .A1 (rst_n_in),
+            .S  (test_mode),
+            .X  (rst_n_status)
+        );
+    end else begin : g_shared
+        assign rst_n_status = rst_n_out;
+    end
 
 endmodule

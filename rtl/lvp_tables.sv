@@ -13,6 +13,7 @@ module lvp_tables #(
 
     // Register access (clk_cfg)
     input  logic [11:0]  tbl_addr,
+    input  logic [11:2]  tbl_raddr,
     input  logic [31:0]  tbl_wdata,
     input  logic         tbl_wr,
     output logic [31:0]  tbl_rdata,
@@ -70,10 +71,15 @@ module lvp_tables #(
     endfunction
 
     logic [6:0] access_region;
+    logic [6:0] read_region;
     logic       write_locked;
 
     assign access_region = decode_region(tbl_addr[11:3]);
     assign tbl_hit       = |tbl_addr[11:7];
+
+    // Read data is decoded from the registered read address alone, so no
+    // path runs from the write address pins through the read multiplexer.
+    assign read_region   = decode_region(tbl_raddr[11:3]);
 
     // Beam constants and the profile are frozen while a page is open
     assign write_locked = page_open & (access_region[REGION_BEAM_CONSTANT] | access_region[REGION_PROFILE]);
@@ -257,19 +263,19 @@ module lvp_tables #(
     logic [50:0] profile_read;
     logic        is_word1;
 
-    assign facet_read   = facet_table[40*tbl_addr[5:3] +: 40];
-    assign profile_read = profile_padded[51*tbl_addr[8:3] +: 51];
-    assign is_word1     = tbl_addr[2];
+    assign facet_read   = facet_table[40*tbl_raddr[5:3] +: 40];
+    assign profile_read = profile_padded[51*tbl_raddr[8:3] +: 51];
+    assign is_word1     = tbl_raddr[2];
 
-    assign tbl_rdata = ({32{access_region[REGION_BEAM_CONSTANT]}} & {10'd0, beam_constant[22*tbl_addr[3:2] +: 22]})
-                     | ({32{access_region[REGION_START_DELAY]}}   & {16'd0, beam_start_delay[16*tbl_addr[3:2] +: 16]})
-                     | ({32{access_region[REGION_PULSE_CODE]}}    & pulse_code_table[32*tbl_addr[5:2] +: 32])
-                     | ({32{access_region[REGION_LINEARITY]}}     & linearity_table[32*tbl_addr[5:2] +: 32])
-                     | ({32{access_region[REGION_THRESHOLD]}}     & threshold_table[32*tbl_addr[7:2] +: 32])
-                     | ({32{access_region[REGION_FACET] & ~is_word1}}   & {16'd0, facet_read[15:0]})
-                     | ({32{access_region[REGION_FACET] & is_word1}}    & {8'd0, facet_read[39:16]})
-                     | ({32{access_region[REGION_PROFILE] & ~is_word1}} & {10'd0, profile_read[21:0]})
-                     | ({32{access_region[REGION_PROFILE] & is_word1}}  & {3'd0, profile_read[50:22]});
+    assign tbl_rdata = ({32{read_region[REGION_BEAM_CONSTANT]}} & {10'd0, beam_constant[22*tbl_raddr[3:2] +: 22]})
+                     | ({32{read_region[REGION_START_DELAY]}}   & {16'd0, beam_start_delay[16*tbl_raddr[3:2] +: 16]})
+                     | ({32{read_region[REGION_PULSE_CODE]}}    & pulse_code_table[32*tbl_raddr[5:2] +: 32])
+                     | ({32{read_region[REGION_LINEARITY]}}     & linearity_table[32*tbl_raddr[5:2] +: 32])
+                     | ({32{read_region[REGION_THRESHOLD]}}     & threshold_table[32*tbl_raddr[7:2] +: 32])
+                     | ({32{read_region[REGION_FACET] & ~is_word1}}   & {16'd0, facet_read[15:0]})
+                     | ({32{read_region[REGION_FACET] & is_word1}}    & {8'd0, facet_read[39:16]})
+                     | ({32{read_region[REGION_PROFILE] & ~is_word1}} & {10'd0, profile_read[21:0]})
+                     | ({32{read_region[REGION_PROFILE] & is_word1}}  & {3'd0, profile_read[50:22]});
 
     // ------------------------------------------------------------------------
     // Shared ports (clk_core)

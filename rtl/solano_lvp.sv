@@ -59,20 +59,23 @@ module solano_lvp #(
     // ------------------------------------------------------------------------
 
     logic core_rst_n;
+    logic core_rst_status_n;
     logic cfg_rst_n;
 
-    lvp_reset_sync u_core_reset_sync (
-        .clk       (clk_core),
-        .rst_n_in  (rst_core_n),
-        .test_mode (test_mode),
-        .rst_n_out (core_rst_n)
+    lvp_reset_sync #(.STATUS(1'b1)) u_core_reset_sync (
+        .clk          (clk_core),
+        .rst_n_in     (rst_core_n),
+        .test_mode    (test_mode),
+        .rst_n_out    (core_rst_n),
+        .rst_n_status (core_rst_status_n)
     );
 
     lvp_reset_sync u_cfg_reset_sync (
-        .clk       (clk_cfg),
-        .rst_n_in  (rst_cfg_n),
-        .test_mode (test_mode),
-        .rst_n_out (cfg_rst_n)
+        .clk          (clk_cfg),
+        .rst_n_in     (rst_cfg_n),
+        .test_mode    (test_mode),
+        .rst_n_out    (cfg_rst_n),
+        .rst_n_status ()
     );
 
     // ------------------------------------------------------------------------
@@ -91,6 +94,7 @@ module solano_lvp #(
 
     // Table access
     logic [11:0]   tbl_addr;
+    logic [11:2]   tbl_raddr;
     logic [31:0]   tbl_wdata;
     logic          tbl_wr;
     logic [31:0]   tbl_rdata;
@@ -181,6 +185,7 @@ module solano_lvp #(
         .rst_cfg_n        (cfg_rst_n),
         .clk_core         (clk_core),
         .rst_core_n       (core_rst_n),
+        .core_status_n    (core_rst_status_n),
         .s_axil_awaddr    (s_axil_awaddr),
         .s_axil_awvalid   (s_axil_awvalid),
         .s_axil_awready   (s_axil_awready),
@@ -208,6 +213,7 @@ module solano_lvp #(
         .bd_max           (bd_max),
         .zone_pixels      (zone_pixels),
         .tbl_addr         (tbl_addr),
+        .tbl_raddr        (tbl_raddr),
         .tbl_wdata        (tbl_wdata),
         .tbl_wr           (tbl_wr),
         .tbl_rdata        (tbl_rdata),
@@ -240,6 +246,7 @@ module solano_lvp #(
         .rst_core_n       (core_rst_n),
         .scan_en          (scan_en),
         .tbl_addr         (tbl_addr),
+        .tbl_raddr        (tbl_raddr),
         .tbl_wdata        (tbl_wdata),
         .tbl_wr           (tbl_wr),
         .tbl_rdata        (tbl_rdata),
