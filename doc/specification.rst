@@ -9,7 +9,7 @@ Solano-LVP specification
 1. Design
 =========
 
-Solano-LVP is the video path of one color station of a laser printer controller. It stores halftoned lines from the raster pipeline in a ring of eight SRAM banks, corrects each of four laser beams for bow and skew by choosing, pixel by pixel, between two adjacent stored lines, and times each beam's pixels with a facet-locked NCO. It is one flat level, ``solano_lvp``, in sky130hd at 75 MHz, with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. Two revisions are built from one netlist: ``base``, and ``strip``, whose outline loses a strip along the south edge.
+Solano-LVP is the video path of one color station of a laser printer controller. It stores halftoned lines from the raster pipeline in a ring of eight SRAM banks, corrects each of four laser beams for bow and skew by choosing, pixel by pixel, between two adjacent stored lines, and times each beam's pixels with a facet-locked NCO. It is one flat level, ``solano_lvp``, in sky130hd at 85 MHz, with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. Two revisions are built from one netlist: ``base``, and ``strip``, whose outline loses a strip along the south edge. In this grade clk_core runs at 11.764 ns and clk_cfg at 23.528 ns. The function, registers, pins, outline and every latency in cycles are those of release 1.3, which ran at 75 MHz.
 
 Ports, registers and their access rules are in the interface document (Solano-LVP interface). This document gives the behaviour behind them.
 
@@ -21,8 +21,8 @@ The figures below bind the design.
 ============================  ==============================================================
 Item                          Value
 ============================  ==============================================================
-clk_core                      13.333 ns (75 MHz) at ss_100C_1v60
-clk_cfg                       26.666 ns, rising edges aligned with clk_core
+clk_core                      11.764 ns (85 MHz) at ss_100C_1v60
+clk_cfg                       23.528 ns (42.5 MHz), rising edges aligned with clk_core
 Scan shift                    40 ns on both clock ports
 Pixel                         2 bits, 16 per 32-bit word, up to 5,120 per line
 Line store                    12 line slots of 320 words in 8 banks of 512 x 32
@@ -61,7 +61,7 @@ lvp_revision        tie cells of the ID register's metal revision (section 15)
 
 clk_core and clk_cfg enter on their own ports. The controller divides clk_cfg by two from the same root and delivers both with rising edges aligned at the pins, so every path between them is timed as synchronous. Both clock trees are built to the same insertion delay.
 
-Each domain has its own reset port, which enters a two-flop reset synchroniser clocked by that domain. Assertion and release both pass the synchroniser, so a domain's reset changes only at a rising edge of its own clock, and the clock must run for a reset to take effect. The port may change at any time. It must stay low for at least two periods of its domain's clock (26.7 ns for rst_core_n, 53.3 ns for rst_cfg_n). In test mode the synchronisers are bypassed and the reset ports drive the registers directly.
+Each domain has its own reset port, which enters a two-flop reset synchroniser clocked by that domain. Assertion and release both pass the synchroniser, so a domain's reset changes only at a rising edge of its own clock, and the clock must run for a reset to take effect. The port may change at any time. It must stay low for at least two periods of its domain's clock (23.5 ns for rst_core_n, 47.1 ns for rst_cfg_n). In test mode the synchronisers are bypassed and the reset ports drive the registers directly.
 
 The table below gives the reset timing in rising edges of the domain's own clock, counted from edge 1, the first edge at which the port has its new level. An edge inside the first flop's setup or hold window may see either level, so every figure can be one edge later.
 
@@ -189,7 +189,7 @@ At each accepted edge and each timeout the facet counter advances by one, modulo
 6.2 NCO
 -------
 
-At an accepted edge that starts a printed scan, the line's start delay D = max(8, FACET[f].start_delay + BEAM_START_DELAY[b]) is loaded. If beam_detect[b] is first sampled high at rising edge E0, the synchronised edge is seen in the cycle that ends at E2, and the NCO takes its first accumulation at rising edge E(3 + D). It keeps a 24-bit accumulator, cleared at the load, and a registered increment
+The line's start delay is D = max(8, FACET[f].start_delay + BEAM_START_DELAY[b]). At the accepted edge that starts a printed scan the timer registers both terms. It adds them in the next cycle and loads its counter from the sum, so the facet table's read and the adder lie in different cycles, and that cycle counts as part of D. If beam_detect[b] is first sampled high at rising edge E0, the synchronised edge is seen in the cycle that ends at E2, and the NCO takes its first accumulation at rising edge E(3 + D). It keeps a 24-bit accumulator, cleared at the accepted edge, and a registered increment
 
   inc = min(2^24, max(0, NCO_INCREMENT + FACET[f].trim + LINEARITY[z]))
 
@@ -229,19 +229,23 @@ Pulse code        64           8                      one port per beam, every c
 8. Timing budgets
 =================
 
-Budgets count from the mean clock arrival at the registers, with 0.4 ns of setup uncertainty and 5% OCV.
+Budgets count from the mean clock arrival at the registers, with 0.4 ns of setup uncertainty and 5% OCV at ss_100C_1v60. The delays outside the block are absolute: 6.0 ns on the west ports, 7.3 ns on the east ports and 10.7 ns on the north ports. The raster pipeline, the laser driver interface and the interconnect do not get faster with this block's clock, so the whole of the shorter period is taken from the time inside the block. Releases 1.0 to 1.3 used periods of 13.333 and 26.666 ns.
 
-================================================  =======================================================
-Path                                              Budget
-================================================  =======================================================
-West input to first register                      13.333 - 6.0 - 0.4 = 6.93 ns
-Last register to east output                      13.333 - 7.3 - 0.4 = 5.63 ns
-North port to or from a register                  26.666 - 10.7 - 0.4 = 15.57 ns
-SRAM dout1 to capture register                    6.667 - 0.4 ns less the read delay and setup (estimate:
-                                                  the SRAM has a typical view only)
-Capture register to prefetch buffer               one cycle
-NCO accumulate and carry                          one cycle
-================================================  =======================================================
+The table below gives each budget at 85 MHz and the data delay that it leaves. Because a port budget counts from the mean arrival, the 5% derates act on the whole insertion of the register's clock path (5.3 ns at ss in release 1.3, run 75) and take about 0.57 ns. A path into a register also loses that register's setup, about 0.33 ns at ss. A path to an output does not, since the output delay stands for the neighbour's setup.
+
+======================================  ====================================  ================================
+Path                                    Budget                                Data delay left
+======================================  ====================================  ================================
+West input to first register            11.764 - 6.0 - 0.4 = 5.36 ns          5.36 - 0.57 - 0.33 = 4.46 ns
+Last register to east output            11.764 - 7.3 - 0.4 = 4.06 ns          4.06 - 0.57 = 3.5 ns
+North port to or from a register        23.528 - 10.7 - 0.4 = 12.43 ns        12.43 - 0.57 - 0.33 = 11.5 ns
+SRAM dout1 to capture register          5.88 - 0.4 ns less the read delay     about 4.7 ns (estimate)
+                                        and setup
+Capture register to prefetch buffer     one cycle
+NCO accumulate and carry                one cycle
+======================================  ====================================  ================================
+
+The SRAM drives dout1 after the falling edge of clk1 (section 5.2), so the capture register has half a cycle, 5.88 ns. The kit has a typical Liberty view of the SRAM only (sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C). Its clk1 to dout1 arc is the same for every clock slew and grows with the load: 0.383, 0.412 and 0.529 ns at 1.7, 6.9 and 27.6 fF. A dout1 bit drives one capture register (D pin 1.5 fF) over a short wire, so the 6.9 fF point is taken, 0.412 ns, or 0.453 ns with the 10% derate that the constraints put on the SRAM. This leaves 5.88 - 0.453 - 0.4 - 0.33 = 4.70 ns for the wire and for the derates on the clock paths that the SRAM and the register do not share. The figure is an estimate, since the typical view stands in for the SRAM at every corner.
 
 9. Floorplan
 ============
@@ -294,7 +298,7 @@ West and east pins are centred on the base's middle row (889.63 um above the bas
 10. Power
 =========
 
-The grid uses met1 rails, met4 straps where no macro is, and met5 straps across the whole block, which meet the SRAMs' met4 vccd1 and vssd1 pins. The controller feeds the block at the ends of the met5 straps on the west and east edges, and only those points are given to sign-off as sources. The static drop limit is 3% of the supply per rail, with 6 mW for each SRAM.
+The grid uses met1 rails, met4 straps where no macro is, and met5 straps across the whole block, which meet the SRAMs' met4 vccd1 and vssd1 pins. The controller feeds the block at the ends of the met5 straps on the west and east edges, and only those points are given to sign-off as sources. The static drop limit is 3% of the supply per rail, with 6.8 mW for each SRAM while it reads (6 mW at 75 MHz, scaled to 85 MHz). Power at the workload must not exceed 170 mW in either revision. Release 1.3's base measured 143.1 mW at 75 MHz (run 75), and the limit is that figure scaled to 85 MHz with 5% added.
 
 The table below gives the straps.
 
@@ -365,6 +369,8 @@ A trunk then feeds the level-2 buffers from the mux. A mux that the second synch
 
 Every buffer, repeater and net of the tree and the trunk is kept from repair (dont_touch), since repair otherwise strings the long upper nets and scattered leaves into chains. Legalisation moves registers that global placement left over the SRAMs to either edge, so after it a leaf whose loads spread beyond its span is grouped again from where they stand, with a buffer of its own for each further group on the same parent, and a trunk wire whose ends stand over 1.5 steps apart gets one more repeater halfway. At global route a kept net that still spreads over twice its level's span, or a trunk wire still over 1.5 steps long, is left to repair.
 
+The configuration side reads the core reset's state (the SLVERR of core registers and RESET_STATUS) from a second test-bypass cell of its own beside the core reset synchroniser, a sky130_fd_sc_hd__mux2_1 named u_core_reset_sync.g_status.u_status_bypass. It takes the same second stage, reset port and test_mode as the first mux and so carries the same signal, but it drives only the read logic of lvp_regs and is no part of the tree. That path therefore starts beside the synchroniser and does not pass the core reset's trunk. The cell is instantiated in the RTL and kept by synthesis, which would otherwise merge it with the first mux.
+
 Up to release 1.2 the two upper levels were left to repair, which strung them into chains: the worst recovery path of release 1.1 passed 45 cells in the base and 43 in the strip (11.1 and 12.1 ns at ss from the synchroniser's clock pin, slack +1.91 and +0.81 ns).
 
 11.4 Synchroniser placement
@@ -432,6 +438,8 @@ The slave is idle when it is out of reset and no response is due or held. A writ
 
 A ready register is set for exactly one cycle and is cleared at the next edge, which accepts the transaction. The master holds its valids, address and data until that edge, as the protocol requires. If it drops them earlier, the slave accepts nothing and waits for the next offer. bvalid rises at the accept edge, and rvalid rises with the read data at the edge after it.
 
+The read address is registered at the accept edge, and in the following cycle that register alone selects the read data, both among the registers of lvp_regs and in the tables' read-back. The read multiplexer therefore runs from registers only, and no path passes from the address pins through it. The read is decoded in the cycle that the handshake above already gives it, so the edges at the ports are those of the table in the interface document.
+
 Both ready registers are cleared by the synchronised configuration reset. The slave counts as out of reset from edge 3 after rst_cfg_n rises, the first edge at which the domain's registers load new values (section 2). A ready can therefore first rise at edge 4, for valids sampled high at that edge. The two registers are scan flops on the configuration domain's chains, like the other registers of lvp_regs.
 
 14. Verification
@@ -442,7 +450,7 @@ The reference model (model/) and the testbench (tb/) are written from this docum
 15. Identification
 ==================
 
-The ID register (offset 0x000) names the design, its release and its metal revision. It reads 0x4C56_0130 as release 1.3 is laid out. The table below gives its fields.
+The ID register (offset 0x000) names the design, the release of its function and register map (major and minor number) and its metal revision. It reads 0x4C56_0130 as release 1.3 is laid out. The table below gives its fields.
 
 =======  ==============  =======  ==========================================================
 Bits     Field           Value    Meaning
@@ -453,7 +461,9 @@ Bits     Field           Value    Meaning
 3:0      metal revision  0x0      metal-only steppings since the release was laid out
 =======  ==============  =======  ==========================================================
 
-The design, major and minor fields are constants of lvp_regs and change only with a release that re-spins every layer. The metal revision is 0 in such a release, and each later metal-only stepping increments it, so software tells the steppings of one release apart by bits 3:0 alone.
+The design, major and minor fields are constants of lvp_regs. The major or minor number changes with a release that changes the function or the register map, and such a release re-spins every layer. The metal revision is 0 as a layout is first released, and each later metal-only stepping increments it, so software tells the steppings of one release apart by bits 3:0 alone.
+
+The 85 MHz grade keeps release 1.3's function, register map and every cycle at the ports, so its ID reads 0x4C56_0130 like release 1.3's. Software cannot tell the two grades apart by the ID, and it has no need to. Integration tells them apart by the hand-off views, whose timing models carry the grade's clocks, and by the release name. The grade is therefore released as 1.3-85, release 1.3 at the 85 MHz grade. A new major or minor number would contradict the ID.
 
 15.1 Metal revision
 -------------------
