@@ -41,8 +41,8 @@ North  s_axil_rresp      out  2      clk_cfg     OKAY (0) or SLVERR (2)
 North  s_axil_rvalid     out  1      clk_cfg
 North  s_axil_rready     in   1      clk_cfg
 North  irq               out  1      clk_cfg     interrupt, active high, level
-North  clk_core          in   1                  75 MHz core clock
-North  clk_cfg           in   1                  37.5 MHz, rising edges aligned with clk_core
+North  clk_core          in   1                  85 MHz core clock
+North  clk_cfg           in   1                  42.5 MHz, rising edges aligned with clk_core
 North  rst_core_n        in   1      async       core domain reset, active low
 North  rst_cfg_n         in   1      async       configuration domain reset, active low
 South  scan_en           in   1                  scan shift enable
@@ -139,7 +139,7 @@ Offset   Name                 Access  Owner  Reset value
 0x800    PROFILE              RW      cfg    0, SEGMENTS entries of 2 words
 =======  ===================  ======  =====  ==============================================
 
-ID is a constant. It holds 'LV' (0x4C56) in bits 31:16, the major release number in bits 15:8, the minor release number in bits 7:4 and the metal revision in bits 3:0, which is 0 as release 1.3 is laid out and counts each later metal-only stepping (specification, section 15).
+ID is a constant. It holds 'LV' (0x4C56) in bits 31:16, the release number of the function and register map in bits 15:8 (major) and 7:4 (minor), and the metal revision in bits 3:0, which is 0 as a layout is first released and counts each later metal-only stepping. It reads 0x4C56_0130 in release 1.3 and in its 85 MHz grade, release 1.3-85, which keeps release 1.3's function, register map and cycles at the ports. Software cannot tell the two grades apart by the ID (specification, section 15).
 
 5.1 Control and status
 ----------------------
