@@ -19,9 +19,9 @@ Measured figures in these notes come from run 39, ``make signoff`` from an empty
 2.1 Clocks
 ----------
 
-clk_core runs at 13.333 ns (75 MHz) and clk_cfg at 26.666 ns (37.5 MHz). clk_cfg must be clk_core divided by two from the same root, with rising edges aligned at the block's pins. The block times every path between the two clocks as synchronous, so a skew between the two pins at the block's edge eats directly into those paths.
+clk_core runs at 11.764 ns (85 MHz) and clk_cfg at 23.528 ns (42.5 MHz). clk_cfg must be clk_core divided by two from the same root, with rising edges aligned at the block's pins. The block times every path between the two clocks as synchronous, so a skew between the two pins at the block's edge eats directly into those paths.
 
-Both trees inside the block are built to the same insertion delay. The table below gives the mean clock arrival at the block's registers, counted from the clock pin, as sign-off measured it in run 39, together with the range of clock-to-output times that the hand-off check of run 39 read from the timing models. Times are in ns. Shift mode has the same arrivals. The strip's trees are longer than the base's, by up to 0.74 ns at ss.
+Both trees inside the block are built to the same insertion delay. The table below gives the mean clock arrival at the block's registers, counted from the clock pin, as sign-off measured it in run 39, together with the range of clock-to-output times that the hand-off check of run 39 read from the timing models. Times are in ns. Shift mode has the same arrivals. The strip's trees are longer than the base's, by up to 0.74 ns at ss. These figures are run 39's, from a layout at 75 MHz, and are replaced when the grade's hand-off views are built.
 
 ================  ==========  ==========  ===============  ==========  ==========  ================
 Corner            Base        Base        Base model       Strip       Strip       Strip model
@@ -44,10 +44,10 @@ Either domain may be reset alone at any time. The table below gives what each re
 ==========  ========  ==========  ==========================================  ==============================
 Port        Domain    Low for     Cleared                                     Kept
 ==========  ========  ==========  ==========================================  ==============================
-rst_core_n  clk_core  26.7 ns     line writer, page state, every beam         configuration registers and
+rst_core_n  clk_core  23.5 ns     line writer, page state, every beam         configuration registers and
                                   (walker, prefetch, FIFO, pixel timer and    tables
                                   facet counter), error flags, event counts
-rst_cfg_n   clk_cfg   53.3 ns     every configuration register and table,     core state, the open page,
+rst_cfg_n   clk_cfg   47.1 ns     every configuration register and table,     core state, the open page,
                                   CTRL.RUN included                           event counts
 ==========  ========  ==========  ==========================================  ==============================
 
@@ -85,16 +85,16 @@ Scan              scan_en and test_mode held at 0 in functional use (section 3.3
 
 A port budget is the time outside the block, counted from the mean clock arrival at the block's registers, that is from the clock edge at the pin plus the insertion delay of section 2.1. A chip register clocked at that same instant has the whole budget for its path to or from the pin. Sign-off drives each input, clock ports included, from a sky130_fd_sc_hd__buf_4 and loads every output with 10 fF, with 0.4 ns of setup and 0.05 ns of hold uncertainty and 5% derates early and late. The minimum budget of each port is 0.0 ns.
 
-The table gives the maximum budgets and the time they leave inside the block (the specification, section 8).
+The table gives the maximum budgets and the time they leave inside the block at 85 MHz, the period less the budget and the setup uncertainty. The outside budgets do not shrink with the block's clock, so the grade's shorter period comes out of the inside time alone. The specification (section 8) gives the data delay that remains after the derates and the register's setup.
 
 =====================================  ====  ======  ==============  =======  =======
 Ports                                  Dir   Mode    Clock           Outside  Inside
 =====================================  ====  ======  ==============  =======  =======
-s_axis_tdata, tvalid, tlast, tuser     in    func    clk_core        6.0 ns   6.93 ns
-s_axis_tready                          out   func    clk_core        6.0 ns   6.93 ns
-ldi_strobe, ldi_phase, ldi_code        out   func    clk_core        7.3 ns   5.63 ns
-s_axil_* inputs                        in    func    clk_cfg         10.7 ns  15.57 ns
-s_axil_* outputs, irq                  out   func    clk_cfg         10.7 ns  15.57 ns
+s_axis_tdata, tvalid, tlast, tuser     in    func    clk_core        6.0 ns   5.36 ns
+s_axis_tready                          out   func    clk_core        6.0 ns   5.36 ns
+ldi_strobe, ldi_phase, ldi_code        out   func    clk_core        7.3 ns   4.06 ns
+s_axil_* inputs                        in    func    clk_cfg         10.7 ns  12.43 ns
+s_axil_* outputs, irq                  out   func    clk_cfg         10.7 ns  12.43 ns
 scan_in, scan_en                       in    shift   both at 40 ns   16.0 ns  23.6 ns
 scan_out                               out   shift   both at 40 ns   16.0 ns  23.6 ns
 =====================================  ====  ======  ==============  =======  =======
@@ -255,7 +255,7 @@ VSS    114           57           119.68 um    1642.88 um   27.20 um
 
 No feed point lies within 92.48 um of the base's south edge. The base's straps below that line reach its west and east edges but carry no pin there.
 
-Sign-off holds the static drop inside the block to 3% of the supply per rail (54 mV at 1.80 V), at the typical corner (tt_025C_1v80), with the feed points as ideal sources and 6 mW for each SRAM. The table gives the drop that run 39 measured. It is an estimate, since the SRAM power is an assumed figure.
+Sign-off holds the static drop inside the block to 3% of the supply per rail (54 mV at 1.80 V), at the typical corner (tt_025C_1v80), with the feed points as ideal sources and 6.8 mW for each SRAM, the 6 mW taken for a reading SRAM at 75 MHz scaled to 85 MHz. The table gives the drop that run 39 measured at 75 MHz with 6 mW for each SRAM, and the grade's sign-off measures it again. It is an estimate, since the SRAM power is an assumed figure.
 
 =====  ======================  ======================  =====
 Rail   Base                    Strip                   Limit
@@ -264,7 +264,7 @@ VDD    0.24% (4.39 mV)         0.22% (4.02 mV)         3%
 VSS    0.27% (4.80 mV)         0.23% (4.07 mV)         3%
 =====  ======================  ======================  =====
 
-Power at the workload is 140.0 mW in the base and 139.9 mW in the strip, about 78 mA on each rail at 1.80 V, and is an estimate on the same account.
+Power at the workload was 140.0 mW in the base and 139.9 mW in the strip in run 39, about 78 mA on each rail at 1.80 V, and release 1.3 measured 143.1 mW and 141.6 mW (run 75), both at 75 MHz. At this grade sign-off holds power at the workload to 170 mW in each revision (about 94 mA on each rail), which is release 1.3's base figure scaled to 85 MHz with 5% added. Every power figure is an estimate on the same account.
 
 The block's share of the static drop is its own limit, 3% per rail, counted from its feed points. The controller's grid drop up to the feed points comes on top of it and is budgeted by the controller. The measured drop of under 0.3% does not hand any part of the block's 3% to the controller, since it rests on the assumed SRAM power.
 
@@ -307,7 +307,7 @@ The hand-off check also holds the GDS to the abstract. The GDS top cell must be 
 
 Each model is written in a session that loads only its own corner, since with several corners loaded the fast model takes the slow clock-to-output times and hides hold misses at the controller. The constraints it is timed from leave out set_driving_cell, which the model would otherwise count into every arc, so the chip's own drivers are counted once. The hand-off check holds each of the 452 clock-to-output arcs faster at ff than at tt, and at tt than at ss. The extraction rules hold one process model, so the three SPEF files carry the same parasitics to a few parts in a million. Each is the file that its corner's model was timed on.
 
-Each model also gives each clock a minimum period and a minimum pulse width. At ss the minimum period of clk_core is 13.112 ns in the base and 13.199 ns in the strip, and that of clk_cfg 15.560 ns and 17.303 ns. The models carry no power data, and their area attribute is not the die area, so the chip takes the die size from the abstract and the power from section 5.3.
+Each model also gives each clock a minimum period and a minimum pulse width. At ss the minimum period of clk_core is 13.112 ns in the base and 13.199 ns in the strip, and that of clk_cfg 15.560 ns and 17.303 ns. These are run 39's models of a layout at 75 MHz, and the grade's models replace them. The models carry no power data, and their area attribute is not the die area, so the chip takes the die size from the abstract and the power from section 5.3.
 
 The constraints source the sign-off command's SDC procedures, which place each port budget at the block's mean clock arrival. Timing the block flat from the netlist and SPEF therefore needs those procedures at hand.
 
@@ -348,4 +348,4 @@ Shift mode                              Left out. In functional mode the scan po
                                         clk_core and clk_cfg like data ports.
 ======================================  ==================================================================
 
-The SRAMs have a typical Liberty view only, which serves all three corners with the 10 percent derate of the constraints. Timing of the paths into and out of the SRAMs therefore rests on typical data at each corner, and its figures are estimates, as is the internal slack wherever such a path sets it. The power and IR drop figures are estimates too, since they take 6 mW for each SRAM.
+The SRAMs have a typical Liberty view only, which serves all three corners with the 10 percent derate of the constraints. Timing of the paths into and out of the SRAMs therefore rests on typical data at each corner, and its figures are estimates, as is the internal slack wherever such a path sets it. At 85 MHz the read from dout1 to the capture register has half a cycle, 5.88 ns, and keeps about 4.7 ns of it after the typical view's clk1 to dout1 delay with that derate, the uncertainty and the register's setup (specification, section 8). The power and IR drop figures are estimates too, since they take an assumed power for each SRAM, 6.8 mW at this grade.
