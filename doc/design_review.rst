@@ -183,3 +183,16 @@ No.   Failing case                                                 Severity  Fix
       so shift mode no longer only shifts the chains, and its                crossings, which test_mode's bypass makes and the tester
       reset crossings are searched.                                          holds still during each shift.
 ====  ===========================================================  ========  ==========================================================  ========================================================
+
+7. Review of the 85 MHz grade's RTL changes
+===========================================
+
+The three RTL changes of the 85 MHz grade (commit f68b40c, with the synthesis setting of commit e9c23ac) were reviewed by a reviewer who had only the requirements, the plan and the changed RTL, and who worked the cases below through the old and the new RTL cycle by cycle. No fault was found, so this review adds no row to the findings.
+
+Besides the working by hand, both tops (release 1.3's RTL and the new RTL) were simulated side by side by a throwaway bench, which is not kept in the repository. It drove both with the same random stimulus (register traffic over every region, pages on the stream, beam_detect pulses of one to four cycles, core and configuration resets at random phases, and spans of test_mode with scan_en at 0 or 1) on edge-aligned clocks, and compared every output port and each beam's accumulation step in every clk_core cycle. 16 runs of 400,000 clk_core cycles gave no difference. The same bench found a difference within 100,000 cycles in each of four wrong variants of the new RTL (the timer's short-delay threshold, the copy's data input, the copy's select, and the read-back's table decode). The locked testbench passes on the new RTL (sign-off bench check, 16 of 16 items). Netlists were not simulated, and no equivalence proof was run for this review.
+
+Pixel timer. The cases worked were an accepted edge that starts a printed scan, accepted edges two cycles apart (pulses of one cycle, which the interface does not allow), an edge and a timeout in the cycle after a printed edge, FACET_COUNT, facet entry and BEAM_START_DELAY writes landing at the printed edge and in the cycle after it, CTRL.RUN falling, start delays summing to 0 through 9 and to 0x1FFFE, and the core reset asserted in the cycle after a printed edge. Printed edges can never fall in consecutive cycles, because rise needs beam_detect low in the cycle before. The new counter equals the old one in every cycle except the one after a printed edge, where it holds 1 against the old D - 1 (at least 7), so the first accumulation falls at E(3 + D) in both with D = max(8, sum). The entry and the delay are taken at the same edge as before, so a write at the edge gives the old entry and a write after it does not reach the line. The simulation checked that counter relation in every cycle, with sums above 0x1FF00 and below 10 both reached.
+
+Register read-back. The cases worked were a read of every region and of each core-owned register, a read accepted with a write offered in the same and in the next cycle, a read of a table entry whose write commits nearby, core register reads and writes around the core reset's assertion and release, and test and shift mode. The read data register loads only in the cycle after a read's accept, and in that cycle the old table address was already the registered read address, since no write is accepted while a read is pending. The new read multiplexer therefore selects the same word in every cycle that it is sampled. A table write commits one clk_cfg edge after its accept, and a later read is accepted two edges after that at the earliest, so no read meets a commit. Directed reads of ERROR accepted at clk_core edge 3, edge 4 and later edges after rst_core_n fell or rose answered as the specification's section 2 gives, alike in the old and new RTL.
+
+Reset copy. The second bypass takes the second synchroniser stage on its 0 input, the reset port on its 1 input and test_mode on its select, the same function as the first bypass, so both carry one signal in func and in test mode, and the simulation saw no difference in either. The configuration reset synchroniser keeps its flops and bypass, and its new output is left open. The copy feeds only the data logic of the register slave (the SLVERR decision, the reset state kept at a read's accept and RESET_STATUS) and no reset pin. The kit cell stands inside the reset synchroniser's wrapper, so the requirements' rule on wrappers holds, and each domain's reset still passes its own two-flop synchroniser with test_mode's bypass, as the plan gives. The synthesis setting keeps every sky130_fd_sc_hd__mux2_1 from optimisation, and when it is applied the copy is the only such cell in the design, since spare cells are added after global placement. The specification (section 11.3) still speaks of two test-bypass muxes, and the copy is a third that drives no reset tree.
