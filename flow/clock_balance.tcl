@@ -19,24 +19,50 @@ proc mean_insertion {clock} {
 # port and its root, and a cell that overshoots the gap past the tolerance is
 # taken out for the next smaller one. The caller gives the command that
 # brings the parasitics up to date.
+# A delay cell taken out again. remove_buffers refuses one that a port
+# drives, so its loads go back to its input net by hand.
+proc take_out_cell {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "delay cell $name not found" }
+    set feed [[$inst findITerm A] getNet]
+    set out  [[$inst findITerm X] getNet]
+    if {[llength [$out getBTerms]]} { error "delay cell $name drives a port" }
+    foreach iterm [$out getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
+
 proc balance_clocks {prefix tolerance cells update} {
     eval $update
     set gap [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
     puts [format "$prefix balance: clk_core - clk_cfg %.3f ns before" $gap]
     set added 0
+    set tried 0
     foreach cell $cells {
         while {abs($gap) > $tolerance} {
             set early [expr {$gap > 0 ? "clk_cfg" : "clk_core"}]
-            set name  ${prefix}_balance_${early}_$added
-            insert_buffer -buffer_cell $cell -net [get_name [get_nets -of_objects [get_ports $early]]] \
-                -buffer_name $name -net_name $name
+            set name  ${prefix}_balance_${early}_[incr tried]_
+            # A planned trunk's first cell is kept from repair, and insert_buffer
+            # would not move it onto the new net.
+            set held {}
+            foreach iterm [[[[ord::get_db_block] findBTerm $early] getNet] getITerms] {
+                if {[[$iterm getInst] isDoNotTouch]} {
+                    lappend held [$iterm getInst]
+                    [$iterm getInst] setDoNotTouch 0
+                }
+            }
+            set inst  [insert_buffer -buffer_cell $cell -net [get_name [get_nets -of_objects [get_ports $early]]] \
+                -buffer_name $name -net_name $name]
+            foreach held_inst $held { $held_inst setDoNotTouch 1 }
             eval $update
             set trial [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
             if {abs($trial) >= abs($gap) || ($trial * $gap < 0 && abs($trial) > $tolerance)} {
-                # remove_buffers strips every buffer when given no name.
-                set last [get_name [get_cells -quiet $name*]]
-                if {[llength $last] != 1} { error "delay cell $name not found" }
-                remove_buffers $last
+                take_out_cell [get_name $inst]
                 eval $update
                 break
             }

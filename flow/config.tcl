@@ -108,7 +108,14 @@ set met5_north_offset 16.32
 # ----------------------------------------------------------------------------
 
 set place_density 0.60
-set place_options {}
+
+# Timing-driven global placement repairs the netlist twice, at an overflow
+# of 0.3 and 0.18. On the 85 MHz netlist the first pass, on rough places,
+# took the strip to 49.23% utilization after global placement with every
+# seed tried (1, 2 and 3), over its band, and to 51.43% after repair. Kept
+# to the second pass, the strip's seed 2 placed at 48.64% and 50.35%, with
+# +1.046 ns against +0.913 ns of setup slack at placement.
+set place_options {-keep_resize_below_overflow 0.2}
 # Seeds are compared at global route on each new netlist. On the netlist of
 # the second plan review, seed 1 left 1,766 tracks over 115% and no gcell
 # edge short of tracks, where seeds 2, 3 and 5 peaked at 400 to 540% at the
@@ -149,6 +156,18 @@ set reset_trunk {300 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12}
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+
+# Each clock's sinks on its port net are halved by place into this many
+# groups of equal count, a clkbuf_16 tap stands at each group's centre, and
+# a trunk of clkbuf_16 nodes, each feeding up to the fanout given, with
+# repeaters at most the step apart (um) feeds the taps from the port. With
+# the group count a power of the fanout every tap is equally deep. Early
+# taps are then padded with clock buffers, whose delays follow the trunk's
+# from corner to corner, where delay cells would not.
+set clock_taps     {clk_core {64 4} clk_cfg {16 4}}
+set clock_tap_cell sky130_fd_sc_hd__clkbuf_16
+set clock_trunk    {900 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
+set tap_balance_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root    sky130_fd_sc_hd__clkbuf_16
