@@ -157,18 +157,6 @@ set reset_trunk {300 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12}
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Each clock's sinks on its port net are halved by place into this many
-# groups of equal count, a clkbuf_16 tap stands at each group's centre, and
-# a trunk of clkbuf_16 nodes, each feeding up to the fanout given, with
-# repeaters at most the step apart (um) feeds the taps from the port. With
-# the group count a power of the fanout every tap is equally deep. Early
-# taps are then padded with clock buffers, whose delays follow the trunk's
-# from corner to corner, where delay cells would not.
-set clock_taps     {clk_core {64 4} clk_cfg {16 4}}
-set clock_tap_cell sky130_fd_sc_hd__clkbuf_16
-set clock_trunk    {900 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
-set tap_balance_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
-
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root    sky130_fd_sc_hd__clkbuf_16
 set clock_skew    0.15

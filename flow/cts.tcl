@@ -6,8 +6,6 @@ set corners {ss ff}
 source flow/setup.tcl
 source flow/scan.tcl
 source flow/sync_pairs.tcl
-source flow/reset_tree.tcl
-source flow/clock_trunk.tcl
 source flow/clock_balance.tcl
 read_db [stage_file 4_place.odb]
 read_modes {func shift}
@@ -107,50 +105,15 @@ detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Clock taps and trunks
-# ----------------------------------------------------------------------------
-
-set block [ord::get_db_block]
-set kept_cells {}
-set kept_nets  {}
-dict for {clock plan} $clock_taps {
-    lassign $plan groups fanout
-    set taps [clock_taps $block $clock $groups $clock_tap_cell]
-    lassign [build_clock_trunk $block $clock $taps $fanout] cells nets
-    lappend kept_cells {*}$cells {*}[lmap point $taps { [[lindex $point 0] getInst] getName }]
-    lappend kept_nets {*}$nets
-}
-global_connect
-detailed_placement
-foreach name $kept_cells { set_dont_touch [get_cells $name] }
-foreach name $kept_nets  { set_dont_touch [get_nets $name] }
-
-# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The trees below the taps and the clock gates are built without skew on
-# purpose. A timing-driven tree left 0.8 ns between registers of one table
-# port, which global-route parasitics turned into setup misses and hold
-# buffers.
-if {[dict size $clock_taps]} {
-    set clock_tree_options [concat $clock_tree_options [list -clk_nets [clock_tree_roots $block]]]
-}
+# The trees are built without skew on purpose. A timing-driven tree left
+# 0.8 ns between registers of one table port, which global-route parasitics
+# turned into setup misses and hold buffers.
 build_clock_trees $clock_buffers $clock_root $clock_skew $clock_ndr $clock_tree_options
 share_sync_leaves [placed_sync_pairs]
 set_propagated_clock [all_clocks]
-
-# The trunk's wires differ in length, so early taps are delayed to the
-# latest of their clock.
-if {[dict size $clock_taps]} {
-    estimate_parasitics -placement
-    file mkdir [stage_file reports]
-    report_taps $block [stage_file reports/taps_built.rpt]
-    foreach clock [dict keys $clock_taps] {
-        balance_taps $block $clock $clock_balance $tap_balance_cells {estimate_parasitics -placement}
-    }
-    report_taps $block [stage_file reports/taps_balanced.rpt]
-}
 
 # ----------------------------------------------------------------------------
 # Insertion balance and port registers

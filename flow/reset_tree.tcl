@@ -191,7 +191,7 @@ proc point_along {points distance} {
 # shorter once each crossed SRAM is gone round along its channel. Repeaters
 # then stand in the channels, at the planned spacing along the wire's way.
 proc trunk_wire {block name net x0 y0 load x1 y1} {
-    lassign $::trunk_plan spacing - cell
+    lassign $::reset_trunk spacing - cell
     set boxes [macro_boxes $block 3.0]
     set across_first [concat [list [list $x0 $y0]] [round_macros $boxes $x0 $y0 $x1 $y0]]
     set across_first [concat $across_first [lrange [round_macros $boxes $x1 $y0 $x1 $y1] 0 end]]
@@ -224,7 +224,7 @@ proc trunk_node {block name net x0 y0 points} {
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $points]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $points]}]
     lassign [clear_of_macros $block $x $y 3.0] x y
-    set node [trunk_cell $block ${name}_trunk[incr ::trunk_index] [lindex $::trunk_plan 1] $x $y]
+    set node [trunk_cell $block ${name}_trunk[incr ::trunk_index] [lindex $::reset_trunk 1] $x $y]
     set repeaters [trunk_wire $block $name $net $x0 $y0 [$node findITerm A] $x $y]
     set out [odb::dbNet_create $block [$node getName]_net]
     [$node findITerm X] connect $out
@@ -260,7 +260,6 @@ proc build_reset_trunk {block name net points} {
     foreach inst $held { $inst setDoNotTouch 0 }
     foreach point $points { [lindex $point 0] disconnect }
 
-    set ::trunk_plan  $::reset_trunk
     set ::trunk_cells {}
     set ::trunk_nets  [list [$net getName]]
     set ::trunk_index 0
