@@ -69,6 +69,14 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 # outputs, so that a metal-only change can move a bit from LO to HI.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__conb_1"]
 
+# Synthesis aims at 90% of each period. Its layout estimate counts a clock
+# tree of about 1.1 ns, while the built trees reach the registers at 5 to
+# 8 ns at ss, and the 5% derates on the parts of them that two registers do
+# not share, with the detours of the crowded channels, took about 1 ns from
+# paths that synthesis had met with 0.006 ns to spare (flow run 78). At 90%
+# the netlist grows by 704 cells and 857 um2.
+set_layout_estimate -figures {aim 0.9}
+
 # The core reset's second bypass, for the configuration side, is a kit cell
 # that would otherwise be merged with the first.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux2_1"]
