@@ -133,7 +133,8 @@ $(STAGES)/6_test_nets.odb: $(STAGES)/6_route.odb $(call content,$(SDC_FUNC) flow
 
 ifndef GIVEN_LAYOUT
 $(FINAL)/$(DESIGN).def: $(STAGES)/6_test_nets.odb $(call content,$(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl flow/config.tcl \
-                         flow/sync_pairs.tcl flow/scan.tcl flow/test_controls.tcl tools/layout.tcl)
+                         flow/sync_pairs.tcl flow/scan.tcl flow/test_controls.tcl flow/reset_tree.tcl flow/clock_balance.tcl flow/tree_report.tcl \
+                         tools/layout.tcl)
 	$(call layout,flow/eco.tcl,$(STAGES)/eco.log)
 	grep -E '^(routed:|final:|eco:|worst slack|tns|Design area)' $(STAGES)/eco.log
 endif

@@ -7,6 +7,7 @@ source flow/setup.tcl
 source flow/scan.tcl
 source flow/sync_pairs.tcl
 source flow/test_controls.tcl
+source flow/reset_tree.tcl
 read_db [stage_file 6_test_nets.odb]
 set ::clock_tree_built 1
 read_modes {func shift}
@@ -57,6 +58,38 @@ report_worst_slack -min -digits 3
 # release 1.0 after routing). Until the new nets are routed they count as
 # ideal wires, which a cell beside the port makes close to true.
 global_route -start_incremental
+
+# A clock net of one load whose routed wire breaks the repair's slew limit
+# gets a repeater halfway along it. The strip's clkbuf_0_clk_cfg drove
+# clkbuf_1_0_0_clk_cfg over a wire that sign-off read at 0.81 ns (run 82).
+# With one load the whole branch behind it moves alike, so no skew comes of
+# it, and the two clocks are balanced again below.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set mended 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] != 1 || [llength [$net getBTerms]]} continue
+    set load [lindex $loads 0]
+    if {![string match clkbuf_* [[$load getInst] getName]]} continue
+    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $eco_max_slew} continue
+    set from [$driver getBBox]
+    set to [[$load getInst] getBBox]
+    set x [expr {([$from xMin] + [$to xMin]) / 2.0 / $units}]
+    set y [expr {([$from yMin] + [$to yMin]) / 2.0 / $units}]
+    lassign [clear_of_macros $block $x $y 3.0] x y
+    insert_buffer -buffer_cell $clock_root -net [$net getName] -location [list $x $y] \
+        -buffer_name clock_mend_ -net_name clock_mend_
+    incr mended
+}
+puts "eco clock nets: $mended long wires of one load mended with a repeater"
+
 set added [balance_clocks eco $clock_balance $balance_cells {}]
 
 # ----------------------------------------------------------------------------
@@ -104,6 +137,28 @@ report_trees $reports/tree_final.rpt
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# Kept reset nets whose routed wires break the repair's slew limit are left
+# to it. Global route's estimate read the configuration reset's inverted
+# trunk within the limit, where sign-off read 0.99 ns at a level-1 buffer's
+# input (run 82).
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![string match reset_tree_* [$net getName]] || ![$net isDoNotTouch]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![string match reset_tree_* [[$iterm getInst] getName]]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= $eco_max_slew} continue
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 0 }
+    }
+    incr released
+}
+puts "eco: $released kept reset nets over the slew limit left to repair"
 
 # Each round is routed and extracted again, and a round that loses is undone.
 # The rounds share a time limit, since each reroutes the touched nets. Slew

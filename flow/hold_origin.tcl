@@ -30,10 +30,11 @@ set_cmd_units -time ns -capacitance fF
 # ----------------------------------------------------------------------------
 
 # The hold repair names the cells it adds hold*, and it also turns buffers of
-# the setup repair into delay cells, which keep their names.
+# the setup repair into delay cells, which keep their names. The spare
+# clusters' delay cells drive nothing and are left out.
 set hold_cells [get_cells hold*]
 foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__*dly*" *] {
-    if {[string match hold* [get_name $cell]]} continue
+    if {[string match hold* [get_name $cell]] || [string match spare_* [get_name $cell]]} continue
     if {[llength [get_property [get_pins -of_objects $cell -filter "direction==output"] clocks]]} continue
     lappend hold_cells $cell
 }
