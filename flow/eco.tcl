@@ -138,10 +138,11 @@ report_trees $reports/tree_final.rpt
 # Repair
 # ----------------------------------------------------------------------------
 
-# Kept reset nets whose routed wires break the repair's slew limit are left
-# to it. Global route's estimate read the configuration reset's inverted
-# trunk within the limit, where sign-off read 0.99 ns at a level-1 buffer's
-# input (run 82).
+# Kept reset nets whose routed wires come within a fifth of the repair's
+# slew limit are left to it. Global route's estimate read the configuration
+# reset's inverted trunk within the limit, where sign-off read 0.99 ns at a
+# level-1 buffer's input (run 82), and sign-off read a leaf input 0.77 ns
+# that this stage's extraction held under the limit of 0.64 ns (run 83).
 set released 0
 foreach net [[ord::get_db_block] getNets] {
     if {![string match reset_tree_* [$net getName]] || ![$net isDoNotTouch]} continue
@@ -151,7 +152,7 @@ foreach net [[ord::get_db_block] getNets] {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
-    if {$worst <= $eco_max_slew} continue
+    if {$worst <= 0.8 * $eco_max_slew} continue
     $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 0 }
