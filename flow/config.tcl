@@ -125,7 +125,10 @@ set place_options {-keep_resize_below_overflow 0.2}
 # 1.3 the base's seed 1 left 2,562 gcell edges short of tracks in the south
 # row's column channels and 43.06% utilization, over its band; seeds 2, 3
 # and 4 left 2,441, 0 and 0 edges short, seed 3 at 42.67% and -0.53 ns,
-# seed 4 at 42.95% and -0.09 ns at global route.
+# seed 4 at 42.95% and -0.09 ns at global route. On the 85 MHz netlist,
+# with both of global placement's repair passes, seed 1 left 42 edges short
+# at 43.08%, over its band, and seed 4 left 372 at 42.97%. Kept to the
+# second pass, both left none (42.36% and 42.35%), and seed 4 stays.
 set place_seed    [dict get {base 4 strip 2} $revision]
 
 # Centre-to-centre distance (um) within which a synchroniser's two stages

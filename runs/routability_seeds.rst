@@ -106,3 +106,19 @@ The strip, placed after the base, fails its floorplan check on the new netlist:
 ==============
 
 The route stage was not run, so its own global route after the clock tree was not compared with the congestion stage's. In every run the router warned that it had moved met3 and met4 off their tracks to carry the wires (GRT-9013), so the figures may read better than detailed routing would find. Moving the power grid's strap pairs out of the channels, the only remaining source of tracks in them, was not tried. No seed other than 1 and 4 was placed in the base, and the strip was placed only with seed 2.
+
+6. Global placement's first repair pass
+=======================================
+
+The strip's utilization led to the fix. With the synthesis of commit cb2e929, the strip placed at 49.23 to 49.24% after global placement with seeds 1, 2 and 3 (51.20 to 51.54% after repair), over its band. Global placement repairs the netlist twice when it is timing-driven, at an overflow of 0.3 and of 0.18, and a placement with no repair at all measured 37.39% in the base and 42.50% in the strip, so the two passes added 5.6 and 6.7 points of cells. Kept to the second pass (``-keep_resize_below_overflow 0.2``, commit 979b5c5), the strip's seed 2 placed at 48.64% (50.35% after repair) with +1.046 ns of setup at placement, against +0.913 ns. The first pass sizes and buffers on places that are still rough, and the second, on the settled places, needs much of it no more.
+
+The table gives the base's two seeds again with that setting, at the congestion stage's global route, on the same netlist.
+
+==============  ===========  ================  ==============================  =========  ===========
+Revision, seed  Edges short  Tracks over 115%  Worst spot                      WNS (ns)   Utilization
+==============  ===========  ================  ==============================  =========  ===========
+base, 1         0            3,330             141% at (2235.6, 1628.4) um     +0.050     42.36%
+base, 4         0            3,283             145% at (1573.2, 165.6) um      +0.084     42.35%
+==============  ===========  ================  ==============================  =========  ===========
+
+Both seeds now route globally with no gcell edge short of tracks, so the base's routability no longer rests on its seed, and seed 4 stays. The route stage's own global route of the base (flow run 82, after the clock tree and its repair) left 0 edges short and 1,976 tracks over 115%, where run 78, with both repair passes, left 608 and 8,183. The strip's route stage still left 2,401 edges short and 13,270 tracks over 115%, worst 203% at (1656.0, 520.3) um on the south row's read-pin edge, and detailed routing cleared them (0 violations in run 82 and in the release build). The south channels' traffic that section 2 describes was not moved, so the strip's global route stays crowded.
