@@ -34,9 +34,15 @@ def main():
     options = technology.load_layout_options
     config = options.lefdef_config
 
-    # The reader looks LEF files up from the DEF's folder.
-    def_folder = os.path.dirname(os.path.abspath(args.def_path))
-    config.lef_files = [os.path.relpath(os.path.abspath(path), def_folder) for path in args.lef]
+    # The reader looks LEF files up from the DEF's folder, links resolved. A
+    # path taken through a linked build folder missed every LEF, and the
+    # reader then placed each mirrored cell one cell width off.
+    def_folder = os.path.dirname(os.path.realpath(args.def_path))
+    config.lef_files = [os.path.relpath(os.path.realpath(path), def_folder) for path in args.lef]
+    for path in config.lef_files:
+        if not os.path.isfile(os.path.join(def_folder, path)):
+            print(f"the DEF's folder does not reach {path}", file=sys.stderr)
+            return 2
     config.read_lef_with_def = False
 
     # Placement blockages and regions guide the placer only and have no mask.
@@ -53,7 +59,7 @@ def main():
     config.macro_resolution_mode = 2
 
     merged = db.Layout()
-    merged.read(args.def_path, options)
+    merged.read(os.path.realpath(args.def_path), options)
     top = merged.cell(args.top)
     if top is None:
         print(f"no cell {args.top} in {args.def_path}", file=sys.stderr)
