@@ -2,19 +2,19 @@ name,figure,value
 solano_lvp,bench_beam_pixels_per_cycle,1
 solano_lvp,bench_cycles,24496
 solano_lvp,bench_underrun_pixels,0
-solano_lvp,cell_area_um2,819956
+solano_lvp,cell_area_um2,831814
 solano_lvp,core_area_um2,4.11098e+06
 solano_lvp,die_area_um2,4.15641e+06
-solano_lvp,excepted_endpoints,19580
+solano_lvp,excepted_endpoints,19772
 solano_lvp,exceptions,12
-solano_lvp,hold_slack_ns,0.102871
+solano_lvp,hold_slack_ns,0.097451
 solano_lvp,max_delays_ns,23
-solano_lvp,period_ns,13.333
-solano_lvp,power_mw,143.119
-solano_lvp,setup_slack_ns,0.564214
-solano_lvp,synth_cells,44267
-solano_lvp,timed_endpoints,75081
-solano_lvp,wire_length_um,5.0822e+06
+solano_lvp,period_ns,11.764
+solano_lvp,power_mw,161.893
+solano_lvp,setup_slack_ns,0.462967
+solano_lvp,synth_cells,45351
+solano_lvp,timed_endpoints,75851
+solano_lvp,wire_length_um,5.10044e+06
 solano_lvp_eco,bench_beam_pixels_per_cycle,1
 solano_lvp_eco,bench_cycles,24496
 solano_lvp_eco,bench_underrun_pixels,0
@@ -34,19 +34,19 @@ solano_lvp_eco,wire_length_um,4.84394e+06
 solano_lvp_strip,bench_beam_pixels_per_cycle,1
 solano_lvp_strip,bench_cycles,24496
 solano_lvp_strip,bench_underrun_pixels,0
-solano_lvp_strip,cell_area_um2,821375
+solano_lvp_strip,cell_area_um2,849715
 solano_lvp_strip,core_area_um2,3.88109e+06
 solano_lvp_strip,die_area_um2,3.92549e+06
-solano_lvp_strip,excepted_endpoints,19386
+solano_lvp_strip,excepted_endpoints,19852
 solano_lvp_strip,exceptions,12
-solano_lvp_strip,hold_slack_ns,0.067428
+solano_lvp_strip,hold_slack_ns,0.085084
 solano_lvp_strip,max_delays_ns,23
-solano_lvp_strip,period_ns,13.333
-solano_lvp_strip,power_mw,141.605
-solano_lvp_strip,setup_slack_ns,0.561156
-solano_lvp_strip,synth_cells,44267
-solano_lvp_strip,timed_endpoints,74891
-solano_lvp_strip,wire_length_um,5.01425e+06
+solano_lvp_strip,period_ns,11.764
+solano_lvp_strip,power_mw,162.849
+solano_lvp_strip,setup_slack_ns,0.268701
+solano_lvp_strip,synth_cells,45351
+solano_lvp_strip,timed_endpoints,75942
+solano_lvp_strip,wire_length_um,5.33857e+06
 solano_lvp_strip_eco,bench_beam_pixels_per_cycle,1
 solano_lvp_strip_eco,bench_cycles,24496
 solano_lvp_strip_eco,bench_underrun_pixels,0
