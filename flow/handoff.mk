@@ -129,12 +129,14 @@ registered-fails: $(HANDOFF_FILES)
 		$(STAGES)/handoff_arc.txt
 
 # Each revision's north, west and east pins, supply pins included, stand
-# where release 1.2's committed abstract has them.
+# where release 1.2's and release 1.3's committed abstracts have them.
+PIN_RELEASES := 1_2 1_3
+
 release-pins: build/handoff/base/$(DESIGN).lef build/handoff/strip/$(DESIGN).lef
-	@failed=0; for revision in base strip; do \
-		python3 scripts/compare_abstracts.py views/release_1_2/$$revision/$(DESIGN).lef \
+	@failed=0; for release in $(PIN_RELEASES); do for revision in base strip; do \
+		python3 scripts/compare_abstracts.py views/release_$$release/$$revision/$(DESIGN).lef \
 			build/handoff/$$revision/$(DESIGN).lef --design $(DESIGN) --offset 0 --releases \
-			> $(BUILD)/release_pins_$$revision.txt; \
-		status=$$?; echo "$$revision: $$(tail -n 1 $(BUILD)/release_pins_$$revision.txt)"; \
+			> $(BUILD)/release_pins_$${release}_$$revision.txt; \
+		status=$$?; echo "release $$release, $$revision: $$(tail -n 1 $(BUILD)/release_pins_$${release}_$$revision.txt)"; \
 		test $$status -eq 0 || failed=1; \
-	done; test $$failed -eq 0
+	done; done; test $$failed -eq 0
