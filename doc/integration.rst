@@ -11,7 +11,7 @@ Solano-LVP integration notes
 
 The controller carries four instances of ``solano_lvp``, one for each color station. Each instance is a hard block with its own GDS, LEF abstract, Liberty timing model and netlist, built from one netlist in two revisions. The ``base`` revision serves the current stepping. The ``strip`` revision gives a strip along the south edge to the band decompressor, and keeps every north, west and east pin at the same coordinates.
 
-Measured figures in these notes come from run 39, ``make signoff`` from an empty build folder at commit 2ec4bed, which signed off both revisions.
+Measured figures in these notes come from run 39, ``make signoff`` from an empty build folder at commit 2ec4bed, which signed off both revisions at 75 MHz, where no later run is named. Those of the 85 MHz grade name runs 85 and 86, release 1.3-85's build and sign-off.
 
 2. Clocks and resets
 ====================
@@ -21,15 +21,15 @@ Measured figures in these notes come from run 39, ``make signoff`` from an empty
 
 clk_core runs at 11.764 ns (85 MHz) and clk_cfg at 23.528 ns (42.5 MHz). clk_cfg must be clk_core divided by two from the same root, with rising edges aligned at the block's pins. The block times every path between the two clocks as synchronous, so a skew between the two pins at the block's edge eats directly into those paths.
 
-Both trees inside the block are built to the same insertion delay. The table below gives the mean clock arrival at the block's registers, counted from the clock pin, as sign-off measured it in run 39, together with the range of clock-to-output times that the hand-off check of run 39 read from the timing models. Times are in ns. Shift mode has the same arrivals. The strip's trees are longer than the base's, by up to 0.74 ns at ss. These figures are run 39's, from a layout at 75 MHz, and are replaced when the grade's hand-off views are built.
+Both trees inside the block are built to the same insertion delay. The table below gives the mean clock arrival at the block's registers, counted from the clock pin, as the clock report of the release build measured it on sign-off's parasitics (run 85), together with the range of clock-to-output times that the hand-off check of that run read from the timing models. Times are in ns. Shift mode has the same arrivals. The strip's trees are longer than the base's, by up to 2.45 ns at ss.
 
 ================  ==========  ==========  ===============  ==========  ==========  ================
 Corner            Base        Base        Base model       Strip       Strip       Strip model
                   clk_core    clk_cfg     clock to output  clk_core    clk_cfg     clock to output
 ================  ==========  ==========  ===============  ==========  ==========  ================
-ss_100C_1v60      5.879       5.717       6.493 to 9.296   6.616       6.501       7.231 to 10.411
-tt_025C_1v80      3.271       3.181       3.660 to 5.153   3.658       3.586       4.035 to 5.782
-ff_n40C_1v95      2.122       2.095       2.481 to 3.455   2.363       2.355       2.721 to 3.893
+ss_100C_1v60      4.057       4.115       4.747 to 7.308   6.353       6.562       7.035 to 9.756
+tt_025C_1v80      2.365       2.360       2.680 to 4.176   3.657       3.775       3.982 to 5.506
+ff_n40C_1v95      1.641       1.623       1.821 to 2.882   2.506       2.600       2.708 to 3.735
 ================  ==========  ==========  ===============  ==========  ==========  ================
 
 The timing models count their arcs from the clock pin. Their clock-to-output times therefore include the insertion delay, and their input setup and hold times are shifted by it. At ss the inputs show hold times of several nanoseconds at the pin. Each model also gives the spread of the insertion delay over the block's registers as a minimum and a maximum clock tree path at each clock pin. The chip's clock tree must bring clk_core and clk_cfg to the two pins with aligned rising edges, and it balances the chip's registers that talk to the block against these insertion delays. The two revisions differ here, and the tree is balanced again for the strip's stepping.
@@ -264,7 +264,7 @@ VDD    0.24% (4.39 mV)         0.22% (4.02 mV)         3%
 VSS    0.27% (4.80 mV)         0.23% (4.07 mV)         3%
 =====  ======================  ======================  =====
 
-Power at the workload was 140.0 mW in the base and 139.9 mW in the strip in run 39, about 78 mA on each rail at 1.80 V, and release 1.3 measured 143.1 mW and 141.6 mW (run 75), both at 75 MHz. At this grade sign-off holds power at the workload to 170 mW in each revision (about 94 mA on each rail), which is release 1.3's base figure scaled to 85 MHz with 5% added. Every power figure is an estimate on the same account.
+Power at the workload was 140.0 mW in the base and 139.9 mW in the strip in run 39, about 78 mA on each rail at 1.80 V, and release 1.3 measured 143.1 mW and 141.6 mW (run 75), both at 75 MHz. At this grade sign-off holds power at the workload to 170 mW in each revision (about 94 mA on each rail), which is release 1.3's base figure scaled to 85 MHz with 5% added, and release 1.3-85 measured 161.9 mW in the base and 162.8 mW in the strip, of which the clock trees take 22.5 and 23.0 mW, with a static drop of 0.28% and 0.26% of the supply (run 86). Every power figure is an estimate on the same account.
 
 The block's share of the static drop is its own limit, 3% per rail, counted from its feed points. The controller's grid drop up to the feed points comes on top of it and is budgeted by the controller. The measured drop of under 0.3% does not hand any part of the block's 3% to the controller, since it rests on the assumed SRAM power.
 
@@ -307,7 +307,7 @@ The hand-off check also holds the GDS to the abstract. The GDS top cell must be 
 
 Each model is written in a session that loads only its own corner, since with several corners loaded the fast model takes the slow clock-to-output times and hides hold misses at the controller. The constraints it is timed from leave out set_driving_cell, which the model would otherwise count into every arc, so the chip's own drivers are counted once. The hand-off check holds each of the 452 clock-to-output arcs faster at ff than at tt, and at tt than at ss. The extraction rules hold one process model, so the three SPEF files carry the same parasitics to a few parts in a million. Each is the file that its corner's model was timed on.
 
-Each model also gives each clock a minimum period and a minimum pulse width. At ss the minimum period of clk_core is 13.112 ns in the base and 13.199 ns in the strip, and that of clk_cfg 15.560 ns and 17.303 ns. These are run 39's models of a layout at 75 MHz, and the grade's models replace them. The models carry no power data, and their area attribute is not the die area, so the chip takes the die size from the abstract and the power from section 5.3.
+Each model also gives each clock a minimum period and a minimum pulse width. At ss the minimum period of clk_core is 11.219 ns in the base and 11.384 ns in the strip, and that of clk_cfg 22.481 ns and 23.231 ns, within the grade's 11.764 and 23.528 ns (models of run 85). The models carry no power data, and their area attribute is not the die area, so the chip takes the die size from the abstract and the power from section 5.3.
 
 The constraints source the sign-off command's SDC procedures, which place each port budget at the block's mean clock arrival. Timing the block flat from the netlist and SPEF therefore needs those procedures at hand.
 

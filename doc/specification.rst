@@ -345,6 +345,8 @@ Routed wires make the trees slower and spread them, since the trunks go round th
 
 The registers behind the west inputs and in front of the east outputs count their budgets from the mean arrival (section 8). After the trees are built, a group of them on one leaf that is earlier than the mean by over 0.05 ns gets a buffer of its own in front of its clock pins.
 
+At the 85 MHz grade the trees are still the tree builder's, with the settings above. On the grade's netlist and placement it built clk_core in 10 levels in the base, with 3.89 ns of mean insertion at the tree stage and 4.04 ns after routing (release build, run 85), against 17 levels and 6.56 ns on the first placement of the grade. A planned distribution was tried: each clock's sinks grouped by place into taps, a clkbuf_16 at each group's centre and a trunk of clkbuf_16 nodes from the pin. Its trunk reached the taps at 3.5 to 4.6 ns, but the trees below the taps differed by up to 1 ns, and padding the taps to the latest gave 6.3 to 6.6 ns with more hold repair than the tree builder's own tree, so it is not used (run record of release 1.3-85, section 4).
+
 11.2 Hold repair
 ----------------
 
@@ -492,7 +494,7 @@ Position           the group's centre within 50 um of the centre of the pins tha
 16. Release history
 ===================
 
-Releases 1.0 to 1.3 each gave SIGNOFF PASS in both revisions with the release bars. The table below gives each release against the one before it.
+Releases 1.0 to 1.3 and 1.3-85 each gave SIGNOFF PASS in both revisions with the release bars. The table below gives each release against the one before it.
 
 =======  =======  ========  ========================================================================
 Release  Commit   Sign-off  Changes
@@ -524,6 +526,14 @@ Release  Commit   Sign-off  Changes
                             synchroniser stages side by side on one clock leaf (section 11.4), hold
                             padded on branches below 4.0 ns of setup slack (section 11.2), and the
                             final netlists proved by the equivalence checker.
+1.3-85   54455e8  run 86    The 85 MHz grade of release 1.3 (section 15), with its function,
+                            register map, pins, outline and cycles at the ports. The timer sums the
+                            start delay a cycle after the edge (section 6.2), the read multiplexer
+                            runs from the registered read address (section 13), and the
+                            configuration side reads the core reset through a bypass of its own
+                            (section 11.3). Synthesis aims at 90% of the period, global placement
+                            keeps only its second repair pass, and both revisions are laid out
+                            again. Release 1.3 stays the 75 MHz release.
 =======  =======  ========  ========================================================================
 
 16.1 Release 1.2 metal change

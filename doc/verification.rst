@@ -238,6 +238,13 @@ seed 11 110 (ctl)  lvp_fetch.sv:111, beam 1:     responses of an old scan arrive
 
 The coverage check of the after bench gives 99.69% of lines (979 of 982) and 99.31% of branches (429 of 432), both above the 90% bars, with no exclusion. The long page now reaches the saturation of the window's credit; the walker's repeated threshold-row request, the saturation of the interval counter and the reset synchroniser's test bypass stay unreached (``signoff run signoff/solano_lvp.toml --only lock,design,bench,coverage -j 2 -v --out build/cov_check``). Sign-off draws with its default seed.
 
+2.2 The 85 MHz grade
+--------------------
+
+The testbench is locked for the 85 MHz grade, so it runs unchanged against the grade's RTL (commit f68b40c), with +period_ns=11.764 given to every run. In the release's sign-off (run 86) every run passed, coverage reached 99.70% of lines (991 of 994) and 99.31% of branches (434 of 437), and the default draw caught 28 of 30 mutants and 18 of 20 in control logic, with survivors 7, 11, 98 and 108 of section 2. The branches not reached are the walker's repeated threshold-row request, the window's credit saturation and the test-mode arm of the reset synchroniser's bypass.
+
+The --seed 7 draw was run once more on the grade's RTL (``signoff run signoff/solano_lvp.toml --only mutants --seed 7 -j 4``). It caught 24 of 30 over all modules, one fewer than release 1.3's 25, and 17 of 20 in control logic. Its survivors are 13, 15, 23, 27 and 33, as before, and 16, which holds the select of the configuration side's reset bypass at 1, so that lvp_regs reads the core reset from the pin rather than from the synchroniser. That mutant shifts by the synchroniser's two clk_core edges the window in which core registers answer SLVERR and RESET_STATUS reads 1 around a core reset, and no run catches it. The bench is locked for the grade, so no run was added for it, and it stays listed.
+
 3. Netlist checks
 =================
 
