@@ -117,6 +117,23 @@ Run   Record                 Stage           WNS (ns)  TNS (ns)  Hold (ns)   Ove
 74    release_1_3.rst        sign-off        +0.561    0.000     +0.067      -             0      821,375
 75    release_1_3.rst        sign-off        +0.564    0.000     +0.103      -             0      819,956
 75    release_1_3.rst        sign-off        +0.561    0.000     +0.067      -             0      821,375
+76    release_1_3_85.rst     placement       -0.254    -7.566    -           -             -      not kept
+77    release_1_3_85.rst     placement       +0.809    0.000     -           -             -      not kept
+78    release_1_3_85.rst     sign-off        -0.435    -         +0.093      608 edges     -      not kept
+78    release_1_3_85.rst     final (flow)    -0.317    -         -0.049      -             0      not kept
+79    release_1_3_85.rst     clock tree      -         -         -           -             -      not kept
+80    release_1_3_85.rst     global route    -0.889    -         -0.382      1,079 edges   -      not kept
+81    release_1_3_85.rst     clock tree      +0.169    0.000     +0.045      -             -      not kept
+81    release_1_3_85.rst     clock tree      +0.053    0.000     +0.021      -             -      not kept
+82    release_1_3_85.rst     sign-off        +0.466    -         +0.102      0 edges       -      not kept
+82    release_1_3_85.rst     sign-off        +0.293    -         +0.085      2,401 edges   -      not kept
+83    release_1_3_85.rst     sign-off        +0.464    -         +0.101      -             -      not kept
+83    release_1_3_85.rst     sign-off        +0.277    -         +0.085      -             -      not kept
+84    release_1_3_85.rst     sign-off        +0.463    -         +0.097      -             -      not kept
+85    release_1_3_85.rst     sign-off        +0.463    0.000     +0.097      0 edges       0      831,814
+85    release_1_3_85.rst     sign-off        +0.269    0.000     +0.085      2,401 edges   0      849,715
+86    release_1_3_85.rst     sign-off        +0.463    0.000     +0.097      -             0      831,814
+86    release_1_3_85.rst     sign-off        +0.269    0.000     +0.085      -             0      849,715
 ====  =====================  ==============  ========  ========  ==========  ============  =====  ============
 
 The overflow of runs 2 and 3 is the placer's density overflow at its last
@@ -177,6 +194,8 @@ off again and recorded the change's configurations, and run 59 is
 release 1.2. The figures of runs 58 and 59 are sign-off's.
 
 Runs 60 to 75 built release 1.3 (release_1_3.rst). Runs 60 to 71 were made in a working build folder, the base in the first row of a run and the strip in the second where both were built, with sign-off's slack and electrical groups alone (run 60: the flow's own figures after the ECO stage; run 63: the placement's global route of the base's trial seeds, seed 4's row). Run 72 is ``make signoff`` from an empty build folder at commit 60f6457, which failed on the strip's antenna check and on the comparison of the committed views; its remaining project checks ran to the end in the same folder (run 73, all passed). Run 74 is ``make signoff`` from an empty build folder at commit 3c0395d, and run 75 ``signoff run --release`` on both configurations in the same folder at commit 24cabf7, release 1.3. The figures of runs 72, 74 and 75 are sign-off's.
+
+Runs 76 to 86 built release 1.3-85, the 85 MHz grade (release_1_3_85.rst). Runs 76 to 84 were made in a working build folder, the base in the first row of a run and the strip in the second where both were built. Runs 76 and 77 are placements of the base with ideal clocks, run 79 is a set of tree-stage trials, runs 80 and 81 stopped before the end, and the sign-off rows of runs 78 and 82 to 84 are sign-off's slack and electrical groups. Run 85 is ``make signoff`` from an empty build folder and run 86 ``signoff run --release`` on both configurations in the same folder at commit 54455e8, release 1.3-85, whose figures are sign-off's (run 78's second row is the strip's flow figure after routing, run 80's row the base at global route). The overflow column gives the route stage's gcell edges short of tracks at global route.
 
 releases.rst gives how each release was put together from its runs, what
 the releases share, and the checks that release 1.2's commit ran.
