@@ -45,7 +45,7 @@ Run   Change                                          Base                      
 
 Run 78's worst path ran inside one walker, g_beam[3].u_beam.u_walker.sum_first_q[4] to ev_clip, with the launch clock at 8.55 ns and the capture clock 0.57 ns earlier: the tree had parted the two registers at its second level, so the reconvergence credit was 0.25 ns. The last net of the path carried 961 fF over a detoured wire and reached the D pin at 1.68 ns of slew, which took the register's setup to 1.30 ns. Its 329 slew misses were wires of 2.4 to 7.6 mm that the router had led round the crowded channels, and the ECO stage's repair, short of room there, left 407 pins over its limit.
 
-Run 80's ECO stage stopped on a delay cell that the balance of the two clocks could not take out again beside the kept trunk (ODB-0370). The balance now takes such a cell out by hand (commit 979b5c5).
+Run 80's ECO stage stopped on a delay cell that the balance of the two clocks could not take out again, since the trunk's first cell was kept and its pin could not be moved. The balance now takes such a cell out by hand (commit 979b5c5).
 
 2. RTL changes
 ==============

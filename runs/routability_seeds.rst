@@ -21,17 +21,6 @@ base, 4         372          7,224             167% at (2235.6, 1614.6) um     -
 strip, 2        3,925        16,077            246% at (2235.6, 1596.7) um     -0.688     49.39%
 ==============  ===========  ================  ==============================  =========  ===========
 
-The router's summaries read:
-
-::
-
-   seed 1: [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill, up to 145%
-           near (1573.2, 165.6) um. With 4613 tracks over 115% and 42 gcell edges short of free tracks
-   seed 4: [WARNING GRT-9012] 12% of the die asks for more than detailed routing can fill, up to 167%
-           near (2235.6, 1614.6) um. With 7224 tracks over 115% and 372 gcell edges short of free tracks
-   strip:  [WARNING GRT-9012] 15% of the die asks for more than detailed routing can fill, up to 246%
-           near (2235.6, 1596.7) um. With 16077 tracks over 115% and 3925 gcell edges short of free tracks
-
 Seed 1's worst spot is the south end of the column channel between banks 1 and 2. Seed 4's is the corner of bank 4 and the east strip in the north margin, and its congestion map also shows both south channels crowded over their whole length. The runs repeat exactly: the base with the committed seed 4 in the default build folder gave the same figures as the seed-4 trial.
 
 .. image:: ../doc/images/solano_lvp_congestion_seed1.png
@@ -105,7 +94,7 @@ The strip, placed after the base, fails its floorplan check on the new netlist:
 5. Not checked
 ==============
 
-The route stage was not run, so its own global route after the clock tree was not compared with the congestion stage's. In every run the router warned that it had moved met3 and met4 off their tracks to carry the wires (GRT-9013), so the figures may read better than detailed routing would find. Moving the power grid's strap pairs out of the channels, the only remaining source of tracks in them, was not tried. No seed other than 1 and 4 was placed in the base, and the strip was placed only with seed 2.
+The route stage was not run, so its own global route after the clock tree was not compared with the congestion stage's. In every run the router reported that it had moved met3 and met4 off their tracks to carry the wires, so the figures may read better than detailed routing would find. Moving the power grid's strap pairs out of the channels, the only remaining source of tracks in them, was not tried. No seed other than 1 and 4 was placed in the base, and the strip was placed only with seed 2.
 
 6. Global placement's first repair pass
 =======================================
