@@ -7,6 +7,7 @@ set_thread_count 4
 
 set corner $::env(HOLD_CORNER)
 set folder $::env(HOLD_FOLDER)
+set mode   [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "func"}]
 file mkdir $folder
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
@@ -20,7 +21,7 @@ read_db $::env(HOLD_ODB)
 # parasitics come first.
 read_spef $::env(HOLD_SPEF)
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_sdc [dict get $sdc_files $mode]
 
 # Reports in sign-off's units
 set_cmd_units -time ns -capacitance fF

@@ -41,8 +41,10 @@ path-excerpt-fails:
 	test ! -e $(PATHS_BAD)/paths.rst
 
 # Hold cells of a routed revision and the hold paths behind them, timed on
-# sign-off's parasitics in one session a corner
-HOLD_ORIGIN  := build/hold/$(REVISION)
+# sign-off's parasitics in one session a corner. HOLD_MODE=shift times the
+# scan shift constraints instead, in a folder of its own.
+HOLD_MODE    ?= func
+HOLD_ORIGIN  := build/hold/$(REVISION)$(if $(filter-out func,$(HOLD_MODE)),/$(HOLD_MODE))
 HOLD_CORNERS := ss_100C_1v60 ff_n40C_1v95
 HOLD_MARGIN   = $(shell sed -n 's/^set hold_margin *//p' flow/config.tcl)
 
@@ -51,10 +53,31 @@ HOLD_MARGIN   = $(shell sed -n 's/^set hold_margin *//p' flow/config.tcl)
 hold-origin:
 	mkdir -p $(HOLD_ORIGIN)
 	for corner in $(HOLD_CORNERS); do \
-		HOLD_CORNER=$$corner HOLD_FOLDER=$(HOLD_ORIGIN)/$$corner HOLD_ODB=$(FINAL)/$(DESIGN).odb \
+		HOLD_CORNER=$$corner HOLD_MODE=$(HOLD_MODE) HOLD_FOLDER=$(HOLD_ORIGIN)/$$corner HOLD_ODB=$(FINAL)/$(DESIGN).odb \
 		HOLD_SPEF=$(SIGNOFF_RUNS)/$(call signoff_name,$(REVISION))/parasitics/$$corner.spef \
 		$(call layout,flow/hold_origin.tcl,$(HOLD_ORIGIN)/$$corner.log) || exit 1; \
 	done
 	python3 scripts/hold_origin.py --slow $(HOLD_ORIGIN)/ss_100C_1v60 --fast $(HOLD_ORIGIN)/ff_n40C_1v95 \
 		--margin $(HOLD_MARGIN) > $(HOLD_ORIGIN)/summary.txt; \
 	status=$$?; cat $(HOLD_ORIGIN)/summary.txt; exit $$status
+
+# Endpoints that need hold delay by kind of path, and the hold cells by the
+# stage netlist that first holds them, from the sessions of hold-origin
+HOLD_SESSIONS := --slow $(HOLD_ORIGIN)/ss_100C_1v60 --fast $(HOLD_ORIGIN)/ff_n40C_1v95
+HOLD_STAGES   := "tree stage=$(STAGES)/5_cts.v" "route stage=$(STAGES)/6_route.def" \
+                 "test-net stage=$(STAGES)/6_test_nets.def" "routed ECO=$(FINAL)/$(DESIGN).v"
+
+.PHONY: hold-need hold-need-fails
+
+hold-need:
+	python3 scripts/hold_origin.py $(HOLD_SESSIONS) --margin $(HOLD_MARGIN) --need --stages $(HOLD_STAGES) \
+		> $(HOLD_ORIGIN)/need.txt; \
+	status=$$?; cat $(HOLD_ORIGIN)/need.txt; exit $$status
+
+# The count must fail where a hold cell of the layout is in none of the
+# stages, here with the tree stage's netlist standing for the later ones.
+hold-need-fails:
+	python3 scripts/hold_origin.py $(HOLD_SESSIONS) --stages "tree stage=$(STAGES)/5_cts.v" \
+		"routed ECO=$(STAGES)/5_cts.v" > $(HOLD_ORIGIN)/need_bad.txt; \
+	status=$$?; cat $(HOLD_ORIGIN)/need_bad.txt; test $$status -eq 1
+	grep -q '^FAIL  hold cell hold[_0-9a-z]* is in none of the stages (tree stage, routed ECO)' $(HOLD_ORIGIN)/need_bad.txt

@@ -88,12 +88,24 @@ def origin(path):
         split += f" ({instance})"
     else:
         split = "none"
+
+    # Where the clock paths part, counted in clock cells from the capture
+    # register up to the last common pin; the tree's first branch is the root.
+    if split == "same register":
+        parting = split
+    elif split == "none":
+        parting = "none"
+    else:
+        branch = next((index for index, row in enumerate(launch) if row.fanout and row.fanout > 1), None)
+        below = len(capture) - common - 1
+        parting = "root" if common - 1 == branch else "leaf" if below == 0 else str(below)
     clocks = CLOCK.findall(path.header["Startpoint"])[:1] + CLOCK.findall(path.header["Endpoint"])[:1]
     return {
         "path": path, "end": path.data[-1].pin, "slack": path.slack, "data": path.data_delay,
         "launch": path.launch_latency, "capture": path.capture_latency, "skew": skew, "nominal": nominal,
         "derate": skew - nominal, "hold_time": hold_time, "uncertainty": uncertainty,
-        "need": skew + hold_time + uncertainty, "split": split, "clocks": "/".join(clocks), "port": path.start_port,
+        "need": skew + hold_time + uncertainty, "split": split, "parting": parting, "clocks": "/".join(clocks),
+        "port": path.start_port,
     }
 
 
@@ -154,6 +166,123 @@ def without(record, cells):
     return record["slack"] - sum(row.delay for row in record["path"].stages if row.instance in cells)
 
 
+def need_kind(record):
+    kind = kind_of(record)
+    if kind == "one clock":
+        return "within " + record["clocks"].split("/")[-1]
+    return kind
+
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+VERILOG_CELL = re.compile(r"^\s*(sky130_\S+)\s+\\?(\S+)\s*\(")
+DEF_CELL = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+DELAY_MASTER = re.compile(r"dly")
+
+
+def read_stage(path):
+    """Instance names and masters of a stage's Verilog netlist or DEF."""
+    cells = {}
+    if path.endswith(".def"):
+        inside = False
+        for line in open(path):
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = DEF_CELL.match(line)
+                if match:
+                    cells[match.group(1).replace("\\", "")] = match.group(2)
+    else:
+        for line in open(path):
+            match = VERILOG_CELL.match(line)
+            if match:
+                cells[match.group(2)] = match.group(1)
+    if not cells:
+        raise Failure(f"{path}: no cell")
+    return cells
+
+
+def origin_of(name):
+    if name.startswith("hold_branch_"):
+        return "branch repair"
+    if re.match(r"^hold\d+$", name):
+        return "hold repair"
+    return "resized"
+
+
+def stage_of(name, stages):
+    """First stage whose netlist holds the cell, as a delay cell where it was a resized buffer."""
+    for label, cells in stages:
+        master = cells.get(name)
+        if master and (origin_of(name) != "resized" or DELAY_MASTER.search(master)):
+            return label
+    raise Failure(f"hold cell {name} is in none of the stages ({', '.join(label for label, _ in stages)})")
+
+
+def chains_of(cells):
+    """Runs of hold cells, each driving the next as its only load."""
+    following = {}
+    for name, cell in cells.items():
+        if len(cell["loads"]) == 1:
+            instance = cell["loads"][0].rsplit("/", 1)[0]
+            if instance in cells:
+                following[name] = instance
+    heads = set(cells) - set(following.values())
+    chains = []
+    for head in heads:
+        chain = [head]
+        while chain[-1] in following and len(chain) <= len(cells):
+            chain.append(following[chain[-1]])
+        chains.append(chain)
+    return chains
+
+
+def print_stages(cells, stages):
+    labels = [label for label, _ in stages]
+    first = {name: stage_of(name, stages) for name in cells}
+    origins = ("branch repair", "hold repair", "resized")
+
+    rows = []
+    for label, netlist in stages:
+        named = sum(origin_of(name) != "resized" for name in netlist if name.startswith("hold"))
+        counts = collections.Counter(origin_of(name) for name in cells if first[name] == label)
+        rows.append([label, named] + [counts[origin] for origin in origins] + [sum(counts.values())])
+    rows.append(["layout", sum(origin_of(name) != "resized" for name in cells)] +
+                [sum(origin_of(name) == origin for name in cells) for origin in origins] + [len(cells)])
+    print("Hold cells of the layout by the first stage that holds them")
+    print(table(["Stage", "Named hold in stage"] + [origin.capitalize() for origin in origins] + ["Cells"], rows))
+    print()
+
+    masters = collections.defaultdict(collections.Counter)
+    for name, cell in cells.items():
+        masters[cell["master"].replace("sky130_fd_sc_hd__", "")][first[name]] += 1
+    rows = [[master] + [masters[master][label] for label in labels] + [sum(masters[master].values())]
+            for master in sorted(masters, key=lambda master: -sum(masters[master].values()))]
+    print("Hold cells by master and stage")
+    print(table(["Master"] + labels + ["Cells"], rows))
+    print()
+
+    chains = collections.defaultdict(list)
+    for chain in chains_of(cells):
+        chains[min(len(chain), 5)].append(chain)
+    rows = [["5 and more" if length == 5 else length, len(chains[length]), sum(map(len, chains[length]))]
+            for length in sorted(chains)]
+    print("Chains of hold cells, each driving the next")
+    print(table(["Length", "Chains", "Cells"], rows))
+    print()
+
+    served = collections.Counter(end for cell in cells.values() for end in set(cell["ends"]))
+    per_end = collections.Counter(min(count, 6) for count in served.values())
+    rows = [["6 and more" if count == 6 else count, per_end[count]] for count in sorted(per_end)]
+    print(f"Endpoints served {len(served)}, hold cells {len(cells)}, "
+          f"{sum(served.values()) / len(served):.2f} cells on the paths into an endpoint on average")
+    print(table(["Cells before the end", "Endpoints"], rows))
+
+
 # ----------------------------------------------------------------------------
 # Tables
 # ----------------------------------------------------------------------------
@@ -193,14 +322,88 @@ def register(name):
     return re.sub(r"\$_[A-Z0-9_]+", "", name)
 
 
+def print_need(zeroed, margin):
+    kinds = ["across clocks", "from a port", "within clk_core", "within clk_cfg", "same register"]
+    rows = []
+    for corner, records in zeroed.items():
+        records = list(records.values())
+        row = [corner, len(records), sum(record["slack"] < 0 for record in records),
+               ns(min(record["slack"] for record in records)) if records else "-"]
+        for kind in kinds:
+            chosen = [record for record in records if need_kind(record) == kind]
+            row.append(f"{len(chosen)} / {sum(record['slack'] < 0 for record in chosen)}")
+        rows.append(row)
+    print(f"Endpoints under the {margin:.2f} ns margin without hold cell delay, by their worst hold path "
+          "(under margin / failing)")
+    print(table(["Corner", "Under margin", "Failing", "Worst"] + [kind.capitalize() for kind in kinds], rows))
+    print()
+
+    # Scan data pins are timed in both modes, but only shift mode uses them.
+    pin_kind = lambda record: "scan data" if record["end"].endswith("/SCD") else "D" if record["end"].endswith("/D") \
+        else "SRAM" if "u_macro/" in record["end"] else "other"
+    rows = []
+    for corner, records in zeroed.items():
+        for pin in ("D", "scan data", "SRAM", "other"):
+            chosen = [record for record in records.values() if pin_kind(record) == pin]
+            if not chosen:
+                continue
+            row = [corner, pin, f"{len(chosen)} / {sum(record['slack'] < 0 for record in chosen)}"]
+            for kind in kinds:
+                part = [record for record in chosen if need_kind(record) == kind]
+                row.append(f"{len(part)} / {sum(record['slack'] < 0 for record in part)}")
+            rows.append(row)
+    print("The same endpoints by their pin (under margin / failing)")
+    print(table(["Corner", "Pin", "Endpoints"] + [kind.capitalize() for kind in kinds], rows))
+    print()
+
+    order = lambda parting: (parting != "root", -int(parting) if parting.isdigit() else 0)
+    partings = sorted({record["parting"] for records in zeroed.values() for record in records.values()
+                       if need_kind(record).startswith("within")}, key=order)
+    rows = []
+    for corner, records in zeroed.items():
+        for clock in ("clk_core", "clk_cfg"):
+            chosen = [record for record in records.values() if need_kind(record) == "within " + clock]
+            row = [corner, clock]
+            for parting in partings:
+                part = [record for record in chosen if record["parting"] == parting]
+                row.append(f"{len(part)} / {sum(record['slack'] < 0 for record in part)}")
+            rows.append(row)
+    print("Within one clock, by the clock cells between the capture register and the last common pin "
+          "(under margin / failing)")
+    print(table(["Corner", "Clock"] + partings, rows))
+    ports = collections.Counter(re.sub(r"\[\d+\]$", "[*]", record["path"].start)
+                                for records in zeroed.values() for record in records.values() if record["port"])
+    if ports:
+        print("From ports at either corner: " + ", ".join(f"{port} {count}" for port, count in ports.most_common()))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold cells of a routed layout and the hold paths behind them.")
     parser.add_argument("--slow", required=True, help="session folder at ss_100C_1v60")
     parser.add_argument("--fast", required=True, help="session folder at ff_n40C_1v95")
     parser.add_argument("--margin", type=float, default=0.10, help="hold margin of the repair (ns)")
+    parser.add_argument("--need", action="store_true",
+                        help="only the endpoints under the margin without hold cell delay, by kind of path")
+    parser.add_argument("--stages", nargs="+", metavar="LABEL=NETLIST",
+                        help="only the hold cells by the first stage netlist (Verilog or DEF) that holds them")
     args = parser.parse_args()
 
     corners = {"ff": args.fast, "ss": args.slow}
+    if args.need or args.stages:
+        try:
+            if args.need:
+                zeroed = {corner: read_holds(folder, "hold_zeroed.rpt", True) for corner, folder in corners.items()}
+                print_need(zeroed, args.margin)
+            if args.stages:
+                if any("=" not in entry for entry in args.stages):
+                    raise Failure("a stage is given as LABEL=NETLIST")
+                stages = [(entry.split("=", 1)[0], read_stage(entry.split("=", 1)[1])) for entry in args.stages]
+                print_stages(read_cells(os.path.join(args.slow, "hold_cells.tsv")), stages)
+        except (Failure, OSError) as failure:
+            print(f"FAIL  {failure}")
+            return 1
+        return 0
+
     try:
         cells = read_cells(os.path.join(args.slow, "hold_cells.tsv"))
         setups = read_setups(args.slow)
