@@ -1,5 +1,5 @@
 # ============================================================================
-# paths.mk : worst setup and hold paths of the sign-off runs
+# paths.mk : timing paths, hold need, clock levels and congestion
 # ============================================================================
 
 PATHS        := build/paths
@@ -81,3 +81,34 @@ hold-need-fails:
 		"routed ECO=$(STAGES)/5_cts.v" > $(HOLD_ORIGIN)/need_bad.txt; \
 	status=$$?; cat $(HOLD_ORIGIN)/need_bad.txt; test $$status -eq 1
 	grep -q '^FAIL  hold cell hold[_0-9a-z]* is in none of the stages (tree stage, routed ECO)' $(HOLD_ORIGIN)/need_bad.txt
+
+# Clock trees level by level at ss: the final layout on sign-off's
+# parasitics, and the tree stage's on its own estimates
+CLOCK_LEVELS := build/clocks/$(REVISION)/levels
+
+.PHONY: clock-levels
+
+clock-levels:
+	mkdir -p $(dir $(CLOCK_LEVELS))
+	LEVELS_CORNER=ss_100C_1v60 LEVELS_REPORT=$(CLOCK_LEVELS).txt LEVELS_ODB=$(FINAL)/$(DESIGN).odb \
+	LEVELS_SPEF=$(SIGNOFF_RUNS)/$(call signoff_name,$(REVISION))/parasitics/ss_100C_1v60.spef \
+		$(call layout,flow/clock_levels.tcl,$(CLOCK_LEVELS).log)
+	LEVELS_CORNER=ss_100C_1v60 LEVELS_REPORT=$(CLOCK_LEVELS)_tree.txt LEVELS_ODB=$(STAGES)/5_cts.odb LEVELS_SPEF= \
+		$(call layout,flow/clock_levels.tcl,$(CLOCK_LEVELS)_tree.log)
+	cat $(CLOCK_LEVELS).txt $(CLOCK_LEVELS)_tree.txt
+
+# The route stage's first global route again, with its overflow by region
+# and layer and the nets that crowd the worst region
+ROUTE_CONGESTION := build/congestion/$(REVISION)
+
+.PHONY: route-congestion
+
+route-congestion:
+	mkdir -p $(ROUTE_CONGESTION)
+	CONGESTION_FOLDER=$(ROUTE_CONGESTION) $(call layout,flow/route_congestion.tcl,$(ROUTE_CONGESTION)/route.log)
+	grep -E 'GRT-9012|GRT-9011' $(ROUTE_CONGESTION)/route.log
+	python3 scripts/congestion_map.py $(ROUTE_CONGESTION)/congestion.rpt --def $(STAGES)/5_cts.def \
+		--out $(ROUTE_CONGESTION)/congestion.png
+	python3 scripts/congestion_regions.py --gcells $(ROUTE_CONGESTION)/gcells.txt --report $(ROUTE_CONGESTION)/congestion.rpt \
+		--def $(STAGES)/5_cts.def --netlist $(STAGES)/5_cts.v > $(ROUTE_CONGESTION)/regions.txt; \
+	status=$$?; cat $(ROUTE_CONGESTION)/regions.txt; exit $$status
