@@ -371,10 +371,15 @@ def print_need(zeroed, margin):
     print("Within one clock, by the clock cells between the capture register and the last common pin "
           "(under margin / failing)")
     print(table(["Corner", "Clock"] + partings, rows))
+    union = {}
+    for records in zeroed.values():
+        for end, record in records.items():
+            union.setdefault(end, record)
     ports = collections.Counter(re.sub(r"\[\d+\]$", "[*]", record["path"].start)
-                                for records in zeroed.values() for record in records.values() if record["port"])
+                                for record in union.values() if record["port"])
+    print(f"Endpoints at either corner {len(union)}")
     if ports:
-        print("From ports at either corner: " + ", ".join(f"{port} {count}" for port, count in ports.most_common()))
+        print("Of them from ports: " + ", ".join(f"{port} {count}" for port, count in ports.most_common()))
 
 
 def main():
