@@ -24,6 +24,9 @@ synthesize = SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(abspath $(1)) SYNTH_SEGMENTS=$(SEGM
 # $(1) stage script, $(2) log
 layout = $(LAYPNR) -exit $(1) > $(2) 2>&1 || (grep -E 'ERROR|Error' $(2) | tail -20; false)
 
+# The router's summary of a global route's overflow in a stage log. $(1) log
+route_summary = grep -E 'GRT-9012|GRT-9011' $(1)
+
 # Display controls and highlights work only in the GUI, which runs here
 # without a window. -no_settings keeps a user's saved colours out.
 # $(1) DEF, $(2) picture, $(3) view: placement or routing
