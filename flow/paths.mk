@@ -106,7 +106,7 @@ ROUTE_CONGESTION := build/congestion/$(REVISION)
 route-congestion:
 	mkdir -p $(ROUTE_CONGESTION)
 	CONGESTION_FOLDER=$(ROUTE_CONGESTION) $(call layout,flow/route_congestion.tcl,$(ROUTE_CONGESTION)/route.log)
-	grep -E 'GRT-9012|GRT-9011' $(ROUTE_CONGESTION)/route.log
+	$(call route_summary,$(ROUTE_CONGESTION)/route.log)
 	python3 scripts/congestion_map.py $(ROUTE_CONGESTION)/congestion.rpt --def $(STAGES)/5_cts.def \
 		--out $(ROUTE_CONGESTION)/congestion.png
 	python3 scripts/congestion_regions.py --gcells $(ROUTE_CONGESTION)/gcells.txt --report $(ROUTE_CONGESTION)/congestion.rpt \

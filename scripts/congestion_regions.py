@@ -241,6 +241,7 @@ def main():
     parser.add_argument("--report", required=True, help="the router's congestion report")
     parser.add_argument("--def", dest="def_path", required=True, help="DEF with the SRAMs placed")
     parser.add_argument("--netlist", help="Verilog netlist, to trace the crowding nets to their sources")
+    parser.add_argument("--region", help="region whose nets are traced; the one with the most overflow if not given")
     parser.add_argument("--rows", type=int, default=16, help="regions and layers shown")
     args = parser.parse_args()
 
@@ -283,7 +284,7 @@ def main():
         except (Failure, OSError) as failure:
             print(f"FAIL  {failure}")
             return 1
-        worst = max(regions, key=lambda region: regions[region]["over"])
+        worst = args.region or max(regions, key=lambda region: regions[region]["over"])
         nets = {net for edge in edges if plan.region(edge["x"], edge["y"]) == worst for net in edge["nets"]}
         families = collections.Counter(netlist.family(net) for net in nets)
         rows = [[name, count] for name, count in families.most_common(args.rows)]
