@@ -134,6 +134,8 @@ Run   Record                 Stage           WNS (ns)  TNS (ns)  Hold (ns)   Ove
 85    release_1_3_85.rst     sign-off        +0.269    0.000     +0.085      2,401 edges   0      849,715
 86    release_1_3_85.rst     sign-off        +0.463    0.000     +0.097      -             0      831,814
 86    release_1_3_85.rst     sign-off        +0.269    0.000     +0.085      -             0      849,715
+87    strap_channels.rst     global route    +0.119    0.000     -           0 edges       -      not kept
+87    strap_channels.rst     global route    -1.210    -1.594    -           4,005 edges   -      not kept
 ====  =====================  ==============  ========  ========  ==========  ============  =====  ============
 
 The overflow of runs 2 and 3 is the placer's density overflow at its last
@@ -196,6 +198,8 @@ release 1.2. The figures of runs 58 and 59 are sign-off's.
 Runs 60 to 75 built release 1.3 (release_1_3.rst). Runs 60 to 71 were made in a working build folder, the base in the first row of a run and the strip in the second where both were built, with sign-off's slack and electrical groups alone (run 60: the flow's own figures after the ECO stage; run 63: the placement's global route of the base's trial seeds, seed 4's row). Run 72 is ``make signoff`` from an empty build folder at commit 60f6457, which failed on the strip's antenna check and on the comparison of the committed views; its remaining project checks ran to the end in the same folder (run 73, all passed). Run 74 is ``make signoff`` from an empty build folder at commit 3c0395d, and run 75 ``signoff run --release`` on both configurations in the same folder at commit 24cabf7, release 1.3. The figures of runs 72, 74 and 75 are sign-off's.
 
 Runs 76 to 86 built release 1.3-85, the 85 MHz grade (release_1_3_85.rst). Runs 76 to 84 were made in a working build folder, the base in the first row of a run and the strip in the second where both were built. Runs 76 and 77 are placements of the base with ideal clocks, run 79 is a set of tree-stage trials, runs 80 and 81 stopped before the end, and the sign-off rows of runs 78 and 82 to 84 are sign-off's slack and electrical groups. Run 85 is ``make signoff`` from an empty build folder and run 86 ``signoff run --release`` on both configurations in the same folder at commit 54455e8, release 1.3-85, whose figures are sign-off's (run 78's second row is the strip's flow figure after routing, run 80's row the base at global route). The overflow column gives the route stage's gcell edges short of tracks at global route.
+
+Run 87 is the global route of placement alone (``make pdn place congestion``) of both revisions at commit 1485b70, each seed and grid in a build folder of its own, with the committed grid and with the met4 strap pairs cut out of the column channels beside the SRAMs (strap_channels.rst). Its rows give the trial grid at the committed seeds, with the slacks on global-route parasitics and the congestion stage's edges short of tracks in the overflow column.
 
 releases.rst gives how each release was put together from its runs, what
 the releases share, and the checks that release 1.2's commit ran.
