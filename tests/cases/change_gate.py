@@ -7,8 +7,10 @@
 # equivalence check of the final netlist must fail on it. Without --instance
 # the gate is the first, by name, of the nand2 cells outside the spares whose
 # output drives the D pin of a flip-flop that drives an output port through
-# buffers alone, so that the change shows at a port one clock later; where no
-# such gate is, any nand2 that drives a flip-flop's D pin.
+# buffers and inverters alone, so that the change shows at a port one clock
+# later; where no such gate is, any nand2 that drives a flip-flop's D pin.
+# The repair drives many port registers through inverter pairs, so inverters
+# are followed as well as buffers.
 #
 # usage: change_gate.py NETLIST OUT [--instance NAME]
 
@@ -21,6 +23,7 @@ PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
 FROM, TO = "sky130_fd_sc_hd__nand2_1", "sky130_fd_sc_hd__nor2_1"
 FLOP = re.compile(r"sky130_fd_sc_hd__s?e?df\w+$")
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|clkdlybuf4s\d+|bufbuf|dlymetal6s\d+s)_\d+$")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 
 
 def main():
@@ -38,8 +41,9 @@ def main():
         ports |= {f"{port}[{i}]" for i in range(int(low), int(high) + 1)} if high else {port}
     buffered = {}
     for m, cell, name, pins in instances:
-        if BUFFER.match(cell) and pins.get("A") and pins.get("X"):
-            buffered.setdefault(pins["A"], []).append(pins["X"])
+        output = pins.get("X") if BUFFER.match(cell) else pins.get("Y") if INVERTER.match(cell) else None
+        if output and pins.get("A"):
+            buffered.setdefault(pins["A"], []).append(output)
 
     def port_of(net, depth=0):
         if net in ports:
