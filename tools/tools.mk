@@ -66,17 +66,20 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
 # difference, an undecided proof, a refused input or a timeout fails with its
 # cause. The checker's own budget (budget_wall_s) ends before the timeout.
 # The synthesis stages only guide the search; without them it runs unguided.
+# EQ_FINAL_THREADS replaces the job's thread count for a run beside others.
 # $(1) work folder, $(2) routed netlist, $(3) stages folder of the synthesis
 EQ_FINAL_TIMEOUT ?= 1800
+EQ_FINAL_THREADS ?= 8
 final_equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
 	{ $(GATESYN) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SRAM_LIB) -G SEGMENTS=$(SEGMENTS) --names flat \
-		--remove-port scan_out --threads 8 -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 || \
+		--remove-port scan_out --threads $(EQ_FINAL_THREADS) -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 || \
 		{ echo "FAIL  final equivalence: gatesyn ref wrote no reference"; tail -5 $(1)/ref.log; false; }; } && \
 	{ python3 scripts/final_netlist.py $(2) $(1)/in/net.v --lib $(SLOW_LIB) --drop-port scan_out || \
 		{ echo "FAIL  final equivalence: no netlist copy for the checker"; false; }; } && \
 	{ if [ -n "$(3)" ] && [ -d "$(3)" ]; then cp -r $(3) $(1)/in/stages; else mkdir -p $(1)/in/stages && \
 		echo "note  final equivalence: no synthesis stages in '$(3)', the search runs without hints"; fi; } && \
-	sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eqcheck_final.yaml > $(1)/job.yaml && \
+	sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' -e 's|^threads: .*|threads: $(EQ_FINAL_THREADS)|' \
+		tools/eqcheck_final.yaml > $(1)/job.yaml && \
 	{ (cd $$(realpath $(1)) && timeout -k 60 $(EQ_FINAL_TIMEOUT) $(EQCHECK) --config job.yaml > eqcheck.log 2>&1); \
 	  python3 tools/eq_verdict.py --status $$? --timeout $(EQ_FINAL_TIMEOUT) --report $(1)/report.json \
 		--log $(1)/eqcheck.log > $(1)/verdict.txt; status=$$?; cat $(1)/verdict.txt; exit $$status; }
