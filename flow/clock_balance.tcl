@@ -29,9 +29,13 @@ proc take_out_cell {name} {
     set out  [[$inst findITerm X] getNet]
     if {[llength [$out getBTerms]]} { error "delay cell $name drives a port" }
     foreach iterm [$out getITerms] {
-        if {[$iterm getInst] eq $inst} continue
+        set load [$iterm getInst]
+        if {$load eq $inst} continue
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $iterm disconnect
         $iterm connect $feed
+        $load setDoNotTouch $kept
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out
