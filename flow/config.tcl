@@ -170,6 +170,34 @@ set clock_skew    0.15
 # gave 5.5 to 5.9 ns again (runs/trees_release_1_1.rst).
 set clock_tree_options {}
 
+# Planned trees (flow/clock_plan.tcl): a trunk from each pin to the centre
+# slot, quarters of alike leaf count down to 4^levels taps, and leaves of at
+# most clock_plan_leaf_count sinks within clock_plan_leaf_span um (half
+# perimeter), with repeaters at most clock_plan_step um apart. A clock gate
+# is its registers' leaf driver, so gates are resized and their registers
+# kept as close as a leaf's. Empty levels leave the whole tree to the tree
+# builder, which the release keeps: the planned trees reached 4.9 ns of
+# mean insertion in the base with clk_cfg spread by 1 ns, against 3.9 and
+# 0.2 ns (runs 89 to 94, runs/clock_plan.rst).
+set clock_plan_levels     {}
+set clock_plan_step       2200
+set clock_plan_cell       sky130_fd_sc_hd__clkbuf_16
+set clock_plan_leaf_count 20
+set clock_plan_leaf_span  100
+set clock_plan_leaf_cell  sky130_fd_sc_hd__clkbuf_8
+set clock_plan_gate       sky130_fd_sc_hd__sdlclkp_4
+set clock_plan_gate_spans {200 150}
+
+# Sizes that the balance may give each kind of planned cell, fastest first,
+# and how far past the latest leaf driver it may aim (ns). Leaves and gates
+# stop at sizes that keep their registers' clock slew.
+set clock_plan_tolerance 0.02
+set clock_plan_ladders {
+    node {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+    leaf {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+    gate {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2}
+}
+
 # Clock gates whose registers spread wider than this (half perimeter, um)
 # get copies among them. Most table words spread 500 to 800 um.
 set gate_span       450
@@ -198,24 +226,31 @@ set port_cells {
     sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2
 }
 
-# Hold misses at registers with under hold_branch_below ns of setup slack
-# are padded on the short path's own branch, where setup slack covers the
-# cell's slow delay with hold_guard to spare. Cells, with their slow delay in
-# ns. At 1.5 ns the rule left u_writer.line_words_q out (its setup slack was
-# higher when hold was repaired), and the pad put at its D pin for the short
-# path from the clk_cfg register u_regs.line_pixels cost the s_axis_tuser
-# path all but 0.14 ns after routing (release 1.1).
-set hold_branch_below 4.0
+# Hold is repaired once on global-route parasitics and once more for misses
+# after routing. Each end under the margin gets one delay cell whose fast
+# delay covers its need, where setup slack pays for the cell's slow delay
+# with hold_guard to spare; a second pass may add one more. Cells are
+# {cell fast slow}, with the kit's delays at 5 fF and the corners' input
+# slews (0.05 and 0.15 ns), shortest first. The pad put at u_writer.line_words_q's
+# D pin for the short path from u_regs.line_pixels cost the s_axis_tuser path
+# all but 0.14 ns after routing in release 1.1, hence the guard.
 set hold_guard  0.5
-set hold_rounds 4
+set hold_passes 2
 set hold_cells {
-    {sky130_fd_sc_hd__dlygate4sd3_1 1.00} {sky130_fd_sc_hd__dlygate4sd1_1 0.55}
-    {sky130_fd_sc_hd__buf_1 0.25}
+    {sky130_fd_sc_hd__buf_1          0.069 0.213}
+    {sky130_fd_sc_hd__clkdlybuf4s15_1 0.129 0.385}
+    {sky130_fd_sc_hd__clkdlybuf4s25_1 0.175 0.522}
+    {sky130_fd_sc_hd__clkdlybuf4s50_1 0.328 0.854}
+    {sky130_fd_sc_hd__dlygate4sd3_1  0.388 1.105}
 }
 
-# The routed repair pads only ends that miss this hold slack. At a higher
-# margin it padded 537 ends in release 1.0 that met hold already.
-set eco_hold_margin 0.05
+# The routed repair pads only ends that miss this hold slack. Its extraction
+# reads hold about 0.02 ns under sign-off's, and release 1.3-85 signed off
+# at +0.097 ns at ff (run 86), which a new layout must not lose. At 0.05 ns
+# the base kept 11 ends under 0.10 ns at sign-off (run 95); 58 stood under
+# 0.12 ns. At a margin far higher it padded 537 ends in release 1.0 that met
+# hold already.
+set eco_hold_margin 0.12
 set eco_max_slew    0.64
 
 # ----------------------------------------------------------------------------

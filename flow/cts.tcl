@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock trees, then setup and hold repair
+# cts.tcl : clock trees, then setup repair
 # ============================================================================
 
 set corners {ss ff}
@@ -30,19 +30,19 @@ proc span_of {points} {
     return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
 }
 
-proc split_groups {points limit} {
+proc split_groups {points limit {count 0}} {
     lassign [span_of $points] width height
-    if {$width + $height <= $limit || [llength $points] < 4} {
+    if {($width + $height <= $limit && ($count == 0 || [llength $points] <= $count)) || [llength $points] < 4} {
         return [list $points]
     }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $axis $points]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [split_groups [lrange $sorted $half end] $limit]]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $count] \
+                   [split_groups [lrange $sorted $half end] $limit $count]]
 }
 
-proc copy_spread_clock_gates {span group_span} {
+proc copy_spread_clock_gates {span group_span {count 0}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set copies 0
@@ -60,14 +60,14 @@ proc copy_spread_clock_gates {span group_span} {
                                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
         }
         lassign [span_of $points] width height
-        if {$width + $height <= $span} continue
+        if {$width + $height <= $span && ($count == 0 || [llength $points] <= $count)} continue
 
         # The group nearest the gate stays on it
         set box [$gate getBBox]
         set gate_x [expr {[$box xMin] / double($units)}]
         set gate_y [expr {[$box yMin] / double($units)}]
         set groups {}
-        foreach group [split_groups $points $group_span] {
+        foreach group [split_groups $points $group_span $count] {
             set x [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}]
             set y [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 2}]] / [llength $group]}]
             lappend groups [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $x $y $group]
@@ -99,19 +99,44 @@ proc copy_spread_clock_gates {span group_span} {
     puts "clock gates: $copies copies"
 }
 
-copy_spread_clock_gates $gate_span $gate_group_span
-global_connect
-detailed_placement
-check_placement -verbose
-
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The trees are built without skew on purpose. A timing-driven tree left
-# 0.8 ns between registers of one table port, which global-route parasitics
-# turned into setup misses and hold buffers.
-build_clock_trees $clock_buffers $clock_root $clock_skew $clock_ndr $clock_tree_options
+# With clock_plan_levels set, both trees are planned by script, leaves
+# included, and the tree builder builds nothing; else it builds whole trees
+# from the pins. Its trees are built without skew on purpose: a
+# timing-driven tree left 0.8 ns between registers of one table port, which
+# global-route parasitics turned into setup misses and hold buffers.
+set block [ord::get_db_block]
+set gate_count 0
+if {$clock_plan_levels ne ""} {
+    lassign $clock_plan_gate_spans gate_span gate_group_span
+    set gate_count $clock_plan_leaf_count
+}
+copy_spread_clock_gates $gate_span $gate_group_span $gate_count
+
+set clock_plan_cells  {}
+set clock_plan_leaves {}
+if {$clock_plan_levels ne ""} {
+    source flow/reset_tree.tcl
+    source flow/clock_plan.tcl
+    plan_clocks $block {clk_core clk_cfg} $clock_plan_levels $clock_plan_step $clock_plan_cell \
+        $clock_plan_leaf_count $clock_plan_leaf_span $clock_plan_leaf_cell $clock_plan_gate
+}
+global_connect
+detailed_placement
+check_placement -verbose
+
+if {$clock_plan_levels ne ""} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set target [expr {max([plan_latest $block clk_core], [plan_latest $block clk_cfg]) + $clock_plan_tolerance}]
+    foreach clock {clk_core clk_cfg} { plan_balance $block $clock $clock_plan_ladders $target }
+    plan_keep $block
+} else {
+    build_clock_trees $clock_buffers $clock_root $clock_skew $clock_ndr $clock_tree_options
+}
 share_sync_leaves [placed_sync_pairs]
 set_propagated_clock [all_clocks]
 
@@ -137,11 +162,9 @@ foreach mode {func shift} { read_sdc -mode $mode [dict get $sdc_files $mode] }
 # Repair
 # ----------------------------------------------------------------------------
 
-source flow/hold_repair.tcl
+# Hold waits for global-route parasitics, so that no end is padded twice.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_hold_branches $hold_margin $hold_guard $hold_cells $hold_rounds {estimate_parasitics -placement}
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

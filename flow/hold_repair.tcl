@@ -1,39 +1,36 @@
 # ============================================================================
-# hold_repair.tcl : hold delay on the short path's own branch
+# hold_repair.tcl : one delay cell of the needed size per hold end
 # ============================================================================
 
-# The resizer pads a hold miss at the endpoint's D pin, which delays every
-# path into that register, the setup-critical ones too. Here each miss whose
-# endpoint has little setup slack is padded instead at the pin nearest the
-# endpoint that only short paths pass: walking back from D, the first load
-# pin whose setup slack covers the delay cell with the guard to spare.
-# cells are {cell slow_delay} pairs, longest first; the slow corner's delay
-# is what setup pays for the cell.
-proc repair_hold_branches {margin guard cells rounds update} {
-    set total 0
-    for {set round 0} {$round < $rounds} {incr round} {
+# Each end under the margin gets one delay cell, the smallest whose fast
+# delay covers its need. The resizer's own repair pads in chains of small
+# buffers: at release 1.3-85 it put 1,201 cells on 184 base ends at global
+# route. The cell goes on the D pin where the end's setup slack pays for the
+# cell's slow delay with the guard to spare, else on the nearest input pin
+# back along the short path that does. Cells are {cell fast slow} rows,
+# shortest first, with delays in ns. A second pass takes ends that one cell
+# did not cover, so no end gets more than two. Returns the ends left.
+proc repair_hold_sized {margin guard cells passes update} {
+    set left {}
+    for {set pass 0} {$pass < $passes} {incr pass} {
         eval $update
         set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
                        -endpoint_path_count 1 -sort_by_slack]
         set added 0
-        set left 0
+        set left {}
         set used {}
         foreach path $paths {
             set need [expr {$margin - [get_property $path slack]}]
             set end [get_property $path endpoint]
-            if {[get_property $end slack_max] > $::hold_branch_below} continue
 
-            # Smallest cell of the list that covers the need at a quarter of
-            # its slow delay, else the longest
-            set choice [lindex $cells 0]
-            foreach entry $cells {
-                if {[lindex $entry 1] / 4.0 >= $need} { set choice $entry }
+            set choice [lindex $cells end]
+            foreach entry [lreverse $cells] {
+                if {[lindex $entry 1] >= $need} { set choice $entry }
             }
-            lassign $choice cell slow
+            lassign $choice cell fast slow
 
-            set points [lreverse [get_property $path points]]
             set target ""
-            foreach point [lrange $points 1 end] {
+            foreach point [lreverse [get_property $path points]] {
                 set pin [get_property $point pin]
                 if {[string first / [get_full_name $pin]] < 0} break
                 if {[get_property $pin direction] ne "input"} continue
@@ -44,19 +41,18 @@ proc repair_hold_branches {margin guard cells rounds update} {
                 }
             }
             if {$target eq "" || [dict exists $used [get_full_name $target]]} {
-                incr left
+                lappend left [get_full_name $end]
                 continue
             }
             dict set used [get_full_name $target] 1
-            set name hold_branch_${round}_$added
+            set name hold_sized_${pass}_$added
             insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $target]] \
                 -buffer_name $name -net_name $name
             incr added
         }
-        puts "hold branches: round $round, [llength $paths] ends under the margin, $added cells, $left left to\
-              the endpoint repair"
-        incr total $added
+        puts "hold sized: pass $pass, [llength $paths] ends under the margin, $added cells,\
+              [llength $left] without a pin that pays for the cell"
         if {$added == 0} break
     }
-    return $total
+    return $left
 }

@@ -107,8 +107,8 @@ puts "reset trees: $loose kept nets spread over their limit, left to repair"
 # in hand here.
 repair_design -slew_margin 20
 repair_timing -setup -skip_pin_swap
-repair_hold_branches $hold_margin $hold_guard $hold_cells $hold_rounds {estimate_parasitics -global_routing}
-repair_timing -hold -hold_margin $hold_margin
+set hold_left [repair_hold_sized $hold_margin $hold_guard $hold_cells $hold_passes {estimate_parasitics -global_routing}]
+puts "hold sized: [llength $hold_left] ends left to the routed repair"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
 
