@@ -128,7 +128,7 @@ proc align_port_registers {tolerance cells update} {
         set pins [lmap member $members { lindex $member 0 }]
         foreach cell $cells {
             set name port_align_$added
-            insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name $name
+            set inst [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name $name]
             eval $update
             set total 0.0
             foreach pin $pins { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
@@ -136,9 +136,7 @@ proc align_port_registers {tolerance cells update} {
                 incr added
                 break
             }
-            set last [get_name [get_cells -quiet $name*]]
-            if {[llength $last] != 1} { error "port buffer $name not found" }
-            remove_buffers $last
+            remove_buffers [get_name $inst]
             eval $update
         }
     }

@@ -69,9 +69,12 @@ proc plan_halves {points} {
     return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
-proc plan_quarters {points} {
+# Halves (fanout 2) or quarters (fanout 4)
+proc plan_split {points fanout} {
+    set parts [plan_halves $points]
+    if {$fanout == 2} { return $parts }
     set quarters {}
-    foreach half [plan_halves $points] {
+    foreach half $parts {
         lappend quarters {*}[plan_halves $half]
     }
     return $quarters
@@ -116,6 +119,12 @@ proc plan_cell {block name cell x y} {
 proc plan_wire {block name from_net path count cell} {
     set length [path_length $path]
     set net $from_net
+    if {[llength [$from_net getBTerms]]} {
+        lassign [lindex $path 0] x y
+        set inst [plan_cell $block ${name}_pin $cell $x $y]
+        [$inst findITerm A] connect $net
+        set net [[$inst findITerm X] getNet]
+    }
     for {set k 1} {$k <= $count} {incr k} {
         lassign [point_along $path [expr {$length * $k / ($count + 1.0)}]] x y
         set inst [plan_cell $block ${name}_r$k $cell $x $y]
@@ -183,7 +192,7 @@ proc plan_shape {block clock centre levels boxes leaf_count leaf_span} {
         for {set id 0} {$id < $count} {incr id} {
             lassign [lindex $nodes $id] node_level - - - points
             if {$node_level != $level - 1} continue
-            foreach quarter [plan_quarters $points] {
+            foreach quarter [plan_split $points $::clock_plan_fanout] {
                 if {![llength $quarter]} continue
                 lassign [clear_of_macros $block {*}[plan_centre $quarter] 3.0] x y
                 lappend nodes [list $level $id $x $y $quarter]
@@ -310,8 +319,9 @@ proc plan_clocks {block clocks levels step cell leaf_count leaf_span leaf_cell g
     }
 }
 
-# The centre of the open middle slot of the SRAM stack: between the middle
-# row's two banks, and between the rows above and below.
+# The root stands above the open middle slot of the SRAM stack, halfway
+# between the middle row's top and the north row's bottom, where the trunk
+# from the north pins arrives without going round a bank.
 proc plan_centre_slot {block} {
     set units [$block getDbUnitsPerMicron]
     set boxes [lsort -real -index 1 [macro_boxes $block 0.0]]
@@ -326,7 +336,7 @@ proc plan_centre_slot {block} {
     if {[llength $xs] != 4} { error "clock plan: expected two banks in the middle row" }
     set middle_box [lindex [lsearch -all -inline -real -index 1 $boxes $middle] 0]
     set x [expr {([lindex $xs 1] + [lindex $xs 2]) / 2.0}]
-    set y [expr {([lindex $middle_box 1] + [lindex $middle_box 3]) / 2.0}]
+    set y [expr {([lindex $middle_box 3] + [lindex $rows 2]) / 2.0}]
     return [list $x $y]
 }
 

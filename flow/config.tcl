@@ -180,6 +180,7 @@ set clock_tree_options {}
 # mean insertion in the base with clk_cfg spread by 1 ns, against 3.9 and
 # 0.2 ns (runs 89 to 94, runs/clock_plan.rst).
 set clock_plan_levels     {}
+set clock_plan_fanout     4
 set clock_plan_step       2200
 set clock_plan_cell       sky130_fd_sc_hd__clkbuf_16
 set clock_plan_leaf_count 20

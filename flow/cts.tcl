@@ -131,8 +131,10 @@ check_placement -verbose
 if {$clock_plan_levels ne ""} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    set target [expr {max([plan_latest $block clk_core], [plan_latest $block clk_cfg]) + $clock_plan_tolerance}]
-    foreach clock {clk_core clk_cfg} { plan_balance $block $clock $clock_plan_ladders $target }
+    if {$clock_plan_tolerance ne ""} {
+        set target [expr {max([plan_latest $block clk_core], [plan_latest $block clk_cfg]) + $clock_plan_tolerance}]
+        foreach clock {clk_core clk_cfg} { plan_balance $block $clock $clock_plan_ladders $target }
+    }
     plan_keep $block
 } else {
     build_clock_trees $clock_buffers $clock_root $clock_skew $clock_ndr $clock_tree_options
