@@ -254,17 +254,20 @@ module lvp_pixel_timer (
   // no cycle. The counter holds a placeholder above zero for that cycle and
   // then D - 2, and the first accumulation still falls D edges after the
   // edge that saw the line start.
+  //
+  // The entry's delay and the beam delay are copied at every edge and read
+  // only in the cycle after a printed edge. Without an enable, the late
+  // printed decision stays off the D pins that the hold repair pads for the
+  // clk_cfg tables.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_q        <= 1'b0;
       facet_delay_q <= '0;
       start_delay_q <= '0;
     end else begin
-      load_q <= printed;
-      if (printed) begin
-        facet_delay_q <= facet_data[15:0];
-        start_delay_q <= beam_start_delay;
-      end
+      load_q        <= printed;
+      facet_delay_q <= facet_data[15:0];
+      start_delay_q <= beam_start_delay;
     end
   end
 
