@@ -306,10 +306,16 @@ module lvp_pixel_timer (
       phase_q  <= '0;
       last_q   <= 1'b0;
     end else begin
+      // The trim is taken at every accepted edge, from a register rather than
+      // from the late printed decision. An edge inside a line cuts it, so the
+      // line keeps the trim of the edge that started it.
+      if (edge_q) begin
+        trim_q <= facet_data[39:16];
+      end
+
       if (printed) begin
         acc_q   <= '0;
         count_q <= '0;
-        trim_q  <= facet_data[39:16];
       end else begin
         if (step) begin
           acc_q <= sum[23:0];
