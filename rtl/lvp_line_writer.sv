@@ -56,6 +56,7 @@ module lvp_line_writer (
     logic  line_end;
     logic  last_line_end;
     logic  ready;
+    logic  last_word_next;
     logic  long_beat;
     logic  short_line;
     logic  short_page;
@@ -75,6 +76,9 @@ module lvp_line_writer (
     logic  word_zero;
     logic  last_word_open;
     logic  last_word;
+    logic  last_word_opened;
+    logic  last_word_restart;
+    logic  last_word_advance;
     logic  last_line_open;
     logic  last_line;
     logic  free_current;
@@ -96,6 +100,7 @@ module lvp_line_writer (
   logic [3:0]  slot_q;
   logic [8:0]  base_q;
   logic [8:0]  word_q;
+  logic        last_word_q;
   logic        lines_done_q;
   logic [15:0] lines_written_q;
 
@@ -246,6 +251,17 @@ module lvp_line_writer (
       s.mode = MODE_LINE;
     end
 
+    // Whether the word at the next position ends its line
+    if (s.opening) begin
+      s.last_word_next = v.last_word_opened;
+    end else if (s.line_end || v.page_end) begin
+      s.last_word_next = v.last_word_restart;
+    end else if (s.advance) begin
+      s.last_word_next = v.last_word_advance;
+    end else begin
+      s.last_word_next = v.last_word;
+    end
+
     // tready is a register, so it is set for the state after this step.
     at_start  = s.line_end || (v.word_zero && !s.advance);
     open_next = (v.page_open || s.opening) && !v.page_end;
@@ -270,11 +286,19 @@ module lvp_line_writer (
     view.fill           = fill;
     view.word_zero      = (word_q == 9'd0);
     view.last_word_open = (line_pixels[12:4] == 9'd1);
-    view.last_word      = (word_next == line_words_q);
+    view.last_word      = last_word_q;
     view.last_line_open = (page_lines == 16'd1);
     view.last_line      = (line_next == page_lines_q);
     view.free_current   = free_current;
     view.free_following = free_following;
+
+    // last_word_q flags a cycle ahead that the word at word_q ends its line,
+    // so that tready waits on no comparison with line_words_q, which fans out
+    // to every beam. A page opens at word 0, and its first beat leaves word 1,
+    // or word 0 after a line of one word.
+    view.last_word_opened  = (line_pixels[12:4] == 9'd1) || (line_pixels[12:4] == 9'd2);
+    view.last_word_restart = (line_words_q == 9'd1);
+    view.last_word_advance = (line_words_q == word_q + 9'd2);
   end
 
   // Every kind of beat is worked out ahead and the stream inputs only pick
@@ -330,11 +354,13 @@ module lvp_line_writer (
       slot_q       <= '0;
       base_q       <= '0;
       word_q       <= '0;
+      last_word_q  <= 1'b0;
       lines_done_q <= 1'b0;
     end else begin
-      tready_q <= now.ready;
-      held_q   <= now.held;
-      mode_q   <= now.mode;
+      tready_q    <= now.ready;
+      held_q      <= now.held;
+      mode_q      <= now.mode;
+      last_word_q <= now.last_word_next;
 
       if (accept && page_open_q && s_axis_tuser) begin
         held_data_q <= s_axis_tdata;
