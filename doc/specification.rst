@@ -100,7 +100,7 @@ A line of up to 5,120 pixels is at most 320 words. Word w of a line in slot s go
 3.2 Pages
 ---------
 
-A beat with s_axis_tuser opens a page when no page is open. The page's line count P and words per line W = LINE_PIXELS / 16 are latched then. The page is open from then until its last scan has ended in every beam (STATUS.PAGE_OPEN).
+A beat with s_axis_tuser opens a page when no page is open. The page's line count P and words per line W = LINE_PIXELS / 16 are latched then. The writer keeps a flag, set a cycle ahead, that the next word stored ends its line, and decides s_axis_tready from that flag rather than from a comparison with W. The page is open from then until its last scan has ended in every beam (STATUS.PAGE_OPEN).
 
 A line is complete once all W words are in its slot, counting white fill. Lines complete in order, and STATUS.LINES_WRITTEN counts them. The page starts printing at the first accepted beam-detect edge of beam 0 at which lines 0 to min(7, P - 1) are complete. Until then every beam's scans are idle, so an earlier edge of any beam starts no scan, counts nothing and loses no line. An edge of another beam in the cycle that starts the page starts that beam's scan 0 too.
 
@@ -189,11 +189,11 @@ At each accepted edge and each timeout the facet counter advances by one, modulo
 6.2 NCO
 -------
 
-The line's start delay is D = max(8, FACET[f].start_delay + BEAM_START_DELAY[b]). At the accepted edge that starts a printed scan the timer registers both terms. It adds them in the next cycle and loads its counter from the sum, so the facet table's read and the adder lie in different cycles, and that cycle counts as part of D. If beam_detect[b] is first sampled high at rising edge E0, the synchronised edge is seen in the cycle that ends at E2, and the NCO takes its first accumulation at rising edge E(3 + D). It keeps a 24-bit accumulator, cleared at the accepted edge, and a registered increment
+The line's start delay is D = max(8, FACET[f].start_delay + BEAM_START_DELAY[b]). The timer copies both terms at every clk_core edge. In the cycle after the accepted edge that starts a printed scan it adds the copies taken at that edge and loads its counter from the sum, so the facet table's read and the adder lie in different cycles, and that cycle counts as part of D. If beam_detect[b] is first sampled high at rising edge E0, the synchronised edge is seen in the cycle that ends at E2, and the NCO takes its first accumulation at rising edge E(3 + D). It keeps a 24-bit accumulator, cleared at the accepted edge, and a registered increment
 
   inc = min(2^24, max(0, NCO_INCREMENT + FACET[f].trim + LINEARITY[z]))
 
-where z = min(31, floor(s / ZONE_PIXELS)) and s is the number of strobes issued in the line before the cycle. At each running edge a = acc + inc is formed. If a is 2^24 or more, the edge is an NCO decision with a strobe, acc becomes a - 2^24 and the strobe's phase is bits 23:19 of that new value. Otherwise acc becomes a. A new zone's increment is used from the edge after the strobe that ends the previous zone. After N strobes the NCO stops until the next edge. A start delay of at least 64 cycles (D of 8 is the least that the timer takes) lets the fetch path fill before the first strobe.
+where z = min(31, floor(s / ZONE_PIXELS)) and s is the number of strobes issued in the line before the cycle. FACET[f].trim is taken at every accepted edge and holds for the line that the edge starts. At each running edge a = acc + inc is formed. If a is 2^24 or more, the edge is an NCO decision with a strobe, acc becomes a - 2^24 and the strobe's phase is bits 23:19 of that new value. Otherwise acc becomes a. A new zone's increment is used from the edge after the strobe that ends the previous zone. After N strobes the NCO stops until the next edge. A start delay of at least 64 cycles (D of 8 is the least that the timer takes) lets the fetch path fill before the first strobe.
 
 6.3 Pulse codes
 ---------------
