@@ -181,12 +181,14 @@ Clock pin slew, tt                         144.4 ps                        145.6
 Logic cells                                45,100                          45,100
 Cell area                                  831,814 um2                     849,715 um2
 Power at the workload                      161.9 mW                        162.8 mW
-Of it clock, SRAMs, internal, switching    22.5, 92.1, 86.7, 20.6 mW       23.0, 92.1, 87.1, 21.2 mW
+By kind: internal, switching, SRAM adder   86.7, 20.7, 54.4 mW             87.1, 21.2, 54.4 mW
 Static IR drop                             0.28% (5.09 mV)                 0.26% (4.64 mV)
 Router violations, DRC                     0, 0                            0, 0
 Line and branch coverage                   99.70%, 99.31%                  99.70%, 99.31%
 Mutants, all and control                   93.3%, 90%                      93.3%, 90%
 =========================================  ==============================  ==============================
+
+Power by kind adds up to the total with 0.1 mW of leakage. Internal and switching power are the cells' and the SRAMs' own, from their Liberty views, and the SRAM adder is the 6.8 mW for each of the eight SRAMs that sign-off adds from the configuration. The clock network's 22.5 and 23.0 mW are part of internal and switching power, not a further share.
 
 The project's checks of run 85 give the rest. Utilization after global placement is 42.35% in the base (42.01% without spares) and 48.64% in the strip (48.25%). The six synchroniser pairs stand at most 14.2 and 14.3 um apart, each on one clock leaf, and the revision ties form one row beside their loads. The worst core-reset recovery path at ss passes 23 cells in the base (+3.813 ns) and 30 in the strip (+1.685 ns), and removal at ff has +1.445 and +1.395 ns. The scan shift passed on all 16 chains, the four-state check found every control output known after each reset, the latency check saw the first strobe at E(8 + D) with 5 cycles from decision to pin, and both final netlists were proved equal to the RTL (7 s and 9 s). The 209 north, west and east pins of both abstracts equal release 1.2's and release 1.3's committed abstracts and each other, with the 230 supply pins.
 
