@@ -196,3 +196,97 @@ Pixel timer. The cases worked were an accepted edge that starts a printed scan, 
 Register read-back. The cases worked were a read of every region and of each core-owned register, a read accepted with a write offered in the same and in the next cycle, a read of a table entry whose write commits nearby, core register reads and writes around the core reset's assertion and release, and test and shift mode. The read data register loads only in the cycle after a read's accept, and in that cycle the old table address was already the registered read address, since no write is accepted while a read is pending. The new read multiplexer therefore selects the same word in every cycle that it is sampled. A table write commits one clk_cfg edge after its accept, and a later read is accepted two edges after that at the earliest, so no read meets a commit. Directed reads of ERROR accepted at clk_core edge 3, edge 4 and later edges after rst_core_n fell or rose answered as the specification's section 2 gives, alike in the old and new RTL.
 
 Reset copy. The second bypass takes the second synchroniser stage on its 0 input, the reset port on its 1 input and test_mode on its select, the same function as the first bypass, so both carry one signal in func and in test mode, and the simulation saw no difference in either. The configuration reset synchroniser keeps its flops and bypass, and its new output is left open. The copy feeds only the data logic of the register slave (the SLVERR decision, the reset state kept at a read's accept and RESET_STATUS) and no reset pin. The kit cell stands inside the reset synchroniser's wrapper, so the requirements' rule on wrappers holds, and each domain's reset still passes its own two-flop synchroniser with test_mode's bypass, as the plan gives. The synthesis setting keeps every sky130_fd_sc_hd__mux2_1 from optimisation, and when it is applied the copy is the only such cell in the design, since spare cells are added after global placement. The specification (section 11.3) still speaks of two test-bypass muxes, and the copy is a third that drives no reset tree.
+
+8. Review of the clock-crossing RTL changes
+===========================================
+
+Three RTL changes take the late clk_core decisions off the paths that bring clk_cfg values into clk_core registers. The pixel timer copies the facet entry's start delay and the beam start delay at every clk_core edge (commit 24b612f) and takes the facet trim at every accepted edge (commit e8c7d6a), and the line writer flags a cycle ahead that the word at its position ends the line (commit 7848a88). Sections 3.2 and 6.2 of the specification were changed with them. A reviewer who had only the requirements, the plan and the changed RTL worked the cases below through the RTL before the changes (commit a9e1869) and after them, cycle by cycle, and ran both side by side in simulation. No cycle was found in which a port of the new RTL differs from the old. One sentence of the specification does not match the RTL at the beat that opens a page, which gives finding 41.
+
+Pixel timer. The cases worked were a printed edge, accepted edges two cycles apart, a timeout and an edge in the cycle after a printed edge, FACET and BEAM_START_DELAY writes committed at the edge before a printed edge, at it and after it, accepted edges that print nothing (CTRL.RUN at 0, no scan available, a blanked scan), a line cut by an accepted edge, and the core reset asserted around a printed edge. Let P be the rising edge that ends the cycle in which printed is high. The old RTL loaded facet_delay_q, start_delay_q and trim_q at P only. The new RTL loads the two delay copies at every edge and trim_q at the edge that ends each edge_q cycle, and P is one of both. delay_sum reaches wait_q only in the load_q cycle, which ends at P + 1, so both RTLs add the values sampled at P. A write that commits at P is therefore not seen by the line, and one that commits at the edge before P is, as before. trim_q is read only through inc_q, and inc_q only while step is set. No edge_q cycle has open_q set, because its accept, one cycle earlier, cuts any open line, and two accepts never fall in consecutive cycles (rise needs beam_detect low in the cycle before). A trim taken at an edge that prints nothing therefore lands while no line is open. The next printed edge loads the trim again, inc_q holds it from P + 1, and the first accumulation is at P + D with D at least 8. Edges two cycles apart need a synchronised pulse of one cycle, which the interface does not allow, and BD_MIN of 2 or less. The second accept then cuts the line in the load_q cycle and the rules above still hold. A timeout in the load_q cycle cuts the line and takes no trim in either RTL. The core reset clears the copies, trim_q, load_q and wait_q alike, and after it nothing reads the copies before the next printed edge.
+
+Line writer. The cases worked were pages of lines of 1, 2, 3 and 320 words, a page end with and without a line in progress, a short line, a long line, a missing tlast, a mid-line tuser, tready held low for many cycles by the slot rule and by CTRL.RUN, LINE_PIXELS written while a page is open and while none is, and the core reset. The old step compared word_q + 1 with line_words_q. last_word_q must equal that comparison in every cycle, since the step reads it in the drop, fill and line-end decisions and, through them, in tready. Both are 0 after reset. At an opening word_q is 0, and line_words_q and the flag both take LINE_PIXELS of that cycle. A one-word line ends at the opening beat and leaves word 0 with the flag set, a two-word line leaves word 1 with the flag set, and a longer line leaves word 1 with it clear. A line end leaves word 0, with the flag set only for one-word lines. Any other advance, by a stored beat or by white fill, sets the flag where line_words_q = word_q + 2, modulo 512 like the old 9-bit sum. Held, dropped and refused beats move neither register. Both RTLs read LINE_PIXELS only at the opening, so a write while a page is open changes nothing and a write between pages takes effect at the next opening. The page-end term of the restart case has no effect at the ports, because after a page end no page is open, the flag is not read, and the next opening sets it again. The core reset clears word_q, line_words_q and the flag at the same edge.
+
+Both tops, the old RTL with its modules renamed and the new RTL, were simulated side by side with the kit's functional cell models and SRAM model, by a throwaway bench that is not kept in the repository. The clocks were edge-aligned, clk_cfg at half the clk_core rate. Every output port of the two tops was compared in four states twice in every clk_core cycle, just before each rising edge and half a cycle after it. The bench also checked three internal relations in every cycle: last_word_q against word_q + 1 = line_words_q, each timer's wait_q and acc_q against the old RTL, and each timer's inc_q against the old RTL at every accumulation step. The stimulus common to all runs was the following:
+
+- register traffic over every region, with refused values, reads of every region and of unused addresses, and random bready and rready
+- LINE_PIXELS of 1, 2, 3, 4 to 80 and 320 words and PAGE_LINES of 1 to 40, both written at any time
+- pages on the stream with 7% short lines, 7% long lines, 4% missing tlast, 3% of lines cut by the next page's tuser and stray beats between pages, one page in eight with lines of 1 to 6 words whatever LINE_PIXELS holds, and tvalid held high or offered at 10 to 95% per page
+- beam_detect pulses at random phases, 2 to 4.5 cycles wide with 5% under one cycle, with early, missed and closely spaced edges, BD_MIN of 0 to 3 in a quarter of its writes and BD_MAX of 0 to 4 in a tenth
+- FACET and BEAM_START_DELAY entries from 0 to 9, up to the setting's delay scale, and at 0xFF80 or above
+- core resets every 2,000 to 40,000 cycles and configuration resets every 3,000 to 60,000 cycles at random phases, and test_mode spans of 100 to 3,000 cycles with scan_en at 0 or 1, half of them with a core reset inside
+
+The seeds were run in four settings by seed modulo 4, given in the table below. An aimed write is a FACET trim or BEAM_START_DELAY[0] write offered 0 to 12 cycles before a beam 0 pulse, so that it commits near the printed edge. An aimed reset is a core reset asserted 0 to 3 cycles after a printed edge of beam 0.
+
+=========  ===========================  ============  ===============  ======================  ==============
+Seed mod   Register gap (clk_cfg        Beam period   Delay scale      Aimed writes, bursts    Aimed resets
+4          cycles)                      (cycles)      (cycles)         of short pulses
+=========  ===========================  ============  ===============  ======================  ==============
+0          0 to 4                       600           40, 2.5% high    none, 10%               none
+1          0                            600           40, 2.5% high    60%, 15%                5%
+2          0 to 4                       300           400, 10% high    30%, 10%                none
+3          0 to 1                       2,000         40, 2.5% high    30%, 30%                10%
+=========  ===========================  ============  ===============  ======================  ==============
+
+48 runs (seeds 1 to 48) of 2,000,000 clk_core cycles each, 96,000,000 cycles in all, gave no difference at any port and no break of the three internal relations. The table below gives what the runs reached, summed over the four beams where it applies.
+
+====================================================================  ==================================
+Case reached                                                          Count
+====================================================================  ==================================
+Printed edges                                                         152,863
+Accepted edges that printed nothing                                   297,731
+Lines cut by an accepted edge                                         49,361
+Accepted edges 3 cycles or less after the previous edge or timeout    53,642
+Accepted edges in the cycle after a printed edge                      5,727
+Timeouts in a printed edge's cycle or the cycle after it              3,174
+Facet entry read at a printed edge changed at the edge before it      2,672
+Facet entry changed at the printed edge                               980
+BEAM_START_DELAY changed at the edge before and at the printed edge   1,026 and 1,051
+Start delay sums below 10 and above 0x1FF00 at a printed edge         7,345 and 635
+Core resets asserted within 3 cycles after a printed edge             462
+Beam cycles with trim_q unlike the old RTL                            230,542,437
+Pixel strobes                                                         11,371,265
+Pages opened with lines of 1, 2, 3 and 320 words                      10,507, 10,477, 5,272, 5,138
+Page ends                                                             44,377
+Short lines, long beats and mid-line tuser beats                      72,431, 2,039,673, 22,997
+tready held low over 100 cycles with tvalid high                      64,089
+LINE_PIXELS writes while a page was open and while none was           384,844 and 48,985
+Core resets, configuration resets and test_mode spans                 6,683, 3,036, 1,117
+Register writes (to tables) and reads                                 8,743,340 (4,659,659), 3,982,800
+Beats accepted                                                        10,156,059
+====================================================================  ==================================
+
+To show that the bench finds such faults, seven wrong variants of the new RTL were made in copies outside the repository and run against the old RTL with seeds 1 to 8, each up to 1,000,000 cycles. The table gives the first cycle with a port difference. Six were found with every seed. The seventh, which leaves the page end out of the flag's restart case, gave no difference in 8,000,000 cycles, and it is equivalent at the ports for the reason given above.
+
+================================================  =============  ======================  ==============================
+Variant                                           Seeds found    First difference        Port
+                                                                 (cycles)
+================================================  =============  ======================  ==============================
+Restart case of last_word_q tied to 0             8 of 8         9,605 to 150,371        s_axis_tready, s_axil_rdata
+                                                                                         (STATUS.LINES_WRITTEN)
+Opening case set only for two-word lines          8 of 8         1,316 to 74,278         s_axis_tready
+Advance case compared with word_q + 1             8 of 8         107 to 4,131            s_axis_tready
+Page end left out of the restart case             0 of 8         none                    none
+trim_q loaded at the printed edge from a copy     8 of 8         10,260 to 373,792       ldi_strobe, ldi_phase
+taken one edge earlier
+trim_q loaded in the load_q cycle                 8 of 8         618 to 4,958            ldi_strobe, ldi_phase
+delay_sum taken from the facet table in the       8 of 8         609 to 19,263           ldi_strobe
+load_q cycle
+================================================  =============  ======================  ==============================
+
+The stale-copy variant differs only where the entry read at the printed edge differs from the one read a cycle earlier. In the case traced (a separate run, seed 11), a FACET trim write committed at the edge before the printed edge, so the old RTL took the new trim and the variant the old one, and the first port difference followed 44 cycles later.
+
+Netlists were not simulated, and no equivalence proof was run for this review (the commits record unit-level proofs, which were not repeated). The locked testbench was not run again for this review. Its sign-off bench check passes on the new RTL (16 of 16 items). No timing or hold analysis of the new RTL was run, so the hold need of the new registers is not known. Note that last_word_q takes LINE_PIXELS (clk_cfg) through a comparison and the stream select, as tready_q already did through the opening case. Scan shift was not simulated, since the chains exist only in the netlist.
+
+The table gives the finding.
+
+====  ===========================================================  ========  ==========================================================  ========================================================
+No.   Failing case                                                 Severity  Fix                                                         Covered by
+====  ===========================================================  ========  ==========================================================  ========================================================
+41    Section 3.2 of the specification says that s_axis_tready is  minor     None yet. The sentence should say that the flag decides     side-by-side simulation of the old and new RTL (pages
+      decided from the last-word flag rather than from a                     every beat after the opening beat, which is decided from    opened at 1 and 2 words), and the opening-case variant
+      comparison with W. A page opens with LINE_PIXELS = 16: the             LINE_PIXELS, and that it drives the drop, fill and          above
+      opening beat ends line 0, and tready for the next cycle is             line-end decisions as well as tready.
+      decided from LINE_PIXELS / 16 = 1, while the flag still
+      holds the previous page's value. The flag also decides the
+      drop, fill and line end, not tready alone.
+====  ===========================================================  ========  ==========================================================  ========================================================
