@@ -282,10 +282,10 @@ The table gives the finding.
 ====  ===========================================================  ========  ==========================================================  ========================================================
 No.   Failing case                                                 Severity  Fix                                                         Covered by
 ====  ===========================================================  ========  ==========================================================  ========================================================
-41    Section 3.2 of the specification says that s_axis_tready is  minor     None yet. The sentence should say that the flag decides     side-by-side simulation of the old and new RTL (pages
-      decided from the last-word flag rather than from a                     every beat after the opening beat, which is decided from    opened at 1 and 2 words), and the opening-case variant
-      comparison with W. A page opens with LINE_PIXELS = 16: the             LINE_PIXELS, and that it drives the drop, fill and          above
-      opening beat ends line 0, and tready for the next cycle is             line-end decisions as well as tready.
+41    Section 3.2 of the specification says that s_axis_tready is  minor     Section 3.2 now says that every beat after the              side-by-side simulation of the old and new RTL (pages
+      decided from the last-word flag rather than from a                     opening beat takes its line end, drop, fill and             opened at 1 and 2 words), and the opening-case variant
+      comparison with W. A page opens with LINE_PIXELS = 16: the             tready from the flag, and the opening beat from             above
+      opening beat ends line 0, and tready for the next cycle is             LINE_PIXELS.
       decided from LINE_PIXELS / 16 = 1, while the flag still
       holds the previous page's value. The flag also decides the
       drop, fill and line end, not tready alone.

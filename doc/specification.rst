@@ -100,7 +100,7 @@ A line of up to 5,120 pixels is at most 320 words. Word w of a line in slot s go
 3.2 Pages
 ---------
 
-A beat with s_axis_tuser opens a page when no page is open. The page's line count P and words per line W = LINE_PIXELS / 16 are latched then. The writer keeps a flag, set a cycle ahead, that the next word stored ends its line, and decides s_axis_tready from that flag rather than from a comparison with W. The page is open from then until its last scan has ended in every beam (STATUS.PAGE_OPEN).
+A beat with s_axis_tuser opens a page when no page is open. The page's line count P and words per line W = LINE_PIXELS / 16 are latched then. The writer keeps a flag, set a cycle ahead, that the next word stored ends its line. Every beat after the page's opening beat takes its line end, drop, fill and s_axis_tready decisions from that flag rather than from a comparison with W, and the opening beat takes them from LINE_PIXELS. The page is open from then until its last scan has ended in every beam (STATUS.PAGE_OPEN).
 
 A line is complete once all W words are in its slot, counting white fill. Lines complete in order, and STATUS.LINES_WRITTEN counts them. The page starts printing at the first accepted beam-detect edge of beam 0 at which lines 0 to min(7, P - 1) are complete. Until then every beam's scans are idle, so an earlier edge of any beam starts no scan, counts nothing and loses no line. An edge of another beam in the cycle that starts the page starts that beam's scan 0 too.
 
