@@ -319,6 +319,62 @@ proc plan_clocks {block clocks levels step cell leaf_count leaf_span leaf_cell g
     }
 }
 
+# ----------------------------------------------------------------------------
+# Leaves by unit
+# ----------------------------------------------------------------------------
+
+# A register's unit is its instance path without the register's own name,
+# cut to depth names; an SRAM clock pin belongs to its bank.
+proc plan_unit {name depth is_macro} {
+    set parts [lrange [split $name .] 0 end-1]
+    if {$is_macro} { return [join [lrange $parts 0 1] .] }
+    return [join [lrange $parts 0 [expr {$depth - 1}]] .]
+}
+
+# The free sinks of each clock are grouped by unit, and each unit's sinks
+# are halved into leaves of at most count sinks within span um (half
+# perimeter). Each leaf gets a buffer at its centre on the pin's net, sized
+# by its load, and the tree builder then builds the levels above the leaf
+# buffers and below the clock gates. A group of fewer than least sinks, a
+# unit's outliers, stays on the pin's net for the tree builder's own leaves
+# (size 0 in the count).
+proc plan_unit_leaves {block clock count span depth cells least} {
+    set units [$block getDbUnitsPerMicron]
+    set port [$block findBTerm $clock]
+    set pin_net [$port getNet]
+    set by_unit [dict create]
+    foreach point [plan_sinks $block $pin_net] {
+        set inst [[lindex $point 0] getInst]
+        if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+        dict lappend by_unit [plan_unit [$inst getName] $depth [[$inst getMaster] isBlock]] $point
+    }
+    set leaf 0
+    set sizes [dict create]
+    dict for {unit points} $by_unit {
+        foreach group [plan_leaves $points $count $span] {
+            if {[llength $group] < $least} {
+                dict incr sizes 0 [llength $group]
+                continue
+            }
+            set cell [lindex $cells end]
+            foreach {floor master} $cells {
+                if {[llength $group] >= $floor} { set cell $master; break }
+            }
+            set buffer [plan_cell $block clkleaf_${clock}_$leaf $cell {*}[plan_centre $group]]
+            set leaf_net [[$buffer findITerm X] getNet]
+            foreach point $group {
+                [lindex $point 0] disconnect
+                [lindex $point 0] connect $leaf_net
+            }
+            [$buffer findITerm A] connect $pin_net
+            dict incr sizes [llength $group]
+            incr leaf
+        }
+    }
+    puts [format "clock leaves %s: %d units, %d leaves, sinks by leaf %s" $clock [dict size $by_unit] $leaf \
+              [lmap {size number} [lsort -integer -stride 2 -index 0 $sizes] { list $size $number }]]
+}
+
 # The root stands above the open middle slot of the SRAM stack, halfway
 # between the middle row's top and the north row's bottom, where the trunk
 # from the north pins arrives without going round a bank.

@@ -178,7 +178,8 @@ set clock_tree_options {}
 # kept as close as a leaf's. Empty levels leave the whole tree to the tree
 # builder, which the release keeps: the planned trees reached 4.9 ns of
 # mean insertion in the base with clk_cfg spread by 1 ns, against 3.9 and
-# 0.2 ns (runs 89 to 94, runs/clock_plan.rst).
+# 0.2 ns (runs 89 to 94), and none came near it at global route (run 98,
+# runs/clock_plan.rst).
 set clock_plan_levels     {}
 set clock_plan_fanout     4
 set clock_plan_step       2200
@@ -188,6 +189,20 @@ set clock_plan_leaf_span  100
 set clock_plan_leaf_cell  sky130_fd_sc_hd__clkbuf_8
 set clock_plan_gate       sky130_fd_sc_hd__sdlclkp_4
 set clock_plan_gate_spans {200 150}
+
+# Leaves by unit (clock_plan_leaves_by_unit 1): each unit's sinks, an SRAM
+# with its bank, halved into leaves as above, with groups of fewer than
+# clock_plan_leaf_least sinks left to the tree builder, which then builds the
+# levels above the leaf buffers. Its depth followed the leaves' placement
+# (3.9 to 7.0 ns at the tree stage), and no setting beat its whole tree at
+# global route (run 98).
+set clock_plan_leaves_by_unit 0
+set clock_plan_unit_depth     3
+set clock_plan_leaf_least     6
+set clock_plan_leaf_cells {
+    12 sky130_fd_sc_hd__clkbuf_8
+    1  sky130_fd_sc_hd__clkbuf_4
+}
 
 # Sizes that the balance may give each kind of planned cell, fastest first,
 # and how far past the latest leaf driver it may aim (ns). Leaves and gates

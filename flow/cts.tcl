@@ -118,6 +118,14 @@ copy_spread_clock_gates $gate_span $gate_group_span $gate_count
 
 set clock_plan_cells  {}
 set clock_plan_leaves {}
+if {$clock_plan_leaves_by_unit} {
+    source flow/reset_tree.tcl
+    source flow/clock_plan.tcl
+    foreach clock {clk_core clk_cfg} {
+        plan_unit_leaves $block $clock $clock_plan_leaf_count $clock_plan_leaf_span $clock_plan_unit_depth \
+            $clock_plan_leaf_cells $clock_plan_leaf_least
+    }
+}
 if {$clock_plan_levels ne ""} {
     source flow/reset_tree.tcl
     source flow/clock_plan.tcl

@@ -18,8 +18,8 @@ Run    Distribution                           Revision  clk_core mean, spread  c
 =====  =====================================  ========  =====================  =====================  =========  ===========
 85     tree builder from the pins             base      3.887, 0.140 ns        3.726, 0.205 ns        568        +1.233
 85     tree builder from the pins             strip     4.751, 0.091 ns        4.779, 0.252 ns        466        +0.901
-89     3 levels, 64 taps, repeaters at 800 um base      5.610, 1.081 ns        5.696, 2.451 ns        3,656      -0.067
-89     3 levels, 64 taps, repeaters at 800 um strip     5.446, 2.035 ns        5.558, 2.614 ns        3,578      -0.784
+89     3 levels, 64 taps, repeaters 800 um    base      5.610, 1.081 ns        5.696, 2.451 ns        3,656      -0.067
+89     3 levels, 64 taps, repeaters 800 um    strip     5.446, 2.035 ns        5.558, 2.614 ns        3,578      -0.784
 90     2 levels, 16 taps, repeaters at 1200   base      4.959, 1.182 ns        4.930, 2.516 ns        3,152      +0.049
 90     2 levels, 16 taps, repeaters at 1200   strip     4.843, 2.010 ns        4.918, 2.503 ns        3,190      -0.016
 91     trunk to the centre, tree builder      base      6.304, 0.088 ns        6.255, 2.044 ns        2,230      -0.060
@@ -56,3 +56,43 @@ Every sink was then at one depth (seven stages), and clk_core's taps came within
 ==========
 
 No planned distribution came near the tree builder's whole tree at the tree stage: each gave 0.2 to 2.4 ns more insertion and 3 to 15 times the spread of clk_core, and clk_cfg spread by 1 to 2.6 ns against 0.2 to 0.25 ns. Since the hold need from the ports grows with a tenth of the insertion (hold_need_release_1_3_85.rst), a later tree also costs hold delay. The release keeps the tree builder's trees (``clock_plan_levels`` empty in ``flow/config.tcl``; the script stays for further work), and the aims of a designed distribution stay open in the pending list. Not tried, for lack of time: taps cut by spread as well as count, binary nodes in place of fanout 4 above the taps, a trunk along the north margin with the root nearer the pins, and clk_cfg's gates hung one planned level higher than the leaf buffers. No trial was routed, and no figure here is sign-off's.
+
+5. Further trials
+=================
+
+Run 97 took the planned leaves further on run 85's placements, at the tree stage with 4 threads. The root moved above the middle slot, halfway between the middle row's top and the north row's bottom, where the trunk from the north pins arrives without going round a bank, and the first trunk buffer stood at the pin. A binary split over six levels gave about 5.8 ns in the base and 5.5 ns in the strip. Fanout 4 over three levels with leaves of at most 12 sinks within 60 um, gate copies of at most 12 registers within 150 um (100 um for a group) and the balance ladders extended to clkbuf_2 and sdlclkp_1 gave 4.54 ns (clk_core) and 4.47 ns (clk_cfg) in the strip with the balance. In the base that run stopped at the port registers' alignment, whose search for the inserted buffer by name failed on the planned nets (mended in the commit of this record). The same settings without the balance gave the figures below. Their spreads were not kept for the six-level and the balanced runs.
+
+=====  ===================================  ========  =====================  =====================
+Run    Distribution                         Revision  clk_core mean, spread  clk_cfg mean, spread
+=====  ===================================  ========  =====================  =====================
+97     fanout 4, 3 levels, leaves 12/60 um  base      4.11, 1.17 ns          3.95, 1.60 ns
+97     fanout 4, 3 levels, leaves 12/60 um  strip     4.08, 0.79 ns          4.03, 1.57 ns
+=====  ===================================  ========  =====================  =====================
+
+The tree stage flatters every tree, since its wires are estimated. Run 98 therefore judged each idea on the placements of run 96 (the RTL of the clock-crossing changes, commit bec43e6) at the tree stage and again at the route stage's first global route, before any balance or repair, with 4 threads and each trial in a folder of its own (the placements are byte for byte those of run 96). Four distributions were tried: the tree builder's whole tree as committed, run 97's planned tree without balance, and leaves planned by unit with the tree builder above them. In the last, each clock's free sinks were grouped by unit (the instance path cut to three names, each SRAM with its bank's registers) and each unit halved into leaves of at most 20 sinks within 100 um, driven by a clkbuf_8 (12 sinks or more) or a clkbuf_4 at its centre on the pin's net, and the tree builder built the levels above the leaf buffers. The first such trial (P9) gave every leftover sink a leaf of its own, 286 leaves of one sink in the base. P9b and P9c kept groups of fewer than six sinks on the pin's net and allowed leaves over 150 um, and P9b had a fault by which the size list overwrote that bound after the first leaf, so it still made 66 leaves of one sink in the base. The table gives each clock's mean and spread at ss, the tree cells of each clock, the gcell edges short of tracks and the worst setup and hold slack at global route.
+
+==========  ========  =================  =================  =================  =================  ============  =====  ===============
+Trial       Revision  clk_core, tree     clk_cfg, tree      clk_core, route    clk_cfg, route     Tree cells    Short  Setup, hold
+==========  ========  =================  =================  =================  =================  ============  =====  ===============
+stock       base      4.772, 0.103 ns    4.695, 0.160 ns    5.678, 0.385 ns    5.610, 0.414 ns    600, 1,627    0      -1.494, -0.336
+stock       strip     4.280, 0.141 ns    4.276, 0.187 ns    5.580, 0.642 ns    5.433, 0.383 ns    824, 1,574    1,976  -0.527, -0.457
+planned     base      4.131, 0.957 ns    3.976, 1.251 ns    5.086, 1.719 ns    4.871, 2.134 ns    1,592, 1,420  0      -1.250, -0.963
+planned     strip     4.062, 1.020 ns    4.008, 1.597 ns    5.337, 1.700 ns    5.111, 2.633 ns    1,567, 1,474  2,703  -0.466, -2.063
+P9          base      4.732, 0.191 ns    4.666, 0.247 ns    5.690, 0.587 ns    5.410, 0.513 ns    2,804, 1,438  0      -2.983, -0.367
+P9          strip     3.913, 0.236 ns    3.915, 0.264 ns    4.813, 0.824 ns    4.820, 0.739 ns    2,258, 1,207  2,632  -1.250, -0.283
+P9b         base      7.041, 0.289 ns    7.067, 0.270 ns    8.185, 1.113 ns    8.239, 0.485 ns    1,863, 1,610  0      -1.047, -0.580
+P9b         strip     5.408, 0.281 ns    5.389, 0.246 ns    6.788, 0.722 ns    6.729, 0.489 ns    1,874, 1,557  2,273  -1.070, -0.460
+P9c         base      5.106, 0.268 ns    5.076, 0.212 ns    6.148, 0.787 ns    6.255, 0.430 ns    1,724, 1,149  0      -0.265, -0.641
+P9c         strip     5.872, 0.249 ns    5.871, 0.311 ns    7.220, 0.929 ns    6.921, 0.566 ns    1,694, 1,162  2,521  -1.070, -0.504
+seed 1      base      5.514, 0.111 ns    5.361, 0.168 ns    6.590, 0.505 ns    6.124, 0.313 ns    870, 1,659    607    -0.014, -0.551
+seed 1      strip     5.606, 0.236 ns    5.564, 0.216 ns    6.994, 0.586 ns    6.798, 0.438 ns    1,345, 1,482  1      -1.464, -0.624
+==========  ========  =================  =================  =================  =================  ============  =====  ===============
+
+Every tree grew slower and wider at global route: the tree builder's trees by 0.9 to 1.4 ns of mean and to three to five times their spread, the planned tree by about 1 ns with its spread nearly doubled. The planned tree kept the lowest mean in the base (5.09 against 5.68 ns) but spread by 1.7 ns in clk_core and 2.1 to 2.6 ns in clk_cfg: its taps drive about 23 leaf drivers each over long wires (1,482 leaves of about six sinks in the base), and the 1,272 gate copies of clk_cfg each drive a leaf of their own. With the tree builder above planned leaves, its depth followed the leaves' count and placement rather than any plan: 3.9 to 7.0 ns at the tree stage for small changes of the leaves. P9 gave the strip its lowest mean (4.81 ns) but a wider spread, a worse setup slack and nearly three times the tree cells. The seed-1 rows are the tree builder's whole tree on placements with seed 1 in both revisions: the strip then leaves one edge short of tracks against 1,976, but its tree is 1.4 ns later at global route, and the base leaves 607 edges short.
+
+The leaf outputs of the tree builder's strip tree at global route (stock, 739 leaves) arrive at 5.35 to 5.99 ns, and the late ones lie east of x = 1,660 um (5.8 to 5.9 ns, in CH1 and CH2 east of the hub, where the strip's route is short of tracks), while the hub's arrive at 5.47 to 5.5 ns. The pins stand in the north-east, but the tree reaches its east sinks by way of the middle of the die.
+
+6. Outcome of the further trials
+================================
+
+No trial gave a tree that was both earlier and no wider than the tree builder's whole tree at global route in both revisions, so the tree builder's trees stay (``clock_plan_levels`` empty and ``clock_plan_leaves_by_unit`` 0 in ``flow/config.tcl``). The leaves-by-unit script stays with the planned distribution for further work. Not tried: a tree that reaches the east from the pins directly rather than by way of the middle, and a balance by buffer sizes on global-route parasitics that slows the early branches only to the mean.
