@@ -129,7 +129,10 @@ set place_options {-keep_resize_below_overflow 0.2}
 # with both of global placement's repair passes, seed 1 left 42 edges short
 # at 43.08%, over its band, and seed 4 left 372 at 42.97%. Kept to the
 # second pass, both left none (42.36% and 42.35%), and seed 4 stays.
-set place_seed    [dict get {base 4 strip 2} $revision]
+# On the netlist of the clock-crossing changes the strip's seed 2 placed at
+# 49.06%, over its band, and seed 1 at 48.67% with one gcell edge short of
+# tracks at global route (run 98).
+set place_seed    [dict get {base 4 strip 1} $revision]
 
 # Centre-to-centre distance (um) within which a synchroniser's two stages
 # stand: two abutted scan flops of the kit are about 20 um apart.
@@ -232,8 +235,10 @@ set hold_margin   0.10
 # The routed repair keeps this setup slack in hand. Sign-off's extraction
 # reads wire-heavy paths slower than the flow's: the strip's cfg read path
 # from s_axil_awaddr to u_regs.s_axil_rdata read +0.117 ns in the flow and
-# -0.181 ns in sign-off with 0.15 ns in hand.
-set setup_margin  0.40
+# -0.181 ns in sign-off with 0.15 ns in hand. The route stage now reads
+# timing as sign-off does, and the margin is the setup slack at ss that a
+# new layout must keep over release 1.3-85's (+0.463 ns in the base).
+set setup_margin  0.50
 
 # Registers behind the west and east ports are held within this of the
 # mean clock arrival, from which their budgets count.
