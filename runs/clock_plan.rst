@@ -90,9 +90,24 @@ seed 1      strip     5.606, 0.236 ns    5.564, 0.216 ns    6.994, 0.586 ns    6
 
 Every tree grew slower and wider at global route: the tree builder's trees by 0.9 to 1.4 ns of mean and to three to five times their spread, the planned tree by about 1 ns with its spread nearly doubled. The planned tree kept the lowest mean in the base (5.09 against 5.68 ns) but spread by 1.7 ns in clk_core and 2.1 to 2.6 ns in clk_cfg: its taps drive about 23 leaf drivers each over long wires (1,482 leaves of about six sinks in the base), and the 1,272 gate copies of clk_cfg each drive a leaf of their own. With the tree builder above planned leaves, its depth followed the leaves' count and placement rather than any plan: 3.9 to 7.0 ns at the tree stage for small changes of the leaves. P9 gave the strip its lowest mean (4.81 ns) but a wider spread, a worse setup slack and nearly three times the tree cells. The seed-1 rows are the tree builder's whole tree on placements with seed 1 in both revisions: the strip then leaves one edge short of tracks against 1,976, but its tree is 1.4 ns later at global route, and the base leaves 607 edges short.
 
+Three more ideas were tried the same way after the strip moved to seed 1 (run 99's placement of the strip, the seed-1 rows above being that placement at 3 threads). P11 hung each unit's leaves of P9 on unit nodes (a clkbuf_16 over at most 12 leaves within 400 um), so that a unit's registers part at most two levels above them. Without clkbuf_4 among the tree's cells, the tree builder's leaves drove twice as many sinks (442 leaves against 1,218 in the strip). P12 was run 97's planned tree evened out by the tree builder's own repair at the tree stage and at global route, without the planned cells kept from it. The table gives them as above.
+
+============  ===================  =================  =================  =================  =================  ============  =====  ===============
+Trial         Revision, placement  clk_core, tree     clk_cfg, tree      clk_core, route    clk_cfg, route     Tree cells    Short  Setup, hold
+============  ===================  =================  =================  =================  =================  ============  =====  ===============
+P11           base, seed 4         6.369, 0.235 ns    6.291, 0.193 ns    7.433, 1.151 ns    7.327, 0.401 ns    1,857, 1,681  0      -0.567, -0.546
+P11           strip, seed 2        5.040, 0.349 ns    5.025, 0.268 ns    6.368, 0.653 ns    5.933, 0.503 ns    1,951, 1,658  2,755  -0.826, -0.483
+no clkbuf_4   base, seed 4         4.945, 0.090 ns    4.862, 0.198 ns    5.857, 0.556 ns    5.833, 0.407 ns    964, 1,603    0      -0.854, -0.384
+no clkbuf_4   strip, seed 1        5.285, 0.123 ns    5.271, 0.216 ns    6.529, 0.484 ns    6.214, 0.489 ns    606, 1,464    0      -1.205, -0.485
+P12           base, seed 4         4.131, 0.957 ns    3.976, 1.251 ns    5.153, 1.684 ns    4.877, 1.888 ns    1,592, 1,420  0      -0.436, -0.884
+P12           strip, seed 1        4.059, 0.754 ns    4.005, 1.782 ns    5.242, 1.270 ns    4.869, 2.400 ns    1,567, 1,474  0      -1.084, -1.291
+============  ===================  =================  =================  =================  =================  ============  =====  ===============
+
+With unit nodes the tree builder built 18 levels in the base. Without clkbuf_4 it still built 14 levels in the strip, since its upper levels branch in twos with a repeater on most long wires (1, 1, 1, 2, 2, 4, 5, 8, 10, 11 and 20 cells on levels 1 to 11), and only 1.5 ns of the strip's seed-1 tree came off at global route. The tree builder's repair left P12's trees exactly as built at both stages, so P12's rows are run 97's tree on these placements.
+
 The leaf outputs of the tree builder's strip tree at global route (stock, 739 leaves) arrive at 5.35 to 5.99 ns, and the late ones lie east of x = 1,660 um (5.8 to 5.9 ns, in CH1 and CH2 east of the hub, where the strip's route is short of tracks), while the hub's arrive at 5.47 to 5.5 ns. The pins stand in the north-east, but the tree reaches its east sinks by way of the middle of the die.
 
 6. Outcome of the further trials
 ================================
 
-No trial gave a tree that was both earlier and no wider than the tree builder's whole tree at global route in both revisions, so the tree builder's trees stay (``clock_plan_levels`` empty and ``clock_plan_leaves_by_unit`` 0 in ``flow/config.tcl``). The leaves-by-unit script stays with the planned distribution for further work. Not tried: a tree that reaches the east from the pins directly rather than by way of the middle, and a balance by buffer sizes on global-route parasitics that slows the early branches only to the mean.
+No trial gave a tree that was both earlier and no wider than the tree builder's whole tree at global route in both revisions, so the tree builder's trees stay (``clock_plan_levels`` empty and ``clock_plan_leaves_by_unit`` 0 in ``flow/config.tcl``). The leaves-by-unit script stays with the planned distribution for further work. The unit nodes of P11 and the tree builder's evening of P12 stay out of the scripts. Not tried: a tree that reaches the east from the pins directly rather than by way of the middle, and a balance by buffer sizes on global-route parasitics that slows the early branches only to the mean.
