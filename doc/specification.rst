@@ -347,12 +347,28 @@ The registers behind the west inputs and in front of the east outputs count thei
 
 At the 85 MHz grade the trees are still the tree builder's, with the settings above. On the grade's netlist and placement it built clk_core in 10 levels in the base, with 3.89 ns of mean insertion at the tree stage and 4.04 ns after routing (release build, run 85), against 17 levels and 6.56 ns on the first placement of the grade. A planned distribution was tried: each clock's sinks grouped by place into taps, a clkbuf_16 at each group's centre and a trunk of clkbuf_16 nodes from the pin. Its trunk reached the taps at 3.5 to 4.6 ns, but the trees below the taps differed by up to 1 ns, and padding the taps to the latest gave 6.3 to 6.6 ns with more hold repair than the tree builder's own tree, so it is not used (run record of release 1.3-85, section 4).
 
+The farthest register stands about 4.0 mm from the pins along the axes (2,328 um to the west edge and 1,664 um to the south edge), and a clkbuf_16 stage carries 450 to 600 um of wire in 0.45 to 0.6 ns at ss, so no tree reaches every register in under about 3.7 ns at ss. For the grade's second layout, trees built wholly or partly by script were compared with the tree builder's on the grade's placements at the tree stage and at global route (Planned upper levels of the clocks, sections 5 and 6). The fully planned tree, a trunk from the pins to the middle slot, three levels of nodes of fanout 4 and leaves of at most 12 sinks within 60 um, reached the registers 0.6 ns earlier than the tree builder's at global route in the base, but spread over 1.7 ns, and a balance by cell sizes can only slow its early branches to the latest. Leaves grouped by unit with the tree builder above them gave trees of 9 to 18 levels. No distribution was both earlier and no wider than the tree builder's whole tree at global route in both revisions, so the tree builder's trees stay, and the aims of a distribution planned from the data flow are open (signoff/pending).
+
 11.2 Hold repair
 ----------------
 
-Hold is repaired at the tree stage and on global-route parasitics with 0.10 ns in hand, and after routing only where an end is under 0.05 ns. A register whose setup slack is under 4.0 ns when hold is repaired gets its hold delay on the short path's own branch: walking back from its D pin along the short path, at the first load pin whose setup slack covers the delay cell's slow delay with 0.5 ns to spare. Other registers are padded at the D pin, which delays every path into them.
+Hold is repaired once on global-route parasitics, after the trees are evened out and their mean insertions brought together, and again after routing only at ends under 0.12 ns at ff. The tree stage repairs no hold, so that no end is padded on two different estimates.
 
-The bound was 1.5 ns up to release 1.2. It left u_writer.line_words_q out, whose short path runs from the clk_cfg register u_regs.line_pixels through one gate, and the delay cell put at its D pin (1.2 ns at ss) then cost the long path from s_axis_tuser all but 0.14 ns of its setup slack after routing.
+On global-route parasitics each end under the 0.10 ns margin gets one delay cell whose fast delay covers its need (the margin less its slack). The cell goes on the end's worst hold path, walking back from the end, at the first input pin whose setup slack covers the cell's slow delay with 0.5 ns to spare, so that it delays only the short branch where the long paths into the end can pay for it. A pin takes one cell a pass, and a second pass covers the ends that the first left under the margin. Ends with no such pin are left to the routed repair. The cells are the kit's (sky130_fd_sc_hd) below, with their delays at 5 fF and the corners' input slews (0.05 ns at ff, 0.15 ns at ss).
+
+==========================  ==========  ==========
+Cell                        ff (ns)     ss (ns)
+==========================  ==========  ==========
+buf_1                       0.069       0.213
+clkdlybuf4s15_1             0.129       0.385
+clkdlybuf4s25_1             0.175       0.522
+clkdlybuf4s50_1             0.328       0.854
+dlygate4sd3_1               0.388       1.105
+==========================  ==========  ==========
+
+The 0.5 ns guard is the setup slack that routing took from a padded path in release 1.1: a cell at u_writer.line_words_q's D pin (1.2 ns at ss) left the long path from s_axis_tuser 0.14 ns after routing. The routed repair's extraction reads hold about 0.02 ns under sign-off's, so its 0.12 ns keeps the 0.10 ns margin at sign-off.
+
+Up to release 1.3-85 hold was repaired at the tree stage and twice at global route by chains of small cells at each end under the margin, which left 1,601 cells in the base and 1,472 in the strip against 170 and 254 ends that needed hold delay (Hold need, the strip's clock tree and its route at release 1.3-85, sections 2 and 3).
 
 11.3 Reset trees
 ----------------
