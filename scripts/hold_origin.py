@@ -209,6 +209,8 @@ def read_stage(path):
 def origin_of(name):
     if name.startswith("hold_branch_"):
         return "branch repair"
+    if name.startswith("hold_sized_"):
+        return "sized repair"
     if re.match(r"^hold\d+$", name):
         return "hold repair"
     return "resized"
@@ -244,7 +246,7 @@ def chains_of(cells):
 def print_stages(cells, stages):
     labels = [label for label, _ in stages]
     first = {name: stage_of(name, stages) for name in cells}
-    origins = ("branch repair", "hold repair", "resized")
+    origins = ("branch repair", "sized repair", "hold repair", "resized")
 
     rows = []
     for label, netlist in stages:
