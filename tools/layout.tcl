@@ -7,13 +7,6 @@ proc build_clock_trees {buffers root skew ndr options} {
     clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $skew -no_timing -apply_ndr $ndr {*}$options
 }
 
-# Timing, repairs and reports read paths as sign-off does from here on,
-# coupling of neighbouring wires included. The setting is kept in the
-# database for the later stages.
-proc aim_at_signoff {} {
-    set_signoff_aim
-}
-
 # Rounds of repair on extracted wires, each routed and extracted again, and
 # undone if it loses. Slew repair keeps a fifth of each limit in hand. Hold
 # repair pads only ends under the margin: with its own allowance for coupling
