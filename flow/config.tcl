@@ -235,10 +235,11 @@ set hold_margin   0.10
 # The routed repair keeps this setup slack in hand. Sign-off's extraction
 # reads wire-heavy paths slower than the flow's: the strip's cfg read path
 # from s_axil_awaddr to u_regs.s_axil_rdata read +0.117 ns in the flow and
-# -0.181 ns in sign-off with 0.15 ns in hand. The route stage now reads
-# timing as sign-off does, and the margin is the setup slack at ss that a
-# new layout must keep over release 1.3-85's (+0.463 ns in the base).
-set setup_margin  0.50
+# -0.181 ns in sign-off with 0.15 ns in hand. Run 96 still found the base's
+# path from code_index to code_2_q 0.46 ns slower in sign-off than here
+# (+0.002 against +0.463 ns). Repair on sign-off's own reading of coupling
+# padded 2,624 ends for hold at global route and left -7 ns of setup (run 99).
+set setup_margin  0.40
 
 # Registers behind the west and east ports are held within this of the
 # mean clock arrival, from which their budgets count.

@@ -12,11 +12,6 @@ read_modes {func shift}
 wire_settings
 route_settings
 
-# Sign-off read the base's worst path from code_index to code_2_q 0.46 ns
-# slower than the routed repair did (run 96), on its long, crowded wires, so
-# the repairs from here on read timing as sign-off does.
-aim_at_signoff
-
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set reports [stage_file reports]
