@@ -19,9 +19,126 @@ that decided something.
 The table gives the stage each run reached and its figures. A dash marks a
 figure that the stage does not produce.
 
+====  ============================  ==============  ========  ========  ==========  ============  =====  ============
+Run   Record                        Stage           WNS (ns)  TNS (ns)  Hold (ns)   Overflow      DRC    Cells (um2)
+====  ============================  ==============  ========  ========  ==========  ============  =====  ============
+1     synth_first.rst               synthesis       -         -         -           -             -      594,263
+2     place_outline.rst             placement       +1.362    0.000     -           not kept      -      799,379
+3     place_outline.rst             placement       +0.788    0.000     -           0.099         -      799,379
+4     place_congestion.rst          global route    -0.325    -         -           19 % of die   -      799,379
+5     cts_first.rst                 clock tree      -1.997    -14.918   +0.100      -             -      not kept
+6     cts_first.rst                 clock tree      +0.471    0.000     +0.100      -             -      825,581
+7     place_outline.rst             placement       +1.003    0.000     -           not kept      -      not kept
+8     synth_segments16.rst          synthesis       -         -         -           -             -      561,935
+9     place_routable.rst            global route    -         -         -           14 % of die   -      not kept
+10    place_routable.rst            global route    +0.808    -         -           3.8 % of die  -      not kept
+11    cts_balanced.rst              global route    -0.651    -         +0.101      4.0 % of die  0      not kept
+12    cts_balanced.rst              global route    -1.793    -         +0.119      -             -      not kept
+13    route_first.rst               detailed route  +0.485    0.000     +0.101      5 % of die    0      not kept
+14    route_first.rst               detailed route  +0.524    -         +0.112      9.7 % of die  579    not kept
+15    signoff_first.rst             final           +0.520    0.000     +0.109      -             0      787,565
+16    signoff_first.rst             sign-off        +0.566    0.000     +0.110      -             0      787,565
+17    signoff_first.rst             final           +0.268    0.000     +0.106      -             0      788,854
+18    place_strip.rst               placement       +1.753    0.000     -           -             -      not kept
+19    place_strip.rst               global route    +0.789    -         -           8 % of die    -      not kept
+20    signoff_review2.rst           global route    -         -         -           12 % of die   -      not kept
+21    signoff_review2.rst           global route    +0.686    -         -           9 % of die    -      not kept
+22    signoff_review2.rst           global route    +0.353    -         -           9 % of die    -      not kept
+23    signoff_review2.rst           global route    +0.170    -         -           9 % of die    -      not kept
+24    signoff_review2.rst           detailed route  +0.534    -         +0.101      8 % of die    0      not kept
+25    signoff_review2.rst           sign-off        +0.395    0.000     +0.109      -             0      797,912
+26    signoff_review2.rst           sign-off        -         -         -           -             -      not kept
+27    signoff_review2.rst           sign-off        +0.408    0.000     +0.103      -             0      797,910
+28    signoff_review2.rst           sign-off        +0.408    0.000     +0.103      -             0      797,910
+29    place_strip.rst               placement       +1.346    0.000     -           -             -      not kept
+30    place_strip.rst               placement       +1.371    0.000     -           -             -      not kept
+31    signoff_review2.rst           sign-off        +0.408    0.000     +0.103      -             0      797,910
+32    place_strip.rst               detailed route  +0.483    -         -           10 % of die   3,528  not kept
+33    outline_42.rst                global route    +0.212    -         -           9 % of die    -      not kept
+34    outline_42.rst                global route    +0.308    -         -           9 % of die    -      not kept
+35    outline_42.rst                final           +0.355    0.000     +0.094      8 % of die    11     not kept
+36    outline_42.rst                final           +0.134    0.000     +0.107      12 % of die   0      not kept
+37    outline_42.rst                sign-off        +0.314    0.000     +0.146      -             0      805,848
+38    outline_42.rst                sign-off        -         -         -           -             -      not kept
+39    outline_42.rst                sign-off        +0.354    0.000     +0.146      -             0      805,895
+39    outline_42.rst                sign-off        +0.067    0.000     +0.125      -             0      801,556
+40    release_1_0.rst               final           -         -         -           -             0      not kept
+41    release_1_0.rst               sign-off        +0.354    0.000     +0.146      -             0      805,895
+41    release_1_0.rst               sign-off        +0.067    0.000     +0.125      -             0      801,556
+42    release_1_1.rst               final           +0.131    0.000     +0.072      -             0      not kept
+43    release_1_1.rst               final           -1.309    -         +0.116      -             0      not kept
+44    release_1_1.rst               final           +0.144    0.000     +0.102      -             0      not kept
+45    release_1_1.rst               final           +0.166    0.000     +0.108      -             0      not kept
+46    release_1_1.rst               sign-off        +0.090    0.000     +0.102      -             0      807,685
+47    release_1_1.rst               sign-off        +0.149    0.000     +0.114      -             0      817,948
+47    release_1_1.rst               sign-off        +0.639    0.000     +0.072      -             0      820,750
+48    release_1_1.rst               final           +0.124    0.000     +0.095      -             0      not kept
+49    release_1_1.rst               sign-off        +0.137    0.000     +0.113      -             0      819,172
+49    release_1_1.rst               sign-off        +0.166    0.000     +0.098      -             0      819,755
+50    release_1_1.rst               sign-off        +0.137    0.000     +0.113      -             0      819,172
+50    release_1_1.rst               sign-off        +0.166    0.000     +0.098      -             0      819,755
+51    release_1_2.rst               ECO stage       +0.209    0.000     +0.112      -             0      819,172
+52    release_1_2.rst               sign-off        -         -         -           -             0      819,172
+53    release_1_2.rst               ECO stage       +0.209    0.000     +0.112      -             0      819,172
+53    release_1_2.rst               ECO stage       +0.219    0.000     +0.111      -             0      819,755
+54    release_1_2.rst               ECO stage       +0.209    0.000     +0.112      -             0      819,172
+54    release_1_2.rst               ECO stage       +0.219    0.000     +0.111      -             0      819,755
+55    release_1_2.rst               ECO stage       +0.209    0.000     +0.104      -             0      819,172
+55    release_1_2.rst               ECO stage       +0.220    0.000     +0.106      -             0      819,755
+56    release_1_2.rst               ECO stage       +0.209    0.000     +0.112      -             0      819,172
+56    release_1_2.rst               ECO stage       +0.220    0.000     +0.111      -             0      819,755
+57    release_1_2.rst               sign-off        -         -         -           -             -      819,172
+58    release_1_2.rst               sign-off        +0.137    0.000     +0.113      -             0      819,172
+58    release_1_2.rst               sign-off        +0.166    0.000     +0.093      -             0      819,755
+59    release_1_2.rst               sign-off        +0.137    0.000     +0.113      -             0      819,172
+59    release_1_2.rst               sign-off        +0.166    0.000     +0.093      -             0      819,755
+60    release_1_3.rst               final           +0.159    0.000     +0.087      -             0      not kept
+61    release_1_3.rst               sign-off        -0.181    -         +0.089      -             -      not kept
+62    release_1_3.rst               sign-off        -0.050    -         +0.078      3,962 edges   -      not kept
+63    release_1_3.rst               global route    -0.088    -         -           0 edges       -      not kept
+64    release_1_3.rst               sign-off        -0.022    -         +0.109      -             -      not kept
+65    release_1_3.rst               sign-off        +0.588    -         +0.069      -             -      not kept
+65    release_1_3.rst               sign-off        +0.588    -         +0.117      -             -      not kept
+66    release_1_3.rst               sign-off        +0.492    -         +0.076      -             -      not kept
+66    release_1_3.rst               sign-off        +0.568    -         +0.121      -             -      not kept
+67    release_1_3.rst               sign-off        +0.516    -         +0.109      -             -      not kept
+67    release_1_3.rst               sign-off        +0.229    -         +0.092      -             -      not kept
+68    release_1_3.rst               sign-off        +0.770    -         +0.079      -             -      not kept
+68    release_1_3.rst               sign-off        +0.455    -         +0.109      -             -      not kept
+69    release_1_3.rst               sign-off        +0.565    -         +0.103      -             -      not kept
+69    release_1_3.rst               sign-off        +0.562    -         +0.067      -             -      not kept
+70    release_1_3.rst               sign-off        +0.565    -         +0.103      -             -      not kept
+70    release_1_3.rst               sign-off        +0.562    -         +0.068      -             -      not kept
+71    release_1_3.rst               sign-off        +0.387    -         +0.080      -             -      not kept
+71    release_1_3.rst               sign-off        +0.380    -         +0.074      -             -      not kept
+72    release_1_3.rst               sign-off        +0.565    0.000     +0.103      -             0      819,742
+72    release_1_3.rst               sign-off        +0.562    0.000     +0.068      -             0      821,125
+74    release_1_3.rst               sign-off        +0.564    0.000     +0.103      -             0      819,956
+74    release_1_3.rst               sign-off        +0.561    0.000     +0.067      -             0      821,375
+75    release_1_3.rst               sign-off        +0.564    0.000     +0.103      -             0      819,956
+75    release_1_3.rst               sign-off        +0.561    0.000     +0.067      -             0      821,375
+76    release_1_3_85.rst            placement       -0.254    -7.566    -           -             -      not kept
+77    release_1_3_85.rst            placement       +0.809    0.000     -           -             -      not kept
+78    release_1_3_85.rst            sign-off        -0.435    -         +0.093      608 edges     -      not kept
+78    release_1_3_85.rst            final (flow)    -0.317    -         -0.049      -             0      not kept
+79    release_1_3_85.rst            clock tree      -         -         -           -             -      not kept
+80    release_1_3_85.rst            global route    -0.889    -         -0.382      1,079 edges   -      not kept
+81    release_1_3_85.rst            clock tree      +0.169    0.000     +0.045      -             -      not kept
+81    release_1_3_85.rst            clock tree      +0.053    0.000     +0.021      -             -      not kept
+82    release_1_3_85.rst            sign-off        +0.466    -         +0.102      0 edges       -      not kept
+82    release_1_3_85.rst            sign-off        +0.293    -         +0.085      2,401 edges   -      not kept
+83    release_1_3_85.rst            sign-off        +0.464    -         +0.101      -             -      not kept
+83    release_1_3_85.rst            sign-off        +0.277    -         +0.085      -             -      not kept
+84    release_1_3_85.rst            sign-off        +0.463    -         +0.097      -             -      not kept
+85    release_1_3_85.rst            sign-off        +0.463    0.000     +0.097      0 edges       0      831,814
+85    release_1_3_85.rst            sign-off        +0.269    0.000     +0.085      2,401 edges   0      849,715
+86    release_1_3_85.rst            sign-off        +0.463    0.000     +0.097      -             0      831,814
+86    release_1_3_85.rst            sign-off        +0.269    0.000     +0.085      -             0      849,715
+87    hold_need_release_1_3_85.rst  analysis        +0.461    -         +0.098      0 edges       -      831,814
+87    hold_need_release_1_3_85.rst  analysis        +0.267    -         +0.085      2,401 edges   -      849,715
 88    strap_channels.rst            global route    +0.119    0.000     -           0 edges       -      not kept
 88    strap_channels.rst            global route    -1.210    -1.594    -           4,005 edges   -      not kept
-====  ============================  ==============  ========  ========  ==========  ============  =====  =====
+====  ============================  ==============  ========  ========  ==========  ============  =====  ============
 
 The overflow of runs 2 and 3 is the placer's density overflow at its last
 iteration. The later runs give the share of the die whose global routes
