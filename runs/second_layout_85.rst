@@ -42,13 +42,14 @@ The table gives the changed registers' worst paths into their D pins on run 100'
 =============================  ======================================  ==============================================
 Registers                      Run 86 (release 1.3-85)                 Run 100, base
 =============================  ======================================  ==============================================
-timers' facet_delay_q          the base's 10 worst setup paths, about  +4.820 ns, from facet_count; hold cells on 14
-                               +0.46 ns, each with hold cells          D pins, none on a path under +4 ns
+timers' facet_delay_q          ends of all 10 of the base's 20 worst   +4.820 ns, from facet_count; hold cells on 14
+                               setup paths that carry hold cells       D pins, none on a path under +4 ns
 timers' start_delay_q          with facet_delay_q                      +8.638 ns; every D pin padded, hold need
                                                                        only
 timers' trim_q                 at the printed edge                     +4.124 ns
-u_writer.line_words_q          padded at its D pins, two such paths    +0.418 ns from s_axis_tvalid, no hold cell
-                               among the strip's five worst of run 74
+u_writer.line_words_q          padded at its D pins since release 1.1  +0.418 ns from s_axis_tvalid, no hold cell
+                               (two among the strip's five worst
+                               paths of run 74)
 u_writer.last_word_q           -                                       +1.853 ns from s_axis_tuser, no hold cell
 =============================  ======================================  ==============================================
 
