@@ -85,7 +85,9 @@ strip     86 (run 87)  254 / 119     25 / 2         173 / 113    23 / 4         
 strip     100          584 / 311     336 / 228      150 / 78     74 / 5           24 / 0
 ========  ===========  ============  =============  ===========  ===============  ==============
 
-The need rose, against the aim of half of run 86's. Within clk_core, 103 of the base's ends are scan data pins whose chains join registers that the tree parts eight cells above the capture register, and within clk_cfg 102 part at the tree's first branch: the scan chains are stitched by place before the tree and were not stitched again by leaf. The ends from the ports are about as many as before, and fewer fail (19 against 67), since the sized cells cover each need in one step.
+The need rose, against the aim of half of run 86's. Within clk_core, 103 of the base's ends are scan data pins whose chains join registers that the tree parts eight cells above the capture register, and within clk_cfg 102 part at the tree's first branch, since the scan chains are stitched by place before the tree. The ends from the ports are about as many as before, and fewer fail (19 against 67), since the sized cells cover each need in one step.
+
+A trial at commit c4ebe70 (4 threads, each in a folder of its own) stitched each chain again after the trees, leaf by leaf in the order in which the leaves first appear along it, with synchroniser pairs kept as one link. The chains' changes of leaf fell from 3,280 to 715 in the base and from 705 to 189 in the strip, but at the route stage's first global route, after the trees were evened out, 1,414 ends of the base stood under the 0.10 ns hold margin against 1,128 without it, and 1,730 of the strip against 1,739: a scan path between two flops of one leaf has almost no wire to delay it. The stitching was not kept.
 
 4. Clock trees
 ==============
@@ -165,7 +167,7 @@ Both revisions of run 100 sign off worse than run 86 on setup at ss, the base's 
 ===========
 
 - No designed clock distribution was found that beats the tree builder's at global route in both revisions, so the aims on insertion, the two clocks' match at ss, clock power and unit pairs sharing the tree stay open (signoff/pending).
-- Hold need rose and the routed repair still adds chains of up to three cells before an end, since the scan chains were not stitched again by leaf after the trees.
+- Hold need rose, and the routed repair still adds chains of small cells before some ends. Stitching the scan chains again by leaf did not lower the need (section 3).
 - The base's seed 4 and the strip's seed 1 were not compared with other seeds on the new netlist beyond seed 1 in the base.
 - The base's DRC markers were not mended by an ECO stage, and no routed ECO was tried on setup, since the layouts would not be released.
 - Run 99 showed that the router's reading of timing as sign-off's cannot be used with the hold margin of the flow: at global route it put 2,624 ends under the margin and 2,162 cells on them, which left -7.1 ns of setup in the base.
