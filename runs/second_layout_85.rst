@@ -26,6 +26,8 @@ Run   Commit   What it was
 99    35d74b9  ``make signoff`` from an empty folder with the route and ECO stages on sign-off's reading
                of timing, stopped at the route stage
 100   6972ec5  ``make signoff`` from an empty build folder, the strip placed with seed 1
+101   c4ebe70  the scan chains stitched again by leaf after the trees, on run 100's placements, to the
+               route stage's first global route (section 3)
 ====  =======  ======================================================================================
 
 Run 100's base is run 96's: its placement is the same byte for byte, and no setting that the base's stages read changed between the two commits. Its strip is the placement of seed 1 that the trials of run 98 used.
@@ -87,7 +89,7 @@ strip     100          584 / 311     336 / 228      150 / 78     74 / 5         
 
 The need rose, against the aim of half of run 86's. Within clk_core, 103 of the base's ends are scan data pins whose chains join registers that the tree parts eight cells above the capture register, and within clk_cfg 102 part at the tree's first branch, since the scan chains are stitched by place before the tree. The ends from the ports are about as many as before, and fewer fail (19 against 67), since the sized cells cover each need in one step.
 
-A trial at commit c4ebe70 (4 threads, each in a folder of its own) stitched each chain again after the trees, leaf by leaf in the order in which the leaves first appear along it, with synchroniser pairs kept as one link. The chains' changes of leaf fell from 3,280 to 715 in the base and from 705 to 189 in the strip, but at the route stage's first global route, after the trees were evened out, 1,414 ends of the base stood under the 0.10 ns hold margin against 1,128 without it, and 1,730 of the strip against 1,739: a scan path between two flops of one leaf has almost no wire to delay it. The stitching was not kept.
+Run 101, a trial at commit c4ebe70 (4 threads, each revision in a folder of its own), stitched each chain again after the trees, leaf by leaf in the order in which the leaves first appear along it, with synchroniser pairs kept as one link. The chains' changes of leaf fell from 3,280 to 715 in the base and from 705 to 189 in the strip, but at the route stage's first global route, after the trees were evened out, 1,414 ends of the base stood under the 0.10 ns hold margin against 1,128 without it, and 1,730 of the strip against 1,739: a scan path between two flops of one leaf has almost no wire to delay it. The stitching was not kept.
 
 4. Clock trees
 ==============
