@@ -182,7 +182,7 @@ set clock_tree_options {}
 # builder, which the release keeps: the planned trees reached 4.9 ns of
 # mean insertion in the base with clk_cfg spread by 1 ns, against 3.9 and
 # 0.2 ns (runs 89 to 94), and none came near it at global route (run 98,
-# runs/clock_plan.rst).
+# Planned upper levels of the clocks).
 set clock_plan_levels     {}
 set clock_plan_fanout     4
 set clock_plan_step       2200

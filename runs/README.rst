@@ -215,7 +215,7 @@ Run 87 changed no layout (hold_need_release_1_3_85.rst). At commit e250e23 it ti
 
 Run 88 is the global route of placement alone (``make pdn place congestion``) of both revisions at commit 1485b70, each seed and grid in a build folder of its own, with the committed grid and with the met4 strap pairs cut out of the column channels beside the SRAMs (strap_channels.rst). Its rows give the trial grid at the committed seeds, with the slacks on global-route parasitics and the congestion stage's edges short of tracks in the overflow column.
 
-Runs 95 to 101 made the second layout of the 85 MHz grade, which is not released (second_layout_85.rst). Run 95 took run 85's placements through the ECO stage with the sized hold repair and 4 threads, and its rows give sign-off's slack group. Run 96 is ``make signoff`` from an empty build folder at commit bec43e6 and run 100 at commit 6972ec5, with sign-off's figures (the strip's TNS of run 100 is sign-off's sum of the misses). Runs 97 and 98 are trials of clock distributions at the tree stage and at global route, each of whose figures clock_plan.rst gives. Run 99 is ``make signoff`` at commit 35d74b9, stopped at the route stage: its row is the base after the route stage's repair at global route. The base's row of run 100 equals run 96's, since the base's layout is the same. Run 101 is a trial of scan chains stitched by leaf, judged by the ends under the hold margin at global route.
+Runs 95 to 101 made the second layout of the 85 MHz grade, which is not released (Second layout of the 85 MHz grade). Run 95 took run 85's placements through the ECO stage with the sized hold repair and 4 threads, and its rows give sign-off's slack group. Run 96 is ``make signoff`` from an empty build folder at commit bec43e6 and run 100 at commit 6972ec5, with sign-off's figures (the strip's TNS of run 100 is sign-off's sum of the misses). Runs 97 and 98 are trials of clock distributions at the tree stage and at global route, each of whose figures Planned upper levels of the clocks gives. Run 99 is ``make signoff`` at commit 35d74b9, stopped at the route stage: its row is the base after the route stage's repair at global route. The base's row of run 100 equals run 96's, since the base's layout is the same. Run 101 is a trial of scan chains stitched by leaf, judged by the ends under the hold margin at global route.
 
 releases.rst gives how each release was put together from its runs, what
 the releases share, and the checks that release 1.2's commit ran.

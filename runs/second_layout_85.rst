@@ -37,7 +37,7 @@ Run 100's base is run 96's: its placement is the same byte for byte, and no sett
 
 Many clk_core registers took a clk_cfg value through one or two gates whose select came late in the cycle, so the hold repair padded their D pins and the padding sat on the worst setup paths: the base's ten worst setup paths of run 86 all ended at the timers' facet_delay_q with hold cells on them, and u_writer.line_words_q had been padded since release 1.1. Three changes (commits 24b612f, e8c7d6a and 7848a88, merged at fe39e56) move the late decision off those D pins and keep every cycle at the ports. The pixel timer copies the facet entry's start delay and the beam start delay at every clk_core edge and reads the copies only in the cycle after a printed edge, and it takes the facet trim at every accepted edge. The line writer keeps a flag, set a cycle ahead, that the word at its position ends the line, in place of the comparison of the next word with line_words_q. The specification's sections 3.2 and 6.2 give the new behaviour.
 
-A reviewer who had no part in the changes worked the cases through the RTL before and after them and simulated both tops side by side for 96 million clk_core cycles without a difference at any port (design review, section 8). The review's one finding, on the wording of section 3.2, is closed. The locked testbench passes on the new RTL (16 of 16 items, coverage and mutants, run 96's sign-off). No netlist was simulated for the review.
+A reviewer who had no part in the changes worked the cases through the RTL before and after them and simulated both tops side by side for 96 million clk_core cycles without a difference at any port (Solano-LVP plan review, section 8). The review's one finding, on the wording of section 3.2, is closed. The locked testbench passes on the new RTL (16 of 16 items, coverage and mutants, run 96's sign-off). No netlist was simulated for the review.
 
 The table gives the changed registers' worst paths into their D pins on run 100's base, timed at ss with sign-off's parasitics in a session of their own, against run 86.
 
