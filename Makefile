@@ -47,7 +47,7 @@ export FLOW_BUILD   := $(BUILD)
 export FLOW_VIEWS   := $(VIEWS)
 export FLOW_NETLIST := $(SYNTH)/$(DESIGN).v
 
-.PHONY: FORCE all synth units views floorplan pdn place cts route test-nets final gds image final-image image-spares congestion \
+.PHONY: FORCE all synth units views floorplan pdn place cts route test-nets final gds image final-image image-spares congestion correlate correlate-fails \
         floorplan-check floorplan-check-fails spares-check spares-final-check spares-check-fails kept-pins-fails clock-report clock-report-fails reset-crossings reset-crossings-fails \
         early equivalence final-equivalence final-equivalence-fails bench strip-place strip-floorplan-check kept-pins-final kept-pins-fails \
         signoff config-name power-sources power-sources-check power-sources-grid ci clean-flow
@@ -282,6 +282,40 @@ reset-report: $(FINAL)/$(DESIGN).def $(call content,flow/reset_report.tcl)
 	cat $(STAGES)/reset_report.txt
 	test $$(grep -c '^reset ' $(STAGES)/reset_report.txt) -eq 4
 
+# The flow's timing of the final layout against sign-off's: the 20 worst
+# setup ends at ss and hold ends at ff by sign-off's reading, with each end's
+# gap split into cell and wire delay (runs/correlation_85.rst). Sign-off's
+# slack group runs in a folder of its own and may fail; its parasitics and
+# layout are what the comparison reads. CORR_TRIAL names a file of flow
+# settings for the flow's side, such as one that sets routed_extraction.
+CORR := $(BUILD)/correlate/$(REVISION)
+
+correlate: $(FINAL)/$(DESIGN).def flow/correlate.tcl flow/extract.tcl scripts/correlate.py
+	rm -rf $(CORR) && mkdir -p $(CORR)
+	-$(SIGNOFF) run $(CONFIG) --only slack --out $(CORR)/signoff > $(CORR)/signoff.log 2>&1
+	grep -E '^(PASS|FAIL)  slack' $(CORR)/signoff.log
+	@for corner in ss ff; do \
+		lib=$$(test $$corner = ss && echo ss_100C_1v60 || echo ff_n40C_1v95); \
+		test -f $(CORR)/signoff/parasitics/$$lib.spef || { echo "FAIL  correlate: sign-off wrote no parasitics at $$lib"; exit 1; }; \
+		CORR_CORNER=$$corner CORR_SIGNOFF_DB=$(CORR)/signoff/layout/final.odb CORR_SPEF=$(CORR)/signoff/parasitics/$$lib.spef \
+			CORR_OUT=$(CORR)/signoff_$$corner.rpt $(OPENROAD) -no_init -exit flow/correlate.tcl > $(CORR)/signoff_$$corner.log 2>&1 \
+			|| { tail -5 $(CORR)/signoff_$$corner.log; exit 1; }; \
+		CORR_CORNER=$$corner CORR_COUNT=1000 CORR_DB=$(STAGES)/7_final.odb CORR_OUT=$(CORR)/flow_$$corner.rpt \
+			$(if $(CORR_TRIAL),FLOW_TRIAL=$(abspath $(CORR_TRIAL))) \
+			$(call layout,flow/correlate.tcl,$(CORR)/flow_$$corner.log) || exit 1; \
+		python3 scripts/correlate.py --flow $(CORR)/flow_$$corner.rpt --signoff $(CORR)/signoff_$$corner.rpt --count 20 \
+			--title "$(REVISION), $$([ $$corner = ss ] && echo setup at ss || echo hold at ff)" --rst $(CORR)/$$corner.rst || exit 1; \
+	done
+
+# The comparison must fail on a report with a row it does not understand.
+correlate-fails:
+	mkdir -p $(BUILD)/correlate_bad
+	-python3 scripts/correlate.py --flow tests/cases/correlate_bad.rpt --signoff tests/cases/correlate_bad.rpt \
+		> $(BUILD)/correlate_bad/output.txt 2>&1; echo $$? > $(BUILD)/correlate_bad/status
+	cat $(BUILD)/correlate_bad/output.txt
+	test "$$(cat $(BUILD)/correlate_bad/status)" = 1
+	grep -q '^FAIL  correlate: .*row not understood' $(BUILD)/correlate_bad/output.txt
+
 # The report must fail where a corner's session leaves no report.
 clock-report-fails:
 	mkdir -p $(BUILD)/clocks_bad
@@ -442,7 +476,7 @@ power-sources-grid:
 
 CI_STEPS := bench synth reset-crossings reset-crossings-fails place stage-checks stage-checks-fails \
             floorplan-check floorplan-check-fails spares-check spares-check-fails groups-check groups-check-fails strip-place strip-floorplan-check kept-pins-fails power-sources-grid \
-            clock-report-fails early equivalence
+            clock-report-fails correlate-fails early equivalence
 
 # The strip revision is placed and held to its own floorplan targets and to
 # the base's pins.

@@ -276,6 +276,20 @@ set eco_hold_margin 0.12
 set eco_max_slew    0.64
 
 # ----------------------------------------------------------------------------
+# Extraction of routed wires
+# ----------------------------------------------------------------------------
+
+# Each corner is extracted with the kit's rules for it, max RC at ss, min at
+# ff and nominal at tt, and the contacts and vias with the kit's resistance a
+# cut in ohms, as sign-off extracts them (extract_routed in flow/setup.tcl).
+# nominal takes the flow kit's one set of rules for every corner instead.
+set routed_extraction corners
+set rc_rules  $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_rc {ss max tt nom ff min}
+set cut_ohms  {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+set openroad_exe [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 

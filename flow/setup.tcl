@@ -19,6 +19,7 @@ read_lef $views/$sram_master.lef
 # serves every corner.
 set corner_libs {
     ss sky130_fd_sc_hd__ss_100C_1v60.lib
+    tt sky130_fd_sc_hd__tt_025C_1v80.lib
     ff sky130_fd_sc_hd__ff_n40C_1v95.lib
 }
 if {![info exists corners]} { set corners ss }
@@ -40,6 +41,7 @@ proc save_stage {name} {
 
 # Each mode is timed at each corner, from the committed constraints.
 proc read_modes {modes} {
+    set ::modes_read $modes
     foreach mode $modes {
         read_sdc -mode $mode [dict get $::sdc_files $mode]
     }
@@ -65,4 +67,48 @@ proc route_settings {} {
     dict for {layer share} $::route_adjustments {
         set_global_routing_layer_adjustment $layer $share
     }
+}
+
+# Routed wires are timed on parasitics extracted as sign-off extracts them
+# (sign-off's timing help, corners and parasitics): each corner with the
+# kit's rules for it and with the kit's cut resistances, by the open timer's
+# extractor in sessions of its own (flow/extract.tcl), and each scene reads
+# its own corner's. With routed_extraction set to nominal, every corner takes
+# the flow kit's nominal rules in the layout tool instead, as the flow did up
+# to run 101.
+proc extract_routed {} {
+    if {$::routed_extraction eq "nominal"} {
+        extract_for_timing $::platform/rcx_patterns.rules
+        return
+    }
+    # A folder for each session, since stages and reports run side by side.
+    set folder [file normalize [stage_file parasitics/[pid]]]
+    file mkdir $folder
+    write_def $folder/layout.def
+    set lefs [list $::platform/lef/sky130_fd_sc_hd.tlef $::platform/lef/sky130_fd_sc_hd_merged.lef \
+                  [file normalize $::views/$::sram_master.lef]]
+    set jobs {}
+    foreach corner $::corners {
+        lappend jobs "EXTRACT_LEFS='$lefs' EXTRACT_DEF=$folder/layout.def EXTRACT_RULES=[corner_rules $corner]\
+            EXTRACT_CUTS='$::cut_ohms' EXTRACT_SPEF=$folder/$corner.spef\
+            $::openroad_exe -no_init -exit flow/extract.tcl > $folder/$corner.log 2>&1 &"
+    }
+    exec sh -c "[join $jobs \n]\nwait"
+    foreach corner $::corners {
+        if {![file exists $folder/$corner.spef] || [catch {exec grep -q "^extract: " $folder/$corner.log}]} {
+            error "extract_routed: no parasitics at $corner, see $folder/$corner.log"
+        }
+    }
+    if {![info exists ::modes_read]} {
+        read_spef $folder/[lindex $::corners 0].spef
+    } else {
+        foreach corner $::corners {
+            foreach mode $::modes_read { read_spef -corner ${mode}_$corner $folder/$corner.spef }
+        }
+    }
+    file delete -force $folder
+}
+
+proc corner_rules {corner} {
+    return $::rc_rules/rules.openrcx.sky130A.[dict get $::corner_rc $corner].calibre
 }
