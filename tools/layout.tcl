@@ -17,6 +17,20 @@ proc repair_routed_design {setup_margin hold_margin rules time_limit} {
         -repair_args {-skip_pin_swap} -design_args {-slew_margin 20} -route_args [list -droute_time_limit $time_limit]
 }
 
+# Area that repairs may spend for one percent of the period; the tool's own
+# price leaves routed setup misses open where rows have room.
+proc price_area_per_period {percent} {
+    set_opt_config -area_per_period $percent
+}
+
+# One repair of setup and then of hold on the parasitics that the timer holds,
+# such as each corner's read from SPEF; hold repair pads only ends under its
+# margin, and both keep the setup margin in hand.
+proc repair_on_read_parasitics {setup_margin hold_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
+}
+
 # Router markers mended in place; returns the count left.
 proc mend_route_markers {} {
     return [finish_route]
