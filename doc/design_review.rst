@@ -290,3 +290,150 @@ No.   Failing case                                                 Severity  Fix
       holds the previous page's value. The flag also decides the
       drop, fill and line end, not tready alone.
 ====  ===========================================================  ========  ==========================================================  ========================================================
+
+9. Review of the pulse-code lookup and counts reset changes
+===========================================================
+
+Two changes to the RTL of solano_lvp are reviewed here by a reviewer who had no part in them and had the requirements, the plan, the specification, the interface, the testbench and the RTL before and after the changes. The first moves the pulse-code lookup of each beam from the second to the last stage of the pulse-code pipeline in lvp_pulse_pipe. The 6-bit index and the lost flag are carried through two new stage pairs (index_2_q, lost_2_q, index_3_q, lost_3_q), and code_4_q takes the code from the PULSE_CODE table through code_index = index_3_q, gated by strobe_3_q and lost_3_q. The second gives the error flags and event counts of lvp_regs a reset of their own: lvp_reset_sync gains the parameter COUNTS and the output rst_n_counts, a sky130_fd_sc_hd__mux2_1 (u_core_reset_sync.g_counts.u_counts_bypass) with the same inputs as the existing status copy, and solano_lvp connects lvp_regs.rst_core_n to it. The comparison is between the RTL before and after the change. All other files are identical in the two versions.
+
+The documents read were the Solano-LVP specification (sections 2, 6, 7 and 11.3), the Solano-LVP interface (sections 3, 4 and 6), the project testbench and its code window (function code_expect), and the cell models of the kit for the mux and the clock gate.
+
+9.1 Pulse-code pipeline in normal operation
+-------------------------------------------
+
+The stages of a strobe decided by the NCO at clk_core edge E are given below for both versions. The strobe, phase and code are seen at the pins at E + 5 in both, as section 6.3 of the specification requires.
+
+=======  =============================================  =============================================
+Edge     Before the change                              After the change
+=======  =============================================  =============================================
+E        NCO decides the strobe                         NCO decides the strobe
+E + 1    strobe_1_q, phase_1_q, index_1_q, lost_1_q     strobe_1_q, phase_1_q, index_1_q, lost_1_q
+E + 2    code_2_q loads the table's code for            index_2_q, lost_2_q
+         index_1_q, gated by strobe_1_q and lost_1_q
+E + 3    code_3_q                                       index_3_q, lost_3_q
+E + 4    code_4_q drives ldi_code                       code_4_q loads the table's code for index_3_q,
+                                                        gated by strobe_3_q and lost_3_q
+E + 5    seen at the pins                               seen at the pins
+=======  =============================================  =============================================
+
+index_1_q holds between strobes and the stage registers copy it every cycle, so index_3_q at E + 3 is the index of the strobe decided at E for strobes every cycle and for sparse ones. lost_3_q is lost_1_q two cycles later, so a lost pixel still gives code 0 and never reads the table, and ev_underrun stays on lost_1_q. With no table change between E + 2 and E + 4 the pins therefore keep every cycle. The phase and strobe stages are unchanged. Each beam has two registers fewer (14 stage bits in place of the 16 of code_2_q and code_3_q).
+
+A line cut changes nothing in the pipeline, since the strobe decided at the cutting edge still stands and later strobes are simply not decided. A core reset clears every stage asynchronously through the synchronised core reset in both versions, so a strobe in flight is lost at the same edge in both, and in test mode the reset pin clears the same stages directly.
+
+9.2 PULSE_CODE writes near a strobe
+-----------------------------------
+
+A write is accepted at clk_cfg edge A, the edge at which awready and wready are sampled high with the valids (Solano-LVP interface, section 4). At A, lvp_tables registers the write in commit_q, and the word's clock gate loads the new value at the next clk_cfg edge, A + 2. A read at the commit edge gets the old entry, every later read the new (interface, section 6). The old RTL reads the table at E + 2 and the new RTL at E + 4. A strobe therefore gets the new code in the old RTL when E + 2 > A + 2, and in the new RTL when E + 4 > A + 2. Since A is a clk_cfg edge, E runs over every clk_core edge on both sides of it.
+
+=====================  ==============  ==============  ==========================
+Decision edge E        Before change   After change    Project testbench accepts
+=====================  ==============  ==============  ==========================
+A - 4 or earlier       old code        old code        old code only
+A - 3                  old code        old code        old or new
+A - 2                  old code        old code        old or new
+A - 1                  old code        new code        old or new
+A                      old code        new code        old or new
+A + 1 to A + 7         new code        new code        old or new
+A + 8 or later         new code        new code        new code only
+=====================  ==============  ==============  ==========================
+
+The change moves the first strobe with the new code from A + 1 to A - 1. The two versions differ only for strobes decided at A - 1 and A that are not lost and whose index lies in the written word with a changed byte. Both transitions lie inside the testbench's window [A - 3, A + 8). The window would still hold if the first strobe with the new code moved two edges earlier, to A - 3. A strobe decided one edge before the write's acceptance now carries the new code, and no document states this yet (finding 1).
+
+Every change of the table behaves alike. A configuration reset clears the table at clk_cfg edge C, edge 3 after rst_cfg_n falls (specification, section 2), or in test mode at the first clk_cfg edge after the pin falls, since the clear then comes from the pin. With scan_en high every word loads the staged write data at each clk_cfg edge. In general the two versions can differ only for a strobe decided at E with a table change at E + 2 or E + 3, that is E = C - 2 or E = C - 3 for a change at C. The project testbench places its window for a configuration reset at C - 1, so both transitions (C - 1 before the change, C - 3 after it) lie inside [C - 4, C + 7) there as well.
+
+9.3 Counts reset
+----------------
+
+u_counts_bypass selects rst_core_n when test_mode is 1 and the second synchroniser stage otherwise, which is the function of the assign that drives core_rst_n. The kit's functional model of the mux gives the same result for every combination of 0 and 1, and for an unknown select with equal data inputs, as the conditional operator does. lvp_regs uses rst_core_n only as the synchronous clear of error_q and the three count arrays (348 registers), so the copy changes no port in any cycle, in functional mode or in test mode. A difference could only come from a high-impedance input, which the mux turns into an unknown and the assign passes on. In both cases the clear is not taken, so even that case gives the same registers.
+
+9.4 Comparison bench
+--------------------
+
+A bench written for this review instantiates both versions side by side, the old one with its modules renamed, with the kit's cell and SRAM models. clk_core runs at 10 ns and clk_cfg at half its rate with rising edges aligned. Inputs change at the falling edge of clk_core. Resets and test_mode change at random offsets within the cycle that avoid the rising edges. Every output of both tops is compared four-state from time 0, just before each rising edge and again just before each falling edge.
+
+Each run is a series of episodes. An episode writes a random configuration over AXI4-Lite (line length 16 to 1,920 pixels, 1 to 40 lines a page, NCO increments from 1.0 down to 0.03, start delays from 0 to 180 cycles, random tables, profile, linearity, facet entries and IRQ_ENABLE), streams pages of random, flat, striped or sparse pixels with random gaps, and drives beam_detect pulses of 2 to 6 cycles with early and missing pulses. Random AXI4-Lite traffic then reads every status and count register and writes PULSE_CODE words, ERROR clears, FACET_COUNT and IRQ_ENABLE. Some PULSE_CODE writes are aimed at the word that a printing beam's current index selects. Core and configuration resets, test_mode spans with resets and scan_en inside them, and core resets that overlap the start or end of a span are drawn at random times.
+
+ldi_code is checked in two ways. A difference between the tops at a strobe is classified by the strobe's decision edge E and counts as a finding unless the table changed at E + 2 or E + 3 (section 9.2). Independently, each top's code is checked against the table as it read at E + 2 (before the change) or E + 4 (after it), with the index, strobe and lost flag taken from the unchanged top. Any other difference between the tops, and any code without a strobe, counts as a finding.
+
+40 seeds of 1,000,000 clk_core cycles each were run, 40,004,718 compared cycles in 2,822 episodes. No finding was reported. The cases reached are given below.
+
+=====================================================================  ==============
+Case                                                                   Count
+=====================================================================  ==============
+Strobes                                                                21,876,249
+Strobes one cycle after the previous strobe of their beam              17,171,905
+Strobes two or more cycles after the previous one, or first of a line  4,704,344
+Lost pixels (code 0 for underrun)                                      27,210
+Line cuts                                                              19,373
+Line underruns (scans blanked)                                         0 (not reached)
+PULSE_CODE writes accepted                                             981,510
+PULSE_CODE writes aimed at a printing beam's word                      241,709
+Writes with a non-lost strobe decided at A - 1 or A                    395,056
+Writes of those that changed such a strobe's code                      171,421
+Write and strobe pairs, at each offset E - A from -6 to +10            578,640 to 579,563
+ldi_code differences between the tops                                  578,564
+Differences at E - A of -1 or 0                                        575,504
+Differences from a configuration reset or scan_en                      3,060
+Differences outside the derived window                                 0
+Strobes checked against the table at E + 2 and E + 4, failures         21,876,249, 0
+Core resets                                                            7,114
+Core resets with a strobe in the pipeline or a line active             4,408
+Configuration resets                                                   1,930
+Configuration resets with a strobe in the pipeline                     801
+test_mode spans                                                        4,284
+Resets inside test_mode spans                                          2,096
+scan_en spans (inside test_mode spans)                                 699
+Register reads, of which ERROR and count registers                     930,293, 356,556
+Core register reads answered SLVERR during a core reset                2,331
+irq rises                                                              29,119
+Port differences other than ldi_code                                   0
+=====================================================================  ==============
+
+The differences outside E - A of -1 and 0 all come from table changes by a configuration reset or by scan_en, at E = C - 3 or C - 2 of that change.
+
+9.5 Wrong variants
+------------------
+
+To show that the bench finds faults, six wrong variants of the new RTL were run in its place, each for two seeds of 1,000,000 cycles. Every variant was found in both seeds. The table gives the first cycle at which it was found and the check that found it.
+
+==  =============================================================  =============  ===========================================
+#   Variant                                                        First found    Found by
+==  =============================================================  =============  ===========================================
+1   code_4_q gated by strobe_2_q in place of strobe_3_q            2,127; 2,119   codes without a strobe, codes outside the
+                                                                                  window, table check
+2   index_3_q loaded from index_1_q                                2,128; 16,689  codes outside the window, table check
+3   counts bypass A0 from first_q                                  9,697; 29,713  irq differs at a core reset assertion
+4   counts bypass inputs swapped (select inverted)                 3; 3           unknown read data and irq after power-up,
+                                                                                  later irq after core resets (cycle 4,971)
+5   lookup in stage 3 from index_2_q, code_4_q from code_3_q       2,164; 2,228   table check only, since the strobes at
+                                                                                  A - 1 keep the old code
+6   lost_3_q loaded from lost_1_q                                  2,177; 91,853  codes outside the window, table check
+==  =============================================================  =============  ===========================================
+
+Variant 5 changes the first strobe with the new code from A - 1 to A, which is still inside the testbench's window and inside the window of section 9.2. The port comparison alone does not find it, and the check against the table at E + 4 does.
+
+9.6 Findings
+------------
+
+The table gives the findings and what was done with them.
+
+====  ===========================================================  ========  ==========================================================  ========================================================
+No.   Failing case                                                 Severity  Fix                                                         Covered by
+====  ===========================================================  ========  ==========================================================  ========================================================
+42    Section 6.3 of the specification does not say from which     minor     Section 6.3 now gives the first strobe that carries a       side-by-side simulation (section 9.4) and the table
+      strobe a PULSE_CODE write takes effect. After the change               written code, the one decided at A - 1, and the same rule   check of variant 5
+      the first strobe with the new code is the one decided at               for a configuration reset.
+      A - 1, one edge before the write's acceptance, where it
+      was A + 1 before. The behaviour is within the project
+      testbench's window.
+43    Section 11.3 of the specification describes the status      minor     Section 11.3 now describes u_counts_bypass. The cell is a   synthesis and layout of run 105 (the netlist holds the
+      copy of the core reset but not the new copy                            kit cell, which synthesis keeps (dont_touch) like the       three muxes, and the reset trees' roots are the two
+      u_core_reset_sync.g_counts.u_counts_bypass, which drives               other two, and its net drives no reset pin, so it gets no   first muxes)
+      348 registers. Whether synthesis keeps it apart and whether            planned tree: repair buffers it as a data net.
+      its net gets a reset tree was not checked.
+====  ===========================================================  ========  ==========================================================  ========================================================
+
+9.7 Limits of the review
+------------------------
+
+The review covers the RTL only. Netlists were not simulated, no equivalence proof was run, and no timing was analysed, so the figures in the new comments (11.1 ns through the table's multiplexer, 0.52 ns of setup missed at the counts) were not checked. The new path from the clk_cfg table registers through the multiplexer into code_4_q was not timed either. The scan chains, whose register count changes by two per beam, were not checked. Line underruns (blanked scans) were not reached by the bench, so the LINE_UNDERRUNS counts were compared only at their reset value and after core resets. Clock periods other than 10 ns, shift mode at 40 ns and resets that change exactly at a rising clock edge were not simulated. The project testbench was run once on the new RTL for this review, its workload test with seed 1, and passed. Its sign-off bench check, run separately on the new RTL, passes with all 16 items, coverage and mutants.

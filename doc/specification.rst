@@ -202,7 +202,7 @@ Strobe c of a line, counted from 0, takes pixel p(c) from the output FIFO, with 
 
 A loss moves no other pixel. Strobe c + 1 takes p(c + 1) all the same, and a pixel that reaches the FIFO after its strobe is never printed. The FIFO is emptied at the start of each printed scan, so no pixel of one line is printed in another.
 
-A strobe decided at rising edge E is driven from the register next to the east pins at E + 4 and seen at E + 5, so the latency from NCO decision to pin is 5 cycles. With an increment of 1.0 the first strobe of a line is therefore seen at E(8 + D). The strobe is copied into each stage, so no single net fans out over the beam.
+A strobe decided at rising edge E is driven from the register next to the east pins at E + 4 and seen at E + 5, so the latency from NCO decision to pin is 5 cycles. The index travels through the first three stages and the code is looked up in the fourth, beside the table and the east pins. A PULSE_CODE write accepted at clk_cfg edge A (Solano-LVP interface, section 4) is committed at edge A + 2, and the code of a strobe decided at E is read at E + 4, so strobes decided at A - 1 or later carry the new code and strobes decided at A - 2 or earlier the old one. A configuration reset clears the table in the same way, from the strobe decided three clk_core edges before the clk_cfg edge that clears it. Up to release 1.3-85 the code was read at E + 2, and a write took effect from the strobe decided at A + 1. With an increment of 1.0 the first strobe of a line is therefore seen at E(8 + D). The strobe is copied into each stage, so no single net fans out over the beam. With an increment of 1.0 the first strobe of a line is therefore seen at E(8 + D). The strobe is copied into each stage, so no single net fans out over the beam.
 
 6.4 Line cut
 ------------
@@ -388,6 +388,8 @@ A trunk then feeds the level-2 buffers from the mux. A mux that the second synch
 Every buffer, repeater and net of the tree and the trunk is kept from repair (dont_touch), since repair otherwise strings the long upper nets and scattered leaves into chains. Legalisation moves registers that global placement left over the SRAMs to either edge, so after it a leaf whose loads spread beyond its span is grouped again from where they stand, with a buffer of its own for each further group on the same parent, and a trunk wire whose ends stand over 1.5 steps apart gets one more repeater halfway. At global route a kept net that still spreads over twice its level's span, or a trunk wire still over 1.5 steps long, is left to repair.
 
 The configuration side reads the core reset's state (the SLVERR of core registers and RESET_STATUS) from a second test-bypass cell of its own beside the core reset synchroniser, a sky130_fd_sc_hd__mux2_1 named u_core_reset_sync.g_status.u_status_bypass. It takes the same second stage, reset port and test_mode as the first mux and so carries the same signal, but it drives only the read logic of lvp_regs and is no part of the tree. That path therefore starts beside the synchroniser and does not pass the core reset's trunk. The cell is instantiated in the RTL and kept by synthesis, which would otherwise merge it with the first mux.
+
+The register block's core-domain error flags and event counts (ERROR, UNDERRUN_PIXELS, LINE_UNDERRUNS and DISCARDED_PIXELS) clear synchronously through their data inputs, where the clear meets the counters' adders. They take the core reset from a third cell of the same kind, u_core_reset_sync.g_counts.u_counts_bypass, which carries the same signal as the first mux and is no part of the tree, so that the clear starts beside the synchroniser. Taken from the end of the tree, the clear reached the strip's DISCARDED_PIXELS counters after 9.3 ns of trunk at ss and missed setup by up to 0.524 ns (run 100). The counts still clear at the same edge as every other register of the core domain.
 
 Up to release 1.2 the two upper levels were left to repair, which strung them into chains: the worst recovery path of release 1.1 passed 45 cells in the base and 43 in the strip (11.1 and 12.1 ns at ss from the synchroniser's clock pin, slack +1.91 and +0.81 ns).
 

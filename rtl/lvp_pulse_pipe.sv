@@ -49,10 +49,12 @@ module lvp_pulse_pipe (
   logic        lost_1_q;
   logic        strobe_2_q;
   logic [4:0]  phase_2_q;
-  logic [7:0]  code_2_q;
+  logic [5:0]  index_2_q;
+  logic        lost_2_q;
   logic        strobe_3_q;
   logic [4:0]  phase_3_q;
-  logic [7:0]  code_3_q;
+  logic [5:0]  index_3_q;
+  logic        lost_3_q;
   logic        strobe_4_q;
   logic [4:0]  phase_4_q;
   logic [7:0]  code_4_q;
@@ -113,7 +115,13 @@ module lvp_pulse_pipe (
   // Pipeline to the pins
   // ---------------------------------------------------------------------------
 
-  // Every stage keeps its own copy of the strobe to bound its fanout.
+  // The pixel window stands beside the beam's output FIFO, and the pins and
+  // the pulse-code table on the east edge. The index crosses the die in the
+  // first three stages, and the code is looked up in the last one, beside
+  // the table and the pin registers. Looked up in the second stage, the code
+  // crossed the die through the table's multiplexer in one cycle, 11.1 ns of
+  // data path in the strip (run 100). Every stage keeps its own copy of the
+  // strobe to bound its fanout.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe_1_q <= 1'b0;
@@ -122,10 +130,12 @@ module lvp_pulse_pipe (
       lost_1_q   <= 1'b0;
       strobe_2_q <= 1'b0;
       phase_2_q  <= '0;
-      code_2_q   <= '0;
+      index_2_q  <= '0;
+      lost_2_q   <= 1'b0;
       strobe_3_q <= 1'b0;
       phase_3_q  <= '0;
-      code_3_q   <= '0;
+      index_3_q  <= '0;
+      lost_3_q   <= 1'b0;
       strobe_4_q <= 1'b0;
       phase_4_q  <= '0;
       code_4_q   <= '0;
@@ -139,19 +149,21 @@ module lvp_pulse_pipe (
 
       strobe_2_q <= strobe_1_q;
       phase_2_q  <= phase_1_q;
-      code_2_q   <= (strobe_1_q && !lost_1_q) ? code : 8'd0;
+      index_2_q  <= index_1_q;
+      lost_2_q   <= lost_1_q;
 
       strobe_3_q <= strobe_2_q;
       phase_3_q  <= phase_2_q;
-      code_3_q   <= code_2_q;
+      index_3_q  <= index_2_q;
+      lost_3_q   <= lost_2_q;
 
       strobe_4_q <= strobe_3_q;
       phase_4_q  <= phase_3_q;
-      code_4_q   <= code_3_q;
+      code_4_q   <= (strobe_3_q && !lost_3_q) ? code : 8'd0;
     end
   end
 
-  assign code_index  = index_1_q;
+  assign code_index  = index_3_q;
   assign ev_underrun = lost_1_q;
   assign ldi_strobe  = strobe_4_q;
   assign ldi_phase   = phase_4_q;

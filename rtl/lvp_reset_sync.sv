@@ -3,13 +3,15 @@
 // ============================================================================
 
 module lvp_reset_sync #(
-    parameter bit STATUS = 1'b0
+    parameter bit STATUS = 1'b0,
+    parameter bit COUNTS = 1'b0
 ) (
     input  logic clk,
     input  logic rst_n_in,
     input  logic test_mode,
     output logic rst_n_out,
-    output logic rst_n_status
+    output logic rst_n_status,
+    output logic rst_n_counts
 );
 
     logic first_q;
@@ -38,6 +40,22 @@ module lvp_reset_sync #(
         );
     end else begin : g_shared
         assign rst_n_status = rst_n_out;
+    end
+
+    // The register block's error flags and event counts clear synchronously
+    // through their data inputs, beside adders, so they too take the reset
+    // from a bypass of their own. At the end of the distribution tree the
+    // clear reached the strip's discarded-pixel counts after 9.3 ns of trunk
+    // and missed setup by up to 0.52 ns (run 100).
+    if (COUNTS) begin : g_counts
+        sky130_fd_sc_hd__mux2_1 u_counts_bypass (
+            .A0 (second_q),
+            .A1 (rst_n_in),
+            .S  (test_mode),
+            .X  (rst_n_counts)
+        );
+    end else begin : g_counts_shared
+        assign rst_n_counts = rst_n_out;
     end
 
 endmodule

@@ -60,14 +60,16 @@ module solano_lvp #(
 
     logic core_rst_n;
     logic core_rst_status_n;
+    logic core_rst_counts_n;
     logic cfg_rst_n;
 
-    lvp_reset_sync #(.STATUS(1'b1)) u_core_reset_sync (
+    lvp_reset_sync #(.STATUS(1'b1), .COUNTS(1'b1)) u_core_reset_sync (
         .clk          (clk_core),
         .rst_n_in     (rst_core_n),
         .test_mode    (test_mode),
         .rst_n_out    (core_rst_n),
-        .rst_n_status (core_rst_status_n)
+        .rst_n_status (core_rst_status_n),
+        .rst_n_counts (core_rst_counts_n)
     );
 
     lvp_reset_sync u_cfg_reset_sync (
@@ -75,7 +77,8 @@ module solano_lvp #(
         .rst_n_in     (rst_cfg_n),
         .test_mode    (test_mode),
         .rst_n_out    (cfg_rst_n),
-        .rst_n_status ()
+        .rst_n_status (),
+        .rst_n_counts ()
     );
 
     // ------------------------------------------------------------------------
@@ -184,7 +187,7 @@ module solano_lvp #(
         .clk_cfg          (clk_cfg),
         .rst_cfg_n        (cfg_rst_n),
         .clk_core         (clk_core),
-        .rst_core_n       (core_rst_n),
+        .rst_core_n       (core_rst_counts_n),
         .core_status_n    (core_rst_status_n),
         .s_axil_awaddr    (s_axil_awaddr),
         .s_axil_awvalid   (s_axil_awvalid),
