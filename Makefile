@@ -121,20 +121,20 @@ $(STAGES)/5_cts.odb: $(STAGES)/4_place.odb $(call content,$(SDC_FUNC) flow/confi
 	$(call layout,flow/cts.tcl,$(STAGES)/cts.log)
 	grep -E '^(worst slack|tns|Design area)' $(STAGES)/cts.log
 
-$(STAGES)/6_route.odb: $(STAGES)/5_cts.odb $(call content,$(SDC_FUNC) $(SDC_SHIFT) flow/route.tcl flow/config.tcl \
+$(STAGES)/6_route.odb: $(STAGES)/5_cts.odb $(call content,$(SDC_FUNC) $(SDC_SHIFT) flow/route.tcl flow/config.tcl flow/setup.tcl flow/parasitics.tcl \
                        flow/hold_repair.tcl flow/clock_balance.tcl flow/tree_report.tcl flow/sync_pairs.tcl flow/scan.tcl tools/layout.tcl)
 	$(call layout,flow/route.tcl,$(STAGES)/route.log)
 	grep -E '^(global route:|worst slack|tns)|GRT-9012|DRT-.*violations' $(STAGES)/route.log | tail -12
 
 $(STAGES)/6_test_nets.odb: $(STAGES)/6_route.odb $(call content,$(SDC_FUNC) flow/test_nets.tcl flow/test_controls.tcl \
-                           tools/layout.tcl)
+                           flow/setup.tcl flow/parasitics.tcl flow/extract.tcl tools/layout.tcl)
 	$(call layout,flow/test_nets.tcl,$(STAGES)/test_nets.log)
 	grep -E '^test nets:|RSZ-00(27|28|34|38)' $(STAGES)/test_nets.log
 
 ifndef GIVEN_LAYOUT
 $(FINAL)/$(DESIGN).def: $(STAGES)/6_test_nets.odb $(call content,$(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl flow/config.tcl \
                          flow/sync_pairs.tcl flow/scan.tcl flow/test_controls.tcl flow/reset_tree.tcl flow/clock_balance.tcl flow/tree_report.tcl \
-                         tools/layout.tcl)
+                         flow/setup.tcl flow/parasitics.tcl flow/extract.tcl tools/layout.tcl)
 	$(call layout,flow/eco.tcl,$(STAGES)/eco.log)
 	grep -E '^(routed:|final:|eco:|worst slack|tns|Design area)' $(STAGES)/eco.log
 endif
@@ -267,12 +267,12 @@ kept-pins-fails: $(BUILD)/strip/4_place.odb $(BUILD)/base/4_place.odb
 	grep -q '^FAIL  kept supply pins' $(BUILD)/moved_strap.txt
 	grep -q '^PASS  kept pins' $(BUILD)/moved_strap.txt
 
-clock-report: $(FINAL)/$(DESIGN).def flow/clock_report.tcl scripts/clock_report.py
+clock-report: $(FINAL)/$(DESIGN).def flow/clock_report.tcl flow/parasitics.tcl flow/extract.tcl scripts/clock_report.py
 	$(call clock_report,$(FINAL)/$(DESIGN).odb,$(STAGES)/clocks)
 
 # Worst recovery path at ss and removal path at ff of each reset, each corner
 # in a session of its own
-reset-report: $(FINAL)/$(DESIGN).def $(call content,flow/reset_report.tcl)
+reset-report: $(FINAL)/$(DESIGN).def $(call content,flow/reset_report.tcl flow/parasitics.tcl flow/extract.tcl)
 	@rm -f $(STAGES)/reset_report.txt
 	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
 		RESET_CORNER=$$corner RESET_ODB=$(FINAL)/$(DESIGN).odb \

@@ -293,8 +293,8 @@ File                                  Content                                   
 ``solano_lvp_{ss,tt,ff}.lib``         Timing model of functional mode at ss_100C_1v60,            Timed on the extracted parasitics from the
                                       tt_025C_1v80 and ff_n40C_1v95                               constraints without set_driving_cell, one
                                                                                                   corner loaded in each session
-``solano_lvp_{ss,tt,ff}.spef``        Parasitics of every net with two or more pins               Extracted from the routed wires in the session
-                                                                                                  of each corner
+``solano_lvp_{ss,tt,ff}.spef``        Parasitics of every net with two or more pins, with max     Extracted from the routed wires in the session
+                                      RC in the ss file, nominal in tt and min in ff              of each corner, with that corner's rules
 ``solano_lvp_{func,shift}.sdc``       Constraints of functional and scan shift mode               Copied from the committed constraints
 ====================================  ==========================================================  ==============================================
 
@@ -305,7 +305,7 @@ The hand-off check also holds the GDS to the abstract. The GDS top cell must be 
 6.2 Timing models
 -----------------
 
-Each model is written in a session that loads only its own corner, since with several corners loaded the fast model takes the slow clock-to-output times and hides hold misses at the controller. The constraints it is timed from leave out set_driving_cell, which the model would otherwise count into every arc, so the chip's own drivers are counted once. The hand-off check holds each of the 452 clock-to-output arcs faster at ff than at tt, and at tt than at ss. The extraction rules hold one process model, so the three SPEF files carry the same parasitics to a few parts in a million. Each is the file that its corner's model was timed on.
+Each model is written in a session that loads only its own corner, since with several corners loaded the fast model takes the slow clock-to-output times and hides hold misses at the controller. The constraints it is timed from leave out set_driving_cell, which the model would otherwise count into every arc, so the chip's own drivers are counted once. The hand-off check holds each of the 452 clock-to-output arcs faster at ff than at tt, and at tt than at ss. Each corner's wires are extracted with the kit's rules of that corner, as sign-off extracts them: max RC for ss_100C_1v60, nominal for tt_025C_1v80 and min RC for ff_n40C_1v95, with the kit's resistance for each contact and via. Each SPEF file is the one that its corner's model was timed on, so a chip timed flat must read solano_lvp_ss.spef at its slow corner and solano_lvp_ff.spef at its fast one. Up to release 1.3-85 the three files held the same nominal parasitics.
 
 Each model also gives each clock a minimum period and a minimum pulse width. At ss the minimum period of clk_core is 11.219 ns in the base and 11.384 ns in the strip, and that of clk_cfg 22.481 ns and 23.231 ns, within the grade's 11.764 and 23.528 ns (models of run 85). The models carry no power data, and their area attribute is not the die area, so the chip takes the die size from the abstract and the power from section 5.3.
 

@@ -202,7 +202,7 @@ Strobe c of a line, counted from 0, takes pixel p(c) from the output FIFO, with 
 
 A loss moves no other pixel. Strobe c + 1 takes p(c + 1) all the same, and a pixel that reaches the FIFO after its strobe is never printed. The FIFO is emptied at the start of each printed scan, so no pixel of one line is printed in another.
 
-A strobe decided at rising edge E is driven from the register next to the east pins at E + 4 and seen at E + 5, so the latency from NCO decision to pin is 5 cycles. The index travels through the first three stages and the code is looked up in the fourth, beside the table and the east pins. A PULSE_CODE write accepted at clk_cfg edge A (Solano-LVP interface, section 4) is committed at edge A + 2, and the code of a strobe decided at E is read at E + 4, so strobes decided at A - 1 or later carry the new code and strobes decided at A - 2 or earlier the old one. A configuration reset clears the table in the same way, from the strobe decided three clk_core edges before the clk_cfg edge that clears it. Up to release 1.3-85 the code was read at E + 2, and a write took effect from the strobe decided at A + 1. With an increment of 1.0 the first strobe of a line is therefore seen at E(8 + D). The strobe is copied into each stage, so no single net fans out over the beam. With an increment of 1.0 the first strobe of a line is therefore seen at E(8 + D). The strobe is copied into each stage, so no single net fans out over the beam.
+A strobe decided at rising edge E is driven from the register next to the east pins at E + 4 and seen at E + 5, so the latency from NCO decision to pin is 5 cycles. The index travels through the first three stages and the code is looked up in the fourth, beside the table and the east pins. A PULSE_CODE write accepted at clk_cfg edge A (Solano-LVP interface, section 4) is committed at edge A + 2, and the code of a strobe decided at E is read at E + 4, so strobes decided at A - 1 or later carry the new code and strobes decided at A - 2 or earlier the old one. A configuration reset clears the table in the same way, from the strobe decided three clk_core edges before the clk_cfg edge that clears it. Up to release 1.3-85 the code was read at E + 2, and a write took effect from the strobe decided at A + 1. With an increment of 1.0 the first strobe of a line is therefore seen at E(8 + D). The strobe is copied into each stage, so no single net fans out over the beam.
 
 6.4 Line cut
 ------------
@@ -246,6 +246,31 @@ NCO accumulate and carry                one cycle
 ======================================  ====================================  ================================
 
 The SRAM drives dout1 after the falling edge of clk1 (section 5.2), so the capture register has half a cycle, 5.88 ns. The kit has a typical Liberty view of the SRAM only (sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C). Its clk1 to dout1 arc is the same for every clock slew and grows with the load: 0.383, 0.412 and 0.529 ns at 1.7, 6.9 and 27.6 fF. A dout1 bit drives one capture register (D pin 1.5 fF) over a short wire, so the 6.9 fF point is taken, 0.412 ns, or 0.453 ns with the 10% derate that the constraints put on the SRAM. This leaves 5.88 - 0.453 - 0.4 - 0.33 = 4.70 ns for the wire and for the derates on the clock paths that the SRAM and the register do not share. The figure is an estimate, since the typical view stands in for the SRAM at every corner.
+
+8.1 Routed timing and its margins
+---------------------------------
+
+Every stage of the flow that times routed wires reads parasitics extracted as sign-off extracts them: each corner with the kit's OpenRCX rules of that corner (max RC at ss_100C_1v60, nominal at tt_025C_1v80, min RC at ff_n40C_1v95) and with the kit's resistance of each contact and via (mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohm), by the open timer's extractor on the layout written as DEF, each scene reading its own corner's file. The test-net and ECO stages, the clock and reset reports and the hand-off views all take them. On run 100's layouts these readings stood within 0.016 ns of sign-off at each of the 80 worst setup and hold ends of both revisions, where the flow kit's nominal rules had read the base's worst setup path 0.448 ns better than sign-off (Flow and sign-off timing of the routed layouts, sections 2 and 3). The route stage's global-route estimates scale the kit's layer values of each corner by that corner's rules over the nominal ones (resistance 1.33 to 1.36 times at ss and 0.74 to 0.76 times at ff, capacitance 1.01 to 1.12 and 0.86 to 0.95 times by layer). The placement and tree stages keep the nominal values, since the tree builder made slower trees from the scaled ones (run 104).
+
+The ECO stage's repair rounds extract inside the layout tool, which takes one set of rules for every corner. They take the ss rules, and on run 100's layouts their reading stood from 0.196 ns better to 0.139 ns worse than sign-off's at the 20 worst setup ends of each revision, and up to 0.062 ns better at the worst hold ends at ff. The margins follow from that.
+
+=========================================  =========  ======================================================
+Margin                                     Value      Derivation
+=========================================  =========  ======================================================
+Setup aim of the repair rounds             0.40 ns    the setup aim of 0.25 ns at sign-off, less the rounds'
+                                                      mean gap of 0.11 ns on the worst ends, with 0.26 ns
+                                                      for the 0.196 ns they can read too well
+Hold aim of the routed repair              0.12 ns    the 0.062 ns that the rounds read hold too well, and
+                                                      0.05 ns kept above the sign-off bar
+Closing round, setup and hold              0.27 ns,   sign-off's aim of 0.25 ns and its bar of 0, with
+                                           0.02 ns    0.02 ns for the 0.016 ns of residual gap
+Slew limit of the repairs                  0.64 ns    the constraints' 0.75 ns less the 14% by which the
+                                                      nominal extraction read routed nets faster than
+                                                      sign-off's in runs 37 and 47, not measured again
+                                                      with the ss rules
+=========================================  =========  ======================================================
+
+After its rounds the ECO stage reads each corner's own parasitics, and where an end stands under the closing targets it repairs setup and then hold once more on them and routes the touched nets again (the closing round).
 
 9. Floorplan
 ============
@@ -366,7 +391,7 @@ clkdlybuf4s50_1             0.328       0.854
 dlygate4sd3_1               0.388       1.105
 ==========================  ==========  ==========
 
-The 0.5 ns guard is the setup slack that routing took from a padded path in release 1.1: a cell at u_writer.line_words_q's D pin (1.2 ns at ss) left the long path from s_axis_tuser 0.14 ns after routing. The routed repair's extraction reads hold about 0.02 ns under sign-off's, so its 0.12 ns keeps the 0.10 ns margin at sign-off.
+The 0.5 ns guard is the setup slack that routing took from a padded path in release 1.1: a cell at u_writer.line_words_q's D pin (1.2 ns at ss) left the long path from s_axis_tuser 0.14 ns after routing. The routed repair's margin of 0.12 ns is derived in section 8.1.
 
 Up to release 1.3-85 hold was repaired at the tree stage and twice at global route by chains of small cells at each end under the margin, which left 1,601 cells in the base and 1,472 in the strip against 170 and 254 ends that needed hold delay (Hold need, the strip's clock tree and its route at release 1.3-85, sections 2 and 3).
 
@@ -383,7 +408,7 @@ Level  Loads  Span (um)  Cell
 2      4      500        buf_16
 =====  =====  =========  ==============
 
-A trunk then feeds the level-2 buffers from the mux. A mux that the second synchroniser stage drives directly (that of the core reset) is placed beside it after global placement. The trunk is a binary tree of buf_16 nodes: the root stands at the centre of all level-2 buffers, near the middle of the die, and each node stands at the centre of the buffers below it and feeds the two halves, split at the median of the longer side. Each wire of the trunk, from the mux to the root included, runs along an L (across, then up or down, or the reverse, whichever is shorter), and where it would cross an SRAM it goes round it along the channel on the nearer side. A buf_12 repeater stands at equal steps of at most 300 um along that way, and a node that would fall on an SRAM moves 3 um outside it before its wires are planned.
+Only the asynchronous reset and set pins take the tree. The other loads of a reset net are synchronous clears of registers that the other domain reads (section 2), a data path of one cycle, and they move to a net of their own fed by a buf_8 beside the mux, and those that take the inverted reset to the inverter beside the mux, both left to repair. Through the trunk the clear of the strip's facet counters took 9.5 ns at ss and missed setup by 0.33 ns (run 105). A trunk then feeds the level-2 buffers from the mux. A mux that the second synchroniser stage drives directly (that of the core reset) is placed beside it after global placement. The trunk is a binary tree of buf_16 nodes: the root stands at the centre of all level-2 buffers, near the middle of the die, and each node stands at the centre of the buffers below it and feeds the two halves, split at the median of the longer side. Each wire of the trunk, from the mux to the root included, runs along an L (across, then up or down, or the reverse, whichever is shorter), and where it would cross an SRAM it goes round it along the channel on the nearer side. A buf_12 repeater stands at equal steps of at most 300 um along that way, and a node that would fall on an SRAM moves 3 um outside it before its wires are planned.
 
 Every buffer, repeater and net of the tree and the trunk is kept from repair (dont_touch), since repair otherwise strings the long upper nets and scattered leaves into chains. Legalisation moves registers that global placement left over the SRAMs to either edge, so after it a leaf whose loads spread beyond its span is grouped again from where they stand, with a buffer of its own for each further group on the same parent, and a trunk wire whose ends stand over 1.5 steps apart gets one more repeater halfway. At global route a kept net that still spreads over twice its level's span, or a trunk wire still over 1.5 steps long, is left to repair.
 

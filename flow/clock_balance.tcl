@@ -2,11 +2,13 @@
 # clock_balance.tcl : mean insertion of the two clocks brought together
 # ============================================================================
 
-proc mean_insertion {clock} {
+# Mean late arrival at the clock pins of a clock's registers; with side min,
+# the early arrival, which with the fast corner loaded is that corner's.
+proc mean_insertion {clock {side max}} {
     set total 0.0
     set count 0
     foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
-        set arrival [get_property $pin arrival_max_rise]
+        set arrival [get_property $pin arrival_${side}_rise]
         if {$arrival eq ""} continue
         set total [expr {$total + $arrival}]
         incr count
@@ -41,14 +43,25 @@ proc take_out_cell {name} {
     odb::dbNet_destroy $out
 }
 
+# The two clocks' gaps at the slow and the fast corner, late and early
+proc clock_gaps {} {
+    return [list [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}] \
+                 [expr {[mean_insertion clk_core min] - [mean_insertion clk_cfg min]}]]
+}
+
+# Both corners count: a cell is kept only if it brings the larger of the two
+# gaps down. Clock wires make much of the gap, and they do not scale from
+# corner to corner as cells do, so the strip's clocks were 0.170 ns apart at
+# ss and 0.151 ns at ff when balanced at ss alone (run 100). Where the two
+# gaps have opposite signs no cell at a root can help, and none is tried.
 proc balance_clocks {prefix tolerance cells update} {
     eval $update
-    set gap [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
-    puts [format "$prefix balance: clk_core - clk_cfg %.3f ns before" $gap]
+    lassign [clock_gaps] gap gap_fast
+    puts [format "$prefix balance: clk_core - clk_cfg %.3f ns before (%.3f ns early)" $gap $gap_fast]
     set added 0
     set tried 0
     foreach cell $cells {
-        while {abs($gap) > $tolerance} {
+        while {max(abs($gap), abs($gap_fast)) > $tolerance && $gap * $gap_fast > 0} {
             set early [expr {$gap > 0 ? "clk_cfg" : "clk_core"}]
             set name  ${prefix}_balance_${early}_[incr tried]_
             # A planned trunk's first cell is kept from repair, and insert_buffer
@@ -64,18 +77,19 @@ proc balance_clocks {prefix tolerance cells update} {
                 -buffer_name $name -net_name $name]
             foreach held_inst $held { $held_inst setDoNotTouch 1 }
             eval $update
-            set trial [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]
-            if {abs($trial) >= abs($gap) || ($trial * $gap < 0 && abs($trial) > $tolerance)} {
+            lassign [clock_gaps] trial trial_fast
+            if {max(abs($trial), abs($trial_fast)) >= max(abs($gap), abs($gap_fast))} {
                 take_out_cell [get_name $inst]
                 eval $update
                 break
             }
             set gap $trial
+            set gap_fast $trial_fast
             incr added
         }
     }
-    puts [format "$prefix balance: %d delay cells, clk_core %.3f ns, clk_cfg %.3f ns" $added \
-              [mean_insertion clk_core] [mean_insertion clk_cfg]]
+    puts [format "$prefix balance: %d delay cells, clk_core %.3f ns, clk_cfg %.3f ns (%.3f and %.3f ns early)" $added \
+              [mean_insertion clk_core] [mean_insertion clk_cfg] [mean_insertion clk_core min] [mean_insertion clk_cfg min]]
     return $added
 }
 

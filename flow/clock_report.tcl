@@ -19,7 +19,9 @@ read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl
-extract_for_timing $platform/rcx_patterns.rules
+source flow/parasitics.tcl
+set corners [list $corner]
+extract_routed
 
 # ----------------------------------------------------------------------------
 # Clock pins

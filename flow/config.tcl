@@ -131,8 +131,11 @@ set place_options {-keep_resize_below_overflow 0.2}
 # second pass, both left none (42.36% and 42.35%), and seed 4 stays.
 # On the netlist of the clock-crossing changes the strip's seed 2 placed at
 # 49.06%, over its band, and seed 1 at 48.67% with one gcell edge short of
-# tracks at global route (run 98).
-set place_seed    [dict get {base 4 strip 1} $revision]
+# tracks at global route (run 98). On the netlist of the pulse-code lookup
+# and counts reset changes (run 105) the base's seeds 1 to 5 left 0, 211, 0,
+# 585 and 0 edges short, seed 5 at 42.18% and +0.244 ns; the strip's seeds 1
+# to 8 left 1,240 to 4,182, all but seed 8, which left 247 at 48.61%.
+set place_seed    [dict get {base 5 strip 8} $revision]
 
 # Centre-to-centre distance (um) within which a synchroniser's two stages
 # stand: two abutted scan flops of the kit are about 20 um apart.
@@ -232,12 +235,9 @@ set balance_cells {
 }
 set hold_margin   0.10
 
-# The routed repair keeps this setup slack in hand. Sign-off's extraction
-# reads wire-heavy paths slower than the flow's: the strip's cfg read path
-# from s_axil_awaddr to u_regs.s_axil_rdata read +0.117 ns in the flow and
-# -0.181 ns in sign-off with 0.15 ns in hand. Run 96 still found the base's
-# path from code_index to code_2_q 0.46 ns slower in sign-off than here
-# (+0.002 against +0.463 ns). Repair on sign-off's own reading of coupling
+# The routed repair rounds keep this setup slack in hand by their own
+# extraction, which reads the worst ends up to 0.196 ns better than sign-off
+# (specification, section 8.1). Repair on sign-off's own reading of coupling
 # padded 2,624 ends for hold at global route and left -7 ns of setup (run 99).
 set setup_margin  0.40
 
@@ -266,14 +266,22 @@ set hold_cells {
     {sky130_fd_sc_hd__dlygate4sd3_1  0.388 1.105}
 }
 
-# The routed repair pads only ends that miss this hold slack. Its extraction
-# reads hold about 0.02 ns under sign-off's, and release 1.3-85 signed off
-# at +0.097 ns at ff (run 86), which a new layout must not lose. At 0.05 ns
-# the base kept 11 ends under 0.10 ns at sign-off (run 95); 58 stood under
-# 0.12 ns. At a margin far higher it padded 537 ends in release 1.0 that met
-# hold already.
+# The routed repair pads only ends that miss this hold slack, which covers
+# the 0.062 ns by which its extraction reads hold at ff better than sign-off
+# (specification, section 8.1). At a margin far higher it padded 537 ends in
+# release 1.0 that met hold already.
 set eco_hold_margin 0.12
 set eco_max_slew    0.64
+
+# The ECO stage's closing round repairs on each corner's own parasitics, which
+# read within 0.016 ns of sign-off on run 100's layouts, until setup has the
+# specification's aim in hand and hold the sign-off bar with a little to
+# spare.
+set closing_setup 0.27
+set closing_hold  0.02
+
+# Area that the ECO stage's repairs may spend for one percent of the period
+set eco_area_per_period 10
 
 # ----------------------------------------------------------------------------
 # Extraction of routed wires
@@ -287,6 +295,9 @@ set routed_extraction corners
 set rc_rules  $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set corner_rc {ss max tt nom ff min}
 set cut_ohms  {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+# The route stage's global-route estimates scale each corner's layer values
+# by its rules (corner_wire_settings in flow/parasitics.tcl).
+set estimate_corners 1
 set openroad_exe [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 
 # ----------------------------------------------------------------------------

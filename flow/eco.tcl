@@ -16,6 +16,11 @@ route_settings
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Area after routing counts for neither utilization band, which global
+# placement fixes, and the repairs here left the strip's last misses open as
+# not worth their area (run 105).
+price_area_per_period $eco_area_per_period
+
 # Sign-off's extraction read routed nets up to 14% slower than this stage's
 # (runs 37 and 47), so the repairs here hold slews to 0.64 ns, under the
 # constraints' 0.75 ns by that share.
@@ -28,13 +33,17 @@ set reports [stage_file reports]
 set final   [stage_file final]
 file mkdir $reports $final
 
-set rules $platform/rcx_patterns.rules
+# Timing reads and reports take each corner's parasitics as sign-off
+# extracts them (extract_routed). The repair rounds and the evening of the
+# trees extract inside the layout tool, which takes one set of rules for all
+# corners: they take the slow corner's, where setup and slew bind.
+set rules [corner_rules ss]
 
 # ----------------------------------------------------------------------------
 # Timing and limits on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_for_timing $rules
+extract_routed
 puts "routed:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -49,7 +58,7 @@ source flow/clock_balance.tcl
 source flow/tree_report.tcl
 report_trees $reports/tree_routed.rpt
 even_routed_clock_trees $clock_skew $rules 900
-extract_for_timing $rules
+extract_routed
 puts "evened:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -92,6 +101,12 @@ puts "eco clock nets: $mended long wires of one load mended with a repeater"
 
 set added [balance_clocks eco $clock_balance $balance_cells {}]
 
+# Port budgets count from the mean arrival, and routing moved the registers
+# behind the strip's west inputs 0.8 ns ahead of it (u_writer.line_words_q
+# at -0.43 ns of setup from s_axis_tvalid, run 105), so they are brought to
+# the mean again on the routed wires.
+align_port_registers $port_tolerance $port_cells {}
+
 # ----------------------------------------------------------------------------
 # Constant nets
 # ----------------------------------------------------------------------------
@@ -129,9 +144,9 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 route_details 900
-extract_for_timing $rules
-puts [format "eco balance: %d delay cells, clk_core - clk_cfg %.3f ns after routing" $added \
-          [expr {[mean_insertion clk_core] - [mean_insertion clk_cfg]}]]
+extract_routed
+puts [format "eco balance: %d delay cells, clk_core - clk_cfg %.3f ns late and %.3f ns early after routing" $added \
+          {*}[clock_gaps]]
 report_trees $reports/tree_final.rpt
 
 # ----------------------------------------------------------------------------
@@ -187,7 +202,7 @@ if {[check_antennas] > 0} {
 }
 puts "eco: [check_antennas -report_file $reports/eco_antenna.rpt] antenna violations"
 
-extract_for_timing $rules
+extract_routed
 set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco limits: $violators pins over the slew or capacitance limit after the rounds"
 
@@ -196,7 +211,7 @@ puts "eco limits: $violators pins over the slew or capacitance limit after the r
 # rounds takes what is left.
 if {$violators > 0} {
     repair_routed_design $setup_margin $eco_hold_margin $rules 900
-    extract_for_timing $rules
+    extract_routed
     set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "eco limits: $violators pins over the slew or capacitance limit after the second rounds"
     puts "eco: [mend_route_markers] router markers left after the second rounds"
@@ -215,7 +230,7 @@ foreach mode {func shift} {
     unset_case_analysis [get_ports {scan_en test_mode}]
 }
 set_mode func
-extract_for_timing $rules
+extract_routed
 global_route -start_incremental
 repair_test_controls "eco test nets"
 detailed_placement
@@ -238,6 +253,37 @@ check_placement -verbose
 route_details 900
 puts "eco: [mend_route_markers] router markers left after the last antenna repair"
 puts "eco: [check_antennas -report_file $reports/eco_antenna_last.rpt] antenna violations at the end"
+
+# ----------------------------------------------------------------------------
+# Closing round on each corner's own parasitics
+# ----------------------------------------------------------------------------
+
+# The rounds above read the layout tool's extraction with the slow corner's
+# rules at every corner, which on run 100's layouts read setup up to 0.196 ns
+# better and 0.139 ns worse than sign-off, and hold at ff up to 0.062 ns
+# better (runs/correlation_85.rst). Where the corners' own parasitics, which
+# read within 0.016 ns of sign-off, leave an end under the closing targets,
+# the layout is repaired once more on them and the touched nets are routed.
+extract_routed
+set closing_setup_now [worst_slack -max]
+set closing_hold_now  [worst_slack -min]
+puts [format "eco closing: setup %.3f ns, hold %.3f ns on the corners' parasitics" $closing_setup_now $closing_hold_now]
+if {$closing_setup_now < $closing_setup || $closing_hold_now < $closing_hold} {
+    global_route -start_incremental
+    repair_on_read_parasitics $closing_setup $closing_hold
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    route_details 900
+    puts "eco closing: [mend_route_markers] router markers left"
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    route_details 900
+    puts "eco closing: [mend_route_markers] router markers left after antenna repair"
+    puts "eco closing: [check_antennas -report_file $reports/eco_antenna_closing.rpt] antenna violations"
+    extract_routed
+    puts [format "eco closing: setup %.3f ns, hold %.3f ns after the round" \
+        [worst_slack -max] [worst_slack -min]]
+}
 
 # ----------------------------------------------------------------------------
 # Filler
@@ -266,7 +312,7 @@ write_verilog $final/solano_lvp.v
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_for_timing $rules
+extract_routed
 puts "final:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -35,7 +35,7 @@ $(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
 
 # Abstract and netlists
 $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v &: $(FINAL)/$(DESIGN).def \
-                                                                              $(call content,flow/handoff.tcl)
+                                                                              $(call content,flow/handoff.tcl flow/parasitics.tcl flow/extract.tcl)
 	mkdir -p $(HANDOFF)
 	HANDOFF_SOURCE=$(HANDOFF_SOURCE) $(call layout,flow/handoff.tcl,$(STAGES)/handoff_abstract.log)
 
@@ -47,7 +47,7 @@ $(STAGES)/handoff_model.sdc: $(call content,$(SDC_FUNC))
 
 # Model and parasitics, one session a corner
 $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN).def $(STAGES)/handoff_model.sdc \
-                                                         $(call content,flow/handoff.tcl)
+                                                         $(call content,flow/handoff.tcl flow/parasitics.tcl flow/extract.tcl)
 	mkdir -p $(HANDOFF)
 	HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_SDC=$(STAGES)/handoff_model.sdc \
 		HANDOFF_CORNER=$(filter $*_%,$(HANDOFF_CORNERS)) \

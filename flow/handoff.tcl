@@ -83,10 +83,12 @@ read_sdc $::env(HANDOFF_SDC)
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# A short that the router left stops the extraction, and the hand-off with it.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $folder/$name.spef
-read_spef $folder/$name.spef
+# The corner's own parasitics, max RC at ss, min at ff and nominal at tt, as
+# sign-off extracts them. A short that the router left stops the extraction,
+# and the hand-off with it.
+source flow/parasitics.tcl
+set corners [list $corner]
+extract_routed $folder/$name.spef
 
 # Slack at the corner
 puts "handoff $corner:"

@@ -68,15 +68,17 @@ write_def [stage_file 4_global.def]
 # The buffers and inverters that global placement's repair put below each
 # reset driver are taken out again, and the reset gets a tree grouped by
 # place, fed from its driver by a trunk of planned repeaters instead.
+# Only the asynchronous pins take the trees: the synchronous clears are
+# left to repair from beside the driver.
 set number 0
 foreach driver [lsort -unique $resets] {
     lassign $driver inst pin
     lassign [flatten_reset $block reset_tree_$number $inst $pin] root inverted
-    set top [build_reset_tree $block reset_tree_$number $root $reset_tree_levels]
-    build_reset_trunk $block reset_tree_$number $root $top
-    if {$inverted ne ""} {
-        set top [build_reset_tree $block reset_tree_${number}_invert $inverted $reset_tree_levels]
-        build_reset_trunk $block reset_tree_${number}_invert $inverted $top
+    foreach name [list reset_tree_$number reset_tree_${number}_invert] net [list $root $inverted] {
+        if {$net eq ""} continue
+        puts "reset tree $name: [split_reset_data $block $name $net $inst] synchronous clears left to repair"
+        set top [build_reset_tree $block $name $net $reset_tree_levels]
+        build_reset_trunk $block $name $net $top
     }
     incr number
 }

@@ -19,7 +19,9 @@ read_db $::env(RESET_ODB)
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl
-extract_for_timing $platform/rcx_patterns.rules
+source flow/parasitics.tcl
+set corners [list $corner]
+extract_routed
 
 # Asynchronous set and reset pins of every register
 set async_pins [get_pins -hierarchical -filter "name == RESET_B || name == SET_B"]

@@ -363,6 +363,35 @@ proc flatten_reset {block name inst pin} {
     return [list $root $inverted]
 }
 
+# Loads of a reset net other than asynchronous set and reset pins are the
+# synchronous clears of registers that the other domain reads, whose clear
+# is a data path of one cycle. They leave the planned tree for a net of
+# their own, fed by a buffer beside the driver and left to repair. Through
+# the tree's trunk the clear of the strip's facet counters took 9.5 ns at ss
+# and missed setup by 0.33 ns (run 105). Returns the loads moved.
+proc split_reset_data {block name net inst} {
+    set moved {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} continue
+        if {[string match *_invert [[$iterm getInst] getName]]} continue
+        lappend moved $iterm
+    }
+    if {![llength $moved]} { return 0 }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] ${name}_data]
+    set data [odb::dbNet_create $block ${name}_data_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $data
+    set box [[$block findInst $inst] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $data
+    }
+    return [llength $moved]
+}
+
 proc reset_nets {block least} {
     set nets {}
     foreach net [$block getNets] {

@@ -12,6 +12,12 @@ read_modes {func shift}
 wire_settings
 route_settings
 
+# Global-route estimates of each corner scale the layer values by its rules.
+# The tree is built on the plain values: with the scaled ones the tree
+# builder made the base's clk_core 7.6 ns late at ss after routing, against
+# 5.0 ns (run 104).
+if {$estimate_corners} { corner_wire_settings [platform_layer_rc] }
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set reports [stage_file reports]

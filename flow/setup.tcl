@@ -69,46 +69,4 @@ proc route_settings {} {
     }
 }
 
-# Routed wires are timed on parasitics extracted as sign-off extracts them
-# (sign-off's timing help, corners and parasitics): each corner with the
-# kit's rules for it and with the kit's cut resistances, by the open timer's
-# extractor in sessions of its own (flow/extract.tcl), and each scene reads
-# its own corner's. With routed_extraction set to nominal, every corner takes
-# the flow kit's nominal rules in the layout tool instead, as the flow did up
-# to run 101.
-proc extract_routed {} {
-    if {$::routed_extraction eq "nominal"} {
-        extract_for_timing $::platform/rcx_patterns.rules
-        return
-    }
-    # A folder for each session, since stages and reports run side by side.
-    set folder [file normalize [stage_file parasitics/[pid]]]
-    file mkdir $folder
-    write_def $folder/layout.def
-    set lefs [list $::platform/lef/sky130_fd_sc_hd.tlef $::platform/lef/sky130_fd_sc_hd_merged.lef \
-                  [file normalize $::views/$::sram_master.lef]]
-    set jobs {}
-    foreach corner $::corners {
-        lappend jobs "EXTRACT_LEFS='$lefs' EXTRACT_DEF=$folder/layout.def EXTRACT_RULES=[corner_rules $corner]\
-            EXTRACT_CUTS='$::cut_ohms' EXTRACT_SPEF=$folder/$corner.spef\
-            $::openroad_exe -no_init -exit flow/extract.tcl > $folder/$corner.log 2>&1 &"
-    }
-    exec sh -c "[join $jobs \n]\nwait"
-    foreach corner $::corners {
-        if {![file exists $folder/$corner.spef] || [catch {exec grep -q "^extract: " $folder/$corner.log}]} {
-            error "extract_routed: no parasitics at $corner, see $folder/$corner.log"
-        }
-    }
-    if {![info exists ::modes_read]} {
-        read_spef $folder/[lindex $::corners 0].spef
-    } else {
-        foreach corner $::corners {
-            foreach mode $::modes_read { read_spef -corner ${mode}_$corner $folder/$corner.spef }
-        }
-    }
-    file delete -force $folder
-}
-
-proc corner_rules {corner} {
-    return $::rc_rules/rules.openrcx.sky130A.[dict get $::corner_rc $corner].calibre
-}
+source flow/parasitics.tcl

@@ -12,14 +12,12 @@ route_settings
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-set rules $platform/rcx_patterns.rules
-
 # scan_en and test_mode are held constant in both modes, so no repair looks at
 # their nets, and later repairs had left scan_en with slews of 3.8 ns at ss.
 # Their case analysis is lifted here alone, so that repair_design rebuilds
 # their trees against the slew and load limits.
 unset_case_analysis [get_ports {scan_en test_mode}]
-extract_for_timing $rules
+extract_routed
 
 # ----------------------------------------------------------------------------
 # Buffers
@@ -45,7 +43,7 @@ route_details 900
 set markers [mend_route_markers]
 puts "test nets: $markers router markers left"
 
-extract_for_timing $rules
+extract_routed
 report_check_types -max_slew -max_capacitance -violators > [stage_file reports/test_nets_electrical.rpt]
 
 save_stage 6_test_nets
