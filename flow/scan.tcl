@@ -88,7 +88,9 @@ proc scan_flops {block} {
 
 # A synchroniser's first stage takes its D from a port or a constant, and
 # must drive nothing but its second stage, so the pair is stitched as one
-# link: first stage, then second stage.
+# link: first stage, then second stage. Synthesis may put buffers or a pair
+# of inverters between the port and the stage, as on rst_core_n once it fed
+# three bypass cells.
 proc scan_first_stage {inst} {
     if {![string match *_sync.* [$inst getName]]} { return 0 }
     set net [[$inst findITerm D] getNet]
@@ -99,7 +101,7 @@ proc scan_first_stage {inst} {
         if {$driver eq ""} { return 0 }
         set master [[$driver getMaster] getName]
         if {[string match *conb* $master]} { return 1 }
-        if {![string match *buf* $master]} { return 0 }
+        if {![string match *buf* $master] && ![string match *inv* $master]} { return 0 }
         set net [[$driver findITerm A] getNet]
     }
     return 0
