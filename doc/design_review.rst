@@ -355,7 +355,7 @@ Each run is a series of episodes. An episode writes a random configuration over 
 
 ldi_code is checked in two ways. A difference between the tops at a strobe is classified by the strobe's decision edge E and counts as a finding unless the table changed at E + 2 or E + 3 (section 9.2). Independently, each top's code is checked against the table as it read at E + 2 (before the change) or E + 4 (after it), with the index, strobe and lost flag taken from the unchanged top. Any other difference between the tops, and any code without a strobe, counts as a finding.
 
-40 seeds of 1,000,000 clk_core cycles each were run, 40,004,718 compared cycles in 2,822 episodes. No finding was reported. The cases reached are given below.
+40 seeds of 1,000,000 clk_core cycles each were run, 40,004,718 compared cycles in 2,822 episodes. No finding was reported. The follow-up of section 9.8 found that this bench's pixel stream did not advance past the first beat of each page (finding 44), so these runs exercised the lookup almost only at entry 0 and reached no line underrun. The comparison was repeated there with the stream corrected. The cases reached are given below.
 
 =====================================================================  ==============
 Case                                                                   Count
@@ -437,3 +437,142 @@ No.   Failing case                                                 Severity  Fix
 ------------------------
 
 The review covers the RTL only. Netlists were not simulated, no equivalence proof was run, and no timing was analysed, so the figures in the new comments (11.1 ns through the table's multiplexer, 0.52 ns of setup missed at the counts) were not checked. The new path from the clk_cfg table registers through the multiplexer into code_4_q was not timed either. The scan chains, whose register count changes by two per beam, were not checked. Line underruns (blanked scans) were not reached by the bench, so the LINE_UNDERRUNS counts were compared only at their reset value and after core resets. Clock periods other than 10 ns, shift mode at 40 ns and resets that change exactly at a rising clock edge were not simulated. The project testbench was run once on the new RTL for this review, its workload test with seed 1, and passed. Its sign-off bench check, run separately on the new RTL, passes with all 16 items, coverage and mutants.
+
+9.8 Follow-up: the lookup on one-hot halves
+-------------------------------------------
+
+A follow-up to the pulse-code change of section 9.1 is reviewed here by a reviewer who had no part in it. In lvp_pulse_pipe the third stage holds the 6-bit index as two one-hot halves, high_3_q = 1 << index_2_q[5:3] and low_3_q = 1 << index_2_q[2:0], in place of index_3_q. The port code_index of each beam (6 bits) becomes code_select (16 bits, with the high half in bits 15:8 and the low half in bits 7:0), and lvp_tables selects each beam's code with an AND-OR over the two halves in place of a 64:1 multiplexer on the binary index. lvp_beam and solano_lvp only carry the wider port. The intent is that every port of the block behaves as before the follow-up in every cycle. The RTL before and after the follow-up was compared. Besides these four files, one comment in lvp_reset_sync changed (finding 45). All other files are identical.
+
+9.8.1 Analysis of the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+code_4_q is the only register that takes the table's code, and code_select is read only by the lookup in lvp_tables. The register read path of PULSE_CODE and the other pipeline stages are unchanged. The table gives the value that code_4_q loads at a clk_core edge in both versions.
+
+=======  ==============================================  ===============================  ===============================
+Case     Condition at the edge                           Before the follow-up             After the follow-up
+=======  ==============================================  ===============================  ===============================
+1        Core reset, from the synchroniser or, in test   0                                0
+         mode, from the pin
+2        strobe_3_q low, including the edges just after  0                                0
+         a reset
+3        strobe_3_q high, lost_3_q high                  0                                0
+4        strobe_3_q high, lost_3_q low                   Entry index_3_q of the table     Entry 8 h + l, where h and l
+                                                                                          are the set bits of high_3_q
+                                                                                          and low_3_q
+=======  ==============================================  ===============================  ===============================
+
+high_3_q, low_3_q and strobe_3_q are loaded in the same always_ff with the same asynchronous reset. When strobe_3_q is high, the last event of that block was therefore a clock edge outside reset, at which the halves took 8'd1 shifted left by index_2_q[5:3] and by index_2_q[2:0]. In the 8-bit context of the assignment both are one-hot. Before the follow-up, index_3_q took index_2_q at the same edge. With one-hot halves every term of the AND-OR is zero except the one for h = index_2_q[5:3] and l = index_2_q[2:0], whatever the other entries hold, and that term is pulse_code_table[8*(8*h + l) +: 8], the entry for the same index. In case 4 both versions therefore load the same entry. The table reaches code_4_q through a combinational path in both versions, so a table change is seen at the same edge and section 9.2 still applies.
+
+After a reset both halves are zero, and the table's code port gives 0 where it gave entry 0 before the follow-up. strobe_3_q is low then, so code_4_q loads 0 in both versions. In test mode the pipeline is cleared through the same core reset net in both versions, and scan_en reaches neither the pipeline nor the lookup.
+
+In four-state simulation the two forms treat an unknown index differently. The part-select returns an unknown code, while the AND-OR returns 0 in the bit positions that are 0 in every entry. index_1_q loads the head word's bits at every strobe, also for a lost pixel whose FIFO head holds no written word, so the index can carry unknown bits. lost_3_q is then high and code_4_q loads 0 in both versions. It was not shown by analysis that an unknown index never reaches stage 3 with a pixel that is not lost. In simulation it did not (section 9.8.2).
+
+9.8.2 Runs
+~~~~~~~~~~
+
+Every bench compares all outputs of both tops four-state just before each rising edge of clk_core and again just before each falling edge, with the stimulus of section 9.4. The following benches were used:
+
+* The comparison bench of section 9.4, unchanged, with the RTL after the follow-up in place of the RTL after the pulse-code change.
+* A second bench, written for this follow-up, with the RTL before the follow-up (modules renamed) and after it side by side. Any difference at any output, ldi_code included, counts as a finding. In every cycle and beam the bench also checks that the halves equal the decoded index_3_q of the other top, or are both zero while that index is zero and strobe_3_q is low. It compares the table's code port of both tops whenever strobe_3_q is high and lost_3_q low, and checks each code at a strobe against the table as it read at E + 4.
+* Copies of both benches in which the pixel stream offers each beat once (finding 44).
+
+=====  ===============================  ================  ============  ==========  ======================================
+Run    Tops                             Stimulus          Seeds         Cycles      Result
+=====  ===============================  ================  ============  ==========  ======================================
+1      Old RTL, after the follow-up     Section 9.4       1 to 40       40,004,718  No finding. Every result line equals
+                                                                                    that of the same seed in section 9.4.
+2      Before and after the follow-up   Section 9.4       1 to 40       40,004,718  No difference
+3      Before and after the follow-up   Stream corrected  1 to 40       40,006,798  No difference
+4      Old RTL, after the follow-up     Stream corrected  1 to 16, 40   17,002,036  One finding, caused by the stimulus
+                                                                                    (finding 46)
+=====  ===============================  ================  ============  ==========  ======================================
+
+In run 4, ldi_code differed between the tops at 154,898 strobes. 153,449 of them were decided at E - A of -1 or 0, and the other 1,449 at E = C - 3 or C - 2 of a table change by a configuration reset or by scan_en, as in section 9.4. No strobe failed the check against the table at E + 2 or E + 4, and no other output differed. 8,171 line underruns were reached.
+
+The project testbench was run on the RTL after the follow-up with its workload, tables, core_reset and cfg_reset tests, seed 1, and passed. Its four-state bench passed on the RTL before and after the follow-up, with 1,196 checks and no unknown output in each.
+
+The cases reached in runs 2 and 3 are given below. Stage-3 samples are counted per beam and cycle.
+
+==========================================================================  ==========================  ==========================
+Case                                                                        Run 2                       Run 3
+==========================================================================  ==========================  ==========================
+Episodes                                                                    2,822                       2,830
+Beats accepted, of which with s_axis_tuser                                  40,539, 40,539              3,229,027, 19,138
+Strobes                                                                     21,876,249                  23,127,207
+Strobes checked against the table at E + 4, failures in either top          21,876,249, 0               23,127,207, 0
+Non-lost strobes, of which at index 0                                       21,849,047, 21,644,870      23,073,579, 7,283,076
+Index values reached, fewest non-lost strobes at one value                  64, 707                     64, 71,056
+Lost pixels                                                                 27,210                      53,660
+Line cuts                                                                   19,373                      24,061
+Line underruns (scans blanked)                                              0                           18,780
+PULSE_CODE writes accepted, of which aimed at a printing beam's word        981,510, 241,709            978,637, 261,413
+Core resets                                                                 7,114                       7,126
+Pipeline resets, with a strobe in stage 1, 2 or 3                           28,296, 5,496               28,344, 5,972
+Pipeline resets in test_mode                                                5,624                       5,668
+First strobes after a pipeline reset, of which not lost                     20,784, 19,897              19,143, 17,971
+Configuration resets                                                        1,930                       1,920
+test_mode spans, resets inside them, scan_en spans                          4,284, 2,096, 699           4,279, 2,098, 687
+Strobes at the pins in test_mode, of which with scan_en high                1,209,146, 3,762            1,314,420, 4,454
+Stage-3 samples with the halves equal to the decoded reference index        159,296,628                 159,303,496
+Stage-3 samples with both halves zero after a reset                         722,244                     723,696
+Stage-3 samples with other halves                                           0                           0
+Samples with strobe_3_q high and lost_3_q low, table's code differing       21,853,297, 0               23,078,113, 0
+Samples with the code gated off, table's code differing                     701,472                     698,497
+Samples with unknown bits in the reference index, with the code not gated   345, 0                      390, 0
+Register reads, of which ERROR and count registers                          930,293, 356,556            932,971, 357,938
+Output differences between the tops (rising and falling edge samples)       0                           0
+==========================================================================  ==========================  ==========================
+
+The table's code port differed only while the code was gated off, after a reset or with a lost or absent strobe, as derived in section 9.8.1.
+
+9.8.3 Wrong variants
+~~~~~~~~~~~~~~~~~~~~
+
+To show that the benches find faults in the follow-up, five variants of the RTL after it were run in its place. Each was run in the second bench with the stimulus of section 9.4 and with the corrected stream, and in the bench of section 9.4, for seeds 101 and 102 of 1,000,000 cycles each. The table gives the first cycle with an output difference in the second bench and the first finding in the bench of section 9.4.
+
+==  ============================================  ===============  ===============  ===============  ==================================
+#   Variant                                       Second bench,    Second bench,    Bench of         Found by
+                                                  section 9.4      stream           section 9.4
+                                                  stimulus         corrected
+==  ============================================  ===============  ===============  ===============  ==================================
+1   low_3_q decoded from index_2_q[5:3]           2,127; 16,688    2,127; 2,214     2,128; 16,689    ldi_code, table check, stage-3
+                                                                                                     check, codes outside the window
+2   AND-OR takes code_select[16*b + 8 + low]      2,127; 16,688    2,127; 2,214     2,128; 16,689    ldi_code, table check, codes
+    for the low half                                                                                 outside the window
+3   Halves swapped on code_select                 2,127; 16,688    2,127; 2,214     2,128; 16,689    ldi_code, table check, codes
+                                                                                                     outside the window
+4   Rows of the AND-OR assigned instead of ORed   2,127; 2,119     2,127; 2,119     2,128; 2,120     ldi_code, table check, codes
+    (only row 7 kept)                                                                                outside the window
+5   Halves reset to all ones (no port effect      Not found        Not found        Not found        Stage-3 check only, at cycle 3
+    expected)
+==  ============================================  ===============  ===============  ===============  ==================================
+
+Variants 1 and 2 both select entry 8 h + h and gave equal counts. Variants 1 to 4 were found in every run. With the stimulus of section 9.4, variant 1 changed ldi_code in 3,313 and 5,298 samples of the two seeds, and with the corrected stream in 213,549 and 164,729. Variant 5 changes only values that the gate of code_4_q hides. No output differed in any of its runs, which agrees with section 9.8.1, and only the check of the halves found it.
+
+9.8.4 Findings
+~~~~~~~~~~~~~~
+
+The table gives the findings of the follow-up and what was done with them.
+
+====  ===========================================================  ========  ==========================================================  ========================================================
+No.   Failing case                                                 Severity  Fix                                                         Covered by
+====  ===========================================================  ========  ==========================================================  ========================================================
+44    In the comparison bench of section 9.4 the pixel stream      serious   Sections 9.4 and 9.5 stand for that narrow stimulus only,   runs 3 and 4 above, with the stream corrected: every
+      offers the first beat of each page again in every cycle,    (bench)   and section 9.4 says so. The comparison was repeated with   index value reached, 26,951 line underruns, no finding
+      since its accept flag is never set. 40,539 beats were                  the stream corrected, against the RTL before the one-hot    on the RTL
+      accepted in 40 million cycles, 99.1% of the non-lost                   follow-up and against the old RTL (runs 3 and 4).
+      strobes had index 0, and no line underrun could be
+      reached.
+45    The comment on the counts' bypass in lvp_reset_sync gives   minor     The figure is sign-off's reading of run 100's strip         Flow and sign-off timing of the routed layouts,
+      0.52 ns of setup missed, where the reviewed version said               (u_regs.discarded_pixels_q[25] at -0.524 ns), which the     section 3 (strip, setup at ss)
+      0.46 ns, and the change was not described.                             specification's section 11.3 also gives.
+46    A PULSE_CODE write aimed at a printing beam's word takes    minor     None: the bench is not kept, and the one write it made      run 4 above
+      its address from index_1_q, which can hold unknown bits     (bench)   wrote both tops alike.
+      after a lost pixel, so one write went out with an
+      unknown address.
+====  ===========================================================  ========  ==========================================================  ========================================================
+
+9.8.5 Limits of the review
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The review covers the RTL only. No equivalence proof was run, and netlists and scan chains were not simulated. The reason given in the new comment, that no select bit fans out over the whole table, was not checked by synthesis or timing analysis. The four always_comb blocks that each drive one byte of the table's code port were not checked with a lint or synthesis tool. It was not shown by analysis that an unknown index cannot reach stage 3 with a pixel that is not lost. The old RTL was compared with the corrected stream for 17 seeds only, and against the RTL after the follow-up rather than the RTL before it. The variants of section 9.5 were not rerun with the corrected stream. Of the project testbench only the workload, tables, core_reset and cfg_reset tests with seed 1 and the four-state bench were run. The limits of section 9.7 on clock periods, shift mode and reset timing apply here as well.

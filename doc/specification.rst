@@ -202,7 +202,7 @@ Strobe c of a line, counted from 0, takes pixel p(c) from the output FIFO, with 
 
 A loss moves no other pixel. Strobe c + 1 takes p(c + 1) all the same, and a pixel that reaches the FIFO after its strobe is never printed. The FIFO is emptied at the start of each printed scan, so no pixel of one line is printed in another.
 
-A strobe decided at rising edge E is driven from the register next to the east pins at E + 4 and seen at E + 5, so the latency from NCO decision to pin is 5 cycles. The index travels through the first three stages and the code is looked up in the fourth, beside the table and the east pins. A PULSE_CODE write accepted at clk_cfg edge A (Solano-LVP interface, section 4) is committed at edge A + 2, and the code of a strobe decided at E is read at E + 4, so strobes decided at A - 1 or later carry the new code and strobes decided at A - 2 or earlier the old one. A configuration reset clears the table in the same way, from the strobe decided three clk_core edges before the clk_cfg edge that clears it. Up to release 1.3-85 the code was read at E + 2, and a write took effect from the strobe decided at A + 1. With an increment of 1.0 the first strobe of a line is therefore seen at E(8 + D). The strobe is copied into each stage, so no single net fans out over the beam.
+A strobe decided at rising edge E is driven from the register next to the east pins at E + 4 and seen at E + 5, so the latency from NCO decision to pin is 5 cycles. The index travels through the first three stages, held in the third as two one-hot halves (bits 5:3 and 2:0), and the code is looked up in the fourth, beside the table and the east pins, by an AND-OR over the halves. A PULSE_CODE write accepted at clk_cfg edge A (Solano-LVP interface, section 4) is committed at edge A + 2, and the code of a strobe decided at E is read at E + 4, so strobes decided at A - 1 or later carry the new code and strobes decided at A - 2 or earlier the old one. A configuration reset clears the table in the same way, from the strobe decided three clk_core edges before the clk_cfg edge that clears it. Up to release 1.3-85 the code was read at E + 2, and a write took effect from the strobe decided at A + 1. With an increment of 1.0 the first strobe of a line is therefore seen at E(8 + D). The strobe is copied into each stage, so no single net fans out over the beam.
 
 6.4 Line cut
 ------------
@@ -313,7 +313,7 @@ South margin            130.82        34.22         what the core height leaves,
 
 The router's grid starts at the die's south edge, which the ``strip`` revision raises by D. Since 92.48 um is not a multiple of 6.9 um, the strip's rows move down together by 4.12 um, less than one grid step, and every top edge again lies 0.8 um above a line of the strip's own grid. The strip's north margin grows and its south margin shrinks by the same amount.
 
-The three columns are 50.6 um apart, and the centre column is mirrored (MY) so that like control edges face each other. The west strip is 110.4 um wide and holds the line writer. The east strip takes the rest of the core width (224.94 um) and holds lvp_regs, the output registers and the beam-detect synchronisers. Soft placement blockages 101.2 um wide cover CH1 and CH2 where each column channel meets them, because the placer otherwise fills these mouths, through which every wire between the hub and the side banks passes. East of the hub, CH1 and CH2 carry the east banks' read data and every wire between the hub and the east strip, and global placement holds them to 40% density. The strip's south margin, which carries the south row's write bus past their write pins, is kept free of cells.
+The three columns are 50.6 um apart, and the centre column is mirrored (MY) so that like control edges face each other. The west strip is 110.4 um wide and holds the line writer. The east strip takes the rest of the core width (224.94 um) and holds lvp_regs, the output registers and the beam-detect synchronisers. The pulse-code table and its four lookups stand near the east pins, since each beam's code is looked up in the stage before its pin register, and each beam's pixel window stands beside its output FIFO, so the index crosses the die in the three stages between them. Looked up in the second stage, on a binary index that fanned out over the whole table, the lookup spanned the die in one cycle and the select nets crowded the east channels (run 105). Soft placement blockages 101.2 um wide cover CH1 and CH2 where each column channel meets them, because the placer otherwise fills these mouths, through which every wire between the hub and the side banks passes. East of the hub, CH1 and CH2 carry the east banks' read data and every wire between the hub and the east strip, and global placement holds them to 40% density. The strip's south margin, which carries the south row's write bus past their write pins, is kept free of cells.
 
 9.3 Pins
 --------

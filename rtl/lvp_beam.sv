@@ -33,7 +33,7 @@ module lvp_beam #(
   input  logic [15:0]  lin_data,
   output logic [2:0]   facet_index,
   input  logic [39:0]  facet_data,
-  output logic [5:0]   code_index,
+  output logic [15:0]  code_select,
   input  logic [7:0]   code,
 
   input  logic [15:0]  page_lines_q,
@@ -243,7 +243,7 @@ module lvp_beam #(
     .head_valid   (fifo_head_valid),
     .second_valid (fifo_second_valid),
     .pop          (fifo_pop),
-    .code_index   (code_index),
+    .code_select  (code_select),
     .code         (code),
     .ev_underrun  (ev_underrun),
     .ldi_strobe   (ldi_strobe),

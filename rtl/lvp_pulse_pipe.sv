@@ -17,7 +17,7 @@ module lvp_pulse_pipe (
   input  logic        second_valid,
   output logic        pop,
 
-  output logic [5:0]  code_index,
+  output logic [15:0] code_select,
   input  logic [7:0]  code,
 
   output logic        ev_underrun,
@@ -53,7 +53,8 @@ module lvp_pulse_pipe (
   logic        lost_2_q;
   logic        strobe_3_q;
   logic [4:0]  phase_3_q;
-  logic [5:0]  index_3_q;
+  logic [7:0]  high_3_q;
+  logic [7:0]  low_3_q;
   logic        lost_3_q;
   logic        strobe_4_q;
   logic [4:0]  phase_4_q;
@@ -120,8 +121,9 @@ module lvp_pulse_pipe (
   // first three stages, and the code is looked up in the last one, beside
   // the table and the pin registers. Looked up in the second stage, the code
   // crossed the die through the table's multiplexer in one cycle, 11.1 ns of
-  // data path in the strip (run 100). Every stage keeps its own copy of the
-  // strobe to bound its fanout.
+  // data path in the strip (run 100). The third stage holds the index as two
+  // one-hot halves, so that no select bit fans out over the whole table.
+  // Every stage keeps its own copy of the strobe to bound its fanout.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe_1_q <= 1'b0;
@@ -134,7 +136,8 @@ module lvp_pulse_pipe (
       lost_2_q   <= 1'b0;
       strobe_3_q <= 1'b0;
       phase_3_q  <= '0;
-      index_3_q  <= '0;
+      high_3_q   <= '0;
+      low_3_q    <= '0;
       lost_3_q   <= 1'b0;
       strobe_4_q <= 1'b0;
       phase_4_q  <= '0;
@@ -154,7 +157,8 @@ module lvp_pulse_pipe (
 
       strobe_3_q <= strobe_2_q;
       phase_3_q  <= phase_2_q;
-      index_3_q  <= index_2_q;
+      high_3_q   <= 8'd1 << index_2_q[5:3];
+      low_3_q    <= 8'd1 << index_2_q[2:0];
       lost_3_q   <= lost_2_q;
 
       strobe_4_q <= strobe_3_q;
@@ -163,7 +167,7 @@ module lvp_pulse_pipe (
     end
   end
 
-  assign code_index  = index_3_q;
+  assign code_select = {high_3_q, low_3_q};
   assign ev_underrun = lost_1_q;
   assign ldi_strobe  = strobe_4_q;
   assign ldi_phase   = phase_4_q;

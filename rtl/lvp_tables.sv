@@ -42,7 +42,7 @@ module lvp_tables #(
     // Direct ports
     input  logic [11:0]  facet_index,
     output logic [159:0] facet_data,
-    input  logic [23:0]  code_index,
+    input  logic [63:0]  code_select,
     output logic [31:0]  code
 );
 
@@ -322,9 +322,23 @@ module lvp_tables #(
     // Direct ports
     // ------------------------------------------------------------------------
 
+    // A pulse code is selected by two one-hot halves of its index, the
+    // high half in bits 15:8 of each beam's select and the low half below.
     for (genvar b = 0; b < 4; b++) begin : g_direct
+        logic [7:0] code_row [8];
+
         assign facet_data[40*b +: 40] = facet_table[40*facet_index[3*b +: 3] +: 40];
-        assign code[8*b +: 8]         = pulse_code_table[8*code_index[6*b +: 6] +: 8];
+
+        always_comb begin
+            code[8*b +: 8] = 8'd0;
+            for (int high = 0; high < 8; high++) begin
+                code_row[high] = 8'd0;
+                for (int low = 0; low < 8; low++) begin
+                    code_row[high] |= {8{code_select[16*b + low]}} & pulse_code_table[8*(8*high + low) +: 8];
+                end
+                code[8*b +: 8] |= {8{code_select[16*b + 8 + high]}} & code_row[high];
+            end
+        end
     end
 
 endmodule

@@ -121,7 +121,7 @@ module solano_lvp #(
     logic [15:0]   lin_data;
     logic [11:0]   facet_index;
     logic [159:0]  facet_data;
-    logic [23:0]   code_index;
+    logic [63:0]   code_select;
     logic [31:0]   code;
 
     // Page and scans
@@ -272,7 +272,7 @@ module solano_lvp #(
         .lin_data         (lin_data),
         .facet_index      (facet_index),
         .facet_data       (facet_data),
-        .code_index       (code_index),
+        .code_select      (code_select),
         .code             (code)
     );
 
@@ -387,7 +387,7 @@ module solano_lvp #(
             .lin_data         (lin_data),
             .facet_index      (facet_index[3*b +: 3]),
             .facet_data       (facet_data[40*b +: 40]),
-            .code_index       (code_index[6*b +: 6]),
+            .code_select      (code_select[16*b +: 16]),
             .code             (code[8*b +: 8]),
             .page_lines_q     (page_lines_q),
             .line_words_q     (line_words_q),
