@@ -147,6 +147,7 @@ route_details 900
 extract_routed
 puts [format "eco balance: %d delay cells, clk_core - clk_cfg %.3f ns late and %.3f ns early after routing" $added \
           {*}[clock_gaps]]
+
 report_trees $reports/tree_final.rpt
 
 # ----------------------------------------------------------------------------
@@ -218,6 +219,41 @@ if {$violators > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Closing round on each corner's own parasitics
+# ----------------------------------------------------------------------------
+
+# The rounds above read the layout tool's extraction with the slow corner's
+# rules at every corner, which on run 100's layouts read setup up to 0.196 ns
+# better and 0.139 ns worse than sign-off, and hold at ff up to 0.062 ns
+# better (runs/correlation_85.rst). Where the corners' own parasitics, which
+# read within 0.016 ns of sign-off, leave an end under the closing targets,
+# the layout is repaired once more on them and the touched nets are routed.
+# It comes before the test controls' repair, which rebuilds their trees
+# after every other route: a closing round after it left a scan_en net of
+# the strip at 0.88 ns of slew, which no timing here sees under case
+# analysis (run 106).
+extract_routed
+set closing_setup_now [worst_slack -max]
+set closing_hold_now  [worst_slack -min]
+puts [format "eco closing: setup %.3f ns, hold %.3f ns on the corners' parasitics" $closing_setup_now $closing_hold_now]
+if {$closing_setup_now < $closing_setup || $closing_hold_now < $closing_hold} {
+    global_route -start_incremental
+    repair_on_read_parasitics $closing_setup $closing_hold
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    route_details 900
+    puts "eco closing: [mend_route_markers] router markers left"
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    route_details 900
+    puts "eco closing: [mend_route_markers] router markers left after antenna repair"
+    puts "eco closing: [check_antennas -report_file $reports/eco_antenna_closing.rpt] antenna violations"
+    extract_routed
+    puts [format "eco closing: setup %.3f ns, hold %.3f ns after the round" \
+        [worst_slack -max] [worst_slack -min]]
+}
+
+# ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------
 
@@ -253,37 +289,6 @@ check_placement -verbose
 route_details 900
 puts "eco: [mend_route_markers] router markers left after the last antenna repair"
 puts "eco: [check_antennas -report_file $reports/eco_antenna_last.rpt] antenna violations at the end"
-
-# ----------------------------------------------------------------------------
-# Closing round on each corner's own parasitics
-# ----------------------------------------------------------------------------
-
-# The rounds above read the layout tool's extraction with the slow corner's
-# rules at every corner, which on run 100's layouts read setup up to 0.196 ns
-# better and 0.139 ns worse than sign-off, and hold at ff up to 0.062 ns
-# better (runs/correlation_85.rst). Where the corners' own parasitics, which
-# read within 0.016 ns of sign-off, leave an end under the closing targets,
-# the layout is repaired once more on them and the touched nets are routed.
-extract_routed
-set closing_setup_now [worst_slack -max]
-set closing_hold_now  [worst_slack -min]
-puts [format "eco closing: setup %.3f ns, hold %.3f ns on the corners' parasitics" $closing_setup_now $closing_hold_now]
-if {$closing_setup_now < $closing_setup || $closing_hold_now < $closing_hold} {
-    global_route -start_incremental
-    repair_on_read_parasitics $closing_setup $closing_hold
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental
-    route_details 900
-    puts "eco closing: [mend_route_markers] router markers left"
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    route_details 900
-    puts "eco closing: [mend_route_markers] router markers left after antenna repair"
-    puts "eco closing: [check_antennas -report_file $reports/eco_antenna_closing.rpt] antenna violations"
-    extract_routed
-    puts [format "eco closing: setup %.3f ns, hold %.3f ns after the round" \
-        [worst_slack -max] [worst_slack -min]]
-}
 
 # ----------------------------------------------------------------------------
 # Filler
