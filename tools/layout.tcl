@@ -47,8 +47,10 @@ proc even_clock_trees {skew} {
     repair_clock_tree -max_skew $skew -no_timing
 }
 
-proc even_routed_clock_trees {skew rules time_limit} {
-    repair_clock_tree -max_skew $skew -no_timing -route_args [list -droute_time_limit $time_limit] \
+# With slew given, rounds on the routed trees are also judged by the slew at
+# the register clock pins.
+proc even_routed_clock_trees {skew slew rules time_limit} {
+    repair_clock_tree -max_skew $skew -max_slew $slew -no_timing -route_args [list -droute_time_limit $time_limit] \
         -extract_args [list -ext_model_file $rules]
 }
 
