@@ -134,8 +134,11 @@ set place_options {-keep_resize_below_overflow 0.2}
 # tracks at global route (run 98). On the netlist of the pulse-code lookup
 # and counts reset changes (run 105) the base's seeds 1 to 5 left 0, 211, 0,
 # 585 and 0 edges short, seed 5 at 42.18% and +0.244 ns; the strip's seeds 1
-# to 8 left 1,240 to 4,182, all but seed 8, which left 247 at 48.61%.
-set place_seed    [dict get {base 5 strip 8} $revision]
+# to 8 left 1,240 to 4,182, all but seed 8, which left 247 at 48.61%. With
+# the lookup on one-hot halves (run 107) the base's seed 5 left none at
+# 42.01%, and the strip's seeds 1 to 6 left 0, 2, 381, 2, 2 and 173, seed 1
+# at 48.77%.
+set place_seed    [dict get {base 5 strip 1} $revision]
 
 # Centre-to-centre distance (um) within which a synchroniser's two stages
 # stand: two abutted scan flops of the kit are about 20 um apart.
@@ -272,6 +275,11 @@ set hold_cells {
 # release 1.0 that met hold already.
 set eco_hold_margin 0.12
 set eco_max_slew    0.64
+
+# Clock pin slew that the routed trees aim at, at ss: sign-off's 150 ps at tt
+# read 171 ps where the ECO's own extraction gave 0.281 ns at ss (run 107),
+# so 0.22 ns keeps about 120 ps at tt.
+set eco_clock_slew  0.22
 
 # The ECO stage's closing round repairs on each corner's own parasitics, which
 # read within 0.016 ns of sign-off on run 100's layouts, until setup has the

@@ -57,7 +57,10 @@ report_worst_slack -min -digits 3
 source flow/clock_balance.tcl
 source flow/tree_report.tcl
 report_trees $reports/tree_routed.rpt
-even_routed_clock_trees $clock_skew $rules 900
+# Sign-off holds clock pins to 150 ps at tt, about 0.25 ns at ss on routed
+# trees, and a gated table branch of the base reached 171 ps at tt (run 107):
+# the routed trees are evened out with a slew aim at ss as well.
+even_routed_clock_trees $clock_skew $eco_clock_slew $rules 900
 extract_routed
 puts "evened:"
 report_worst_slack -max -digits 3
@@ -159,9 +162,16 @@ report_trees $reports/tree_final.rpt
 # reset's inverted trunk within the limit, where sign-off read 0.99 ns at a
 # level-1 buffer's input (run 82), and sign-off read a leaf input 0.77 ns
 # that this stage's extraction held under the limit of 0.64 ns (run 83).
+# The net from the core reset's mux to the trunk counts too: sign-off read
+# 0.91 ns at the base's first trunk repeater, 270 um away (run 107).
 set released 0
 foreach net [[ord::get_db_block] getNets] {
-    if {![string match reset_tree_* [$net getName]] || ![$net isDoNotTouch]} continue
+    if {![$net isDoNotTouch]} continue
+    set kept_reset [string match reset_tree_* [$net getName]]
+    foreach iterm [$net getITerms] {
+        if {[string match reset_tree_* [[$iterm getInst] getName]]} { set kept_reset 1 }
+    }
+    if {!$kept_reset} continue
     set worst 0.0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || ![string match reset_tree_* [[$iterm getInst] getName]]} continue
