@@ -284,6 +284,32 @@ check_placement -verbose
 global_route -end_incremental
 route_details 900
 puts "eco: [mend_route_markers] router markers left after the test controls"
+
+# The repair reads the new buffers' nets on estimates, and a scan_en net of
+# the base came out at 0.87 ns of slew once routed (run 110). Where a pin
+# stands over the constraints' 0.75 ns on the routed parasitics, the trees
+# are repaired and routed once more.
+proc test_control_slew_misses {limit} {
+    foreach mode {func shift} { set_mode $mode; set_max_transition $limit [current_design] }
+    set over [sta::max_slew_violation_count]
+    foreach mode {func shift} { set_mode $mode; set_max_transition $::eco_max_slew [current_design] }
+    set_mode func
+    return $over
+}
+extract_routed
+set over [test_control_slew_misses 0.75]
+puts "eco: $over pins over 0.75 ns of slew with the test controls free"
+if {$over > 0} {
+    global_route -start_incremental
+    repair_test_controls "eco test nets again"
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    route_details 900
+    puts "eco: [mend_route_markers] router markers left after the test controls again"
+    extract_routed
+    puts "eco: [test_control_slew_misses 0.75] pins over 0.75 ns of slew with the test controls free, after"
+}
 foreach {mode value} {func 0 shift 1} {
     set_mode $mode
     set_case_analysis $value [get_ports {scan_en test_mode}]
