@@ -34,19 +34,19 @@ solano_lvp_eco,wire_length_um,4.84394e+06
 solano_lvp_strip,bench_beam_pixels_per_cycle,1
 solano_lvp_strip,bench_cycles,24496
 solano_lvp_strip,bench_underrun_pixels,0
-solano_lvp_strip,cell_area_um2,849715
+solano_lvp_strip,cell_area_um2,828812
 solano_lvp_strip,core_area_um2,3.88109e+06
 solano_lvp_strip,die_area_um2,3.92549e+06
-solano_lvp_strip,excepted_endpoints,19852
+solano_lvp_strip,excepted_endpoints,19654
 solano_lvp_strip,exceptions,12
-solano_lvp_strip,hold_slack_ns,0.085084
+solano_lvp_strip,hold_slack_ns,0.076861
 solano_lvp_strip,max_delays_ns,23
 solano_lvp_strip,period_ns,11.764
-solano_lvp_strip,power_mw,162.849
-solano_lvp_strip,setup_slack_ns,0.268701
-solano_lvp_strip,synth_cells,45351
-solano_lvp_strip,timed_endpoints,75942
-solano_lvp_strip,wire_length_um,5.33857e+06
+solano_lvp_strip,power_mw,161.171
+solano_lvp_strip,setup_slack_ns,0.326853
+solano_lvp_strip,synth_cells,44983
+solano_lvp_strip,timed_endpoints,75897
+solano_lvp_strip,wire_length_um,5.0949e+06
 solano_lvp_strip_eco,bench_beam_pixels_per_cycle,1
 solano_lvp_strip_eco,bench_cycles,24496
 solano_lvp_strip_eco,bench_underrun_pixels,0
