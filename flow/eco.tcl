@@ -107,44 +107,49 @@ puts "eco clock nets: $mended long wires of one load mended with a repeater"
 # driver than their median, placed at their centre. Sign-off read 171 ps at
 # tt (limit 150) on ten pins of a table branch of the base in runs 107 and
 # 110, 0.281 ns at ss here.
-set split 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+proc split_slow_clock_nets {block units apply} {
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || [llength $loads] < 4} continue
+        set worst 0.0
+        foreach iterm $loads {
+            if {[[$iterm getMTerm] getName] ne "CLK" || ![string match *__*df* [[[$iterm getInst] getMaster] getName]]} continue
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+        }
+        if {$worst <= $::eco_clock_slew} continue
+        if {!$apply} { incr split; continue }
+        lassign [[[$driver getInst] getBBox] xMin] dx
+        set dy [[[$driver getInst] getBBox] yMin]
+        set ranked [lsort -real -index 0 [lmap iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            list [expr {abs([$box xMin] - $dx) + abs([$box yMin] - $dy)}] $iterm
+        }]]
+        set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+        set x 0.0
+        set y 0.0
+        foreach item $far {
+            set box [[[lindex $item 1] getInst] getBBox]
+            set x [expr {$x + [$box xMin]}]
+            set y [expr {$y + [$box yMin]}]
+        }
+        set x [expr {$x / [llength $far] / $units}]
+        set y [expr {$y / [llength $far] / $units}]
+        lassign [clear_of_macros $block $x $y 3.0] x y
+        set pins [lmap item $far { set iterm [lindex $item 1]; get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }]
+        insert_buffer -buffer_cell $::clock_root -load_pins $pins -location [list $x $y] \
+            -buffer_name clock_split_ -net_name clock_split_
+        incr split
     }
-    if {$driver eq "" || [llength $loads] < 4} continue
-    set worst 0.0
-    foreach iterm $loads {
-        if {[[$iterm getMTerm] getName] ne "CLK" || ![string match *__*df* [[[$iterm getInst] getMaster] getName]]} continue
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-    }
-    if {$worst <= $eco_clock_slew} continue
-    lassign [[[$driver getInst] getBBox] xMin] dx
-    set dy [[[$driver getInst] getBBox] yMin]
-    set ranked [lsort -real -index 0 [lmap iterm $loads {
-        set box [[$iterm getInst] getBBox]
-        list [expr {abs([$box xMin] - $dx) + abs([$box yMin] - $dy)}] $iterm
-    }]]
-    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-    set x 0.0
-    set y 0.0
-    foreach item $far {
-        set box [[[lindex $item 1] getInst] getBBox]
-        set x [expr {$x + [$box xMin]}]
-        set y [expr {$y + [$box yMin]}]
-    }
-    set x [expr {$x / [llength $far] / $units}]
-    set y [expr {$y / [llength $far] / $units}]
-    lassign [clear_of_macros $block $x $y 3.0] x y
-    set pins [lmap item $far { set iterm [lindex $item 1]; get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }]
-    insert_buffer -buffer_cell $clock_root -load_pins $pins -location [list $x $y] \
-        -buffer_name clock_split_ -net_name clock_split_
-    incr split
+    return $split
 }
+set split [split_slow_clock_nets $block $units 1]
 puts "eco clock nets: $split nets over the slew aim given a second driver"
 
 set added [balance_clocks eco $clock_balance $balance_cells {}]
@@ -195,6 +200,21 @@ route_details 900
 extract_routed
 puts [format "eco balance: %d delay cells, clk_core - clk_cfg %.3f ns late and %.3f ns early after routing" $added \
           {*}[clock_gaps]]
+
+# The second drivers are placed on estimates, and on the base's routed wires
+# the far loads of run 111's split leaf still read 0.265 ns at ss (161 ps at
+# tt in sign-off). Where register clock pins still stand over the aim once
+# routed, their nets are split again and routed.
+if {[split_slow_clock_nets $block $units 0] > 0} {
+    global_route -start_incremental
+    puts "eco clock nets: [split_slow_clock_nets $block $units 1] routed nets over the slew aim given a second driver"
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    route_details 900
+    extract_routed
+    puts "eco clock nets: [split_slow_clock_nets $block $units 0] routed nets over the slew aim after"
+}
 
 report_trees $reports/tree_final.rpt
 
