@@ -2,19 +2,19 @@ name,figure,value
 solano_lvp,bench_beam_pixels_per_cycle,1
 solano_lvp,bench_cycles,24496
 solano_lvp,bench_underrun_pixels,0
-solano_lvp,cell_area_um2,831814
+solano_lvp,cell_area_um2,837063
 solano_lvp,core_area_um2,4.11098e+06
 solano_lvp,die_area_um2,4.15641e+06
-solano_lvp,excepted_endpoints,19772
+solano_lvp,excepted_endpoints,19964
 solano_lvp,exceptions,12
-solano_lvp,hold_slack_ns,0.097451
+solano_lvp,hold_slack_ns,0.094304
 solano_lvp,max_delays_ns,23
 solano_lvp,period_ns,11.764
-solano_lvp,power_mw,161.893
-solano_lvp,setup_slack_ns,0.462967
-solano_lvp,synth_cells,45351
-solano_lvp,timed_endpoints,75851
-solano_lvp,wire_length_um,5.10044e+06
+solano_lvp,power_mw,163.294
+solano_lvp,setup_slack_ns,0.202318
+solano_lvp,synth_cells,44983
+solano_lvp,timed_endpoints,76185
+solano_lvp,wire_length_um,5.26014e+06
 solano_lvp_eco,bench_beam_pixels_per_cycle,1
 solano_lvp_eco,bench_cycles,24496
 solano_lvp_eco,bench_underrun_pixels,0
