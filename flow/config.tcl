@@ -281,6 +281,11 @@ set eco_max_slew    0.64
 # so 0.22 ns keeps about 120 ps at tt.
 set eco_clock_slew  0.22
 
+# Routed clock nets are split again where a register pin stands over this at
+# ss: the split leaf of run 112's base read 152.6 ps at tt in sign-off for
+# under 0.22 ns here, so tt and ss do not scale alike on it.
+set eco_clock_split_slew 0.20
+
 # The ECO stage's closing round repairs on each corner's own parasitics, which
 # read within 0.016 ns of sign-off on run 100's layouts, until setup has the
 # specification's aim in hand and hold the sign-off bar with a little to

@@ -107,7 +107,7 @@ puts "eco clock nets: $mended long wires of one load mended with a repeater"
 # driver than their median, placed at their centre. Sign-off read 171 ps at
 # tt (limit 150) on ten pins of a table branch of the base in runs 107 and
 # 110, 0.281 ns at ss here.
-proc split_slow_clock_nets {block units apply} {
+proc split_slow_clock_nets {block units apply limit} {
     set split 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
@@ -123,7 +123,7 @@ proc split_slow_clock_nets {block units apply} {
             set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
         }
-        if {$worst <= $::eco_clock_slew} continue
+        if {$worst <= $limit} continue
         if {!$apply} { incr split; continue }
         lassign [[[$driver getInst] getBBox] xMin] dx
         set dy [[[$driver getInst] getBBox] yMin]
@@ -149,7 +149,7 @@ proc split_slow_clock_nets {block units apply} {
     }
     return $split
 }
-set split [split_slow_clock_nets $block $units 1]
+set split [split_slow_clock_nets $block $units 1 $eco_clock_slew]
 puts "eco clock nets: $split nets over the slew aim given a second driver"
 
 set added [balance_clocks eco $clock_balance $balance_cells {}]
@@ -203,17 +203,18 @@ puts [format "eco balance: %d delay cells, clk_core - clk_cfg %.3f ns late and %
 
 # The second drivers are placed on estimates, and on the base's routed wires
 # the far loads of run 111's split leaf still read 0.265 ns at ss (161 ps at
-# tt in sign-off). Where register clock pins still stand over the aim once
-# routed, their nets are split again and routed.
-if {[split_slow_clock_nets $block $units 0] > 0} {
+# tt in sign-off). Where register clock pins still stand over a lower aim
+# once routed, their nets are split again and routed: after the second split
+# one pin read under 0.22 ns here and 152.6 ps at tt in sign-off (run 112).
+for {set pass 0} {$pass < 3 && [split_slow_clock_nets $block $units 0 $eco_clock_split_slew] > 0} {incr pass} {
     global_route -start_incremental
-    puts "eco clock nets: [split_slow_clock_nets $block $units 1] routed nets over the slew aim given a second driver"
+    puts "eco clock nets: [split_slow_clock_nets $block $units 1 $eco_clock_split_slew] routed nets over the slew aim given a second driver"
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
     route_details 900
     extract_routed
-    puts "eco clock nets: [split_slow_clock_nets $block $units 0] routed nets over the slew aim after"
+    puts "eco clock nets: [split_slow_clock_nets $block $units 0 $eco_clock_split_slew] routed nets over the slew aim after"
 }
 
 report_trees $reports/tree_final.rpt
