@@ -68,8 +68,8 @@ write_def [stage_file 4_global.def]
 # The buffers and inverters that global placement's repair put below each
 # reset driver are taken out again, and the reset gets a tree grouped by
 # place, fed from its driver by a trunk of planned repeaters instead.
-# Only the asynchronous pins take the trees: the synchronous clears are
-# left to repair from beside the driver.
+# The synchronous clears leave the trees' leaves for a net of their own,
+# left to repair below one buffer, which the tree then takes as a leaf load.
 set number 0
 foreach driver [lsort -unique $resets] {
     lassign $driver inst pin

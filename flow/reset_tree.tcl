@@ -365,10 +365,12 @@ proc flatten_reset {block name inst pin} {
 
 # Loads of a reset net other than asynchronous set and reset pins are the
 # synchronous clears of registers that the other domain reads, whose clear
-# is a data path of one cycle. They leave the planned tree for a net of
-# their own, fed by a buffer beside the driver and left to repair. Through
-# the tree's trunk the clear of the strip's facet counters took 9.5 ns at ss
-# and missed setup by 0.33 ns (run 105). Returns the loads moved.
+# is a data path of one cycle. They leave the planned tree's leaves for a
+# net of their own, fed by a buffer placed beside the driver and left to
+# repair; the tree built after takes that buffer's input as a leaf load.
+# Grouped into the leaves, the clear of the strip's facet counters took
+# 9.5 ns at ss and missed setup by 0.33 ns (run 105). Returns the loads
+# moved.
 proc split_reset_data {block name net inst} {
     set moved {}
     foreach iterm [$net getITerms] {
