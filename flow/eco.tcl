@@ -392,6 +392,37 @@ route_details 900
 puts "eco: [mend_route_markers] router markers left after the last antenna repair"
 puts "eco: [check_antennas -report_file $reports/eco_antenna_last.rpt] antenna violations at the end"
 
+# The last antenna repair hangs diodes on nets of the test controls too, and
+# on run 113's base one scan_en net read 1.01 ns of slew in sign-off after
+# it (load_slew23838/A). The test controls are read once more with their
+# case analysis lifted, and where a pin stands over 0.75 ns their trees are
+# repaired and routed again, and the antenna check repeated.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode func
+extract_routed
+set over [test_control_slew_misses 0.75]
+puts "eco: $over pins over 0.75 ns of slew with the test controls free, after the antenna repair"
+if {$over > 0} {
+    global_route -start_incremental
+    repair_test_controls "eco test nets after the antenna repair"
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    route_details 900
+    puts "eco: [mend_route_markers] router markers left after the test controls, last"
+    extract_routed
+    puts "eco: [test_control_slew_misses 0.75] pins over 0.75 ns of slew with the test controls free, last"
+    puts "eco: [check_antennas -report_file $reports/eco_antenna_final.rpt] antenna violations after the test controls, last"
+}
+foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports {scan_en test_mode}]
+}
+set_mode func
+
 # ----------------------------------------------------------------------------
 # Filler
 # ----------------------------------------------------------------------------
