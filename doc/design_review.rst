@@ -422,12 +422,12 @@ No.   Failing case                                                 Severity  Fix
 ====  ===========================================================  ========  ==========================================================  ========================================================
 42    Section 6.3 of the specification does not say from which     minor     Section 6.3 now gives the first strobe that carries a       side-by-side simulation (section 9.4) and the table
       strobe a PULSE_CODE write takes effect. After the change               written code, the one decided at A - 1, and the same rule   check of variant 5
-      the first strobe with the new code is the one decided at               for a configuration reset.
-      A - 1, one edge before the write's acceptance, where it
-      was A + 1 before. The behaviour is within the project
-      testbench's window.
-43    Section 11.3 of the specification describes the status      minor     Section 11.3 now describes u_counts_bypass. The cell is a   synthesis and layout of run 105 (the netlist holds the
-      copy of the core reset but not the new copy                            kit cell, which synthesis keeps (dont_touch) like the       three muxes, and the reset trees' roots are the two
+      the first strobe with the new code is the one decided at A             for a configuration reset.
+      - 1, one edge before the write's acceptance, where it was A
+      + 1 before. The behaviour is within the project testbench's
+      window.
+43    Section 11.3 of the specification describes the status copy  minor     Section 11.3 now describes u_counts_bypass. The cell is a   synthesis and layout of run 105 (the netlist holds the
+      of the core reset but not the new copy                                 kit cell, which synthesis keeps (dont_touch) like the       three muxes, and the reset trees' roots are the two
       u_core_reset_sync.g_counts.u_counts_bypass, which drives               other two, and its net drives no reset pin, so it gets no   first muxes)
       348 registers. Whether synthesis keeps it apart and whether            planned tree: repair buffers it as a data net.
       its net gets a reset tree was not checked.
@@ -558,18 +558,17 @@ The table gives the findings of the follow-up and what was done with them.
 No.   Failing case                                                 Severity  Fix                                                         Covered by
 ====  ===========================================================  ========  ==========================================================  ========================================================
 44    In the comparison bench of section 9.4 the pixel stream      serious   Sections 9.4 and 9.5 stand for that narrow stimulus only,   runs 3 and 4 above, with the stream corrected: every
-      offers the first beat of each page again in every cycle,    (bench)   and section 9.4 says so. The comparison was repeated with   index value reached, 26,951 line underruns, no finding
+      offers the first beat of each page again in every cycle,     (bench)   and section 9.4 says so. The comparison was repeated with   index value reached, 26,951 line underruns, no finding
       since its accept flag is never set. 40,539 beats were                  the stream corrected, against the RTL before the one-hot    on the RTL
       accepted in 40 million cycles, 99.1% of the non-lost                   follow-up and against the old RTL (runs 3 and 4).
-      strobes had index 0, and no line underrun could be
-      reached.
-45    The comment on the counts' bypass in lvp_reset_sync gives   minor     The figure is sign-off's reading of run 100's strip         Flow and sign-off timing of the routed layouts,
-      0.52 ns of setup missed, where the reviewed version said               (u_regs.discarded_pixels_q[25] at -0.524 ns), which the     section 3 (strip, setup at ss)
+      strobes had index 0, and no line underrun could be reached.
+45    The comment on the counts' bypass in lvp_reset_sync gives    minor     The figure is sign-off's reading of run 100's strip         Flow and sign-off timing of the routed layouts, section
+      0.52 ns of setup missed, where the reviewed version said               (u_regs.discarded_pixels_q[25] at -0.524 ns), which the     3 (strip, setup at ss)
       0.46 ns, and the change was not described.                             specification's section 11.3 also gives.
-46    A PULSE_CODE write aimed at a printing beam's word takes    minor     None: the bench is not kept, and the one write it made      run 4 above
-      its address from index_1_q, which can hold unknown bits     (bench)   wrote both tops alike.
-      after a lost pixel, so one write went out with an
-      unknown address.
+46    A PULSE_CODE write aimed at a printing beam's word takes     minor     None: the bench is not kept, and the one write it made      run 4 above
+      its address from index_1_q, which can hold unknown bits      (bench)   wrote both tops alike.
+      after a lost pixel, so one write went out with an unknown
+      address.
 ====  ===========================================================  ========  ==========================================================  ========================================================
 
 9.8.5 Limits of the review

@@ -264,13 +264,16 @@ Hold aim of the routed repair              0.12 ns    the 0.062 ns that the roun
                                                       0.05 ns kept above the sign-off bar
 Closing round, setup and hold              0.27 ns,   sign-off's aim of 0.25 ns and its bar of 0, with
                                            0.02 ns    0.02 ns for the 0.016 ns of residual gap
+Clock-pin slew aim of the routed trees     0.22 ns,   sign-off's 150 ps at tt; one leaf read 0.281 ns at ss
+at ss, and of their routed splits          0.20 ns    here and 171 ps at tt, and after two splits under
+                                                      0.22 ns here and 152.6 ps at tt (runs 110 and 112)
 Slew limit of the repairs                  0.64 ns    the constraints' 0.75 ns less the 14% by which the
                                                       nominal extraction read routed nets faster than
                                                       sign-off's in runs 37 and 47, not measured again
                                                       with the ss rules
 =========================================  =========  ======================================================
 
-After its rounds the ECO stage reads each corner's own parasitics, and where an end stands under the closing targets it repairs setup and then hold once more on them and routes the touched nets again (the closing round).
+After its rounds the ECO stage reads each corner's own parasitics, and where an end stands under the closing targets it repairs setup and then hold once more on them and routes the touched nets again (the closing round). After the closing round the test controls' trees are rebuilt with their case analysis lifted, read again on the routed parasitics, and repaired once more where a pin stands over the constraints' 0.75 ns.
 
 9. Floorplan
 ============
@@ -408,7 +411,7 @@ Level  Loads  Span (um)  Cell
 2      4      500        buf_16
 =====  =====  =========  ==============
 
-Only the asynchronous reset and set pins take the tree. The other loads of a reset net are synchronous clears of registers that the other domain reads (section 2), a data path of one cycle, and they move to a net of their own fed by a buf_8 beside the mux, and those that take the inverted reset to the inverter beside the mux, both left to repair. Through the trunk the clear of the strip's facet counters took 9.5 ns at ss and missed setup by 0.33 ns (run 105). A trunk then feeds the level-2 buffers from the mux. A mux that the second synchroniser stage drives directly (that of the core reset) is placed beside it after global placement. The trunk is a binary tree of buf_16 nodes: the root stands at the centre of all level-2 buffers, near the middle of the die, and each node stands at the centre of the buffers below it and feeds the two halves, split at the median of the longer side. Each wire of the trunk, from the mux to the root included, runs along an L (across, then up or down, or the reverse, whichever is shorter), and where it would cross an SRAM it goes round it along the channel on the nearer side. A buf_12 repeater stands at equal steps of at most 300 um along that way, and a node that would fall on an SRAM moves 3 um outside it before its wires are planned.
+The other loads of a reset net are synchronous clears of registers that the other domain reads (section 2), a data path of one cycle. They move to a net of their own, fed by a buf_8 that is placed beside the mux and left to repair with that net. The tree then takes the buf_8's input as one of its leaf loads, so the clears still come after the trunk, and only their own net is left to repair. Through the trunk and the leaf buffers the clear of the strip's facet counters took 9.5 ns at ss and missed setup by 0.33 ns (run 105), and +0.618 ns of slack remains on it in run 110. A trunk then feeds the level-2 buffers from the mux. A mux that the second synchroniser stage drives directly (that of the core reset) is placed beside it after global placement. The trunk is a binary tree of buf_16 nodes: the root stands at the centre of all level-2 buffers, near the middle of the die, and each node stands at the centre of the buffers below it and feeds the two halves, split at the median of the longer side. Each wire of the trunk, from the mux to the root included, runs along an L (across, then up or down, or the reverse, whichever is shorter), and where it would cross an SRAM it goes round it along the channel on the nearer side. A buf_12 repeater stands at equal steps of at most 300 um along that way, and a node that would fall on an SRAM moves 3 um outside it before its wires are planned.
 
 Every buffer, repeater and net of the tree and the trunk is kept from repair (dont_touch), since repair otherwise strings the long upper nets and scattered leaves into chains. Legalisation moves registers that global placement left over the SRAMs to either edge, so after it a leaf whose loads spread beyond its span is grouped again from where they stand, with a buffer of its own for each further group on the same parent, and a trunk wire whose ends stand over 1.5 steps apart gets one more repeater halfway. At global route a kept net that still spreads over twice its level's span, or a trunk wire still over 1.5 steps long, is left to repair.
 
@@ -508,7 +511,7 @@ Bits     Field           Value    Meaning
 
 The design, major and minor fields are constants of lvp_regs. The major or minor number changes with a release that changes the function or the register map, and such a release re-spins every layer. The metal revision is 0 as a layout is first released, and each later metal-only stepping increments it, so software tells the steppings of one release apart by bits 3:0 alone.
 
-The 85 MHz grade keeps release 1.3's function, register map and every cycle at the ports, so its ID reads 0x4C56_0130 like release 1.3's. Software cannot tell the two grades apart by the ID, and it has no need to. Integration tells them apart by the hand-off views, whose timing models carry the grade's clocks, and by the release name. The grade is therefore released as 1.3-85, release 1.3 at the 85 MHz grade. A new major or minor number would contradict the ID.
+The 85 MHz grade keeps release 1.3's function, register map and every cycle at the ports, so its ID reads 0x4C56_0130 like release 1.3's. Software cannot tell the two grades apart by the ID, and it has no need to. Integration tells them apart by the hand-off views, whose timing models carry the grade's clocks, and by the release name. The grade is therefore released as 1.3-85, release 1.3 at the 85 MHz grade. A new major or minor number would contradict the ID. A grade laid out again from RTL that keeps the function, the register map and every cycle at the ports keeps the ID too, and takes the grade's name with the number of its layout after a point, so the second layout of the 85 MHz grade is to be released as 1.3-85.2. Its RTL looks the pulse code up two cycles later in the pipe, so a PULSE_CODE write reaches the strobe decided at A - 1 where 1.3-85's reached A + 1 (section 6.3). The ID does not tell the two layouts apart, so software that writes PULSE_CODE while a line prints must allow either.
 
 15.1 Metal revision
 -------------------
@@ -539,45 +542,45 @@ Position           the group's centre within 50 um of the centre of the pins tha
 
 Releases 1.0 to 1.3 and 1.3-85 each gave SIGNOFF PASS in both revisions with the release bars. The table below gives each release against the one before it.
 
-=======  =======  ========  ========================================================================
-Release  Commit   Sign-off  Changes
-=======  =======  ========  ========================================================================
-1.0      d6f7a84  run 41    First release of both revisions. ID read 0x4C56_0100. The ready outputs
-                            were raised in the cycle in which their valids were high, and the
-                            models carried combinational arcs from s_axil_awvalid and s_axil_wvalid
-                            to the three ready outputs. The chip's paths to the valid pins and from
-                            the ready pins then took 10.7 ns each of one clk_cfg cycle, and the
-                            block's arc had the remaining 4.87 ns. The ready outputs were low for one
-                            cycle after the configuration reset. The strip abstract's FOREIGN had
-                            the sign of ORIGIN, so a merge by KLayout placed its GDS 184.96 um above
-                            the abstract.
-1.1      9dbaf95  run 50    Release 1.0's netlist (34394f989edd504b), constraints, outline and
-                            pins. 48 spare-cell clusters in each revision (section 12), reset trees
-                            planned at their two lower levels, clock trees evened out and balanced
-                            at each stage, and hold padded on the short path's branch. The strip
-                            abstract's FOREIGN was corrected, and the hand-off check compares the
-                            GDS with the abstract.
-1.2      d347924  run 59    Ready outputs from registers, so each access is accepted one clk_cfg
-                            cycle later and the models have no valid-to-ready arc. Made in metal on
-                            release 1.1's layouts (section 16.1), with the netlist 141f80f6c6f5674d.
-                            ID unchanged. The release is rebuilt from its commit, and its abstracts
-                            are kept under views/release_1_2 for the comparison of the kept pins.
-1.3      24cabf7  run 75    All layers re-spun. Ready outputs registered in the RTL (section 13),
-                            on scan chains like every register. ID 0x4C56_0130 with the metal
-                            revision field (section 15). Reset trees kept from repair at every
-                            level and fed by trunks of planned repeaters (section 11.3),
-                            synchroniser stages side by side on one clock leaf (section 11.4), hold
-                            padded on branches below 4.0 ns of setup slack (section 11.2), and the
-                            final netlists proved by the equivalence checker.
-1.3-85   54455e8  run 86    The 85 MHz grade of release 1.3 (section 15), with its function,
-                            register map, pins, outline and cycles at the ports. The timer sums the
-                            start delay a cycle after the edge (section 6.2), the read multiplexer
-                            runs from the registered read address (section 13), and the
-                            configuration side reads the core reset through a bypass of its own
-                            (section 11.3). Synthesis aims at 90% of the period, global placement
-                            keeps only its second repair pass, and both revisions are laid out
-                            again. Release 1.3 stays the 75 MHz release.
-=======  =======  ========  ========================================================================
+========  =======  ========  ========================================================================
+Release   Commit   Sign-off  Changes
+========  =======  ========  ========================================================================
+1.0       d6f7a84  run 41    First release of both revisions. ID read 0x4C56_0100. The ready outputs
+                             were raised in the cycle in which their valids were high, and the
+                             models carried combinational arcs from s_axil_awvalid and s_axil_wvalid
+                             to the three ready outputs. The chip's paths to the valid pins and from
+                             the ready pins then took 10.7 ns each of one clk_cfg cycle, and the
+                             block's arc had the remaining 4.87 ns. The ready outputs were low for one
+                             cycle after the configuration reset. The strip abstract's FOREIGN had
+                             the sign of ORIGIN, so a merge by KLayout placed its GDS 184.96 um above
+                             the abstract.
+1.1       9dbaf95  run 50    Release 1.0's netlist (34394f989edd504b), constraints, outline and
+                             pins. 48 spare-cell clusters in each revision (section 12), reset trees
+                             planned at their two lower levels, clock trees evened out and balanced
+                             at each stage, and hold padded on the short path's branch. The strip
+                             abstract's FOREIGN was corrected, and the hand-off check compares the
+                             GDS with the abstract.
+1.2       d347924  run 59    Ready outputs from registers, so each access is accepted one clk_cfg
+                             cycle later and the models have no valid-to-ready arc. Made in metal on
+                             release 1.1's layouts (section 16.1), with the netlist 141f80f6c6f5674d.
+                             ID unchanged. The release is rebuilt from its commit, and its abstracts
+                             are kept under views/release_1_2 for the comparison of the kept pins.
+1.3       24cabf7  run 75    All layers re-spun. Ready outputs registered in the RTL (section 13),
+                             on scan chains like every register. ID 0x4C56_0130 with the metal
+                             revision field (section 15). Reset trees kept from repair at every
+                             level and fed by trunks of planned repeaters (section 11.3),
+                             synchroniser stages side by side on one clock leaf (section 11.4), hold
+                             padded on branches below 4.0 ns of setup slack (section 11.2), and the
+                             final netlists proved by the equivalence checker.
+1.3-85    54455e8  run 86    The 85 MHz grade of release 1.3 (section 15), with its function,
+                             register map, pins, outline and cycles at the ports. The timer sums the
+                             start delay a cycle after the edge (section 6.2), the read multiplexer
+                             runs from the registered read address (section 13), and the
+                             configuration side reads the core reset through a bypass of its own
+                             (section 11.3). Synthesis aims at 90% of the period, global placement
+                             keeps only its second repair pass, and both revisions are laid out
+                             again. Release 1.3 stays the 75 MHz release.
+========  =======  ========  ========================================================================
 
 16.1 Release 1.2 metal change
 -----------------------------
