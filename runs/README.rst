@@ -168,7 +168,7 @@ Run   Record                        Stage           WNS (ns)  TNS (ns)  Hold (ns
 113   second_layout_85_again.rst    sign-off        +0.177    -         +0.094      5 edges       -      not kept
 114   second_layout_85_again.rst    sign-off        +0.327    -         +0.077      2 edges       0      828,812
 115   second_layout_85_again.rst    ECO (flow)      +0.174    -         +0.094      5 edges       -      -
-116   second_layout_85_again.rst    sign-off        B_SS      -         B_HOLDFF    5 edges       0      B_AREA
+116   second_layout_85_again.rst    sign-off        +0.177    -         +0.094      5 edges       0      836,750
 116   second_layout_85_again.rst    sign-off        +0.327    -         +0.077      2 edges       0      828,812
 ====  ============================  ==============  ========  ========  ==========  ============  =====  ============
 

@@ -47,8 +47,9 @@ Run   Change                                          Base                      
       113's base and run 110's strip                  slew) that the last antenna repair loaded
 115   ECO stage of e7b9ee0 on run 110's route stage   setup +0.174 ns, hold +0.094 ns (flow); every    the same ECO stage gave a DEF identical to
                                                       project check passed                            run 110's
-116   ``signoff run --release`` at a5a8ecb on run     SIGNOFF FAIL on one clock pin at 150.7 ps at    every group to the clocks passed;
-      115's base and run 110's strip                  tt                                              DRC and LVS in section 5
+116   ``signoff run --release`` at a5a8ecb on run     SIGNOFF FAIL on one clock pin at 150.7 ps at    SIGNOFF PASS
+      115's base and run 110's strip                  tt and on the record; setup +0.177 ns, hold
+                                                      +0.094 ns, DRC 0, LVS passed
 ====  ==============================================  ==============================================  ==============================================
 
 2. Flow and sign-off
@@ -105,7 +106,7 @@ Scaling each corner's layer values in every stage (run 104) made the tree builde
 
 Run 110 is ``make signoff`` from an empty build folder at commit f7e34a4. Its sign-off step was given ``--record --release`` together, which sign-off refuses, so both revisions were signed off afterwards on the same build folder, ``--record`` first and ``--release`` after it, once the hand-off views of the run were committed. The strip gave SIGNOFF PASS with ``--record`` at commit ca17aa8 and with the release bars at commits 1199dff and c4599f1. The base failed on the slew of a scan_en net (0.87 ns against 0.75 ns) and on the clock-pin slew at tt (171 ps against 150 ps), and its project checks passed except the timing models' failing case, whose expected sign no longer held (commit d490e2d).
 
-The ECO stage was then changed four times (section 6), and each version was run on run 110's route stage in a build folder of its own: commit 473f1ac in run 111, d6c30c6 in run 112, 88c2505 in run 113 and e7b9ee0 in run 115. Each version, run on the strip's route stage, gave a final DEF identical to run 110's byte for byte, since none of its new steps found anything to change there. A ``make signoff`` from an empty folder at the release commit therefore builds run 110's strip and run 115's base, which was not run again. Run 111's base failed sign-off on clock-pin slew alone (161 ps on five pins), and its figures were recorded with ``--record`` at 53ed9c5, against which the later bases were held. Run 112's base failed with the release bars on one pin at 152.6 ps, and run 113's base on the slew of a scan_en net to which the last antenna repair had added a diode (run 114). The strip passed with the release bars at 1199dff, c4599f1 and a969a50 (run 114), whose sign-off inputs for the strip are the same. Run 115's base was signed off with the release bars at commit a5a8ecb in run 116, with the strip, and failed on one register clock pin at 150.7 ps at tt against 150 ps (u_tables.g_facet[2].u_entry.q[18], the farthest register of the split leaf), with every other group passed but DRC and LVS, which had not ended when this record was committed.
+The ECO stage was then changed four times (section 6), and each version was run on run 110's route stage in a build folder of its own: commit 473f1ac in run 111, d6c30c6 in run 112, 88c2505 in run 113 and e7b9ee0 in run 115. Each version, run on the strip's route stage, gave a final DEF identical to run 110's byte for byte, since none of its new steps found anything to change there. A ``make signoff`` from an empty folder at the release commit therefore builds run 110's strip and run 115's base, which was not run again. Run 111's base failed sign-off on clock-pin slew alone (161 ps on five pins), and its figures were recorded with ``--record`` at 53ed9c5, against which the later bases were held. Run 112's base failed with the release bars on one pin at 152.6 ps, and run 113's base on the slew of a scan_en net to which the last antenna repair had added a diode (run 114). The strip passed with the release bars at 1199dff, c4599f1 and a969a50 (run 114), whose sign-off inputs for the strip are the same. Run 115's base was signed off with the release bars at commit a5a8ecb in run 116, with the strip, and failed on one register clock pin at 150.7 ps at tt against 150 ps (u_tables.g_facet[2].u_entry.q[18], the farthest register of the split leaf), with every other group passed, DRC and LVS included, but the record: its excepted endpoints were 19,974 against run 111's recorded 19,964, and the base was not recorded again. Run 116's strip gave SIGNOFF PASS at the same commit.
 
 6. ECO changes after run 110
 ============================
@@ -130,7 +131,7 @@ Clocks apart at ss and ff, within 0.05 ns  0.100, 0.003 / 0.170,     0.036, 0.02
                                            0.151 ns
 Hold cells, at most run 100's and 1,000    961 / 1,379               796 (run 113)                   509
 in the strip
-DRC markers, router violations, slew and   2, 0, none / 0, 0, one    router 0, no slew or            0, 0, none
+DRC markers, router violations, slew and   2, 0, none / 0, 0, one    router 0, DRC 0, no slew or            0, 0, none
 capacitance                                pin                       capacitance miss (run 116),
                                                                      DRC in section 5
 =========================================  ========================  ==============================  ==============================
