@@ -51,7 +51,7 @@ rst_cfg_n   clk_cfg   47.1 ns     every configuration register and table,     co
                                   CTRL.RUN included                           event counts
 ==========  ========  ==========  ==========================================  ==============================
 
-During a core reset s_axis_tready is low and the beams drive no strobe. An access to a core register answers SLVERR when it is accepted from clk_core edge 3 after rst_core_n falls up to edge 2 after it rises. A beat accepted at clk_core edge 1 or 2 after rst_core_n falls is lost with its page. After a core reset, the next page must start with a beat carrying s_axis_tuser, and software must read RESET_STATUS.CORE_RESET as 0 before it uses the core registers.
+During a core reset s_axis_tready is low and the beams drive no strobe. An access to a core register answers SLVERR when it is accepted from clk_core edge 3 after rst_core_n falls up to edge 2 after it rises. A read, which is decoded in the cycle after its accept, also answers SLVERR when accepted at edge 1 or 2 after rst_core_n falls. A beat accepted at clk_core edge 1 or 2 after rst_core_n falls is lost with its page. After a core reset, the next page must start with a beat carrying s_axis_tuser, and software must read RESET_STATUS.CORE_RESET as 0 before it uses the core registers.
 
 A register transaction whose response has not been taken by clk_cfg edge 2 after rst_cfg_n falls ends without a response. The AXI4-Lite ready outputs are low during the configuration reset and for two cycles after it. With CTRL.RUN at 0 the writer takes no beat and no beam starts a scan, while a line being printed ends normally. The page continues once RUN is set again.
 

@@ -68,14 +68,14 @@ Case                                        Outcome                             
 Line with exactly LINE_PIXELS/16 beats      stored                                        none
 Beats past the line length                  dropped up to and including s_axis_tlast      STREAM_LONG
 s_axis_tlast before the line length         rest of the line filled with white            STREAM_SHORT
-s_axis_tuser before the page's last line    the page keeps the lines started, a line in   STREAM_TUSER
-is started                                  progress is filled with white, and the beat
+s_axis_tuser before the last word of the    the page keeps the lines started, a line in   STREAM_TUSER
+page's last line is taken                   progress is filled with white, and the beat
                                             opens the next page
 Beat with no page open, or past the page's  dropped                                       STREAM_NOPAGE
 last line
 ==========================================  ============================================  ==============
 
-A beat with s_axis_tuser high that arrives while a page is open is accepted and held. The writer then takes no further beat until the open page has ended, and the held beat opens the next page. When the beat comes after the open page's last line was started, it sets no flag. When it comes earlier, in mid-line or between lines, the open page keeps only the lines started and prints as a page of that many lines.
+A beat with s_axis_tuser high that arrives while a page is open is accepted and held. The writer then takes no further beat until the open page has ended, and the held beat opens the next page. When the beat comes after the last word of the open page's last line, it sets no flag. When it comes earlier, in mid-line or between lines, the open page keeps only the lines started and prints as a page of that many lines.
 
 3. Pixel outputs
 ================

@@ -79,7 +79,7 @@ rises      3     the first edge at which the domain's registers load new values
 
 A domain is in reset while its synchronised reset is low. Registers read by the other domain or driving it (the configuration registers and tables, the command levels, the page flags, LINES_WRITTEN, LINE_ACTIVE, the facet counters, the error flags and the event counts) are reset synchronously through their data inputs, with their clock gates open during reset. Every other register is cleared asynchronously by the synchronised reset, which itself changes only at a clock edge. A reset of one domain is therefore seen by the other as an ordinary synchronous change on timed paths, and no register of the running domain can be caught by an asynchronous clear.
 
-A reset of the core domain alone clears the line writer, the page state, every beam (walker, prefetch, FIFO, pixel timer and facet counter), the error flags and the event counts. s_axis_tready is low during it, and the beams drive no strobe. The configuration registers and tables keep their values, so the block resumes with the next page, whose first beat must carry s_axis_tuser. An access to a core register answers SLVERR when it is accepted at a clk_cfg edge at which the synchronised core reset is low, which is from clk_core edge 3 after rst_core_n falls up to and including clk_core edge 2 after it rises. A beat accepted at clk_core edge 1 or 2 after rst_core_n falls is lost with its page.
+A reset of the core domain alone clears the line writer, the page state, every beam (walker, prefetch, FIFO, pixel timer and facet counter), the error flags and the event counts. s_axis_tready is low during it, and the beams drive no strobe. The configuration registers and tables keep their values, so the block resumes with the next page, whose first beat must carry s_axis_tuser. An access to a core register answers SLVERR when it is accepted at a clk_cfg edge at which the synchronised core reset is low, which is from clk_core edge 3 after rst_core_n falls up to and including clk_core edge 2 after it rises. A read, which is decoded in the cycle after its accept, also answers SLVERR when accepted at edge 1 or 2 after rst_core_n falls. A beat accepted at clk_core edge 1 or 2 after rst_core_n falls is lost with its page.
 
 A reset of the configuration domain alone clears every configuration register and table to its reset value. A register transaction whose response has not been taken by clk_cfg edge 2 after rst_cfg_n falls ends without a response, and a configuration register written before that edge is still reset. CTRL.RUN returns to 0, so the writer takes no further beat and no beam starts a new scan. A line being printed ends normally with the tables as they now read. The core state, the open page and the counts are kept, and the page continues once RUN is set again.
 
@@ -104,7 +104,7 @@ A beat with s_axis_tuser opens a page when no page is open. The page's line coun
 
 A line is complete once all W words are in its slot, counting white fill. Lines complete in order, and STATUS.LINES_WRITTEN counts them. The page starts printing at the first accepted beam-detect edge of beam 0 at which lines 0 to min(7, P - 1) are complete. Until then every beam's scans are idle, so an earlier edge of any beam starts no scan, counts nothing and loses no line. An edge of another beam in the cycle that starts the page starts that beam's scan 0 too.
 
-A beat with s_axis_tuser that arrives while a page is open belongs to the next page. The writer holds it and takes no further beat until the open page has ended, and the held beat then opens the next page. Lines of the two pages therefore never share the ring. If the open page has not yet started all P lines when the beat arrives, its stream ends there and ERROR.STREAM_TUSER is set. A line in progress is completed with white, and P becomes the number of lines started, so that the page's last scan and the white lines past it follow the new P.
+A beat with s_axis_tuser that arrives while a page is open belongs to the next page. The writer holds it and takes no further beat until the open page has ended, and the held beat then opens the next page. Lines of the two pages therefore never share the ring. If the beat comes before the last word of the page's last line, its stream ends there and ERROR.STREAM_TUSER is set. A line in progress, the last one too, is completed with white, and P becomes the number of lines started, so that the page's last scan and the white lines past it follow the new P.
 
 When the page ends while a line is still being written, as after blanked scans, that line is dropped and its remaining beats count as STREAM_NOPAGE. Each dropped beat of the long and no-page cases raises its event once.
 
