@@ -72,6 +72,8 @@ West stream       AXI4-Stream on clk_core. s_axis_tready is a register output an
                   depend on s_axis_tvalid.
 East driver       ldi_strobe, ldi_phase and ldi_code are register outputs on clk_core.
 beam_detect       Asynchronous. Each pulse stays high for at least two clk_core cycles.
+                  In each facet the edges of beams 1 to 3 must come in the cycle of beam 0's
+                  edge or after it.
 North AXI4-Lite   On clk_cfg, with no prot signals. Write strobes are ignored, and so are
                   address bits 1:0. The ready outputs are register outputs
                   (section 3.2).
@@ -134,7 +136,7 @@ A typical start after reset is as follows.
 3. Write the tables: THRESHOLD, PROFILE, LINEARITY, FACET and PULSE_CODE, and each beam's BEAM_CONSTANT and BEAM_START_DELAY (the sum of a facet's start delay and a beam's should be at least 64 cycles).
 4. Write FACET_COUNT for each beam if the polygon's facet is known.
 5. Write IRQ_ENABLE, then CTRL with RUN set and FACETS.
-6. Send pages on the stream. PROFILE and BEAM_CONSTANT can be changed only between pages, while STATUS.PAGE_OPEN is 0.
+6. Send pages on the stream. PROFILE and BEAM_CONSTANT can be changed only between pages, while STATUS.PAGE_OPEN is 0, so the raster pipeline must hold back the next page's first beat until they are written.
 
 5. Physical
 ===========

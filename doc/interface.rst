@@ -66,7 +66,9 @@ The line writer checks every line against its length. The cases below set their 
 Case                                        Outcome                                       Flag
 ==========================================  ============================================  ==============
 Line with exactly LINE_PIXELS/16 beats      stored                                        none
-Beats past the line length                  dropped up to and including s_axis_tlast      STREAM_LONG
+Beats past the line length                  dropped up to and including s_axis_tlast,     STREAM_LONG
+                                            and beats after the page has ended count
+                                            as STREAM_NOPAGE
 s_axis_tlast before the line length         rest of the line filled with white            STREAM_SHORT
 s_axis_tuser before the last word of the    the page keeps the lines started, a line in   STREAM_TUSER
 page's last line is taken                   progress is filled with white, and the beat
@@ -102,9 +104,11 @@ E + 2  bvalid falls if bready is high, else is held   rvalid rises with rdata an
 
 The write response and the read data are held until taken, and the slave is idle again from the edge after that (specification, section 13). When a write (address and data) and a read are both valid in the same idle cycle, the write is served first, so a read of the same address returns the new value. All ready outputs are low while the configuration domain is in reset and for two cycles after it.
 
-Registers are owned by one of the two clock domains. A register of the core domain answers SLVERR, and a write to it changes nothing, when the access is accepted while the synchronised core reset is low. The specification (section 2) gives that window in clk_core edges. Registers of the configuration domain answer normally at all times. An address that holds no register answers SLVERR, and reads return 0 with SLVERR.
+A write accepted at A sets a configuration register at A and commits a table entry at A + 2, counted in clk_core edges, and the core uses either from the next clk_core edge. So a write of CTRL.RUN accepted at A applies to a beam-detect edge seen at E2 = A or later.
 
-Write strobes are ignored. Bits that a register does not define read as 0 and are ignored on writes.
+Registers are owned by one of the two clock domains. A register of the core domain answers SLVERR, and a write to it changes nothing, when the access is accepted while the synchronised core reset is low. Its read data is not defined. The specification (section 2) gives that window in clk_core edges. Registers of the configuration domain answer normally at all times. An address that holds no register answers SLVERR, and reads return 0 with SLVERR.
+
+Write strobes are ignored. Bits that a register does not define read as 0 and are ignored on writes. A write to a read-only register changes nothing and answers OKAY, or SLVERR where a core register is in reset.
 
 5. Register map
 ===============
@@ -154,7 +158,8 @@ CTRL           6:4      FACETS            number of polygon facets less one (0 t
 STATUS         0        PAGE_OPEN         a page has opened and not yet ended
 STATUS         1        PRINTING          the open page has started its first scan
 STATUS         7:4      LINE_ACTIVE[b]    beam b is in a printed scan
-STATUS         31:16    LINES_WRITTEN     lines of the open page complete in the ring
+STATUS         31:16    LINES_WRITTEN     lines of the open page complete in the ring, 0 while no
+                                          page is open
 ERROR          0        STREAM_LONG       see section 2
 ERROR          1        STREAM_SHORT      see section 2
 ERROR          2        STREAM_TUSER      see section 2

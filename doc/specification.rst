@@ -102,7 +102,7 @@ A line of up to 5,120 pixels is at most 320 words. Word w of a line in slot s go
 
 A beat with s_axis_tuser opens a page when no page is open. The page's line count P and words per line W = LINE_PIXELS / 16 are latched then. The writer keeps a flag, set a cycle ahead, that the next word stored ends its line. Every beat after the page's opening beat takes its line end, drop, fill and s_axis_tready decisions from that flag rather than from a comparison with W, and the opening beat takes them from LINE_PIXELS. The page is open from then until its last scan has ended in every beam (STATUS.PAGE_OPEN).
 
-A line is complete once all W words are in its slot, counting white fill. Lines complete in order, and STATUS.LINES_WRITTEN counts them. The page starts printing at the first accepted beam-detect edge of beam 0 at which lines 0 to min(7, P - 1) are complete. Until then every beam's scans are idle, so an earlier edge of any beam starts no scan, counts nothing and loses no line. An edge of another beam in the cycle that starts the page starts that beam's scan 0 too.
+A line is complete once all W words are in its slot, counting white fill. Lines complete in order, and STATUS.LINES_WRITTEN counts them. The page starts printing at the first accepted beam-detect edge of beam 0 at which lines 0 to min(7, P - 1) are complete. Until then every beam's scans are idle, so an earlier edge of any beam starts no scan, counts nothing and loses no line. An edge of another beam in the cycle that starts the page starts that beam's scan 0 too. In each facet the edges of beams 1 to 3 must come in the cycle of beam 0's edge or after it.
 
 A beat with s_axis_tuser that arrives while a page is open belongs to the next page. The writer holds it and takes no further beat until the open page has ended, and the held beat then opens the next page. Lines of the two pages therefore never share the ring. If the beat comes before the last word of the page's last line, its stream ends there and ERROR.STREAM_TUSER is set. A line in progress, the last one too, is completed with white, and P becomes the number of lines started, so that the page's last scan and the white lines past it follow the new P.
 
@@ -113,7 +113,7 @@ When the page ends while a line is still being written, as after blanked scans, 
 
 Once the page prints, each accepted beam-detect edge or timeout of beam b starts the beam's next scan. Scan k of beam b prints page line 4k + b and reads lines 4k + b to 4k + b + 4. The page has K = ceil(P / 4) scans. A beam that has ended K scans idles until the page ends. A beam can have ended more than K scans when P was reduced (section 3.2), and it idles too.
 
-Whether scan k prints is decided once for all four beams. The first beam to start scan k, by an edge or a timeout, checks that lines 4k to min(4k + 7, P - 1) are complete. If they are, scan k prints in every beam. Otherwise every beam blanks it, even when the lines complete before another beam's edge. Beams that start scan k in the same cycle decide alike. Each beam that blanks a scan counts it in LINE_UNDERRUNS[b] and sets ERROR.LINE_UNDERRUN[b]. A blanked scan issues no strobes and its lines are not printed, so the scans that follow print their own lines and the image keeps its place against the other color stations. A timeout while the page prints also ends a scan with no strobes, and counts no underrun. Page lines at or past P read as white and are never fetched.
+Whether scan k prints is decided once for all four beams. The first beam to start scan k, by an edge or a timeout, checks that lines 4k to min(4k + 7, P - 1) are complete. If they are, scan k prints in every beam. Otherwise every beam blanks it, even when the lines complete before another beam's edge. Beams that start scan k in the same cycle decide alike. Each beam that blanks a scan counts it in LINE_UNDERRUNS[b] and sets ERROR.LINE_UNDERRUN[b]. A blanked scan issues no strobes and its lines are not printed, so the scans that follow print their own lines and the image keeps its place against the other color stations. A timeout while the page prints also ends a scan with no strobes. A timeout counts no underrun and sets no LINE_UNDERRUN, also when its scan is blanked. Page lines at or past P read as white and are never fetched.
 
 Only the decisions of scans e and e + 1 are kept, where e is the least number of scans ended by a beam (a beam that has ended the page counts as K). The first start of a scan is always at e or later. Until the page is all written, the slot rule (section 3.4) lets no line past 4e + 11 be complete, so a scan from e + 2 on prints only if it was first started after the page became all written.
 
@@ -122,7 +122,7 @@ A scan ends when its last strobe is issued, when the next accepted edge or a tim
 3.4 Slot release
 ----------------
 
-When every beam has ended scan k, the slots of lines 4k to 4k + 3 are free. So the writer may start line i (i at least 12) once every beam has ended scan floor(i / 4) - 3. The writer holds s_axis_tready low while the next line's slot is in use. A blanked scan frees its slots like a printed one, and lines later written to them are not read. When all beams have ended K or more scans, the page ends and every slot is free.
+When every beam has ended scan k, the slots of lines 4k to 4k + 3 are free. So the writer may start line i (i at least 12) once every beam has ended scan floor(i / 4) - 3. The writer holds s_axis_tready low while the next line's slot is in use. A blanked scan frees its slots like a printed one, and lines later written to them are not read. The page ends up to 8 clk_core edges after every beam has ended K or more scans, and every slot is then free. A register access or a beat that meets the page end in that time finds the page open or ended, and a beat is dropped or held in either case.
 
 4. Correction
 =============
@@ -180,11 +180,11 @@ A line cut or a scan end flushes the beam's fetch path. Responses of the old sca
 6.1 Beam-detect
 ---------------
 
-The synchronised beam_detect of beam b is watched for rising edges. An interval counter counts cycles since the last accepted edge or timeout. An edge is accepted when the counter has reached the lower limit, or when no edge has yet been accepted since reset. An earlier edge is ignored and sets ERROR.BD_EARLY[b]. When the counter reaches BD_MAX with no accepted edge, and an edge has been accepted before, a timeout occurs: ERROR.BD_TIMEOUT[b] is set and the counter restarts.
+The synchronised beam_detect of beam b is watched for rising edges. An interval counter counts cycles since the last accepted edge or timeout. An edge is accepted when the counter has reached the lower limit, or when no edge has yet been accepted since reset. An earlier edge is ignored and sets ERROR.BD_EARLY[b]. When the counter is at or above BD_MAX with no accepted edge, and an edge has been accepted before, a timeout occurs: ERROR.BD_TIMEOUT[b] is set and the counter restarts.
 
 The lower limit is BD_MIN less (BD_MAX - BD_MIN) for each timeout since the last accepted edge, and never less than 0. Where BD_MAX is not above BD_MIN, the difference counts as 0. After m timeouts in a row an edge is therefore accepted from (m + 1) x BD_MIN to (m + 1) x BD_MAX cycles after the last accepted edge, until the lower limit reaches 0, and a missed edge costs one line. For example, with facets 6,000 cycles apart, BD_MIN at 5,950 and BD_MAX at 6,100, a missed edge gives a timeout 6,100 cycles after the last accepted edge, and the next edge, 5,900 cycles after the timeout, meets a lower limit of 5,800 and is accepted. Where BD_MAX is below BD_MIN, the counter never reaches the lower limit, so every edge after the first is early and a timeout occurs every BD_MAX cycles.
 
-At each accepted edge and each timeout the facet counter advances by one, modulo CTRL.FACETS + 1. The line that the edge starts uses the facet entry of the counter's value before the advance. A write of FACET_COUNT[b] sets the counter, and so the facet of the next line.
+At each accepted edge and each timeout the facet counter advances by one, modulo CTRL.FACETS + 1. A counter above FACETS returns to 0 at its next step. The line that the edge starts uses the facet entry of the counter's value before the advance. A write of FACET_COUNT[b] sets the counter, and so the facet of the next line.
 
 6.2 NCO
 -------
