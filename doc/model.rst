@@ -60,7 +60,8 @@ Case                                           Reading in the model
 Interval counter                               an edge at E2 is accepted when E2 less the last accepted edge or
                                                timeout is the lower limit or more; a timeout falls exactly BD_MAX
                                                cycles after the last accepted edge or timeout
-Line complete for a scan start                 its last word was written at an edge before E2
+Line complete for a scan start                 its last word, white fill included, was accepted at E2 - 4 or
+                                               earlier and so reached its SRAM at E2 or earlier
 Edge of beams 1 to 3 in the cycle in which     starts that beam's scan 0
 beam 0 starts the page
 Several beams start one scan in one cycle      the beam of lowest index decides, the others follow

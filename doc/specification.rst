@@ -113,7 +113,7 @@ When the page ends while a line is still being written, as after blanked scans, 
 
 Once the page prints, each accepted beam-detect edge or timeout of beam b starts the beam's next scan. Scan k of beam b prints page line 4k + b and reads lines 4k + b to 4k + b + 4. The page has K = ceil(P / 4) scans. A beam that has ended K scans idles until the page ends. A beam can have ended more than K scans when P was reduced (section 3.2), and it idles too.
 
-Whether scan k prints is decided once for all four beams. The first beam to start scan k, by an edge or a timeout, checks that lines 4k to min(4k + 7, P - 1) are complete. If they are, scan k prints in every beam. Otherwise every beam blanks it, even when the lines complete before another beam's edge. Beams that start scan k in the same cycle decide alike. Each beam that blanks a scan counts it in LINE_UNDERRUNS[b] and sets ERROR.LINE_UNDERRUN[b]. A blanked scan issues no strobes and its lines are not printed, so the scans that follow print their own lines and the image keeps its place against the other color stations. A timeout while the page prints also ends a scan with no strobes. A timeout counts no underrun and sets no LINE_UNDERRUN, also when its scan is blanked. Page lines at or past P read as white and are never fetched.
+Whether scan k prints is decided once for all four beams. The first beam to start scan k, by an edge or a timeout, checks that lines 4k to min(4k + 7, P - 1) are complete. If they are, scan k prints in every beam. Otherwise every beam blanks it, even when the lines complete before another beam's edge. Beams that start scan k in the same cycle decide alike. A line counts as complete for a decision at E2 when its last word, white fill included, has reached its SRAM at E2 or earlier, where E2 of a timeout is the edge BD_MAX cycles after the last accepted edge or timeout. Each beam that blanks a scan counts it in LINE_UNDERRUNS[b] and sets ERROR.LINE_UNDERRUN[b]. A blanked scan issues no strobes and its lines are not printed, so the scans that follow print their own lines and the image keeps its place against the other color stations. A timeout while the page prints also ends a scan with no strobes. A timeout counts no underrun and sets no LINE_UNDERRUN, also when its scan is blanked. Page lines at or past P read as white and are never fetched.
 
 Only the decisions of scans e and e + 1 are kept, where e is the least number of scans ended by a beam (a beam that has ended the page counts as K). The first start of a scan is always at e or later. Until the page is all written, the slot rule (section 3.4) lets no line past 4e + 11 be complete, so a scan from e + 2 on prints only if it was first started after the page became all written.
 

@@ -23,6 +23,7 @@ RING_SLOTS     = 12
 SLOT_WORDS     = 40
 WORD_PIXELS    = 16
 PIN_LATENCY    = 5
+WRITE_LATENCY  = 4
 READ_LATENCY   = 4
 PROFILE_MIN    = -(1 << 21)
 PROFILE_MAX    = (1 << 21) - 1
@@ -317,7 +318,8 @@ class Page:
         return self.data[line][column]
 
     def lines_complete(self, first, last, cycle):
-        return all(self.complete.get(line, NEVER) < cycle for line in range(first, last + 1))
+        return all(self.complete.get(line, NEVER) + WRITE_LATENCY <= cycle
+                   for line in range(first, last + 1))
 
     @property
     def lines_written(self):
