@@ -2372,6 +2372,7 @@ module solano_lvp_tb;
           mismatch($sformatf("beam %0d: 10 printed scans expected over the four pages, %0d modelled", b, lines_printed[b]));
       end
       held_behind_held();
+      page_waits_for_run();
     endtask
 
     // A one-word page arrives behind an open page, so its only beat is held,
@@ -2410,6 +2411,39 @@ module solano_lvp_tb;
       for (int b = 0; b < BEAMS; b++)
         edges(b, first + b, 200, 1);
       wait_pages(7);
+      finish_checks();
+    endtask
+
+    // The page is written with RUN at 1, and RUN is then 0 at beam 0's edge
+    // and set again before the edges of beams 2 and 3 in the same facet. That
+    // edge of beam 0 starts no scan, so the page starts a facet later with
+    // every beam on scan 0.
+    task page_waits_for_run();
+      longint first;
+      int     pages;
+      int     id_run;
+      pages = pages_ended;
+      reg_write(A_PAGE_LINES, 32'd8);
+      send_page(23, 8, 1);
+      wait_line_complete(7);
+      reg_write(A_CTRL, 32'h0);
+      sync();
+      tick(10);
+
+      // beams 0 and 1 with RUN at 0
+      first = cyc + 20;
+      edges(0, first, 200, 3);
+      edges(1, first + 3, 200, 3);
+      `WAIT_FOR(cyc >= first + 12);
+      reg_read_need(A_STATUS, 32'h2, 32'h0, "STATUS.PRINTING must stay 0 after a beam 0 edge with CTRL.RUN at 0");
+      id_run = axi_post(AX_WRITE, A_CTRL, 32'h1, 12'h0);
+      axi_wait(id_run);
+
+      // beams 2 and 3 with RUN at 1
+      first = cyc + 4;
+      edges(2, first, 200, 3);
+      edges(3, first + 1, 200, 3);
+      wait_pages(pages + 1);
       finish_checks();
     endtask
 
