@@ -134,6 +134,7 @@ module lvp_line_writer (
   logic        free_following;
   logic        all_written;
   logic        page_ready;
+  logic        page_start;
   logic [15:0] lines_started;
   view_t       view;
   step_t       step_idle;
@@ -417,7 +418,7 @@ module lvp_line_writer (
         page_open_q <= 1'b1;
       end
 
-      if (page_open_q && !printing_q && page_ready && beam0_edge) begin
+      if (page_start) begin
         printing_q <= 1'b1;
       end
 
@@ -468,6 +469,10 @@ module lvp_line_writer (
 
   assign all_written = (lines_written_q == page_lines_q);
   assign page_ready  = (lines_written_q[15:3] != '0) || all_written;
+
+  // The page starts only at an edge where beam 0 takes its scan 0, which
+  // needs RUN as the take does.
+  assign page_start = page_open_q && !printing_q && page_ready && beam0_edge && run;
 
   // ---------------------------------------------------------------------------
   // Print decisions
@@ -530,7 +535,7 @@ module lvp_line_writer (
 
   always_comb begin
     for (int b = 0; b < BEAMS; b++) begin
-      scan_avail[b] = page_open_q && !done[b] && (printing_q || (page_ready && beam0_edge));
+      scan_avail[b] = page_open_q && !done[b] && (printing_q || page_start);
       if (first[b]) begin
         scan_ready[b] = complete[b];
       end else if (scans_q[b] == oldest_q) begin
