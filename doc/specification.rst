@@ -102,7 +102,7 @@ A line of up to 5,120 pixels is at most 320 words. Word w of a line in slot s go
 
 A beat with s_axis_tuser opens a page when no page is open. The page's line count P and words per line W = LINE_PIXELS / 16 are latched then. The writer keeps a flag, set a cycle ahead, that the next word stored ends its line. Every beat after the page's opening beat takes its line end, drop, fill and s_axis_tready decisions from that flag rather than from a comparison with W, and the opening beat takes them from LINE_PIXELS. The page is open from then until its last scan has ended in every beam (STATUS.PAGE_OPEN).
 
-A line is complete once all W words are in its slot, counting white fill. Lines complete in order, and STATUS.LINES_WRITTEN counts them. The page starts printing at the first accepted beam-detect edge of beam 0 at which lines 0 to min(7, P - 1) are complete. Until then every beam's scans are idle, so an earlier edge of any beam starts no scan, counts nothing and loses no line. An edge of another beam in the cycle that starts the page starts that beam's scan 0 too.
+A line is complete once all W words are in its slot, counting white fill. Lines complete in order, and STATUS.LINES_WRITTEN counts them. The page starts printing at the first accepted beam-detect edge of beam 0 at which CTRL.RUN is 1 and lines 0 to min(7, P - 1) are complete, which is the edge where beam 0 starts its scan 0. Until then every beam's scans are idle, so an earlier edge of any beam starts no scan, counts nothing and loses no line. An edge of another beam in the cycle that starts the page starts that beam's scan 0 too.
 
 A beat with s_axis_tuser that arrives while a page is open belongs to the next page. The writer holds it and takes no further beat until the open page has ended, and the held beat then opens the next page. Lines of the two pages therefore never share the ring. If the open page has not yet started all P lines when the beat arrives, its stream ends there and ERROR.STREAM_TUSER is set. A line in progress is completed with white, and P becomes the number of lines started, so that the page's last scan and the white lines past it follow the new P.
 
