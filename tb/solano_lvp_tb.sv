@@ -449,6 +449,9 @@ module solano_lvp_tb;
   // is an edge first sampled at edge 3 after the release (section 2).
   bit         exact_window;
   longint     bd_release_arrival [BEAMS];
+  // FACET_COUNT writes next to an edge of their beam are judged to the cycle
+  // while exact_commands is set (Solano-LVP interface, sections 4 and 6).
+  bit         exact_commands;
 
   // pin statistics
   longint     st_good;
@@ -597,6 +600,7 @@ module solano_lvp_tb;
     allow_underrun  = 1'b0;
     ready_required  = 1'b0;
     exact_window    = 1'b0;
+    exact_commands  = 1'b0;
     segments        = 48;
     cycle_limit     = 200000;
     judge_from      = NEVER;
@@ -1313,7 +1317,7 @@ module solano_lvp_tb;
     int k;
     bit prints;
 
-    if (at_facet_count[b] >= e - 4)
+    if (at_facet_count[b] >= e - 4 && !exact_commands)
       stimulus_fault($sformatf("FACET_COUNT[%0d] written next to an edge", b));
     if (at_ctrl >= e - 4)
       stimulus_fault("CTRL written next to an edge");
@@ -1812,7 +1816,7 @@ module solano_lvp_tb;
       R_BD_MIN:      m_bd_min = value;
       R_BD_MAX:      m_bd_max = value;
       R_FACET_COUNT: begin
-        if (arrival_near(at, 4))
+        if (arrival_near(at, 4) && !exact_commands)
           stimulus_fault("FACET_COUNT written next to an edge");
         facet[index] = int'(value[2:0]);
         at_facet_count[index] = at;
@@ -2702,6 +2706,7 @@ module solano_lvp_tb;
       missed_edges();
       max_below_min();
       window_edges();
+      commands_at_edges();
     endtask
 
     // Edges at the limits of the window, judged to the cycle: an edge one
@@ -2854,6 +2859,114 @@ module solano_lvp_tb;
       `WAIT_FOR(cyc >= first + 470);
       reg_read_need(A_ERROR, 32'h0000_1100, 32'h0000_1100, "BD_EARLY and BD_TIMEOUT of beam 0");
       reg_read(A_FACET_COUNT);
+      sync();
+    endtask
+
+    // A write posted at edge accept - 3 to an idle master and slave is
+    // accepted at clk_cfg edge accept.
+    task write_aimed(logic [11:0] address, logic [31:0] data, longint accept, output int id);
+      `WAIT_FOR(cyc >= accept - 3);
+      if (cyc != accept - 3 || ax_busy || axi_q.size() != 0 || accept % 2 != 0)
+        stimulus_fault($sformatf("write of 0x%03h cannot be aimed at edge %0d", address, accept));
+      id = axi_post(AX_WRITE, address, data, 12'h0);
+    endtask
+
+    function string offset_text(int offset);
+      return $sformatf("%s %0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+    endfunction
+
+    // ERROR clears and FACET_COUNT writes accepted at clk_cfg edge A next to
+    // an edge of the beam, at offsets from A - 2 to A + 2. A command takes
+    // effect at clk_core edge A + 1 alone, so a BD_EARLY event seen at A or
+    // later survives the clear, and a line started by an edge seen at A + 1
+    // takes the written facet while the counter steps on from it.
+    task commands_at_edges();
+      longint      at;
+      longint      accept [BEAMS];
+      int          offset [BEAMS];
+      int          written [BEAMS];
+      int          id [BEAMS];
+      int          pages;
+      bit          kept;
+      logic [31:0] bit_early;
+
+      for (int b = 0; b < BEAMS; b++)
+        edges_clear(b);
+      at = clear_of_timeouts(cyc + 20);
+      `WAIT_FOR(cyc >= at);
+      reg_write(A_BD_MAX, 32'h000F_FFFF);
+      sync();
+
+      // ERROR clear and an early edge of beam 0
+      bit_early = 32'h1 << E_BD_EARLY;
+      reg_write(A_BD_MIN, 32'h000F_FFFF);
+      reg_write(A_IRQ_ENABLE, bit_early);
+      clear_errors();
+      edge_at(0, cyc + 10, 4);
+      tick(30);
+      for (int d = -2; d <= 2; d++) begin
+        edge_at(0, cyc + 10, 4);
+        at = cyc + 40 + (cyc % 2);
+        edge_at(0, at + d - 2, 4);
+        `WAIT_FOR(cyc >= at - 4);
+        #(1.0);
+        if (irq !== 1'b1)
+          mismatch($sformatf("irq low with BD_EARLY[0] set and enabled, before the clear at edge %0d", at));
+        write_aimed(A_ERROR, bit_early, at, id[0]);
+        kept = (d >= 0);
+        `WAIT_FOR(cyc >= at + 4);
+        for (int i = 0; i < 16; i++) begin
+          #(1.0);
+          if (irq !== kept) begin
+            mismatch($sformatf("irq %b at cycle %0d, %b expected through cycle %0d: BD_EARLY[0] edge seen at A %s, clear accepted at A = %0d",
+                               irq, cyc, kept, at + 19, offset_text(d), at));
+            break;
+          end
+          tick();
+        end
+        if (kept)
+          reg_read_need(A_ERROR, bit_early, bit_early, $sformatf("BD_EARLY[0] set after an edge seen at A %s", offset_text(d)));
+        else
+          reg_read_need(A_ERROR, bit_early, 32'h0, $sformatf("BD_EARLY[0] clear after an edge seen at A %s", offset_text(d)));
+        sync();
+        if (ax_accept_at[id[0]] != at)
+          stimulus_fault($sformatf("ERROR clear accepted at %0d, aimed at %0d", ax_accept_at[id[0]], at));
+      end
+      reg_write(A_IRQ_ENABLE, 32'h0);
+
+      // FACET_COUNT[b] written at A with the edge of beam b seen at A + b - 1
+      reg_write(A_BD_MIN, 32'd0);
+      reg_write(A_CTRL, 32'h71);
+      for (int f = 0; f < 8; f++)
+        facet_entry(f, 64 + 5 * f, 0);
+      for (int b = 0; b < BEAMS; b++)
+        reg_write(A_FACET_COUNT + 12'(4 * b), 32'd0);
+      reg_write(A_PAGE_LINES, 32'd32);
+      pages = pages_ended;
+      send_page(14, 32, 8);
+      wait_line_complete(7);
+      sync();
+      at = cyc + 940 + (cyc % 2);
+      for (int b = 0; b < BEAMS; b++) begin
+        accept[b]  = at + 20 * b;
+        offset[b]  = b - 1;
+        written[b] = (5 + b) % 8;
+        for (int i = 0; i < 8; i++)
+          edge_at(b, accept[b] + offset[b] - 2 + longint'(i - 3) * 300, 4);
+      end
+      exact_commands = 1'b1;
+      for (int b = 0; b < BEAMS; b++)
+        write_aimed(A_FACET_COUNT + 12'(4 * b), 32'(written[b]), accept[b], id[b]);
+      wait_pages(pages + 1);
+      exact_commands = 1'b0;
+      finish_checks();
+      for (int b = 0; b < BEAMS; b++) begin
+        if (ax_accept_at[id[b]] != accept[b])
+          stimulus_fault($sformatf("FACET_COUNT[%0d] write accepted at %0d, aimed at %0d", b, ax_accept_at[id[b]], accept[b]));
+        reg_read_need(A_FACET_COUNT + 12'(4 * b), 32'h7, 32'((written[b] + (offset[b] > 0 ? 5 : 4)) % 8),
+                      $sformatf("FACET_COUNT[%0d] four edges after a write of %0d with the edge at A %s",
+                                b, written[b], offset_text(offset[b])));
+      end
       sync();
     endtask
 
