@@ -320,11 +320,15 @@ module lvp_regs (
     // ------------------------------------------------------------------------
 
     // ERROR clears and FACET_COUNT writes are levels held for the whole
-    // clk_cfg cycle after the accept. The core applies them at both of its
-    // edges in that cycle, which gives the same result as applying them once.
+    // clk_cfg cycle after the accept, and the core applies them only at the
+    // first of its two edges in that cycle. Applied again at the second edge,
+    // a clear would undo an event and a write a facet step that landed at the
+    // first.
     logic [27:0] command_data_q;
     logic        error_clear_q;
     logic [3:0]  facet_wr_q;
+    logic        command_seen_q;
+    logic        command_first;
     logic [27:0] error_clear;
 
     always_ff @(posedge clk_cfg) begin
@@ -341,9 +345,20 @@ module lvp_regs (
         end
     end
 
-    assign error_clear = error_clear_q ? command_data_q : 28'd0;
-    assign facet_wr    = facet_wr_q;
-    assign facet_wdata = command_data_q[2:0];
+    // Accepts are at least three clk_cfg cycles apart, so a held command is
+    // never followed at once by the next one.
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            command_seen_q <= 1'b0;
+        end else begin
+            command_seen_q <= error_clear_q | (|facet_wr_q);
+        end
+    end
+
+    assign command_first = ~command_seen_q;
+    assign error_clear   = (error_clear_q & command_first) ? command_data_q : 28'd0;
+    assign facet_wr      = facet_wr_q & {4{command_first}};
+    assign facet_wdata   = command_data_q[2:0];
 
     // ------------------------------------------------------------------------
     // Error flags (clk_core)
