@@ -104,6 +104,8 @@ The write response and the read data are held until taken, and the slave is idle
 
 Registers are owned by one of the two clock domains. A register of the core domain answers SLVERR, and a write to it changes nothing, when the access is accepted while the synchronised core reset is low. The specification (section 2) gives that window in clk_core edges. Registers of the configuration domain answer normally at all times. An address that holds no register answers SLVERR, and reads return 0 with SLVERR.
 
+An ERROR clear or a FACET_COUNT write accepted at clk_cfg edge A takes effect once, at clk_core edge A + 1, the first clk_core edge after A. An event that reaches ERROR at that edge, or a facet step due at it, meets the command as section 6 gives.
+
 Write strobes are ignored. Bits that a register does not define read as 0 and are ignored on writes.
 
 5. Register map

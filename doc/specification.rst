@@ -83,7 +83,7 @@ A reset of the core domain alone clears the line writer, the page state, every b
 
 A reset of the configuration domain alone clears every configuration register and table to its reset value. A register transaction whose response has not been taken by clk_cfg edge 2 after rst_cfg_n falls ends without a response, and a configuration register written before that edge is still reset. CTRL.RUN returns to 0, so the writer takes no further beat and no beam starts a new scan. A line being printed ends normally with the tables as they now read. The core state, the open page and the counts are kept, and the page continues once RUN is set again.
 
-Commands from the configuration domain into the core domain are levels that stay valid for a whole clk_cfg cycle and give the same result when applied twice (RUN, a FACET_COUNT write, an ERROR clear). A reset of either domain can therefore neither create nor lose a command. Events are counted in the core domain, and the configuration domain reads the counts as a synchronous bus, so no event is merged or lost.
+Commands from the configuration domain into the core domain are levels that stay valid for a whole clk_cfg cycle (RUN, a FACET_COUNT write, an ERROR clear), so a reset of either domain can neither create nor lose a command. RUN is a setting, which the core reads at every edge. A FACET_COUNT write or an ERROR clear takes effect once, at the first clk_core edge of its cycle (Solano-LVP interface, section 4), because a second application would undo an event or a facet step of that edge. Events are counted in the core domain, and the configuration domain reads the counts as a synchronous bus, so no event is merged or lost.
 
 beam_detect passes a two-flop synchroniser per beam.
 
