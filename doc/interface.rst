@@ -104,7 +104,7 @@ E + 2  bvalid falls if bready is high, else is held   rvalid rises with rdata an
 
 The write response and the read data are held until taken, and the slave is idle again from the edge after that (specification, section 13). When a write (address and data) and a read are both valid in the same idle cycle, the write is served first, so a read of the same address returns the new value. All ready outputs are low while the configuration domain is in reset and for two cycles after it.
 
-A write accepted at A sets a configuration register at A and commits a table entry at A + 2, counted in clk_core edges, and the core uses either from the next clk_core edge. So a write of CTRL.RUN accepted at A applies to a beam-detect edge seen at E2 = A or later.
+A write accepted at A sets a configuration register at A and commits a table entry at A + 2, counted in clk_core edges, and the core uses either from the next clk_core edge. So a write of CTRL.RUN accepted at A applies to a beam-detect edge seen at E2 = A or later. An ERROR clear or a FACET_COUNT write accepted at A takes effect once, at clk_core edge A + 1. An event that reaches ERROR at that edge, or a facet step due at it, meets the command as section 6 gives.
 
 Registers are owned by one of the two clock domains. A register of the core domain answers SLVERR, and a write to it changes nothing, when the access is accepted while the synchronised core reset is low. Its read data is not defined. The specification (section 2) gives that window in clk_core edges. Registers of the configuration domain answer normally at all times. An address that holds no register answers SLVERR, and reads return 0 with SLVERR.
 
