@@ -2618,6 +2618,7 @@ module solano_lvp_tb;
       wait_pages(2);
       finish_checks();
       fraction_ramp();
+      clip_after_end();
     endtask
 
     // A slope of 16 / 65536 line per column from offset 0 gives word column
@@ -2640,6 +2641,52 @@ module solano_lvp_tb;
       for (int b = 0; b < BEAMS; b++)
         edges(b, first + b, 4300, 1);
       wait_pages(3);
+      finish_checks();
+    endtask
+
+    // Every column starts a profile segment and every second one clips, so
+    // each walker waits on the shared profile port for every entry and is
+    // still walking at the line's last strobe. The scan ends there, so once
+    // ERROR is cleared behind it neither CLIP nor irq may rise again.
+    task clip_after_end();
+      longint first;
+      int     pixels;
+      int     ended;
+      pixels = (segments > 32) ? 48 : 32;
+      ended  = pages_ended;
+      facet_entry(0, 0, 0);
+      reg_write(A_LINE_PIXELS, 32'(pixels));
+      reg_write(A_PAGE_LINES, 32'd4);
+      reg_write(A_IRQ_ENABLE, 32'h0000_00F0);
+      for (int k = 0; k < segments; k++)
+        profile_entry(k, k, (k % 2 == 0) ? 32'h0_0800 : 32'h3_F800, 0);
+      for (int b = 0; b < BEAMS; b++)
+        reg_write(A_BEAM_CONSTANT + 12'(4 * b), 32'h0000_C000 + 32'h0000_1000 * 32'(b));
+      clear_errors();
+      send_page(23, 4, pixels / 16);
+      wait_line_complete(3);
+      first = cyc + 20;
+      for (int b = 0; b < BEAMS; b++)
+        edges(b, first, 1000, 1);
+
+      // The clear waits out the event path of the columns walked before the end.
+      wait_pages(ended + 1);
+      tick(8);
+      if (irq !== 1'b1)
+        mismatch("irq low with CLIP enabled after a scan whose columns clip");
+      reg_read_need(A_ERROR, 32'h0000_00F0, 32'h0000_00F0, "CLIP of every beam required before the clear");
+      reg_write(A_ERROR, 32'h0FFF_FFFF);
+      sync();
+      tick(4);
+      for (int i = 0; i < 60; i++) begin
+        if (irq !== 1'b0) begin
+          mismatch($sformatf("irq high %0d cycles after ERROR was cleared behind the scans' end", i + 4));
+          break;
+        end
+        tick(1);
+      end
+      reg_read_need(A_ERROR, 32'h0000_00F0, 32'h0000_0000, "no CLIP after the scans have ended");
+      reg_write(A_IRQ_ENABLE, 32'h0);
       finish_checks();
     endtask
 
