@@ -44,6 +44,7 @@ module solano_lvp_tb;
     int     line;
     bit     first_full;
     bit     line_end;
+    longint clip_from;
   } strobe_t;
 
   typedef struct {
@@ -434,6 +435,8 @@ module solano_lvp_tb;
   int         line_delay    [BEAMS];
   bit         line_clip     [BEAMS];
   bit         line_clip_maybe [BEAMS];
+  int         line_clip_column [BEAMS];
+  int         clip_serial   [BEAMS];
   logic [1:0] pix           [BEAMS][MAX_PIXELS];
   strobe_t    expected      [BEAMS][$];
   int         lost_serial   [BEAMS];
@@ -685,6 +688,8 @@ module solano_lvp_tb;
       line_delay[b]      = 0;
       line_clip[b]       = 1'b0;
       line_clip_maybe[b] = 1'b0;
+      line_clip_column[b] = -1;
+      clip_serial[b]     = -1;
       expected[b].delete();
       cut_pending[b]     = 1'b0;
       cut_at[b]          = 0;
@@ -949,6 +954,13 @@ module solano_lvp_tb;
     end else begin
       mismatch($sformatf("beam %0d line %0d pixel %0d: code 0x%02h expected (index %0d), 0x%02h seen",
                          b, x.line, x.column, primary, x.index, code));
+    end
+    // A pixel that reached the FIFO had its column walked, and so had every
+    // column before it. Columns past the last such pixel may go unwalked, as
+    // the walk stops when the scan ends.
+    if (code != 8'h0 && x.clip_from >= 0 && x.serial != clip_serial[b]) begin
+      error_event(E_CLIP + b, x.clip_from, x.decided + 4);
+      clip_serial[b] = x.serial;
     end
     if (good)
       st_line_good[b]++;
@@ -1449,6 +1461,7 @@ module solano_lvp_tb;
     bit clip;
     constant = sext(m_beam_constant[b], 22);
     clip     = 1'b0;
+    line_clip_column[b] = -1;
     profile  = 0;
     slope    = 0;
     next     = 1;
@@ -1466,6 +1479,8 @@ module solano_lvp_tb;
       end
       offset = beam_offset(profile, constant, clipped);
       clip   = clip | clipped;
+      if (clipped && line_clip_column[b] < 0)
+        line_clip_column[b] = c;
       source = l + line_select(offset, int'(threshold_entry(l % 16, c % 16)));
       if (source >= pg_lines) begin
         pix[b][c] = 2'b00;
@@ -1501,14 +1516,15 @@ module solano_lvp_tb;
       expected[b].push_back('{seen: e + 5, decided: e, phase: int'(nco_acc[b][23:19]), index: index,
                               serial: serial[b], column: c, line: line_of[b],
                               first_full: (c == 0 && nco_inc[b] == FULL && e + 5 == line_start[b] - 2 + 8 + line_delay[b]),
-                              line_end: (c == n - 1)});
+                              line_end: (c == n - 1),
+                              clip_from: (line_clip[b] && !line_clip_maybe[b] && c >= line_clip_column[b]) ? line_start[b] : -1});
       strobes[b]++;
       if (strobes[b] == n) begin
         live[b]        = 1'b0;
         line_end_at[b] = e;
         track_set(T_ACTIVE + b, e, 0);
         if (line_clip[b])
-          error_event(E_CLIP + b, line_start[b], e + 4, line_clip_maybe[b]);
+          error_event(E_CLIP + b, line_start[b], e + 4, 1'b1);
         end_scan(b, live_scan[b], e);
         return;
       end
