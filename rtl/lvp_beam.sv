@@ -151,13 +151,16 @@ module lvp_beam #(
   // Walker and fetch
   // ---------------------------------------------------------------------------
 
+  // Both stop at every scan end. The end at a last strobe comes from a
+  // register, one edge after the strobe's decision, so the NCO's carry
+  // stays off the flush.
   lvp_walker #(
     .SEGMENTS (SEGMENTS)
   ) u_walker (
     .clk           (clk),
     .rst_n         (rst_n),
     .start         (scan_start),
-    .stop          (line_stop),
+    .stop          (scan_end),
     .row           (scan_line[3:0]),
     .line_words    (line_words_q),
     .beam_constant (beam_constant),
@@ -181,7 +184,7 @@ module lvp_beam #(
     .clk           (clk),
     .rst_n         (rst_n),
     .start         (scan_start),
-    .stop          (line_stop),
+    .stop          (scan_end),
     .scan_line     (scan_line),
     .scan_slot     (scan_slot),
     .page_lines    (page_lines_q),

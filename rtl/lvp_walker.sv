@@ -149,7 +149,7 @@ module lvp_walker #(
     end else if (start) begin
       thr_req_q <= 1'b1;
       thr_row_q <= row;
-    end else if (walking_q && !row_ok_q) begin
+    end else if (walking_q && !row_ok_q && !stop) begin
       thr_req_q <= 1'b1;
       thr_row_q <= row_want_q;
     end
@@ -178,7 +178,7 @@ module lvp_walker #(
   // Profile entry read ahead
   // ---------------------------------------------------------------------------
 
-  assign entry_need = walking_q && !entry_valid_q && (entry_index_q != LAST_ENTRY);
+  assign entry_need = walking_q && !stop && !entry_valid_q && (entry_index_q != LAST_ENTRY);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
