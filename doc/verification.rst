@@ -21,8 +21,9 @@ workload         four beams at increment 1.0, slope 1/64, aligned, 16 lines of 5
 pages            pages of 6 and 9 lines back to back, a gap, then five one-word lines
 stream           short, long, missing tlast, mid-line tuser and no-page beats, pixel by pixel
 tables           every table written during a line; PROFILE and BEAM_CONSTANT refused
-clip             offsets below 0 and above 4 lines, beam constants at their limits, then every dither
-                 fraction against every threshold of rows 0 to 3
+clip             offsets below 0 and above 4 lines, beam constants at their limits, every dither
+                 fraction against every threshold of rows 0 to 3, then a scan that ends while its
+                 walker lags, with no clip flagged after the end
 beam_detect      first edges before BD_MIN, bounce, early and missed edges, cut, BD_MAX below BD_MIN
 core_reset       core reset alone in mid-line, access and beat in the first cycle after it
 cfg_reset        configuration reset alone with a response pending, access after it
@@ -41,7 +42,7 @@ The figures of this section come from the sign-off run of bench,coverage,mutants
 
 Every module now takes mutants, lvp_walker included. The walker writes each select position through its own constant part-select, which the mutant tool reads as written, and lvp_reset_sync drives no asynchronous clear that the tool could delay.
 
-The mutant check caught 28 of the 30 mutants drawn over all modules (93.3%, bar 85%) and 18 of the 20 in control logic (90%, bar 70%). It set aside three that change only a RAM's idle pins, unused reads or scan mode, and proved one equivalent. With the walker drawn, a stuck bit in beam 2's copy of the threshold row survived at first. The clip run's last page now sweeps the dither fraction from 0 to 255 along a line, so every beam meets each threshold of its row at f = T and at f = T + 1, and that mutant fails at pixel 784. A lost reset of the writer's tready register survived an earlier draw, and the core_reset run offers a beat from the edge that enters reset, which catches it.
+The mutant check caught 28 of the 30 mutants drawn over all modules (93.3%, bar 85%) and 18 of the 20 in control logic (90%, bar 70%). It set aside three that change only a RAM's idle pins, unused reads or scan mode, and proved one equivalent. With the walker drawn, a stuck bit in beam 2's copy of the threshold row survived at first. The clip run's third page sweeps the dither fraction from 0 to 255 along a line, so every beam meets each threshold of its row at f = T and at f = T + 1, and that mutant fails at pixel 784. A lost reset of the writer's tready register survived an earlier draw, and the core_reset run offers a beat from the edge that enters reset, which catches it.
 
 The four survivors are listed below with the reason that no run catches them.
 
