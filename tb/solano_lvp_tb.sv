@@ -44,6 +44,7 @@ module solano_lvp_tb;
     int     line;
     bit     first_full;
     bit     line_end;
+    longint clip_from;
   } strobe_t;
 
   typedef struct {
@@ -434,6 +435,8 @@ module solano_lvp_tb;
   int         line_delay    [BEAMS];
   bit         line_clip     [BEAMS];
   bit         line_clip_maybe [BEAMS];
+  int         line_clip_column [BEAMS];
+  int         clip_serial   [BEAMS];
   logic [1:0] pix           [BEAMS][MAX_PIXELS];
   strobe_t    expected      [BEAMS][$];
   int         lost_serial   [BEAMS];
@@ -689,6 +692,8 @@ module solano_lvp_tb;
       line_delay[b]      = 0;
       line_clip[b]       = 1'b0;
       line_clip_maybe[b] = 1'b0;
+      line_clip_column[b] = -1;
+      clip_serial[b]     = -1;
       expected[b].delete();
       cut_pending[b]     = 1'b0;
       cut_at[b]          = 0;
@@ -953,6 +958,13 @@ module solano_lvp_tb;
     end else begin
       mismatch($sformatf("beam %0d line %0d pixel %0d: code 0x%02h expected (index %0d), 0x%02h seen",
                          b, x.line, x.column, primary, x.index, code));
+    end
+    // A pixel that reached the FIFO had its column walked, and so had every
+    // column before it. Columns past the last such pixel may go unwalked, as
+    // the walk stops when the scan ends.
+    if (code != 8'h0 && x.clip_from >= 0 && x.serial != clip_serial[b]) begin
+      error_event(E_CLIP + b, x.clip_from, x.decided + 4);
+      clip_serial[b] = x.serial;
     end
     if (good)
       st_line_good[b]++;
@@ -1453,6 +1465,7 @@ module solano_lvp_tb;
     bit clip;
     constant = sext(m_beam_constant[b], 22);
     clip     = 1'b0;
+    line_clip_column[b] = -1;
     profile  = 0;
     slope    = 0;
     next     = 1;
@@ -1470,6 +1483,8 @@ module solano_lvp_tb;
       end
       offset = beam_offset(profile, constant, clipped);
       clip   = clip | clipped;
+      if (clipped && line_clip_column[b] < 0)
+        line_clip_column[b] = c;
       source = l + line_select(offset, int'(threshold_entry(l % 16, c % 16)));
       if (source >= pg_lines) begin
         pix[b][c] = 2'b00;
@@ -1505,14 +1520,15 @@ module solano_lvp_tb;
       expected[b].push_back('{seen: e + 5, decided: e, phase: int'(nco_acc[b][23:19]), index: index,
                               serial: serial[b], column: c, line: line_of[b],
                               first_full: (c == 0 && nco_inc[b] == FULL && e + 5 == line_start[b] - 2 + 8 + line_delay[b]),
-                              line_end: (c == n - 1)});
+                              line_end: (c == n - 1),
+                              clip_from: (line_clip[b] && !line_clip_maybe[b] && c >= line_clip_column[b]) ? line_start[b] : -1});
       strobes[b]++;
       if (strobes[b] == n) begin
         live[b]        = 1'b0;
         line_end_at[b] = e;
         track_set(T_ACTIVE + b, e, 0);
         if (line_clip[b])
-          error_event(E_CLIP + b, line_start[b], e + 4, line_clip_maybe[b]);
+          error_event(E_CLIP + b, line_start[b], e + 4, 1'b1);
         end_scan(b, live_scan[b], e);
         return;
       end
@@ -2656,6 +2672,7 @@ module solano_lvp_tb;
       wait_pages(2);
       finish_checks();
       fraction_ramp();
+      clip_after_end();
     endtask
 
     // A slope of 16 / 65536 line per column from offset 0 gives word column
@@ -2678,6 +2695,52 @@ module solano_lvp_tb;
       for (int b = 0; b < BEAMS; b++)
         edges(b, first + b, 4300, 1);
       wait_pages(3);
+      finish_checks();
+    endtask
+
+    // Every column starts a profile segment and every second one clips, so
+    // each walker waits on the shared profile port for every entry and is
+    // still walking at the line's last strobe. The scan ends there, so once
+    // ERROR is cleared behind it neither CLIP nor irq may rise again.
+    task clip_after_end();
+      longint first;
+      int     pixels;
+      int     ended;
+      pixels = (segments > 32) ? 48 : 32;
+      ended  = pages_ended;
+      facet_entry(0, 0, 0);
+      reg_write(A_LINE_PIXELS, 32'(pixels));
+      reg_write(A_PAGE_LINES, 32'd4);
+      reg_write(A_IRQ_ENABLE, 32'h0000_00F0);
+      for (int k = 0; k < segments; k++)
+        profile_entry(k, k, (k % 2 == 0) ? 32'h0_0800 : 32'h3_F800, 0);
+      for (int b = 0; b < BEAMS; b++)
+        reg_write(A_BEAM_CONSTANT + 12'(4 * b), 32'h0000_C000 + 32'h0000_1000 * 32'(b));
+      clear_errors();
+      send_page(23, 4, pixels / 16);
+      wait_line_complete(3);
+      first = cyc + 20;
+      for (int b = 0; b < BEAMS; b++)
+        edges(b, first, 1000, 1);
+
+      // The clear waits out the event path of the columns walked before the end.
+      wait_pages(ended + 1);
+      tick(8);
+      if (irq !== 1'b1)
+        mismatch("irq low with CLIP enabled after a scan whose columns clip");
+      reg_read_need(A_ERROR, 32'h0000_00F0, 32'h0000_00F0, "CLIP of every beam required before the clear");
+      reg_write(A_ERROR, 32'h0FFF_FFFF);
+      sync();
+      tick(4);
+      for (int i = 0; i < 60; i++) begin
+        if (irq !== 1'b0) begin
+          mismatch($sformatf("irq high %0d cycles after ERROR was cleared behind the scans' end", i + 4));
+          break;
+        end
+        tick(1);
+      end
+      reg_read_need(A_ERROR, 32'h0000_00F0, 32'h0000_0000, "no CLIP after the scans have ended");
+      reg_write(A_IRQ_ENABLE, 32'h0);
       finish_checks();
     endtask
 
