@@ -2702,6 +2702,7 @@ module solano_lvp_tb;
       missed_edges();
       max_below_min();
       window_edges();
+      edge_after_timeout();
     endtask
 
     // Edges at the limits of the window, judged to the cycle: an edge one
@@ -2834,6 +2835,52 @@ module solano_lvp_tb;
         mismatch($sformatf("lines printed %0d %0d %0d %0d, 6 5 6 4 expected", printed[0], printed[1], printed[2], printed[3]));
       if (timeouts[0] != 0 || timeouts[1] != 1 || timeouts[2] != 0 || timeouts[3] != 2)
         mismatch($sformatf("timeouts %0d %0d %0d %0d, 0 1 0 2 expected", timeouts[0], timeouts[1], timeouts[2], timeouts[3]));
+    endtask
+
+    // Edges on all four beams in one cycle, every BD_MAX + s cycles for s
+    // from 0 to 4. From s = 1 on, a timeout takes every second scan and the
+    // writer refills that scan's slots at once, so the edge s cycles later
+    // must print the scan after it: lines 0, 8 and 16 of 24 for beam 0. The
+    // last timeout ends the page, and the edge after it starts nothing. The
+    // profile is flat, so each beam reads its printed line alone.
+    task edge_after_timeout();
+      longint first;
+      int     pages;
+      int     printed [BEAMS];
+      for (int b = 0; b < BEAMS; b++)
+        edges_clear(b);
+      for (int f = 0; f < 4; f++)
+        facet_entry(f, 64, 0);
+      profile_entry(0, 0, 0, 0);
+      reg_write(A_BD_MIN, 32'd0);
+      reg_write(A_BD_MAX, 32'd167);
+      reg_write(A_LINE_PIXELS, 32'd32);
+      reg_write(A_PAGE_LINES, 32'd24);
+      clear_errors();
+      exact_window = 1'b1;
+
+      for (int spacing = 0; spacing <= 4; spacing++) begin
+        pages = pages_ended;
+        for (int b = 0; b < BEAMS; b++)
+          printed[b] = lines_printed[b];
+        send_page(51 + spacing, 24, 2);
+        wait_line_complete(7);
+        first = clear_of_timeouts(cyc + 20);
+        for (int b = 0; b < BEAMS; b++)
+          edges(b, first, 167 + spacing, (spacing == 0) ? 7 : 4);
+        wait_pages(pages + 1);
+        wait_edges_done();
+        drain_pins();
+
+        for (int b = 0; b < BEAMS; b++) begin
+          printed[b] = lines_printed[b] - printed[b];
+          if (printed[b] != ((spacing == 0) ? 6 : 3))
+            stimulus_fault($sformatf("edges %0d cycles after BD_MAX: beam %0d printed %0d lines", spacing, b, printed[b]));
+        end
+      end
+
+      finish_checks();
+      exact_window = 1'b0;
     endtask
 
     // With BD_MAX below BD_MIN no edge after the first is accepted, and beam 0
