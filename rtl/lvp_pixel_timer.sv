@@ -74,6 +74,7 @@ module lvp_pixel_timer (
   logic        cut;
   logic        taking;
   logic        printed;
+  logic        starting;
   logic        blanked;
   logic        skipped;
   logic [2:0]  facet_q;
@@ -206,13 +207,20 @@ module lvp_pixel_timer (
   // writer has counted that scan before the next one is taken a cycle later.
   // A strobe decided at that edge still stands, and when it is the line's
   // last the line ends whole, with nothing discarded.
-  assign cut       = restart && open_q;
+  //
+  // Every other end is counted as early. A blanked or timed-out scan ends in
+  // the cycle of its take. With BD_MAX at 1 or less a timeout can come in the
+  // cycle of a printed take, and it cuts that scan at once, before its line
+  // starts. Only the last strobe's end is registered, since an edge or
+  // timeout at that strobe cuts the line instead.
+  assign cut       = restart && (open_q || printed);
   assign cut_short = cut && !finish;
 
-  assign taking  = (edge_q || timeout_q) && run && scan_avail;
-  assign printed = taking && edge_q && scan_ready;
-  assign blanked = taking && edge_q && !scan_ready;
-  assign skipped = taking && timeout_q;
+  assign taking   = (edge_q || timeout_q) && run && scan_avail;
+  assign printed  = taking && edge_q && scan_ready;
+  assign starting = printed && !restart;
+  assign blanked  = taking && edge_q && !scan_ready;
+  assign skipped  = taking && timeout_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -221,11 +229,11 @@ module lvp_pixel_timer (
       cut_q      <= 1'b0;
       discard_q  <= '0;
     end else begin
-      end_q      <= (finish && !cut) || blanked || skipped;
+      end_q      <= finish && !cut;
       underrun_q <= blanked;
       cut_q      <= cut_short;
       if (cut) begin
-        discard_q <= pixels - count_q - {12'd0, fire};
+        discard_q <= pixels - (open_q ? count_q : 13'd0) - {12'd0, fire};
       end
     end
   end
@@ -334,7 +342,7 @@ module lvp_pixel_timer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_q <= 1'b0;
-    end else if (printed) begin
+    end else if (starting) begin
       open_q <= 1'b1;
     end else if (cut || finish) begin
       open_q <= 1'b0;
@@ -428,8 +436,8 @@ module lvp_pixel_timer (
   assign lin_zone         = lin_zone_q;
   assign edge_accepted    = edge_q;
   assign scan_take        = taking;
-  assign scan_end         = end_q || cut;
-  assign scan_start       = printed;
+  assign scan_end         = end_q || cut || blanked || skipped;
+  assign scan_start       = starting;
   assign line_stop        = cut;
   assign line_active      = open_q;
   assign strobe           = strobe_q;
