@@ -23,7 +23,8 @@ stream           short, long, missing tlast, mid-line tuser and no-page beats, p
 tables           every table written during a line; PROFILE and BEAM_CONSTANT refused
 clip             offsets below 0 and above 4 lines, beam constants at their limits, then every dither
                  fraction against every threshold of rows 0 to 3
-beam_detect      first edges before BD_MIN, bounce, early and missed edges, cut, BD_MAX below BD_MIN
+beam_detect      first edges before BD_MIN, bounce, early and missed edges, cut, BD_MAX below BD_MIN,
+                 edges on all four beams 1 to 4 cycles after a timeout and at BD_MAX
 core_reset       core reset alone in mid-line, access and beat in the first cycle after it
 cfg_reset        configuration reset alone with a response pending, access after it
 registers        map, reset values, SLVERR rules, staging, W1C, irq, write and read together
