@@ -18,13 +18,16 @@ Run              Content
 ===============  ====================================================================================
 workload         four beams at increment 1.0, slope 1/64, aligned, 16 lines of 5,120 pixels; prints
                  beam_pixels_per_cycle and underrun_pixels; first strobe at E(8 + D)
-pages            pages of 6 and 9 lines back to back, a gap, then five one-word lines
+pages            pages of 6 and 9 lines back to back, a gap, five one-word lines, then a page whose
+                 beam 0 edge comes with RUN at 0
 stream           short, long, missing tlast, mid-line tuser and no-page beats, pixel by pixel
 tables           every table written during a line; PROFILE and BEAM_CONSTANT refused
 clip             offsets below 0 and above 4 lines, beam constants at their limits, every dither
                  fraction against every threshold of rows 0 to 3, then a scan that ends while its
                  walker lags, with no clip flagged after the end
-beam_detect      first edges before BD_MIN, bounce, early and missed edges, cut, BD_MAX below BD_MIN
+beam_detect      first edges before BD_MIN, bounce, early and missed edges, cut, BD_MAX below BD_MIN,
+                 ERROR clears and FACET_COUNT writes beside an edge, edges on all four beams 1 to 4
+                 cycles after a timeout and at BD_MAX
 core_reset       core reset alone in mid-line, access and beat in the first cycle after it
 cfg_reset        configuration reset alone with a response pending, access after it
 registers        map, reset values, SLVERR rules, staging, W1C, irq, write and read together
