@@ -103,10 +103,13 @@ foreach net [$block getNets] {
 puts "eco clock nets: $mended long wires of one load mended with a repeater"
 
 # A clock net whose register clock pins stand over the slew aim at ss after the
-# trees are evened gets a second driver for the loads farther from its
-# driver than their median, placed at their centre. Sign-off read 171 ps at
+# trees are evened gets a second driver for the loads nearer to its farthest
+# load than to its driver, placed at their centre. Sign-off read 171 ps at
 # tt (limit 150) on ten pins of a table branch of the base in runs 107 and
-# 110, 0.281 ns at ss here.
+# 110, 0.281 ns at ss here. Nets of any load count are split: a split by
+# median distance had left a register 240 um from its two neighbours on a
+# net of three loads, which the check then skipped, and sign-off read it at
+# 0.250 ns at ss and 150.7 ps at tt (run 117).
 proc split_slow_clock_nets {block units apply limit} {
     set split 0
     foreach net [$block getNets] {
@@ -116,7 +119,7 @@ proc split_slow_clock_nets {block units apply limit} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
         }
-        if {$driver eq "" || [llength $loads] < 4} continue
+        if {$driver eq "" || [llength $loads] == 0} continue
         set worst 0.0
         foreach iterm $loads {
             if {[[$iterm getMTerm] getName] ne "CLK" || ![string match *__*df* [[[$iterm getInst] getMaster] getName]]} continue
@@ -131,7 +134,14 @@ proc split_slow_clock_nets {block units apply limit} {
             set box [[$iterm getInst] getBBox]
             list [expr {abs([$box xMin] - $dx) + abs([$box yMin] - $dy)}] $iterm
         }]]
-        set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+        set last [[[lindex $ranked end 1] getInst] getBBox]
+        set far {}
+        foreach item $ranked {
+            set box [[[lindex $item 1] getInst] getBBox]
+            set apart [expr {abs([$box xMin] - [$last xMin]) + abs([$box yMin] - [$last yMin])}]
+            if {$apart < [lindex $item 0]} { lappend far $item }
+        }
+        if {![llength $far]} continue
         set x 0.0
         set y 0.0
         foreach item $far {
