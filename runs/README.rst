@@ -170,6 +170,10 @@ Run   Record                        Stage           WNS (ns)  TNS (ns)  Hold (ns
 115   second_layout_85_again.rst    ECO (flow)      +0.174    -         +0.094      5 edges       -      -
 116   second_layout_85_again.rst    sign-off        +0.177    -         +0.094      5 edges       0      836,750
 116   second_layout_85_again.rst    sign-off        +0.327    -         +0.077      2 edges       0      828,812
+117   repairs_85.rst                sign-off        +0.177    -         +0.094      -             0      836,750
+117   repairs_85.rst                sign-off        +0.327    -         +0.077      -             0      828,812
+118   repairs_85.rst                sign-off        +0.329    -         +0.055      -             0      820,400
+118   repairs_85.rst                sign-off        +0.341    -         +0.088      -             0      834,960
 ====  ============================  ==============  ========  ========  ==========  ============  =====  ============
 
 The overflow of runs 2 and 3 is the placer's density overflow at its last
@@ -240,6 +244,8 @@ Run 88 is the global route of placement alone (``make pdn place congestion``) of
 Runs 95 to 101 made the second layout of the 85 MHz grade, which is not released (Second layout of the 85 MHz grade). Run 95 took run 85's placements through the ECO stage with the sized hold repair and 4 threads, and its rows give sign-off's slack group. Run 96 is ``make signoff`` from an empty build folder at commit bec43e6 and run 100 at commit 6972ec5, with sign-off's figures (the strip's TNS of run 100 is sign-off's sum of the misses). Runs 97 and 98 are trials of clock distributions at the tree stage and at global route, each of whose figures Planned upper levels of the clocks gives. Run 99 is ``make signoff`` at commit 35d74b9, stopped at the route stage: its row is the base after the route stage's repair at global route. The base's row of run 100 equals run 96's, since the base's layout is the same. Run 101 is a trial of scan chains stitched by leaf, judged by the ends under the hold margin at global route.
 
 Runs 102 to 116 laid the second layout of the 85 MHz grade out again, and it is not released (second_layout_85_again.rst). Run 102 built commit ac9466e again on a new machine and gave run 100's sign-off figures exactly, and its rows are the slack group of sign-off on it (Flow and sign-off timing of the routed layouts). Runs 103 to 108 were made in working build folders: runs 103 and 104 stopped at the route or ECO stage, with the flow's figures, run 105's base and run 106 were signed off in a folder that the later runs replaced, so that run 106's DRC and LVS did not run, and run 108 is a trial of the strip's ECO stage on run 107's route. Run 110 is ``make signoff`` from an empty build folder, whose sign-off was run after it on the same folder, and runs 111 to 113 and 115 take its route stage through later versions of the ECO stage. Runs 114 and 116 are ``signoff run --release`` on both revisions, the first on run 113's base and the second on run 115's, and both bases failed. Run 113's row is sign-off's slack group, and run 115's the flow's after the ECO stage. The overflow column gives the route stage's gcell edges short of tracks at global route.
+
+Runs 117 and 118 laid both revisions out after four repairs of the RTL, and they are not released (repairs_85.rst). Run 117 is ``make signoff`` from an empty build folder at commit 174eb11 on a new machine, which gave run 116's verdicts again, and run 118 ``make signoff`` from an empty build folder at commit 2ddd6b0, whose figures are sign-off's.
 
 releases.rst gives how each release was put together from its runs, what
 the releases share, and the checks that release 1.2's commit ran.
