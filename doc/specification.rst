@@ -122,7 +122,7 @@ A scan ends when its last strobe is issued, when the next accepted edge or a tim
 3.4 Slot release
 ----------------
 
-When every beam has ended scan k, the slots of lines 4k to 4k + 3 are free. So the writer may start line i (i at least 12) once every beam has ended scan floor(i / 4) - 3. The writer holds s_axis_tready low while the next line's slot is in use. A blanked scan frees its slots like a printed one, and lines later written to them are not read. The page ends up to 8 clk_core edges after every beam has ended K or more scans, and every slot is then free. A register access or a beat that meets the page end in that time finds the page open or ended, and a beat is dropped or held in either case.
+When every beam has ended scan k, the slots of lines 4k to 4k + 3 are free. So the writer may start line i (i at least 12) once every beam has ended scan floor(i / 4) - 3. The writer holds s_axis_tready low while the next line's slot is in use. A blanked scan frees its slots like a printed one, and lines later written to them are not read. The page ends up to 8 clk_core edges after every beam has ended K or more scans, and every slot is then free. A register access or a beat that meets the page end in that time finds the page open or ended. Either way a beat without s_axis_tuser is not printed, and a beat with it opens the next page.
 
 4. Correction
 =============
@@ -182,7 +182,7 @@ A line cut or a scan end flushes the beam's fetch path. Responses of the old sca
 
 The synchronised beam_detect of beam b is watched for rising edges. An interval counter counts cycles since the last accepted edge or timeout. An edge is accepted when the counter has reached the lower limit, or when no edge has yet been accepted since reset. An earlier edge is ignored and sets ERROR.BD_EARLY[b]. When the counter is at or above BD_MAX with no accepted edge, and an edge has been accepted before, a timeout occurs: ERROR.BD_TIMEOUT[b] is set and the counter restarts.
 
-The lower limit is BD_MIN less (BD_MAX - BD_MIN) for each timeout since the last accepted edge, and never less than 0. Where BD_MAX is not above BD_MIN, the difference counts as 0. After m timeouts in a row an edge is therefore accepted from (m + 1) x BD_MIN to (m + 1) x BD_MAX cycles after the last accepted edge, until the lower limit reaches 0, and a missed edge costs one line. For example, with facets 6,000 cycles apart, BD_MIN at 5,950 and BD_MAX at 6,100, a missed edge gives a timeout 6,100 cycles after the last accepted edge, and the next edge, 5,900 cycles after the timeout, meets a lower limit of 5,800 and is accepted. Where BD_MAX is below BD_MIN, the counter never reaches the lower limit, so every edge after the first is early and a timeout occurs every BD_MAX cycles.
+The lower limit is BD_MIN less, for each timeout since the last accepted edge, the difference BD_MAX - BD_MIN as it stood at that timeout, and never less than 0. Where BD_MAX is not above BD_MIN, the difference counts as 0. After m timeouts in a row an edge is therefore accepted from (m + 1) x BD_MIN to (m + 1) x BD_MAX cycles after the last accepted edge, until the lower limit reaches 0, and a missed edge costs one line. For example, with facets 6,000 cycles apart, BD_MIN at 5,950 and BD_MAX at 6,100, a missed edge gives a timeout 6,100 cycles after the last accepted edge, and the next edge, 5,900 cycles after the timeout, meets a lower limit of 5,800 and is accepted. Where BD_MAX is below BD_MIN, the counter never reaches the lower limit, so every edge after the first is early and a timeout occurs every BD_MAX cycles.
 
 At each accepted edge and each timeout the facet counter advances by one, modulo CTRL.FACETS + 1. A counter above FACETS returns to 0 at its next step. The line that the edge starts uses the facet entry of the counter's value before the advance. A write of FACET_COUNT[b] sets the counter, and so the facet of the next line.
 
