@@ -109,7 +109,11 @@ puts "eco clock nets: $mended long wires of one load mended with a repeater"
 # 110, 0.281 ns at ss here. Nets of any load count are split: a split by
 # median distance had left a register 240 um from its two neighbours on a
 # net of three loads, which the check then skipped, and sign-off read it at
-# 0.250 ns at ss and 150.7 ps at tt (run 117).
+# 0.250 ns at ss and 150.7 ps at tt (run 117). Only register clock pins move,
+# and some stay on the driver: a later pass that took an earlier split's
+# buffer as the farthest load put a second and third buffer in series before
+# one register of run 119's base, 0.730 ns after its clock's mean at ss, and
+# left the near registers over the aim.
 proc split_slow_clock_nets {block units apply limit} {
     set split 0
     foreach net [$block getNets] {
@@ -120,9 +124,11 @@ proc split_slow_clock_nets {block units apply limit} {
             if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
         }
         if {$driver eq "" || [llength $loads] == 0} continue
+        set registers {}
         set worst 0.0
         foreach iterm $loads {
             if {[[$iterm getMTerm] getName] ne "CLK" || ![string match *__*df* [[[$iterm getInst] getMaster] getName]]} continue
+            lappend registers $iterm
             set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
         }
@@ -130,7 +136,7 @@ proc split_slow_clock_nets {block units apply limit} {
         if {!$apply} { incr split; continue }
         lassign [[[$driver getInst] getBBox] xMin] dx
         set dy [[[$driver getInst] getBBox] yMin]
-        set ranked [lsort -real -index 0 [lmap iterm $loads {
+        set ranked [lsort -real -index 0 [lmap iterm $registers {
             set box [[$iterm getInst] getBBox]
             list [expr {abs([$box xMin] - $dx) + abs([$box yMin] - $dy)}] $iterm
         }]]
@@ -141,7 +147,7 @@ proc split_slow_clock_nets {block units apply limit} {
             set apart [expr {abs([$box xMin] - [$last xMin]) + abs([$box yMin] - [$last yMin])}]
             if {$apart < [lindex $item 0]} { lappend far $item }
         }
-        if {![llength $far]} continue
+        if {![llength $far] || [llength $far] == [llength $registers]} continue
         set x 0.0
         set y 0.0
         foreach item $far {
