@@ -383,7 +383,7 @@ final-equivalence: $(FINAL_NETLIST) $(FINAL_SYNTH)
 # The check must fail on a copy of the routed netlist with one gate changed.
 final-equivalence-fails: $(FINAL_NETLIST) $(FINAL_SYNTH)
 	mkdir -p $(FINAL_EQUIV)_fails
-	python3 tests/cases/change_gate.py $(FINAL_NETLIST) $(FINAL_EQUIV)_fails/changed.v > $(FINAL_EQUIV)_fails/changed.txt; \
+	python3 tests/cases/change_gate.py $(FINAL_NETLIST) $(FINAL_EQUIV)_fails/changed.v --drop-port scan_out > $(FINAL_EQUIV)_fails/changed.txt; \
 	status=$$?; cat $(FINAL_EQUIV)_fails/changed.txt; test $$status -eq 0
 	( $(call final_equivalence,$(FINAL_EQUIV)_fails/work,$(FINAL_EQUIV)_fails/changed.v,$(FINAL_STAGES)) ) \
 		> $(FINAL_EQUIV)_fails/output.txt 2>&1; \

@@ -10,9 +10,11 @@
 # buffers and inverters alone, so that the change shows at a port one clock
 # later; where no such gate is, any nand2 that drives a flip-flop's D pin.
 # The repair drives many port registers through inverter pairs, so inverters
-# are followed as well as buffers.
+# are followed as well as buffers. Ports that the proof leaves out (--drop-port,
+# scan_out there) do not count: run 119's base took a gate before a FIFO
+# entry on a scan chain's last register, and the proof ended undecided.
 #
-# usage: change_gate.py NETLIST OUT [--instance NAME]
+# usage: change_gate.py NETLIST OUT [--instance NAME] [--drop-port NAME ...]
 
 import argparse
 import re
@@ -31,6 +33,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("--instance", help="name of the nand2 to change")
+    parser.add_argument("--drop-port", action="append", default=[], help="output port that the proof leaves out")
     args = parser.parse_args()
     text = open(args.netlist).read()
     start = re.search(r"module\s+\w+\s*\(.*?\);", text, re.S).end()
@@ -38,6 +41,8 @@ def main():
                  for m in INSTANCE.finditer(text, start)]
     ports = set()
     for high, low, port in re.findall(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", text, re.M):
+        if port in args.drop_port:
+            continue
         ports |= {f"{port}[{i}]" for i in range(int(low), int(high) + 1)} if high else {port}
     buffered = {}
     for m, cell, name, pins in instances:
