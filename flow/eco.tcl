@@ -102,18 +102,12 @@ foreach net [$block getNets] {
 }
 puts "eco clock nets: $mended long wires of one load mended with a repeater"
 
-# A clock net whose register clock pins stand over the slew aim at ss after the
-# trees are evened gets a second driver for the loads nearer to its farthest
-# load than to its driver, placed at their centre. Sign-off read 171 ps at
-# tt (limit 150) on ten pins of a table branch of the base in runs 107 and
-# 110, 0.281 ns at ss here. Nets of any load count are split: a split by
-# median distance had left a register 240 um from its two neighbours on a
-# net of three loads, which the check then skipped, and sign-off read it at
-# 0.250 ns at ss and 150.7 ps at tt (run 117). Only register clock pins move,
-# and some stay on the driver: a later pass that took an earlier split's
-# buffer as the farthest load put a second and third buffer in series before
-# one register of run 119's base, 0.730 ns after its clock's mean at ss, and
-# left the near registers over the aim.
+# A clock net whose register clock pins stand over the slew aim at ss gets the
+# next larger clock buffer as its driver. Where the driver is already the
+# largest, the registers nearer to the farthest register than to the driver
+# get a second driver at their centre, and some registers stay on the first.
+# Split buffers hung on a small leaf driver load it further, and a split of a
+# split puts buffers in series, late against the clock's mean.
 proc split_slow_clock_nets {block units apply limit} {
     set split 0
     foreach net [$block getNets] {
@@ -134,6 +128,13 @@ proc split_slow_clock_nets {block units apply limit} {
         }
         if {$worst <= $limit} continue
         if {!$apply} { incr split; continue }
+        set master [[[$driver getInst] getMaster] getName]
+        set size [lsearch -exact $::clock_buffers $master]
+        if {$size >= 0 && $size < [llength $::clock_buffers] - 1} {
+            replace_cell [get_cells [[$driver getInst] getName]] [lindex $::clock_buffers [expr {$size + 1}]]
+            incr split
+            continue
+        }
         lassign [[[$driver getInst] getBBox] xMin] dx
         set dy [[[$driver getInst] getBBox] yMin]
         set ranked [lsort -real -index 0 [lmap iterm $registers {
@@ -166,7 +167,7 @@ proc split_slow_clock_nets {block units apply limit} {
     return $split
 }
 set split [split_slow_clock_nets $block $units 1 $eco_clock_slew]
-puts "eco clock nets: $split nets over the slew aim given a second driver"
+puts "eco clock nets: $split nets over the slew aim given a larger or second driver"
 
 set added [balance_clocks eco $clock_balance $balance_cells {}]
 
@@ -224,7 +225,7 @@ puts [format "eco balance: %d delay cells, clk_core - clk_cfg %.3f ns late and %
 # one pin read under 0.22 ns here and 152.6 ps at tt in sign-off (run 112).
 for {set pass 0} {$pass < 3 && [split_slow_clock_nets $block $units 0 $eco_clock_split_slew] > 0} {incr pass} {
     global_route -start_incremental
-    puts "eco clock nets: [split_slow_clock_nets $block $units 1 $eco_clock_split_slew] routed nets over the slew aim given a second driver"
+    puts "eco clock nets: [split_slow_clock_nets $block $units 1 $eco_clock_split_slew] routed nets over the slew aim given a larger or second driver"
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
