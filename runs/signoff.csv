@@ -2,19 +2,19 @@ name,figure,value
 solano_lvp,bench_beam_pixels_per_cycle,1
 solano_lvp,bench_cycles,24496
 solano_lvp,bench_underrun_pixels,0
-solano_lvp,cell_area_um2,820403
+solano_lvp,cell_area_um2,820099
 solano_lvp,core_area_um2,4.11098e+06
 solano_lvp,die_area_um2,4.15641e+06
 solano_lvp,excepted_endpoints,20094
 solano_lvp,exceptions,12
-solano_lvp,hold_slack_ns,0.054787
+solano_lvp,hold_slack_ns,0.054649
 solano_lvp,max_delays_ns,23
 solano_lvp,period_ns,11.764
-solano_lvp,power_mw,161.199
-solano_lvp,setup_slack_ns,0.328543
+solano_lvp,power_mw,161.053
+solano_lvp,setup_slack_ns,0.32926
 solano_lvp,synth_cells,45285
 solano_lvp,timed_endpoints,76214
-solano_lvp,wire_length_um,4.83778e+06
+solano_lvp,wire_length_um,4.83747e+06
 solano_lvp_eco,bench_beam_pixels_per_cycle,1
 solano_lvp_eco,bench_cycles,24496
 solano_lvp_eco,bench_underrun_pixels,0
@@ -34,18 +34,18 @@ solano_lvp_eco,wire_length_um,4.84394e+06
 solano_lvp_strip,bench_beam_pixels_per_cycle,1
 solano_lvp_strip,bench_cycles,24496
 solano_lvp_strip,bench_underrun_pixels,0
-solano_lvp_strip,cell_area_um2,834965
+solano_lvp_strip,cell_area_um2,834809
 solano_lvp_strip,core_area_um2,3.88109e+06
 solano_lvp_strip,die_area_um2,3.92549e+06
-solano_lvp_strip,excepted_endpoints,20032
+solano_lvp_strip,excepted_endpoints,20030
 solano_lvp_strip,exceptions,12
-solano_lvp_strip,hold_slack_ns,0.088436
+solano_lvp_strip,hold_slack_ns,0.088338
 solano_lvp_strip,max_delays_ns,23
 solano_lvp_strip,period_ns,11.764
-solano_lvp_strip,power_mw,162.153
-solano_lvp_strip,setup_slack_ns,0.341407
+solano_lvp_strip,power_mw,162.131
+solano_lvp_strip,setup_slack_ns,0.337234
 solano_lvp_strip,synth_cells,45285
-solano_lvp_strip,timed_endpoints,76209
+solano_lvp_strip,timed_endpoints,76208
 solano_lvp_strip,wire_length_um,5.05984e+06
 solano_lvp_strip_eco,bench_beam_pixels_per_cycle,1
 solano_lvp_strip_eco,bench_cycles,24496
