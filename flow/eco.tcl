@@ -218,11 +218,10 @@ extract_routed
 puts [format "eco balance: %d delay cells, clk_core - clk_cfg %.3f ns late and %.3f ns early after routing" $added \
           {*}[clock_gaps]]
 
-# The second drivers are placed on estimates, and on the base's routed wires
-# the far loads of run 111's split leaf still read 0.265 ns at ss (161 ps at
-# tt in sign-off). Where register clock pins still stand over a lower aim
-# once routed, their nets are split again and routed: after the second split
-# one pin read under 0.22 ns here and 152.6 ps at tt in sign-off (run 112).
+# The pass above works on estimated wires. Where register clock pins still
+# stand over a lower aim once routed, their nets get a larger or second driver
+# and are routed again, up to three times: on run 111's routed base a split
+# leaf's far loads still read 0.265 ns at ss and 161 ps at tt in sign-off.
 for {set pass 0} {$pass < 3 && [split_slow_clock_nets $block $units 0 $eco_clock_split_slew] > 0} {incr pass} {
     global_route -start_incremental
     puts "eco clock nets: [split_slow_clock_nets $block $units 1 $eco_clock_split_slew] routed nets over the slew aim given a larger or second driver"
