@@ -511,7 +511,7 @@ Bits     Field           Value    Meaning
 
 The design, major and minor fields are constants of lvp_regs. The major or minor number changes with a release that changes the function or the register map, and such a release re-spins every layer. The metal revision is 0 as a layout is first released, and each later metal-only stepping increments it, so software tells the steppings of one release apart by bits 3:0 alone.
 
-The 85 MHz grade keeps release 1.3's function, register map and every cycle at the ports, so its ID reads 0x4C56_0130 like release 1.3's. Software cannot tell the two grades apart by the ID, and it has no need to. Integration tells them apart by the hand-off views, whose timing models carry the grade's clocks, and by the release name. The grade is therefore released as 1.3-85, release 1.3 at the 85 MHz grade. A new major or minor number would contradict the ID. A grade laid out again from RTL that keeps the function, the register map and every cycle at the ports keeps the ID too, and takes the grade's name with the number of its layout after a point, so the second layout of the 85 MHz grade is to be released as 1.3-85.2. Its RTL looks the pulse code up two cycles later in the pipe, so a PULSE_CODE write reaches the strobe decided at A - 1 where 1.3-85's reached A + 1 (section 6.3). The ID does not tell the two layouts apart, so software that writes PULSE_CODE while a line prints must allow either.
+The 85 MHz grade keeps release 1.3's function, register map and every cycle at the ports, so its ID reads 0x4C56_0130 like release 1.3's. Software cannot tell the two grades apart by the ID, and it has no need to. Integration tells them apart by the hand-off views, whose timing models carry the grade's clocks, and by the release name. The grade is therefore released as 1.3-85, release 1.3 at the 85 MHz grade. A new major or minor number would contradict the ID. A grade laid out again from RTL that keeps the function, the register map and every cycle at the ports keeps the ID too, and takes the grade's name with the number of its layout after a point, so the second layout of the 85 MHz grade is released as 1.3-85.2. Its RTL looks the pulse code up two cycles later in the pipe, so a PULSE_CODE write reaches the strobe decided at A - 1 where 1.3-85's reached A + 1 (section 6.3). The ID does not tell the two layouts apart, so software that writes PULSE_CODE while a line prints must allow either.
 
 15.1 Metal revision
 -------------------
@@ -540,7 +540,7 @@ Position           the group's centre within 50 um of the centre of the pins tha
 16. Release history
 ===================
 
-Releases 1.0 to 1.3 and 1.3-85 each gave SIGNOFF PASS in both revisions with the release bars. The table below gives each release against the one before it.
+Releases 1.0 to 1.3, 1.3-85 and 1.3-85.2 each gave SIGNOFF PASS in both revisions with the release bars. The table below gives each release against the one before it.
 
 ========  =======  ========  ========================================================================
 Release   Commit   Sign-off  Changes
@@ -580,6 +580,17 @@ Release   Commit   Sign-off  Changes
                              (section 11.3). Synthesis aims at 90% of the period, global placement
                              keeps only its second repair pass, and both revisions are laid out
                              again. Release 1.3 stays the 75 MHz release.
+1.3-85.2  3c05e1e  run 122   The second layout of the 85 MHz grade (section 15), with release
+                             1.3-85's register map, pins and outline. Fewer clk_core registers take
+                             clk_cfg values through late decisions, the pulse code is looked up in
+                             the pipe's last stage (section 6.3), and the register block's counts
+                             clear from a reset bypass of their own. Four faults of 1.3-85 are
+                             mended: a scan ended by a blank or a timeout is counted in the cycle of
+                             its take (section 3.3), an ERROR clear or FACET_COUNT write acts once
+                             (section 2), the page starts only with CTRL.RUN at 1 (section 3.2), and
+                             every scan end flushes the walker and the fetch (section 5.3). Hold is
+                             repaired on global-route parasitics (section 11.2), and slow routed
+                             clock leaves get a larger driver. ID unchanged.
 ========  =======  ========  ========================================================================
 
 16.1 Release 1.2 metal change

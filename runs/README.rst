@@ -174,6 +174,12 @@ Run   Record                        Stage           WNS (ns)  TNS (ns)  Hold (ns
 117   repairs_85.rst                sign-off        +0.327    -         +0.077      -             0      828,812
 118   repairs_85.rst                sign-off        +0.329    -         +0.055      -             0      820,400
 118   repairs_85.rst                sign-off        +0.341    -         +0.088      -             0      834,960
+119   release_1_3_85_2.rst          sign-off        -         -         -           -             -      not kept
+120   release_1_3_85_2.rst          sign-off        -         -         -           -             -      not kept
+121   release_1_3_85_2.rst          sign-off        +0.329    -         +0.055      -             0      820,099
+121   release_1_3_85_2.rst          sign-off        +0.337    -         +0.088      -             0      834,809
+122   release_1_3_85_2.rst          sign-off        +0.329    -         +0.055      -             0      820,099
+122   release_1_3_85_2.rst          sign-off        +0.337    -         +0.088      -             0      834,809
 ====  ============================  ==============  ========  ========  ==========  ============  =====  ============
 
 The overflow of runs 2 and 3 is the placer's density overflow at its last
@@ -247,8 +253,10 @@ Runs 102 to 116 laid the second layout of the 85 MHz grade out again, and it is 
 
 Runs 117 and 118 laid both revisions out after four repairs of the RTL, and they are not released (repairs_85.rst). Run 117 is ``make signoff`` from an empty build folder at commit 174eb11 on a new machine, which gave run 116's verdicts again, and run 118 ``make signoff`` from an empty build folder at commit 2ddd6b0, whose figures are sign-off's.
 
+Runs 119 to 122 made release 1.3-85.2 (release_1_3_85_2.rst). Run 119 is ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder at commit 0384656 on a new machine, which built run 118's layouts again and was stopped in DRC, and run 120 is ``make signoff`` from an empty build folder on the flow of commit b17d35f, stopped in DRC after the base had failed the clocks group. Neither kept its figures. Run 121 is ``make signoff`` at commit b4c336c, with the ECO stage onward built again on run 120's databases, and run 122 ``signoff run --release`` of both configurations in run 121's folder at commit 3c05e1e. The figures of runs 121 and 122 are sign-off's, the strip's in the second row.
+
 releases.rst gives how each release was put together from its runs, what
 the releases share, and the checks that release 1.2's commit ran.
 
-signoff.csv is generated: sign-off writes it with ``--record`` (last in
-run 58, rows of all four configurations), and it is not edited by hand.
+signoff.csv is generated: sign-off writes it with ``--record`` (the base and
+strip rows last in run 121, those of release 1.2's change in run 58), and it is not edited by hand.

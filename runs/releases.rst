@@ -167,6 +167,11 @@ figures. The release is rebuilt from its commit with ``make signoff``.
 
 Release 1.3-85 (commit 54455e8) is release 1.3 re-implemented at the 85 MHz grade: the same function, register map, pins, outline and cycles at the ports, with three RTL changes for timing, synthesis at 90% of the period and new layouts of both revisions. ``make signoff`` built it from an empty build folder (run 85), first at commit 4bfcca3 and, after the GDS merge was mended, again in the same folder at b1da66d, which redid only the GDS, the hand-off views and the checks. The flow files of those commits differ from the release commit's only in a comment of flow/config.tcl. ``signoff run --release`` signed both configurations off in that folder at 54455e8 (run 86), whose views and pictures are those of run 85. runs/release_1_3_85.rst gives its runs, failed ones included, and its figures.
 
+3c. Release 1.3-85.2
+====================
+
+Release 1.3-85.2 (commit 3c05e1e) is the second layout of the 85 MHz grade, with the RTL of the second layout and its four repairs, and release 1.3-85's register map, pins and outline. ``make signoff`` at commit b4c336c built it (run 121), with the stages before the ECO taken from run 120, which had built them from an empty build folder with the same inputs, and ``signoff run --release`` signed both configurations off in that folder at 3c05e1e (run 122), whose views, pictures and recorded figures are those of run 121. runs/release_1_3_85_2.rst gives its runs, failed ones included, and its figures. The release is rebuilt from its commit with ``make signoff``.
+
 4. Hand-off views
 =================
 
