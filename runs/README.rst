@@ -180,6 +180,8 @@ Run   Record                        Stage           WNS (ns)  TNS (ns)  Hold (ns
 121   release_1_3_85_2.rst          sign-off        +0.337    -         +0.088      -             0      834,809
 122   release_1_3_85_2.rst          sign-off        +0.329    -         +0.055      -             0      820,099
 122   release_1_3_85_2.rst          sign-off        +0.337    -         +0.088      -             0      834,809
+123   release_1_3_85_2.rst          sign-off        +0.329    -         +0.055      -             0      820,099
+123   release_1_3_85_2.rst          sign-off        +0.337    -         +0.088      -             0      834,809
 ====  ============================  ==============  ========  ========  ==========  ============  =====  ============
 
 The overflow of runs 2 and 3 is the placer's density overflow at its last
@@ -253,7 +255,7 @@ Runs 102 to 116 laid the second layout of the 85 MHz grade out again, and it is 
 
 Runs 117 and 118 laid both revisions out after four repairs of the RTL, and they are not released (repairs_85.rst). Run 117 is ``make signoff`` from an empty build folder at commit 174eb11 on a new machine, which gave run 116's verdicts again, and run 118 ``make signoff`` from an empty build folder at commit 2ddd6b0, whose figures are sign-off's.
 
-Runs 119 to 122 made release 1.3-85.2 (release_1_3_85_2.rst). Run 119 is ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder at commit 0384656 on a new machine, which built run 118's layouts again and was stopped in DRC, and run 120 is ``make signoff`` from an empty build folder on the flow of commit b17d35f, stopped in DRC after the base had failed the clocks group. Neither kept its figures. Run 121 is ``make signoff`` at commit b4c336c, with the ECO stage onward built again on run 120's databases, and run 122 ``signoff run --release`` of both configurations in run 121's folder at commit 3c05e1e. The figures of runs 121 and 122 are sign-off's, the strip's in the second row.
+Runs 119 to 123 made release 1.3-85.2 (release_1_3_85_2.rst). Run 119 is ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder at commit 0384656 on a new machine, which built run 118's layouts again and was stopped in DRC, and run 120 is ``make signoff`` from an empty build folder on the flow of commit b17d35f, stopped in DRC after the base had failed the clocks group. Neither kept its figures. Run 121 is ``make signoff`` at commit b4c336c, with the ECO stage onward built again on run 120's databases, and run 122 ``signoff run --release`` of both configurations in run 121's folder at commit 3c05e1e. Run 123 is ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder at commit 3c05e1e, which built the release again and signed it off with the release bars. The figures of runs 121 to 123 are sign-off's, the strip's in the second row.
 
 releases.rst gives how each release was put together from its runs, what
 the releases share, and the checks that release 1.2's commit ran.

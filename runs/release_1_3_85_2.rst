@@ -28,9 +28,12 @@ Run   What was run                     Base                             Strip
       onward on run 120's databases)   passed                           passed
 122   ``signoff run --release`` in     SIGNOFF PASS, 31 checks          SIGNOFF PASS, 31 checks
       run 121's folder at 3c05e1e
+123   ``make signoff                   SIGNOFF PASS with run 122's      SIGNOFF PASS with run 122's
+      SIGNOFF_FLAGS=--release`` from   figures, every project check     figures, every project check
+      an empty folder at 3c05e1e       passed                           passed
 ====  ===============================  ===============================  ===============================
 
-Run 119 stopped once runs 120 and 121 had superseded its layouts. Every group that ended in it passed, with run 118's figures, and rebuilt passed, so the rebuild from an empty folder gave run 118's layouts exactly. Run 121 took run 120's databases up to the test-net stage, whose inputs had not changed, and built the ECO stage, the GDS and the hand-off views again.
+Run 119 stopped once runs 120 and 121 had superseded its layouts. Every group that ended in it passed, and rebuilt passed on run 118's committed views, so the rebuild from an empty folder gave run 118's layouts again. Run 121 took run 120's databases up to the test-net stage, whose inputs had not changed, and built the ECO stage, the GDS and the hand-off views again. Run 123 built the release's commit from an empty folder with the release bars: rebuilt passed on the committed views, sign-off's figures equal run 122's, and none of the project's steps failed.
 
 2. Clock splits in series
 =========================
@@ -116,7 +119,6 @@ The project's checks of run 121 passed in both revisions. Utilization after glob
 5. Not done
 ===========
 
-- Run 121 did not build the stages before the ECO again; their inputs were those of run 120, which built them from an empty folder.
 - The aims of signoff/pending still stand: clk_core's insertion (6.63 ns in the base, 5.17 ns in the strip, against 4.06 ns), the match of the two clocks' insertion (0.066 ns at ff in the base, 0.092 ns at ss in the strip, against 0.05 ns) and the clock network's power (21.7 and 21.8 mW against 20 mW).
 - The timing-model check still passes an optimistic output model, and sign-off holds the SRAM address and mask pins to 0.75 ns rather than the flow's 0.15 ns.
 - No mutant draw with another seed was run on this RTL.

@@ -170,7 +170,7 @@ Release 1.3-85 (commit 54455e8) is release 1.3 re-implemented at the 85 MHz grad
 3c. Release 1.3-85.2
 ====================
 
-Release 1.3-85.2 (commit 3c05e1e) is the second layout of the 85 MHz grade, with the RTL of the second layout and its four repairs, and release 1.3-85's register map, pins and outline. ``make signoff`` at commit b4c336c built it (run 121), with the stages before the ECO taken from run 120, which had built them from an empty build folder with the same inputs, and ``signoff run --release`` signed both configurations off in that folder at 3c05e1e (run 122), whose views, pictures and recorded figures are those of run 121. runs/release_1_3_85_2.rst gives its runs, failed ones included, and its figures. The release is rebuilt from its commit with ``make signoff``.
+Release 1.3-85.2 (commit 3c05e1e) is the second layout of the 85 MHz grade, with the RTL of the second layout and its four repairs, and release 1.3-85's register map, pins and outline. ``make signoff`` at commit b4c336c built it (run 121), with the stages before the ECO taken from run 120, which had built them from an empty build folder with the same inputs, and ``signoff run --release`` signed both configurations off in that folder at 3c05e1e (run 122), whose views, pictures and recorded figures are those of run 121. ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder at 3c05e1e (run 123) built it again, gave SIGNOFF PASS in both configurations with run 122's figures, and passed every project check. runs/release_1_3_85_2.rst gives its runs, failed ones included, and its figures. The release is rebuilt from its commit with ``make signoff``.
 
 4. Hand-off views
 =================
